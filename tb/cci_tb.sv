@@ -1,0 +1,995 @@
+// ============================================================================
+// cci_tb.sv : self-checking top-level testbench of the canceller
+// ============================================================================
+module cci_tb;
+
+  import cci_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+  real period_ns = 6.25;
+
+  logic clk_core   = 1'b0;
+  logic clk_reg    = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_reg_n  = 1'b1;
+
+  logic [64*LANES-1:0] smp_data     = '0;
+  logic [2*LANES-1:0]  smp_carrier  = '0;
+  logic [LANES-1:0]    smp_valid    = '0;
+  logic [LANES-1:0]    smp_frame    = '0;
+  logic [2*LANES-1:0]  smp_clip     = '0;
+  logic [30*LANES-1:0] soft_data;
+  logic [2*LANES-1:0]  soft_carrier;
+  logic [LANES-1:0]    soft_last;
+  logic [LANES-1:0]    soft_valid;
+  logic [31:0]         mac_data     = '0;
+  logic                mac_valid    = 1'b0;
+  logic                mac_ready;
+  logic                reg_req      = 1'b0;
+  logic                reg_we       = 1'b0;
+  logic [7:0]          reg_addr     = '0;
+  logic [15:0]         reg_wdata    = '0;
+  logic [15:0]         reg_rdata;
+  logic                reg_ack;
+  logic                test_mode    = 1'b0;
+  logic                scan_en      = 1'b0;
+  logic [15:0]         scan_in      = '0;
+  logic [15:0]         scan_out;
+
+  cci_top dut (
+    .smp_data     (smp_data),
+    .smp_carrier  (smp_carrier),
+    .smp_valid    (smp_valid),
+    .smp_frame    (smp_frame),
+    .smp_clip     (smp_clip),
+    .soft_data    (soft_data),
+    .soft_carrier (soft_carrier),
+    .soft_last    (soft_last),
+    .soft_valid   (soft_valid),
+    .mac_data     (mac_data),
+    .mac_valid    (mac_valid),
+    .mac_ready    (mac_ready),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata    (reg_rdata),
+    .reg_ack      (reg_ack),
+    .clk_core     (clk_core),
+    .clk_reg      (clk_reg),
+    .rst_core_n   (rst_core_n),
+    .rst_reg_n    (rst_reg_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // The register clock keeps an odd offset to the core clock, so transfers
+  // meet the core edges at a phase that no run fixes by construction.
+  initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 6.25;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin : reg_clock
+    #(CLK_REG_OFFSET);
+    forever begin
+      clk_reg = ~clk_reg;
+      #(CLK_REG_PERIOD / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+  string test_name = "workload";
+  string case_dir  = "tests/cases";
+  int    failures  = 0;
+
+  function automatic void fail(input string message);
+    failures++;
+    if (failures <= 12) $display("BENCH FAIL %s: %s at %0.3f ns", test_name, message, $realtime);
+  endfunction
+
+  task automatic finish_run();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, failures);
+      $fatal(1, "BENCH FAIL");
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    if (failures >= 12) finish_run();
+  end
+
+  // ==========================================================================
+  // Vector files
+  // ==========================================================================
+  // Each memory is one hex digit wider than its lines and filled with ones
+  // first, so a set top digit marks an entry that the file did not give.
+  logic [143:0] stim_memory   [STIM_DEPTH];
+  logic [67:0]  mac_memory    [MAC_DEPTH];
+  logic [55:0]  burst_memory  [BURST_DEPTH];
+  logic [31:0]  expect_memory [EXPECT_DEPTH];
+  logic [163:0] run_memory    [1];
+
+  int total_cycles     = 0;
+  int core_reset_cycle = 0;
+  int core_reset_len   = 0;
+  int reg_reset_cycle  = 0;
+  int reg_reset_len    = 0;
+  int stim_lines       = 0;
+  int mac_count        = 0;
+  int burst_count      = 0;
+  int expect_count     = 0;
+
+  int          burst_lane    [BURST_DEPTH];
+  int          burst_carrier [BURST_DEPTH];
+  logic [7:0]  burst_id      [BURST_DEPTH];
+  int          burst_words   [BURST_DEPTH];
+  int          burst_limit   [BURST_DEPTH];
+  bit          burst_must    [BURST_DEPTH];
+  int          burst_first   [BURST_DEPTH];
+  int          stream_queue  [STREAMS][$];
+
+  function automatic string case_file(input string name);
+    return {case_dir, "/", test_name, "/", name};
+  endfunction
+
+  function automatic bit file_present(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case();
+    int index;
+    int line;
+    int stream;
+
+    foreach (stim_memory[i]) stim_memory[i] = '1;
+    foreach (mac_memory[i]) mac_memory[i] = '1;
+    foreach (burst_memory[i]) burst_memory[i] = '1;
+    foreach (expect_memory[i]) expect_memory[i] = '1;
+    run_memory[0] = '1;
+
+    foreach (stream_queue[s]) stream_queue[s].delete();
+    if (!file_present(case_file("run.hex")) || !file_present(case_file("stim.hex"))
+        || !file_present(case_file("mac.hex")) || !file_present(case_file("bursts.hex"))
+        || !file_present(case_file("expect.hex"))) begin
+      fail({"vector files missing in ", case_dir, "/", test_name});
+      finish_run();
+    end
+    $readmemh(case_file("run.hex"), run_memory);
+    $readmemh(case_file("stim.hex"), stim_memory);
+    $readmemh(case_file("mac.hex"), mac_memory);
+    $readmemh(case_file("bursts.hex"), burst_memory);
+    $readmemh(case_file("expect.hex"), expect_memory);
+
+    // run description
+    if (run_memory[0][163:160] != 4'h0) begin
+      fail("run.hex is empty");
+      finish_run();
+    end
+    total_cycles     = int'(run_memory[0][159:128]);
+    core_reset_cycle = int'(run_memory[0][127:96]);
+    core_reset_len   = int'(run_memory[0][95:64]);
+    reg_reset_cycle  = int'(run_memory[0][63:32]);
+    reg_reset_len    = int'(run_memory[0][31:0]);
+
+    while (stim_lines < STIM_DEPTH && stim_memory[stim_lines][143:140] == 4'h0) stim_lines++;
+    while (mac_count < MAC_DEPTH && mac_memory[mac_count][67:64] == 4'h0) mac_count++;
+    while (burst_count < BURST_DEPTH && burst_memory[burst_count][55:52] == 4'h0) burst_count++;
+    while (expect_count < EXPECT_DEPTH && expect_memory[expect_count][31:28] == 4'h0) expect_count++;
+    if (total_cycles == 0 || total_cycles > STIM_DEPTH || stim_lines < total_cycles) begin
+      fail($sformatf("stim.hex holds %0d lines for %0d cycles", stim_lines, total_cycles));
+      finish_run();
+    end
+
+    // bursts and their expected words, grouped in file order
+    line = 0;
+    for (index = 0; index < burst_count; index++) begin
+      burst_lane[index]    = int'(burst_memory[index][51:48]);
+      burst_carrier[index] = int'(burst_memory[index][47:44]);
+      burst_id[index]      = burst_memory[index][43:36];
+      burst_words[index]   = int'(burst_memory[index][35:20]);
+      burst_limit[index]   = int'(burst_memory[index][19:4]);
+      burst_must[index]    = burst_memory[index][3:0] != 4'h0;
+      burst_first[index]   = line;
+      while (line < expect_count && expect_memory[line][27:20] == burst_id[index]
+             && line - burst_first[index] < burst_words[index]) line++;
+      if (line - burst_first[index] != burst_words[index]
+          || burst_lane[index] >= LANES || burst_carrier[index] >= CARRIERS) begin
+        fail($sformatf("burst %0d of bursts.hex disagrees with expect.hex", index));
+        finish_run();
+      end
+      stream = burst_lane[index] * CARRIERS + burst_carrier[index];
+      stream_queue[stream].push_back(index);
+    end
+    if (line != expect_count) begin
+      fail($sformatf("expect.hex holds %0d words beyond its bursts", expect_count - line));
+      finish_run();
+    end
+  endtask
+
+  // ==========================================================================
+  // Sample stream and MAC link
+  // ==========================================================================
+  bit    stream_request = 1'b0;
+  bit    stream_done    = 1'b0;
+  bit    mac_probe      = 1'b0;
+  bit    random_drive   = 1'b0;
+  int    stream_cycle   = -1;
+  int    mac_index      = 0;
+  int    first_valid    = -1;
+  int    last_valid     = -1;
+  longint symbols_in    = 0;
+  bit    mac_stalled    = 1'b0;
+
+  // descriptor bookkeeping since the last core reset
+  bit          have_word0    = 1'b0;
+  logic [31:0] held_word0    = '0;
+  int          valid_pairs   = 0;
+  int          invalid_pairs = 0;
+
+  // frame numbers per lane and carrier, as the input stage counts them
+  logic [3:0] frame_number [LANES][CARRIERS];
+  bit         frame_seen   [LANES][CARRIERS];
+
+  initial begin
+    foreach (frame_number[l, k]) begin
+      frame_number[l][k] = 4'h0;
+      frame_seen[l][k]   = 1'b0;
+    end
+  end
+
+  function automatic logic [15:0] frame_register(input int lane);
+    logic [15:0] value;
+    for (int k = 0; k < CARRIERS; k++) value[4*k +: 4] = frame_number[lane][k];
+    return value;
+  endfunction
+
+  function automatic void accept_mac_word(input logic [31:0] word);
+    if (!word[31]) begin
+      if (have_word0) invalid_pairs++;
+      have_word0 = 1'b1;
+      held_word0 = word;
+    end else begin
+      if (!have_word0) invalid_pairs++;
+      else if (descriptor_valid(held_word0, word)) valid_pairs++;
+      else invalid_pairs++;
+      have_word0 = 1'b0;
+    end
+  endfunction
+
+  task automatic drive_line(input logic [143:0] line);
+    for (int l = 0; l < LANES; l++) begin
+      smp_data[64*l +: 64]   <= line[70*l +: 64];
+      smp_carrier[2*l +: 2]  <= line[70*l+64 +: 2];
+      smp_valid[l]           <= line[70*l+66];
+      smp_clip[2*l +: 2]     <= line[70*l+67 +: 2];
+      smp_frame[l]           <= line[70*l+69];
+    end
+  endtask
+
+  always @(posedge clk_core) begin : stream_driver
+    int next;
+    logic [143:0] line;
+
+    // line that the edge just sampled
+    if (stream_cycle >= 0 && stream_cycle < total_cycles) begin
+      line = stim_memory[stream_cycle];
+      if (rst_core_n) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (line[70*l+66]) begin
+            symbols_in++;
+            if (first_valid < 0) first_valid = stream_cycle;
+            last_valid = stream_cycle;
+            if (line[70*l+69]) begin
+              if (frame_seen[l][line[70*l+64 +: 2]]) begin
+                frame_number[l][line[70*l+64 +: 2]] = frame_number[l][line[70*l+64 +: 2]] + 4'd1;
+              end else begin
+                frame_number[l][line[70*l+64 +: 2]] = 4'h0;
+                frame_seen[l][line[70*l+64 +: 2]] = 1'b1;
+              end
+            end
+          end
+        end
+      end
+    end
+
+    // MAC word taken at this edge
+    if (mac_valid && mac_ready) begin
+      if (!rst_core_n) fail("MAC word accepted during core reset");
+      if (stream_request && mac_index < mac_count) begin
+        accept_mac_word(mac_memory[mac_index][31:0]);
+        mac_index++;
+      end
+    end else if (mac_valid && rst_core_n && stream_request) begin
+      mac_stalled = 1'b1;
+    end
+
+    // next line
+    if (stream_request) begin
+      next = stream_cycle + 1;
+      stream_cycle = next;
+      if (next < total_cycles) drive_line(stim_memory[next]);
+      else begin
+        drive_line('0);
+        stream_done = 1'b1;
+      end
+      if (mac_index < mac_count && int'(mac_memory[mac_index][63:32]) <= next) begin
+        mac_valid <= 1'b1;
+        mac_data  <= mac_memory[mac_index][31:0];
+      end else begin
+        mac_valid <= 1'b0;
+        mac_data  <= '0;
+      end
+    end else if (random_drive) begin
+      smp_data    <= {$urandom, $urandom, $urandom, $urandom};
+      smp_carrier <= 4'($urandom);
+      smp_valid   <= 2'($urandom);
+      smp_frame   <= 2'($urandom);
+      smp_clip    <= 4'($urandom);
+      mac_valid   <= 1'($urandom);
+      mac_data    <= $urandom;
+    end else begin
+      drive_line('0);
+      mac_valid <= mac_probe && mac_count > 0;
+      mac_data  <= mac_count > 0 ? mac_memory[0][31:0] : '0;
+    end
+  end
+
+  // Counts and frame numbers follow the core reset, as the register file does.
+  always @(negedge rst_core_n) begin
+    have_word0    = 1'b0;
+    valid_pairs   = 0;
+    invalid_pairs = 0;
+    foreach (frame_seen[l, k]) begin
+      frame_seen[l][k]   = 1'b0;
+      frame_number[l][k] = 4'h0;
+    end
+  end
+
+  // ==========================================================================
+  // Soft output checking
+  // ==========================================================================
+  bit     checker_armed  = 1'b0;
+  bit     in_core_reset  = 1'b0;
+  int     queue_position [STREAMS];
+  int     burst_word     [STREAMS];
+  int     burst_errors   [STREAMS];
+  int     block_length   [LANES];
+  int     block_carrier  [LANES];
+  int     bursts_judged  = 0;
+  int     words_seen     = 0;
+  longint errors_seen    = 0;
+  longint care_bits_seen = 0;
+
+  initial begin
+    foreach (queue_position[s]) begin
+      queue_position[s] = 0;
+      burst_word[s]     = 0;
+      burst_errors[s]   = 0;
+    end
+    foreach (block_length[l]) begin
+      block_length[l]  = 0;
+      block_carrier[l] = 0;
+    end
+  end
+
+  function automatic void judge_burst(input int stream, input int burst);
+    if (burst_errors[stream] > burst_limit[burst]) begin
+      fail($sformatf("burst %0d (lane %0d carrier %0d) has %0d sign errors, limit %0d",
+                     burst, burst_lane[burst], burst_carrier[burst], burst_errors[stream],
+                     burst_limit[burst]));
+    end
+    bursts_judged++;
+  endfunction
+
+  // After a core reset every stream restarts at its first burst that must
+  // complete and has not yet shown a word.
+  function automatic void resync_streams();
+    int burst;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (burst_word[s] > 0) begin
+        burst = stream_queue[s][queue_position[s]];
+        if (burst_must[burst]) begin
+          fail($sformatf("burst %0d cut by core reset after %0d of %0d words", burst,
+                         burst_word[s], burst_words[burst]));
+        end
+        judge_burst(s, burst);
+        queue_position[s]++;
+      end
+      while (queue_position[s] < stream_queue[s].size()
+             && !burst_must[stream_queue[s][queue_position[s]]]) queue_position[s]++;
+      burst_word[s]   = 0;
+      burst_errors[s] = 0;
+    end
+    foreach (block_length[l]) block_length[l] = 0;
+  endfunction
+
+  function automatic void check_word(input int lane);
+    int          carrier;
+    int          stream;
+    int          burst;
+    int          word;
+    bit          expect_last;
+    logic [31:0] entry;
+    logic [29:0] data;
+
+    carrier = int'(soft_carrier[2*lane +: 2]);
+    stream  = lane * CARRIERS + carrier;
+    data    = soft_data[30*lane +: 30];
+    words_seen++;
+
+    // block structure
+    if (block_length[lane] == 0) begin
+      block_carrier[lane] = carrier;
+    end else if (carrier != block_carrier[lane]) begin
+      fail($sformatf("lane %0d block of carrier %0d continues on carrier %0d", lane,
+                     block_carrier[lane], carrier));
+    end
+
+    // word against its burst
+    if (queue_position[stream] >= stream_queue[stream].size()) begin
+      fail($sformatf("extra word on lane %0d carrier %0d", lane, carrier));
+    end else begin
+      burst       = stream_queue[stream][queue_position[stream]];
+      word        = burst_word[stream];
+      entry       = expect_memory[burst_first[burst] + word];
+      expect_last = word == burst_words[burst] - 1;
+      if (block_length[lane] == 0 && word % BLOCK_WORDS != 0) begin
+        fail($sformatf("lane %0d block starts at word %0d of burst %0d", lane, word, burst));
+      end
+      burst_errors[stream] += sign_errors(data, entry[15:8], entry[7:0]);
+      errors_seen          += sign_errors(data, entry[15:8], entry[7:0]);
+      care_bits_seen       += $countones(entry[15:8]);
+      if (soft_last[lane] != expect_last) begin
+        fail($sformatf("soft_last %0b on word %0d of %0d of burst %0d", soft_last[lane], word,
+                       burst_words[burst], burst));
+      end
+      if (expect_last && !padding_clear(data, entry[15:8])) begin
+        fail($sformatf("padding of burst %0d is not zero", burst));
+      end
+      burst_word[stream]++;
+      if (soft_last[lane] || expect_last) begin
+        judge_burst(stream, burst);
+        queue_position[stream]++;
+        burst_word[stream]   = 0;
+        burst_errors[stream] = 0;
+      end
+    end
+
+    block_length[lane]++;
+    if (soft_last[lane] || block_length[lane] == BLOCK_WORDS) block_length[lane] = 0;
+  endfunction
+
+  always @(posedge clk_core) begin : output_checker
+    if (!rst_core_n) begin
+      checker_armed = 1'b1;
+      if (soft_valid !== '0) fail("soft_valid high during core reset");
+      if (mac_ready !== 1'b0) fail("mac_ready high during core reset");
+      if (!in_core_reset && stream_request) resync_streams();
+      in_core_reset = 1'b1;
+    end else begin
+      in_core_reset = 1'b0;
+      if (checker_armed) begin
+        if ($isunknown({soft_valid, soft_last, soft_carrier, mac_ready})) begin
+          fail("unknown control output after reset");
+        end
+        for (int l = 0; l < LANES; l++) begin
+          if (soft_valid[l]) check_word(l);
+          else if (block_length[l] != 0) begin
+            fail($sformatf("lane %0d block breaks off after %0d words", l, block_length[l]));
+            block_length[l] = 0;
+          end
+        end
+      end
+    end
+  end
+
+  function automatic bit outputs_complete();
+    for (int s = 0; s < STREAMS; s++) begin
+      if (burst_word[s] > 0) return 1'b0;
+      for (int p = queue_position[s]; p < stream_queue[s].size(); p++) begin
+        if (burst_must[stream_queue[s][p]]) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void check_outputs_complete();
+    int burst;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (burst_word[s] > 0) begin
+        burst = stream_queue[s][queue_position[s]];
+        if (burst_must[burst]) begin
+          fail($sformatf("burst %0d stopped after %0d of %0d words", burst, burst_word[s],
+                         burst_words[burst]));
+        end
+      end
+      for (int p = queue_position[s] + (burst_word[s] > 0 ? 1 : 0); p < stream_queue[s].size(); p++) begin
+        if (burst_must[stream_queue[s][p]]) fail($sformatf("burst %0d never delivered", stream_queue[s][p]));
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+  bit reg_armed = 1'b0;
+  int transfer_cycles = 48;
+
+  always @(posedge clk_reg) begin : reg_monitor
+    if (!rst_reg_n) begin
+      reg_armed = 1'b1;
+      if (reg_ack !== 1'b0) fail("reg_ack high during register reset");
+    end else if (reg_armed && $isunknown(reg_ack)) begin
+      fail("reg_ack unknown after reset");
+    end
+  end
+
+  // The host drives and samples on the falling edge of clk_reg, half a cycle
+  // clear of the port flops. A register reset abandons the transfer, as the
+  // host in that domain would.
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [15:0] value,
+                            output logic [15:0] read_value, output bit completed);
+    int waited;
+    completed  = 1'b0;
+    read_value = '0;
+    @(negedge clk_reg);
+    reg_addr  = address;
+    reg_we    = write;
+    reg_wdata = value;
+    reg_req   = 1'b1;
+
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      if (!rst_reg_n) begin
+        reg_req = 1'b0;
+        return;
+      end
+      waited++;
+      if (waited > ACK_TIMEOUT) begin
+        fail($sformatf("no reg_ack for address 0x%02h", address));
+        reg_req = 1'b0;
+        return;
+      end
+    end while (reg_ack !== 1'b1);
+    read_value = reg_rdata;
+    reg_req = 1'b0;
+
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      if (!rst_reg_n) return;
+      waited++;
+      if (waited > ACK_TIMEOUT) begin
+        fail($sformatf("reg_ack stays high after address 0x%02h", address));
+        return;
+      end
+    end while (reg_ack !== 1'b0);
+    completed = 1'b1;
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [15:0] value);
+    bit completed;
+    reg_access(1'b0, address, 16'h0000, value, completed);
+    if (!completed) fail($sformatf("read of 0x%02h did not complete", address));
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [15:0] value);
+    logic [15:0] unused;
+    bit completed;
+    reg_access(1'b1, address, value, unused, completed);
+    if (!completed) fail($sformatf("write of 0x%02h did not complete", address));
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [15:0] expected, input string what);
+    logic [15:0] value;
+    reg_read(address, value);
+    if (value !== expected) fail($sformatf("%s reads 0x%04h, expected 0x%04h", what, value, expected));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  event core_release;
+  event reg_release;
+
+  task automatic power_on_reset();
+    mac_probe  = 1'b1;
+    #(RESET_SKEW);
+    rst_core_n = 1'b0;
+    rst_reg_n  = 1'b0;
+    repeat (16) @(posedge clk_core);
+    mac_probe = 1'b0;
+    repeat (8) @(posedge clk_core);
+    #(RESET_SKEW);
+    rst_core_n = 1'b1;
+    rst_reg_n  = 1'b1;
+  endtask
+
+  // Both resets together at their minimum lengths, released apart.
+  task automatic both_resets();
+    fork
+      begin
+        rst_core_n = 1'b0;
+        repeat (CORE_RESET_MIN) @(posedge clk_core);
+        #(RESET_SKEW);
+        rst_core_n = 1'b1;
+      end
+      begin
+        rst_reg_n = 1'b0;
+        #(REG_RESET_NS);
+        rst_reg_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic random_start();
+    random_drive = 1'b1;
+    repeat (40) @(posedge clk_core);
+    random_drive = 1'b0;
+    @(posedge clk_core);
+    #(RESET_SKEW);
+    both_resets();
+  endtask
+
+  // Mid-stream resets at the cycles that run.hex gives, asserted between edges
+  task automatic stream_resets();
+    int first;
+    first = core_reset_len > 0 ? core_reset_cycle : reg_reset_cycle;
+    if (core_reset_len == 0 && reg_reset_len == 0) return;
+    do @(negedge clk_core); while (stream_cycle < first - 1);
+    @(posedge clk_core);
+    #(RESET_SKEW);
+    fork
+      if (core_reset_len > 0) begin
+        rst_core_n = 1'b0;
+        repeat (core_reset_len) @(posedge clk_core);
+        #(RESET_SKEW);
+        rst_core_n = 1'b1;
+        -> core_release;
+      end
+      if (reg_reset_len > 0) begin
+        if (core_reset_len > 0 && reg_reset_cycle != core_reset_cycle) begin
+          repeat (reg_reset_cycle - core_reset_cycle) @(posedge clk_core);
+          #(RESET_SKEW);
+        end
+        rst_reg_n = 1'b0;
+        repeat (reg_reset_len) @(posedge clk_core);
+        #(RESET_SKEW);
+        rst_reg_n = 1'b1;
+        -> reg_release;
+      end
+    join
+  endtask
+
+  // ==========================================================================
+  // Register sequences
+  // ==========================================================================
+  logic [15:0] scratch_value = 16'h0000;
+
+  task automatic measure_transfer();
+    realtime started;
+    started = $realtime;
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    transfer_cycles = int'(($realtime - started) / period_ns) + 1;
+  endtask
+
+  task automatic check_reset_values();
+    logic [15:0] value;
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_SCRATCH, 16'h0000, "SCRATCH after reset");
+    reg_expect(REG_STATUS, 16'h0000, "STATUS after reset");
+    reg_expect(REG_LATE_COUNT, 16'h0000, "LATE_COUNT after reset");
+    reg_expect(REG_INVALID_COUNT, 16'h0000, "INVALID_COUNT after reset");
+    reg_expect(REG_MU_AGGR, MU_AGGR_RESET, "MU_AGGR after reset");
+    reg_expect(REG_MU_RECON, MU_RECON_RESET, "MU_RECON after reset");
+    reg_expect(REG_MU_VICTIM, MU_VICTIM_RESET, "MU_VICTIM after reset");
+    reg_expect(REG_FRAME0, 16'h0000, "FRAME0 after reset");
+    reg_expect(REG_FRAME1, 16'h0000, "FRAME1 after reset");
+    reg_expect(REG_ACTIVE, 16'h0000, "ACTIVE after reset");
+
+    // writes to read-only and unlisted addresses
+    reg_write(REG_ID, 16'h1234);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_LATE_COUNT, 16'hFFFF);
+    reg_expect(REG_LATE_COUNT, 16'h0000, "LATE_COUNT after a write");
+    reg_write(8'h0B, 16'hFFFF);
+    reg_expect(8'h0B, 16'h0000, "unlisted address 0x0B");
+    reg_expect(8'hFF, 16'h0000, "unlisted address 0xFF");
+
+    // step sizes hold what is written, and go back before the first burst
+    reg_write(REG_MU_AGGR, 16'h0053 & MU_AGGR_FIELDS);
+    reg_write(REG_MU_RECON, 16'h0507 & MU_RECON_FIELDS);
+    reg_write(REG_MU_VICTIM, 16'h0749 & MU_VICTIM_FIELDS);
+    reg_expect(REG_MU_AGGR, 16'h0053, "MU_AGGR");
+    reg_expect(REG_MU_RECON, 16'h0507, "MU_RECON");
+    reg_expect(REG_MU_VICTIM, 16'h0749, "MU_VICTIM");
+    reg_write(REG_MU_AGGR, MU_AGGR_RESET);
+    reg_write(REG_MU_RECON, MU_RECON_RESET);
+    reg_write(REG_MU_VICTIM, MU_VICTIM_RESET);
+    reg_read(REG_MU_VICTIM, value);
+    if (value !== MU_VICTIM_RESET) fail("MU_VICTIM not restored");
+  endtask
+
+  // Accesses of every kind while both lanes stream
+  task automatic traffic_accesses();
+    logic [15:0] value;
+    logic [15:0] pattern;
+    logic [15:0] frame_before [LANES];
+    logic [15:0] late_before;
+    logic [15:0] invalid_before;
+    logic [15:0] status_before;
+    int round;
+
+    late_before    = 16'h0000;
+    invalid_before = 16'h0000;
+    status_before  = 16'h0000;
+    round = 0;
+    while (!stream_done) begin
+      pattern = 16'($urandom);
+      reg_write(REG_SCRATCH, pattern);
+      reg_expect(REG_SCRATCH, pattern, "SCRATCH during traffic");
+      reg_expect(REG_ID, ID_VALUE, "ID during traffic");
+
+      for (int l = 0; l < LANES; l++) begin
+        frame_before[l] = frame_register(l);
+        reg_read(l == 0 ? REG_FRAME0 : REG_FRAME1, value);
+        if (value !== frame_before[l] && value !== frame_register(l)) begin
+          fail($sformatf("FRAME%0d reads 0x%04h, expected 0x%04h", l, value, frame_register(l)));
+        end
+      end
+
+      reg_read(REG_LATE_COUNT, value);
+      if (value < late_before) fail("LATE_COUNT went down");
+      late_before = value;
+      reg_read(REG_INVALID_COUNT, value);
+      if (value < invalid_before) fail("INVALID_COUNT went down");
+      invalid_before = value;
+      reg_read(REG_STATUS, value);
+      if ((value & status_before) != status_before) fail("STATUS bit cleared without a write");
+      status_before = value;
+
+      case (round % 3)
+        0: begin
+          reg_expect(REG_MU_AGGR, MU_AGGR_RESET, "MU_AGGR during traffic");
+          reg_write(REG_MU_AGGR, MU_AGGR_RESET);
+        end
+        1: begin
+          reg_expect(REG_MU_RECON, MU_RECON_RESET, "MU_RECON during traffic");
+          reg_write(REG_MU_RECON, MU_RECON_RESET);
+        end
+        default: begin
+          reg_expect(REG_MU_VICTIM, MU_VICTIM_RESET, "MU_VICTIM during traffic");
+          reg_write(REG_MU_VICTIM, MU_VICTIM_RESET);
+        end
+      endcase
+      repeat ($urandom_range(0, 12)) @(posedge clk_reg);
+      round++;
+    end
+    $display("register rounds during traffic: %0d", round);
+  endtask
+
+  // Counts after the stream, when every descriptor has been used or dropped
+  task automatic check_counts(input bit with_late);
+    logic [15:0] value;
+    logic [15:0] status;
+    int late;
+    late = valid_pairs - burst_count;
+    reg_expect(REG_INVALID_COUNT, 16'(invalid_pairs), "INVALID_COUNT");
+    if (!with_late) return;
+    reg_expect(REG_LATE_COUNT, 16'(late), "LATE_COUNT");
+    status = {14'd0, invalid_pairs > 0, late > 0};
+    reg_expect(REG_STATUS, status, "STATUS");
+    reg_write(REG_STATUS, 16'h0000);
+    reg_expect(REG_STATUS, status, "STATUS after writing zero");
+    reg_write(REG_STATUS, 16'h0001);
+    reg_expect(REG_STATUS, status & 16'h0002, "STATUS after clearing bit 0");
+    reg_write(REG_STATUS, 16'h0002);
+    reg_expect(REG_STATUS, 16'h0000, "STATUS after clearing bit 1");
+    reg_read(REG_LATE_COUNT, value);
+    if (value !== 16'(late)) fail("LATE_COUNT changed by clearing STATUS");
+    $display("descriptors: %0d valid, %0d invalid, %0d late", valid_pairs, invalid_pairs, late);
+  endtask
+
+  // Register reset in each core cycle of a write transfer, during traffic.
+  // SCRATCH must then hold the old or the new value, never a mix.
+  task automatic reg_reset_sweep();
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    logic [15:0] value;
+    bit completed;
+    for (int offset = 0; offset <= transfer_cycles + 4; offset++) begin
+      old_value = scratch_value;
+      new_value = ~old_value;
+      fork
+        reg_access(1'b1, REG_SCRATCH, new_value, value, completed);
+        begin
+          @(negedge clk_reg);
+          repeat (offset) @(posedge clk_core);
+          #(RESET_SKEW);
+          rst_reg_n = 1'b0;
+          #(REG_RESET_NS);
+          rst_reg_n = 1'b1;
+        end
+      join
+      reg_read(REG_SCRATCH, value);
+      if (value !== old_value && value !== new_value) begin
+        fail($sformatf("register reset at offset %0d leaves SCRATCH 0x%04h, not 0x%04h or 0x%04h",
+                       offset, value, old_value, new_value));
+      end
+      scratch_value = value;
+      reg_expect(REG_ID, ID_VALUE, "ID after register reset");
+    end
+  endtask
+
+  // Core reset in each core cycle of a transfer, after the stream. A transfer
+  // always completes, with its result from before or after the reset.
+  task automatic core_reset_sweep();
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    logic [15:0] value;
+    logic [15:0] after;
+    bit completed;
+    bit write;
+    for (int offset = 0; offset <= transfer_cycles + 4; offset++) begin
+      old_value = 16'h1DE7 ^ 16'(offset * 16'h0101);
+      new_value = ~old_value;
+      write     = offset % 2 == 0;
+      reg_write(REG_SCRATCH, old_value);
+      fork
+        reg_access(write, REG_SCRATCH, new_value, value, completed);
+        begin
+          @(negedge clk_reg);
+          repeat (offset) @(posedge clk_core);
+          #(RESET_SKEW);
+          rst_core_n = 1'b0;
+          repeat (CORE_RESET_MIN) @(posedge clk_core);
+          #(RESET_SKEW);
+          rst_core_n = 1'b1;
+        end
+      join
+      if (!completed) fail($sformatf("transfer lost to a core reset at offset %0d", offset));
+      if (write) begin
+        reg_read(REG_SCRATCH, after);
+        if (after !== 16'h0000 && after !== new_value) begin
+          fail($sformatf("core reset at offset %0d leaves SCRATCH 0x%04h after a write", offset, after));
+        end
+      end else if (value !== old_value && value !== 16'h0000) begin
+        fail($sformatf("core reset at offset %0d gives read data 0x%04h", offset, value));
+      end
+    end
+  endtask
+
+  // Both resets in each core cycle of a write transfer, after the stream
+  task automatic both_reset_sweep();
+    logic [15:0] value;
+    bit completed;
+    for (int offset = 0; offset <= transfer_cycles + 4; offset++) begin
+      reg_write(REG_SCRATCH, 16'h6B2D ^ 16'(offset));
+      fork
+        reg_access(1'b1, REG_SCRATCH, 16'h94D2, value, completed);
+        begin
+          @(negedge clk_reg);
+          repeat (offset) @(posedge clk_core);
+          #(RESET_SKEW);
+          both_resets();
+        end
+      join
+      reg_expect(REG_ID, ID_VALUE, "ID after both resets");
+      reg_expect(REG_SCRATCH, 16'h0000, $sformatf("SCRATCH after both resets at offset %0d", offset));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run sequence
+  // ==========================================================================
+  realtime watchdog_ns = 0.0;
+
+  initial begin : watchdog
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  initial begin : main
+    int drain;
+    real throughput;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
+    load_case();
+    watchdog_ns = real'(total_cycles + 60000) * period_ns;
+    $display("run %s: %0d cycles, %0d MAC words, %0d bursts, %0d words", test_name, total_cycles,
+             mac_count, burst_count, expect_count);
+
+    // reset and idle state
+    if (test_name == "reset_both") random_start();
+    else power_on_reset();
+    repeat (12) @(posedge clk_core);
+    if (mac_ready !== 1'b1) fail("mac_ready low after reset with every queue empty");
+    if (soft_valid !== '0) fail("soft_valid high before the stream");
+    measure_transfer();
+    if (test_name == "regs") check_reset_values();
+    if (test_name == "reset_core" || test_name == "reset_reg") begin
+      scratch_value = 16'h3C5A;
+      reg_write(REG_SCRATCH, scratch_value);
+    end
+
+    // stream
+    @(negedge clk_core);
+    stream_request = 1'b1;
+    fork
+      stream_resets();
+    join_none
+
+    case (test_name)
+      "regs": traffic_accesses();
+      "reset_core": begin
+        @(core_release);
+        reg_expect(REG_SCRATCH, 16'h0000, "SCRATCH first after core reset");
+        reg_expect(REG_ID, ID_VALUE, "ID after core reset");
+      end
+      "reset_reg": begin
+        @(reg_release);
+        reg_expect(REG_ID, ID_VALUE, "ID first after register reset");
+        reg_expect(REG_SCRATCH, scratch_value, "SCRATCH after register reset");
+        reg_reset_sweep();
+      end
+      "reset_both": begin
+        @(reg_release);
+        reg_expect(REG_ID, ID_VALUE, "ID first after both resets");
+        reg_expect(REG_SCRATCH, 16'h0000, "SCRATCH after both resets");
+      end
+      default: ;
+    endcase
+
+    // drain
+    wait (stream_done);
+    drain = 0;
+    while (!outputs_complete() && drain < DRAIN_GRACE) begin
+      @(posedge clk_core);
+      drain++;
+    end
+    if (drain > 0) $display("outputs complete %0d cycles after the stream", drain);
+    repeat (64) @(posedge clk_core);
+    check_outputs_complete();
+    if (mac_index != mac_count) fail($sformatf("%0d of %0d MAC words accepted", mac_index, mac_count));
+
+    // state after the stream
+    reg_expect(REG_ACTIVE, 16'h0000, "ACTIVE after the stream");
+    reg_expect(REG_FRAME0, frame_register(0), "FRAME0 after the stream");
+    reg_expect(REG_FRAME1, frame_register(1), "FRAME1 after the stream");
+    check_counts(core_reset_len == 0);
+    if (test_name == "reset_core") core_reset_sweep();
+    if (test_name == "reset_both") both_reset_sweep();
+    if (test_name == "mac" && !mac_stalled) $display("note: the MAC link never held a word");
+
+    // summary
+    if (test_name == "workload") begin
+      throughput = real'(symbols_in) * 1000.0 / (real'(last_valid - first_valid + 1) * period_ns);
+      $display("FIGURE throughput_msym_s %0.3f", throughput);
+    end
+    $display("%0d bursts judged, %0d words, %0d sign errors in %0d bits", bursts_judged, words_seen,
+             errors_seen, care_bits_seen);
+    finish_run();
+  end
+
+endmodule
