@@ -11,6 +11,9 @@ rtl/cci_acq_divider.sv
 rtl/cci_acquire.sv
 rtl/cci_lane_input.sv
 rtl/cci_burst_buffer.sv
+rtl/cci_demod_compress.sv
+rtl/cci_demod_ffe.sv
+rtl/cci_demod_sincos.sv
 rtl/cci_aggr_demod.sv
 rtl/cci_recon.sv
 rtl/cci_soft_demap.sv
