@@ -1,0 +1,51 @@
+# ============================================================================
+# synth.tcl : gate-level synthesis of the cci block
+# ============================================================================
+set_thread_count $::env(SYNTH_THREADS)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# The standard cells come first because the first library sets the units.
+read_liberty $::env(SLOW_LIB)
+foreach lib $::env(SRAM_SLOW_LIBS) {
+  read_liberty $lib
+}
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+
+set_dont_use $::env(DONT_USE)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
+
+# Registers keep their names and are never merged or inverted, so the
+# register-level comparison with the RTL can pair every flop.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FUNC)
+
+# Synthesis margin: the estimate read 0.7 ns better than placed timing with
+# scan flops and derates in, so the core clock is built with that much more
+# setup uncertainty. Reports below still time against it.
+set_clock_uncertainty -setup [expr {0.20 + $::env(SYNTH_MARGIN)}] [get_clocks clk_core]
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synthesize -stages $::env(SYNTH_STAGES)
+
+report_results
+report_results            > $::env(SYNTH_REPORT)
+report_cell_usage -flat  >> $::env(SYNTH_REPORT)
+report_checks -path_count 20 > $::env(SYNTH_PATHS)
+
+write_netlist $::env(SYNTH_NETLIST)
