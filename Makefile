@@ -1,0 +1,114 @@
+# ============================================================================
+# Makefile : build, layout and checks of the cci block
+# ============================================================================
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+include tools/tools.mk
+
+PYTHON ?= python3
+
+STAMPS := $(BUILD_DIR)/stamps
+LOGS   := $(BUILD_DIR)/logs
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# Each stage depends on a stamp holding the hash of its own inputs, files and
+# settings alike. A stamp is rewritten only when the hash changes, so a stage
+# whose inputs are unchanged is skipped even if their files were touched.
+define stamp
+$(shell mkdir -p $(STAMPS) && \
+  { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-64 > $(STAMPS)/$(1).new && \
+  { cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sum || mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; } ; \
+  rm -f $(STAMPS)/$(1).new)
+endef
+
+SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FUNC) $(SDC_COMMON) tools/synth.tcl
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/read_design.tcl
+SCAN_INPUTS      := flow/scan.tcl flow/read_design.tcl
+PDN_INPUTS       := flow/pdn.tcl flow/read_design.tcl
+PLACE_INPUTS     := flow/place.tcl flow/read_design.tcl flow/report.tcl $(SDC_FUNC) $(SDC_COMMON)
+
+$(call stamp,synth,$(SYNTH_INPUTS),$(TOP) $(SYNTH_MARGIN) $(DONT_USE) $(SLOW_LIB) $(SRAM_SLOW_LIBS))
+$(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(STRIP_SHARE) \
+  $(KEEPOUT_SIZE) $(KEEPOUT_LAYERS) $(KEEPOUT_GAP) $(CHANNEL_WIDTH) $(BACK_GAP) $(COLUMN_GAP) \
+  $(MACRO_HALO) $(NORTH_BAND) $(WEST_PIN_LOW) $(WEST_PIN_HIGH) $(NORTH_PIN_LEFT) $(NORTH_PIN_RIGHT) \
+  $(SOUTH_PIN_LEFT) $(SOUTH_PIN_RIGHT) $(EAST_PIN_PITCH) $(EAST_PIN_GAP) $(SIDE_LAYER) $(END_LAYER) \
+  $(SIGNAL_LAYERS))
+$(call stamp,scan,$(SCAN_INPUTS),$(SCAN_ENABLE) $(SCAN_PAIRS))
+$(call stamp,pdn,$(PDN_INPUTS),$(RAIL_WIDTH) $(TM1_WIDTH) $(TM1_PITCH) $(TM1_OFFSET) $(M5_WIDTH) \
+  $(M5_PITCH) $(M5_OFFSET))
+$(call stamp,place,$(PLACE_INPUTS),$(LAYOUT_DONT_USE) $(PLACE_DENSITY) $(TIMING_DRIVEN) $(TIE_HIGH) $(TIE_LOW) \
+  $(SLEW_MARGIN) $(CAP_MARGIN) $(PATH_COUNT) $(SETUP_MARGIN))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: all synth floorplan scan pdn place image bench early check-floorplan \
+        check-floorplan-bad ci clean
+
+all: place image check-floorplan
+
+synth:     $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+scan:      $(BUILD_DIR)/scan.odb
+pdn:       $(BUILD_DIR)/pdn.odb
+place:     $(BUILD_DIR)/place.def
+image:     $(BUILD_DIR)/place.png
+
+# ---- synthesis -------------------------------------------------------------
+$(BUILD_DIR)/synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(LOGS)
+	SYNTH_STAGES=$(BUILD_DIR)/synth_stages \
+	SYNTH_REPORT=$(BUILD_DIR)/synth.rpt \
+	SYNTH_PATHS=$(BUILD_DIR)/synth_paths.rpt \
+	SYNTH_NETLIST=$@ \
+	$(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(BUILD_DIR)/synth.rpt
+
+# ---- layout stages ---------------------------------------------------------
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(STAMPS)/floorplan.sum
+	$(PNR) -log $(LOGS)/floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 $(LOGS)/floorplan.log; exit 1; }
+
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/floorplan.odb $(STAMPS)/scan.sum
+	$(PNR) -log $(LOGS)/scan.log flow/scan.tcl > /dev/null || { tail -20 $(LOGS)/scan.log; exit 1; }
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/scan.odb $(STAMPS)/pdn.sum
+	$(PNR) -log $(LOGS)/pdn.log flow/pdn.tcl > /dev/null || { tail -20 $(LOGS)/pdn.log; exit 1; }
+
+$(BUILD_DIR)/place.def: $(BUILD_DIR)/pdn.odb $(STAMPS)/place.sum
+	$(PNR) -log $(LOGS)/place.log flow/place.tcl > /dev/null || { tail -20 $(LOGS)/place.log; exit 1; }
+	@cat $(BUILD_DIR)/place_summary.rpt
+
+$(BUILD_DIR)/place.png: $(BUILD_DIR)/place.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -log $(LOGS)/image.log flow/image.tcl > /dev/null
+
+# ---- checks ----------------------------------------------------------------
+check-floorplan: $(BUILD_DIR)/place.def
+	$(PYTHON) scripts/check_floorplan.py --stage place --def $<
+
+# The check must reject a floorplan with planted faults, for the right reasons.
+BAD_CASE := tests/cases/floorplan_bad
+
+check-floorplan-bad:
+	@mkdir -p $(BUILD_DIR)/floorplan_bad
+	$(PYTHON) $(BAD_CASE)/make_bad.py $(BUILD_DIR)/floorplan_bad/bad.def
+	! $(PYTHON) scripts/check_floorplan.py --stage place --def $(BUILD_DIR)/floorplan_bad/bad.def
+	$(PYTHON) scripts/check_floorplan.py --stage place --def $(BUILD_DIR)/floorplan_bad/bad.def \
+	    --expect-faults $(BAD_CASE)/faults.txt
+
+bench:
+	rm -rf build/signoff_bench
+	$(SIGNOFF) run signoff/cci.toml --only lock,design,bench --out build/signoff_bench
+
+early: $(BUILD_DIR)/place.def
+	rm -rf build/signoff_early
+	$(SIGNOFF) run signoff/cci.toml --early $< --out build/signoff_early
+
+ci: bench check-floorplan-bad synth place check-floorplan early
+
+clean:
+	rm -rf $(BUILD_DIR)

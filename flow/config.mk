@@ -1,0 +1,121 @@
+# ============================================================================
+# config.mk : flow settings of the cci block by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN      = cci
+export TOP         = cci_top
+export BUILD_DIR   = build/cci
+
+export RTL_FILES   = rtl/cci_pkg.sv $(sort $(filter-out rtl/cci_pkg.sv,$(wildcard rtl/*.sv)))
+export SDC_FUNC    = constraints/cci_func.sdc
+export SDC_SHIFT   = constraints/cci_shift.sdc
+export SDC_COMMON  = constraints/cci_common.sdc
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+export PLATFORM_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR       = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_2P        = RM_IHPSG13_2P_256x32_c2_bm_bist
+export SRAM_1P        = RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export TECH_LEF       = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF       = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SRAM_LEFS      = $(SRAM_DIR)/lef/$(SRAM_2P).lef $(SRAM_DIR)/lef/$(SRAM_1P).lef
+
+export SLOW_LIB       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SRAM_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
+
+export RC_TCL         = $(PLATFORM_DIR)/setRC.tcl
+export SITE           = CoreSite
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# Scan flops are kept out so that every register maps to a plain flop with
+# reset, which the scan stage swaps for its scan twin after the floorplan.
+export DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+                  sg13g2_sdf* sg13g2_dl* sg13g2_antennanp sg13g2_fill_* \
+                  sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*
+
+# Extra setup uncertainty on clk_core during synthesis only (ns)
+export SYNTH_MARGIN = 0.7
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline holds the measured cell area after scan swap and repair at
+# 60% of the core less macros and keep-out, at 1.6:1.
+export DIE_WIDTH       = 3974
+export DIE_HEIGHT      = 2495
+export CORE_MARGIN     = 15
+export STRIP_SHARE     = 0.06
+
+export KEEPOUT_SIZE    = 300
+export KEEPOUT_LAYERS  = Metal1 Metal2 Metal3 Metal4
+export KEEPOUT_GAP     = 5
+
+export CHANNEL_WIDTH   = 60
+export BACK_GAP        = 10
+export COLUMN_GAP      = 20
+export MACRO_HALO      = 2
+
+export NORTH_BAND      = 144
+
+export WEST_PIN_LOW    = 320
+export WEST_PIN_HIGH   = 2304
+export NORTH_PIN_LEFT  = 2486
+export NORTH_PIN_RIGHT = 3866
+export SOUTH_PIN_LEFT  = 1750
+export SOUTH_PIN_RIGHT = 2140
+export EAST_PIN_PITCH  = 4
+export EAST_PIN_GAP    = 8
+export SIDE_LAYER      = Metal3
+export END_LAYER       = Metal2
+
+export SIGNAL_LAYERS   = Metal2-Metal5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+export RAIL_WIDTH      = 0.44
+export TM1_WIDTH       = 2.2
+export TM1_PITCH       = 75.6
+export TM1_OFFSET      = 13.6
+export M5_WIDTH        = 2.0
+export M5_PITCH        = 20.0
+export M5_OFFSET       = 5.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+export SCAN_ENABLE     = scan_en
+export SCAN_PAIRS      = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+                         sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Layout may size scan flops and use delay cells, which synthesis may not.
+export LAYOUT_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+                         sg13g2_sdfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp sg13g2_fill_* \
+                         sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*
+export PLACE_DENSITY   = 0.70
+export TIMING_DRIVEN   = 1
+export TIE_HIGH        = sg13g2_tiehi/L_HI
+export TIE_LOW         = sg13g2_tielo/L_LO
+export SLEW_MARGIN     = 20
+export CAP_MARGIN      = 20
+export PATH_COUNT      = 20
+export SETUP_MARGIN    = 0.05
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets of the check
+# ----------------------------------------------------------------------------
+export TARGET_UTILIZATION = 60
+export TARGET_ASPECT      = 1.6
+export SCAN_CHAINS        = 16

@@ -1,0 +1,188 @@
+# ============================================================================
+# place.tcl : global and detailed placement of cci
+# ============================================================================
+source flow/read_design.tcl
+read_db $::env(BUILD_DIR)/pdn.odb
+read_sdc $::env(SDC_FUNC)
+source $::env(RC_TCL)
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set_dont_use $::env(LAYOUT_DONT_USE)
+
+# ----------------------------------------------------------------------------
+# Anchored registers
+# ----------------------------------------------------------------------------
+# Registers at the ports and the SRAM read registers have no logic on their
+# critical side, so the placer pulls them toward their many loads and leaves
+# the pin-to-flop wire unbuffered. They are anchored at their pins for global
+# placement and released for legalization.
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
+set core     [$block getCoreArea]
+set row_dbu  [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo     [expr {round($::env(MACRO_HALO) * $dbu)}]
+set anchored {}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                              [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+proc blocked {x y width} {
+  global macro_boxes row_dbu
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $row_dbu > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Puts a register at the free spot nearest to x y, searching along the edge.
+proc anchor {inst x y along} {
+  global core row_dbu anchored
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - $row_dbu))}]
+  for {set step 0} {$step < 400} {incr step} {
+    foreach sign {1 -1} {
+      set offset [expr {$sign * $step * $row_dbu}]
+      set try_x [expr {$along eq "y" ? $x : $x + $offset}]
+      set try_y [expr {$along eq "y" ? $y + $offset : $y}]
+      if {$try_x < [$core xMin] || $try_x + $width > [$core xMax]
+          || $try_y < [$core yMin] || $try_y + $row_dbu > [$core yMax]} {
+        continue
+      }
+      if {![blocked $try_x $try_y $width]} {
+        $inst setLocation $try_x $try_y
+        $inst setPlacementStatus LOCKED
+        lappend anchored $inst
+        return
+      }
+    }
+  }
+  error "place: no free spot for [$inst getName]"
+}
+
+proc registers_on {net pins} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] in $pins} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Port registers. The reset synchronizers stay free, because their output
+# drives every clear pin and belongs in the middle of the die.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set registers [registers_on $net {D Q}]
+  if {[llength $registers] == 0 || [llength $registers] > 4} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach inst $registers {
+    if {$x <= [$core xMin]} {
+      anchor $inst [$core xMin] $y y
+    } elseif {$x >= [$core xMax]} {
+      anchor $inst [$core xMax] $y y
+    } elseif {$y <= [$core yMin]} {
+      anchor $inst $x [$core yMin] x
+    } else {
+      anchor $inst $x [$core yMax] x
+    }
+  }
+}
+
+# SRAM read registers, on the pin edge of their macro
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box    [$inst getBBox]
+  set pins_up [expr {[$inst getOrient] eq "MX"}]
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    set net  [$iterm getNet]
+    if {![string match *_DOUT* $name] || $net eq "NULL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {$pins_up} {
+      set y [expr {[$box yMax] + 2 * $halo}]
+    } else {
+      set y [expr {[$box yMin] - 2 * $halo - $row_dbu}]
+    }
+    foreach register [registers_on $net {D}] {
+      anchor $register [expr {$x - [[$register getMaster] getWidth] / 2}] $y y
+    }
+  }
+}
+puts "place: [llength $anchored] registers anchored"
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+# Timing-driven placement weights nets only. Its own buffering strung chains
+# of dozens of buffers on the reset net, which repair_design then could not
+# undo, so the netlist is left to repair_design.
+if {$::env(TIMING_DRIVEN)} {
+  global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
+} else {
+  global_placement -density $::env(PLACE_DENSITY)
+}
+
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Ports, ties and electrical repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+
+buffer_ports -inputs -outputs
+repair_tie_fanout $::env(TIE_HIGH)
+repair_tie_fanout $::env(TIE_LOW)
+# No wire length limit is given: a limit under the buffers' critical length
+# strung repeaters along the reset tree, whose recovery paths then failed.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+write_db  $::env(BUILD_DIR)/place.odb
+write_def $::env(BUILD_DIR)/place.def
+
+set report_stage place
+source flow/report.tcl
