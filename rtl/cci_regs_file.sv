@@ -61,7 +61,7 @@ module cci_regs_file #(
     if (!rst_n) begin
       scratch           <= 16'h0000;
       mu_aggr           <= 8'h86;
-      mu_recon_preamble <= 4'h2;
+      mu_recon_preamble <= 4'h3;
       mu_recon_data     <= 4'hC;
       mu_victim         <= 12'hB33;
     end else begin

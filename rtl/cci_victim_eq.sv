@@ -36,6 +36,7 @@ module cci_victim_eq
     logic [5:0]          index;
     logic [3:0]          mu_ffe;
     logic [3:0]          mu_dfe;
+    logic [2:0]          sector;
     logic [FFE_TAPS-1:0] negative_i;
     logic [FFE_TAPS-1:0] negative_q;
   } slot_t;
@@ -80,6 +81,16 @@ module cci_victim_eq
       return -12'sd2048;
     end
     return value[11:0];
+  endfunction
+
+  function automatic logic signed [9:0] sat10(input logic signed [11:0] value);
+    if (value > 12'sd511) begin
+      return 10'sd511;
+    end
+    if (value < -12'sd512) begin
+      return -10'sd512;
+    end
+    return value[9:0];
   endfunction
 
   function automatic logic signed [15:0] sat16(input logic signed [24:0] value);
@@ -376,7 +387,7 @@ module cci_victim_eq
   // Entry 0 belongs to the carrier in the product stage. A burst start
   // loads entry 1, behind the current slot, which still decides the
   // previous burst's last symbol with that burst's taps. Updates land on
-  // entry 3, six cycles after the products of their slot.
+  // entry 0, seven cycles after the products of their slot.
   logic signed [15:0] ffe_i [CARRIERS][FFE_TAPS];
   logic signed [15:0] ffe_q [CARRIERS][FFE_TAPS];
   logic signed [15:0] dfe_i [CARRIERS][DFE_TAPS];
@@ -385,6 +396,17 @@ module cci_victim_eq
   logic signed [15:0] ffe_next_q [FFE_TAPS];
   logic signed [15:0] dfe_next_i [DFE_TAPS];
   logic signed [15:0] dfe_next_q [DFE_TAPS];
+  logic               start_delayed;
+
+  // Feedback products read entry 1 one cycle after the slot, so the
+  // feedback taps are cleared one entry later than the FFE taps.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_delayed <= 1'b0;
+    end else begin
+      start_delayed <= start;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -409,25 +431,25 @@ module cci_victim_eq
         end
         ffe_i[2][k] <= ffe_i[1][k];
         ffe_q[2][k] <= ffe_q[1][k];
-        ffe_i[3][k] <= ffe_next_i[k];
-        ffe_q[3][k] <= ffe_next_q[k];
-        ffe_i[0][k] <= ffe_i[3][k];
-        ffe_q[0][k] <= ffe_q[3][k];
+        ffe_i[3][k] <= ffe_i[2][k];
+        ffe_q[3][k] <= ffe_q[2][k];
+        ffe_i[0][k] <= ffe_next_i[k];
+        ffe_q[0][k] <= ffe_next_q[k];
       end
       for (int k = 0; k < DFE_TAPS; k++) begin
-        if (start) begin
-          dfe_i[1][k] <= '0;
-          dfe_q[1][k] <= '0;
+        dfe_i[1][k] <= dfe_i[0][k];
+        dfe_q[1][k] <= dfe_q[0][k];
+        if (start_delayed) begin
+          dfe_i[2][k] <= '0;
+          dfe_q[2][k] <= '0;
         end else begin
-          dfe_i[1][k] <= dfe_i[0][k];
-          dfe_q[1][k] <= dfe_q[0][k];
+          dfe_i[2][k] <= dfe_i[1][k];
+          dfe_q[2][k] <= dfe_q[1][k];
         end
-        dfe_i[2][k] <= dfe_i[1][k];
-        dfe_q[2][k] <= dfe_q[1][k];
-        dfe_i[3][k] <= dfe_next_i[k];
-        dfe_q[3][k] <= dfe_next_q[k];
-        dfe_i[0][k] <= dfe_i[3][k];
-        dfe_q[0][k] <= dfe_q[3][k];
+        dfe_i[3][k] <= dfe_i[2][k];
+        dfe_q[3][k] <= dfe_q[2][k];
+        dfe_i[0][k] <= dfe_next_i[k];
+        dfe_q[0][k] <= dfe_next_q[k];
       end
     end
   end
@@ -435,9 +457,9 @@ module cci_victim_eq
   // ==========================================================================
   // Decision history
   // ==========================================================================
-  // Entry 0 is the carrier's newest decision. The product stage reads
-  // entries 0 to 3 and the gradient stage, after the next write, entries
-  // 1 to 4.
+  // Entry 0 is the carrier's newest decision. The feedback product stage
+  // reads entries 0 to 3 and the gradient stage, after the next write,
+  // entries 1 to 4.
   logic signed [3:0] hist_i [CARRIERS][DFE_TAPS+1];
   logic signed [3:0] hist_q [CARRIERS][DFE_TAPS+1];
   logic [1:0]        hist_code [CARRIERS][DFE_TAPS+1];
@@ -462,6 +484,30 @@ module cci_victim_eq
   assign decided_n  = prev_n[slot];
   assign decided_mu = ctx_mu[slot];
 
+  // ==========================================================================
+  // Carrier phase
+  // ==========================================================================
+  // The first two symbols of a burst read phase 0, because the phase of the
+  // carrier's previous burst is still in the register until the first
+  // symbol's own update lands.
+  logic [15:0]       carrier_phase [CARRIERS];
+  logic signed [7:0] carrier_freq [CARRIERS];
+  logic [15:0]       phase_now;
+  logic [15:0]       phase_rounded;
+  logic signed [11:0] derotate_cos;
+  logic signed [11:0] derotate_sin;
+
+  assign phase_now     = (decided_n < 12'd2) ? 16'd0 : carrier_phase[slot];
+  assign phase_rounded = phase_now + 16'h1000;
+
+  cci_demod_sincos u_sincos (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .phase (phase_now),
+    .cos   (derotate_cos),
+    .sin   (derotate_sin)
+  );
+
   always_comb begin
     for (int k = 0; k < FFE_TAPS; k++) begin
       top_i[k] = ffe_i[0][k][15:4];
@@ -483,6 +529,7 @@ module cci_victim_eq
     s1_next.index      = decided_n[5:0];
     s1_next.mu_ffe     = (decided_n < 12'd64) ? decided_mu[3:0] : decided_mu[7:4];
     s1_next.mu_dfe     = decided_mu[11:8];
+    s1_next.sector     = phase_rounded[15:13];
     for (int k = 0; k < FFE_TAPS; k++) begin
       s1_next.negative_i[k] = z_i[k][9];
       s1_next.negative_q[k] = z_q[k][9];
@@ -510,9 +557,9 @@ module cci_victim_eq
                     + top_i[2*g+1] * z_q[2*g+1] + top_q[2*g+1] * z_i[2*g+1];
       end
       for (int k = 0; k < DFE_TAPS; k++) begin
-        dfe_re[k]   <= dfe_i[0][k] * hist_i[slot][k] - dfe_q[0][k] * hist_q[slot][k];
-        dfe_im[k]   <= dfe_i[0][k] * hist_q[slot][k] + dfe_q[0][k] * hist_i[slot][k];
-        dfe_code[k] <= hist_code[slot][k];
+        dfe_re[k]   <= dfe_i[1][k] * hist_i[s1.carrier][k] - dfe_q[1][k] * hist_q[s1.carrier][k];
+        dfe_im[k]   <= dfe_i[1][k] * hist_q[s1.carrier][k] + dfe_q[1][k] * hist_i[s1.carrier][k];
+        dfe_code[k] <= hist_code[s1.carrier][k];
       end
     end
   end
@@ -522,8 +569,8 @@ module cci_victim_eq
   // ==========================================================================
   slot_t              s2;
   logic [1:0]         s2_known;
-  logic signed [11:0] ffe_out_i;
-  logic signed [11:0] ffe_out_q;
+  logic signed [9:0]  ffe_out_i;
+  logic signed [9:0]  ffe_out_q;
   logic signed [19:0] feedback_i;
   logic signed [19:0] feedback_q;
   logic signed [30:0] dfe_sum_i;
@@ -557,13 +604,46 @@ module cci_victim_eq
       s2_known   <= '0;
       ffe_out_i  <= '0;
       ffe_out_q  <= '0;
-      feedback_i <= '0;
-      feedback_q <= '0;
     end else begin
       s2         <= s1;
       s2_known   <= cci_preamble(s1.psel, {1'b0, s1.index});
-      ffe_out_i  <= sat12(ffe_sum_i[25:5]);
-      ffe_out_q  <= sat12(ffe_sum_q[25:5]);
+      ffe_out_i  <= sat10(sat12(ffe_sum_i[25:5]));
+      ffe_out_q  <= sat10(sat12(ffe_sum_q[25:5]));
+    end
+  end
+
+  // ==========================================================================
+  // Derotation
+  // ==========================================================================
+  slot_t              sr;
+  logic [1:0]         sr_known;
+  logic signed [9:0]  rotate_cos;
+  logic signed [9:0]  rotate_sin;
+  logic signed [19:0] product_ic;
+  logic signed [19:0] product_qs;
+  logic signed [19:0] product_qc;
+  logic signed [19:0] product_is;
+
+  assign rotate_cos = derotate_cos[11:2];
+  assign rotate_sin = derotate_sin[11:2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sr         <= '0;
+      sr_known   <= '0;
+      product_ic <= '0;
+      product_qs <= '0;
+      product_qc <= '0;
+      product_is <= '0;
+      feedback_i <= '0;
+      feedback_q <= '0;
+    end else begin
+      sr         <= s2;
+      sr_known   <= s2_known;
+      product_ic <= ffe_out_i * rotate_cos;
+      product_qs <= ffe_out_q * rotate_sin;
+      product_qc <= ffe_out_q * rotate_cos;
+      product_is <= ffe_out_i * rotate_sin;
       feedback_i <= dfe_sum_i[30:11];
       feedback_q <= dfe_sum_q[30:11];
     end
@@ -578,9 +658,13 @@ module cci_victim_eq
   logic signed [11:0] eq_q;
   logic signed [14:0] raw_i;
   logic signed [14:0] raw_q;
+  logic signed [20:0] rotated_i;
+  logic signed [20:0] rotated_q;
 
-  assign raw_i = 15'(ffe_out_i) - 15'(sat14(feedback_i));
-  assign raw_q = 15'(ffe_out_q) - 15'(sat14(feedback_q));
+  assign rotated_i = 21'(product_ic) + 21'(product_qs);
+  assign rotated_q = 21'(product_qc) - 21'(product_is);
+  assign raw_i     = 15'($signed(rotated_i[20:8])) - 15'(sat14(feedback_i));
+  assign raw_q     = 15'($signed(rotated_q[20:8])) - 15'(sat14(feedback_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -589,8 +673,8 @@ module cci_victim_eq
       eq_i     <= '0;
       eq_q     <= '0;
     end else begin
-      s3       <= s2;
-      s3_known <= s2_known;
+      s3       <= sr;
+      s3_known <= sr_known;
       eq_i     <= sat12_short(raw_i);
       eq_q     <= sat12_short(raw_q);
     end
@@ -607,6 +691,8 @@ module cci_victim_eq
   logic signed [11:0] sliced_q;
   logic signed [9:0]  dec_i;
   logic signed [9:0]  dec_q;
+  logic signed [3:0]  level_i;
+  logic signed [3:0]  level_q;
 
   // Preamble bit 0 is +1, bit 1 is -1.
   always_comb begin
@@ -623,6 +709,8 @@ module cci_victim_eq
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s4       <= '0;
+      level_i  <= '0;
+      level_q  <= '0;
       sliced_i <= '0;
       sliced_q <= '0;
       dec_i    <= '0;
@@ -635,7 +723,10 @@ module cci_victim_eq
         end
       end
     end else begin
-      s4       <= s3;
+      s4        <= s3;
+      s4.update <= s3.update && !start;
+      level_i   <= decision_i;
+      level_q   <= decision_q;
       sliced_i <= eq_i;
       sliced_q <= eq_q;
       dec_i    <= level_value(decision_i, decision_code);
@@ -656,9 +747,10 @@ module cci_victim_eq
   // ==========================================================================
   // Error and soft demapper
   // ==========================================================================
-  // A burst start cancels the update still in flight for the carrier's
-  // previous slot, which would land on the freshly loaded taps. The error
-  // scaled by the data spacing is formed here for the feedback gradients.
+  // The error scaled by the data spacing is formed here for the feedback
+  // gradients. A burst start has already cancelled the update still in
+  // flight for the carrier's previous slot, which would land on the freshly
+  // loaded taps.
   slot_t              s5;
   logic signed [12:0] error_i;
   logic signed [12:0] error_q;
@@ -678,7 +770,6 @@ module cci_victim_eq
       scaled_error_q <= '0;
     end else begin
       s5             <= s4;
-      s5.update      <= s4.update && !start;
       error_i        <= 13'(dec_i) - 13'(sliced_i);
       error_q        <= 13'(dec_q) - 13'(sliced_q);
       scaled_error_i <= 21'(row_main(21'(dec_i), data_code) - row_minus(21'(dec_i), data_code)
@@ -687,6 +778,58 @@ module cci_victim_eq
       scaled_error_q <= 21'(row_main(21'(dec_q), data_code) - row_minus(21'(dec_q), data_code)
                           + row_plus(21'(dec_q), data_code) - row_main(21'(sliced_q), data_code)
                           + row_minus(21'(sliced_q), data_code) - row_plus(21'(sliced_q), data_code));
+    end
+  end
+
+  // Phase detector, the sign of Im(y conj(d)) on the decision levels
+  logic signed [16:0] phase_error;
+  logic               phase_ahead;
+  logic               phase_behind;
+
+  assign phase_error = 17'(sliced_q) * 17'(level_i) - 17'(sliced_i) * 17'(level_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_ahead  <= 1'b0;
+      phase_behind <= 1'b0;
+    end else begin
+      phase_ahead  <= !phase_error[16] && (phase_error != 17'sd0);
+      phase_behind <= phase_error[16];
+    end
+  end
+
+  // ==========================================================================
+  // Phase and frequency update
+  // ==========================================================================
+  // Proportional step of 64 phase units and an integral step of one unit
+  // per symbol. A burst's first symbol restarts both from zero.
+  localparam logic [15:0] PHASE_STEP = 16'd64;
+
+  logic [15:0]       phase_base;
+  logic signed [7:0] freq_base;
+  logic [15:0]       phase_step;
+  logic signed [8:0] freq_next;
+
+  assign phase_base = s5.first ? 16'd0 : carrier_phase[s5.carrier] + 16'(carrier_freq[s5.carrier]);
+  assign freq_base  = s5.first ? 8'sd0 : carrier_freq[s5.carrier];
+  assign phase_step = phase_ahead ? PHASE_STEP : (phase_behind ? -PHASE_STEP : 16'd0);
+  assign freq_next  = 9'(freq_base) + (phase_ahead ? 9'sd1 : 9'sd0) - (phase_behind ? 9'sd1 : 9'sd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        carrier_phase[c] <= '0;
+        carrier_freq[c]  <= '0;
+      end
+    end else if (s5.valid) begin
+      carrier_phase[s5.carrier] <= phase_base + phase_step;
+      if (freq_next > 9'sd127) begin
+        carrier_freq[s5.carrier] <= 8'sd127;
+      end else if (freq_next < -9'sd127) begin
+        carrier_freq[s5.carrier] <= -8'sd127;
+      end else begin
+        carrier_freq[s5.carrier] <= freq_next[7:0];
+      end
     end
   end
 
@@ -731,6 +874,42 @@ module cci_victim_eq
   logic signed [20:0] tap_error_i [DFE_TAPS];
   logic signed [20:0] tap_error_q [DFE_TAPS];
 
+  // The FFE sees the samples ahead of the derotator, so its error is turned
+  // back by the symbol's phase, rounded to 45 degrees. An odd sector leaves
+  // the sums as sqrt(2) times one component, taken as 1.375.
+  logic signed [13:0] turned_i;
+  logic signed [13:0] turned_q;
+  logic signed [13:0] rotated_sum;
+  logic signed [13:0] rotated_difference;
+
+  always_comb begin
+    case (s5.sector[2:1])
+      2'd0: begin
+        turned_i = 14'(error_i);
+        turned_q = 14'(error_q);
+      end
+      2'd1: begin
+        turned_i = -14'(error_q);
+        turned_q = 14'(error_i);
+      end
+      2'd2: begin
+        turned_i = -14'(error_i);
+        turned_q = -14'(error_q);
+      end
+      default: begin
+        turned_i = 14'(error_q);
+        turned_q = -14'(error_i);
+      end
+    endcase
+    if (s5.sector[0]) begin
+      rotated_sum        = turned_i + (turned_i >>> 2) + (turned_i >>> 3);
+      rotated_difference = -(turned_q + (turned_q >>> 2) + (turned_q >>> 3));
+    end else begin
+      rotated_sum        = turned_i + turned_q;
+      rotated_difference = turned_i - turned_q;
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < DFE_TAPS; k++) begin
       if (hist_code[s5.carrier][k+1] == 2'd0) begin
@@ -754,8 +933,8 @@ module cci_victim_eq
       end
     end else begin
       s6               <= s5;
-      error_sum        <= 14'(error_i) + 14'(error_q);
-      error_difference <= 14'(error_i) - 14'(error_q);
+      error_sum        <= rotated_sum;
+      error_difference <= rotated_difference;
       for (int k = 0; k < DFE_TAPS; k++) begin
         fbgrad_i[k] <= tap_error_i[k] * hist_i[s5.carrier][k+1] + tap_error_q[k] * hist_q[s5.carrier][k+1];
         fbgrad_q[k] <= tap_error_q[k] * hist_i[s5.carrier][k+1] - tap_error_i[k] * hist_q[s5.carrier][k+1];
@@ -778,11 +957,15 @@ module cci_victim_eq
   logic signed [22:0] step_dfe_i [DFE_TAPS];
   logic signed [22:0] step_dfe_q [DFE_TAPS];
 
+  logic signed [14:0] half_ffe;
+
+  assign half_ffe = (s6.mu_ffe == 4'd0) ? 15'sd0 : 15'(15'sd1 <<< (s6.mu_ffe - 4'd1));
+
   always_comb begin
-    step_sum                = error_sum >>> s6.mu_ffe;
-    step_sum_negated        = (-error_sum) >>> s6.mu_ffe;
-    step_difference         = error_difference >>> s6.mu_ffe;
-    step_difference_negated = (-error_difference) >>> s6.mu_ffe;
+    step_sum                = 14'((15'(error_sum) + half_ffe) >>> s6.mu_ffe);
+    step_sum_negated        = 14'((half_ffe - 15'(error_sum)) >>> s6.mu_ffe);
+    step_difference         = 14'((15'(error_difference) + half_ffe) >>> s6.mu_ffe);
+    step_difference_negated = 14'((half_ffe - 15'(error_difference)) >>> s6.mu_ffe);
     for (int k = 0; k < FFE_TAPS; k++) begin
       case ({s6.negative_i[k], s6.negative_q[k]})
         2'b00: begin
@@ -813,19 +996,19 @@ module cci_victim_eq
   // gradient enters with the opposite sign.
   always_comb begin
     for (int k = 0; k < FFE_TAPS; k++) begin
-      ffe_next_i[k] = ffe_i[2][k];
-      ffe_next_q[k] = ffe_q[2][k];
+      ffe_next_i[k] = ffe_i[3][k];
+      ffe_next_q[k] = ffe_q[3][k];
       if (s6.update) begin
-        ffe_next_i[k] = sat16(25'(ffe_i[2][k]) + 25'(step_ffe_i[k]));
-        ffe_next_q[k] = sat16(25'(ffe_q[2][k]) + 25'(step_ffe_q[k]));
+        ffe_next_i[k] = sat16(25'(ffe_i[3][k]) + 25'(step_ffe_i[k]));
+        ffe_next_q[k] = sat16(25'(ffe_q[3][k]) + 25'(step_ffe_q[k]));
       end
     end
     for (int k = 0; k < DFE_TAPS; k++) begin
-      dfe_next_i[k] = dfe_i[2][k];
-      dfe_next_q[k] = dfe_q[2][k];
+      dfe_next_i[k] = dfe_i[3][k];
+      dfe_next_q[k] = dfe_q[3][k];
       if (s6.update) begin
-        dfe_next_i[k] = sat16(25'(dfe_i[2][k]) - 25'(step_dfe_i[k]));
-        dfe_next_q[k] = sat16(25'(dfe_q[2][k]) - 25'(step_dfe_q[k]));
+        dfe_next_i[k] = sat16(25'(dfe_i[3][k]) - 25'(step_dfe_i[k]));
+        dfe_next_q[k] = sat16(25'(dfe_q[3][k]) - 25'(step_dfe_q[k]));
       end
     end
   end

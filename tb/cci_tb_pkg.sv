@@ -28,7 +28,7 @@ package cci_tb_pkg;
 
   localparam logic [15:0] ID_VALUE         = 16'hCC12;
   localparam logic [15:0] MU_AGGR_RESET    = 16'h0086;
-  localparam logic [15:0] MU_RECON_RESET   = 16'h0C02;
+  localparam logic [15:0] MU_RECON_RESET   = 16'h0C03;
   localparam logic [15:0] MU_VICTIM_RESET  = 16'h0B33;
   localparam logic [15:0] MU_AGGR_FIELDS   = 16'h00FF;
   localparam logic [15:0] MU_RECON_FIELDS  = 16'h0F0F;
