@@ -47,7 +47,7 @@ $(call stamp,place,$(PLACE_INPUTS),$(LAYOUT_DONT_USE) $(PLACE_DENSITY) $(TIMING_
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: all synth floorplan scan pdn place image bench early check-floorplan \
+.PHONY: all synth floorplan scan pdn place image picture bench early check-floorplan \
         check-floorplan-bad ci clean
 
 all: place image check-floorplan
@@ -86,6 +86,10 @@ $(BUILD_DIR)/place.def: $(BUILD_DIR)/pdn.odb $(STAMPS)/place.sum
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen $(VIEWER) -log $(LOGS)/image.log flow/image.tcl > /dev/null
 
+# The README's picture is generated from the placed layout and committed.
+picture: $(BUILD_DIR)/place.png scripts/make_picture.py
+	$(PYTHON) scripts/make_picture.py $< doc/images/cci_place.png
+
 # ---- checks ----------------------------------------------------------------
 check-floorplan: $(BUILD_DIR)/place.def
 	$(PYTHON) scripts/check_floorplan.py --stage place --def $<
@@ -102,7 +106,7 @@ check-floorplan-bad:
 
 bench:
 	rm -rf build/signoff_bench
-	$(SIGNOFF) run signoff/cci.toml --only lock,design,bench --out build/signoff_bench
+	$(SIGNOFF) run signoff/cci.toml --only lock,design,bench,mutants --out build/signoff_bench
 
 early: $(BUILD_DIR)/place.def
 	rm -rf build/signoff_early
