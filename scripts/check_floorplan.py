@@ -416,17 +416,22 @@ def check_scan(design, settings, stage, checker):
     for net, pins in design["nets"].items():
         for instance, pin in pins:
             pin_net[(instance, pin)] = net
-    enable_nets = set()
-    frontier = [settings["SCAN_ENABLE"]]
+    # Repair builds the tree from buffers and inverter pairs, so the polarity
+    # of each net is followed and only true copies of the enable count.
+    polarity = {}
+    frontier = [(settings["SCAN_ENABLE"], 0)]
     while frontier:
-        net = frontier.pop()
-        if net in enable_nets or net not in design["nets"]:
+        net, inverted = frontier.pop()
+        if net in polarity or net not in design["nets"]:
             continue
-        enable_nets.add(net)
+        polarity[net] = inverted
         for instance, pin in design["nets"][net]:
             master = components.get(instance, (None, None))[0]
             if master and re.match(r"sg13g2_buf_", master) and pin == "A":
-                frontier.append(pin_net.get((instance, "X")))
+                frontier.append((pin_net.get((instance, "X")), inverted))
+            if master and re.match(r"sg13g2_inv_", master) and pin == "A":
+                frontier.append((pin_net.get((instance, "Y")), 1 - inverted))
+    enable_nets = {net for net, inverted in polarity.items() if not inverted}
     unenabled = [name for name in scan if pin_net.get((name, "SCE")) not in enable_nets]
     checker.record("scan_flops", scan and not plain and not unenabled,
                    f"{len(scan)} scan flops, {len(plain)} plain flops, {len(unenabled)} without {settings['SCAN_ENABLE']} on SE")

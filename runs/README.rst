@@ -1,0 +1,52 @@
+.. ===========================================================================
+.. README.rst : table of the cci layout and verification runs
+.. ===========================================================================
+
+Runs
+====
+
+1. Run table
+------------
+
+Each row is one run of the flow or of the sign-off command on the full-size
+design (``LANES`` = 2). Slack is at the slow corner (1.08 V, 125 C) with 5%
+derates and 0.2 ns setup uncertainty. A dash means that the stage was not
+reached, so the figure does not exist.
+
+=====  ===========  ==================  =========  ==========  ========  ========  =====  ===========  ===========
+Run    Commit       Stage reached       Cells      WNS (ns)    TNS (ns)  Hold      Ovfl   Router DRC   Std area
+=====  ===========  ==================  =========  ==========  ========  ========  =====  ===========  ===========
+R01    before       synthesis           459,379    -6.2 est.   -         -         -      -            5.88 mm2
+       107770a
+R02    before       floorplan, plan     418,655    -2.94 est.  -         -         -      -            5.46 mm2
+       107770a      outline
+R03    107770a      placement, no       303,379    -4.388      -986.5    -         -      -            4.43 mm2
+                    setup repair
+R04    dc65b2c      placement with      326,487    -0.022      -0.030    -         -      -            4.64 mm2
+                    setup repair
+=====  ===========  ==================  =========  ==========  ========  ========  =====  ===========  ===========
+
+The verification runs are listed below.
+
+=====  ===========  ==========================================  ===========================================
+Run    Commit       Check                                       Outcome
+=====  ===========  ==========================================  ===========================================
+B01    107770a      bench, eleven runs, simulator               8 pass; modulations, convergence, workload
+                                                                fail on sign errors
+B02    dc65b2c      sign-off lock, design, bench                pass, 15 of 15 items,
+                                                                ``bench_throughput_msym_s`` = 320
+M01    dc65b2c      sign-off mutants                            16 of 30 caught (bar 26), control 15 of 20
+                                                                (bar 14)
+E01    dc65b2c      sign-off early on the R04 placement         partial: lock, sdc, constrained and
+                                                                exceptions pass
+=====  ===========  ==========================================  ===========================================
+
+2. Records
+----------
+
+The runs that decided something have a short record each:
+
+* ``r01_first_synthesis.rst``: R01 and R02, the size of the design and the outline.
+* ``r03_placement_repair.rst``: R03 and R04, setup at placement.
+* ``b01_bench_integration.rst``: B01 and B02, the integrated bench.
+* ``m01_mutants.rst``: M01, the mutants check.

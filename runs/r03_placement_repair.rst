@@ -1,0 +1,47 @@
+.. ===========================================================================
+.. r03_placement_repair.rst : setup at placement
+.. ===========================================================================
+
+R03, R04: setup at placement
+============================
+
+R03 placed the design in the new outline with electrical repair only. The
+worst setup slack was -4.388 ns with 987 ns of total negative slack. The
+worst paths were long unbuffered wires from weak gates and deep logic in
+acquisition:
+
+.. code-block:: text
+
+   u_acquire.partial_high -> product            -4.39 ns
+   u_demod F1  window -> u_ffe.partial_f1       -1.74 ns
+   u_recon X1  meta_p5 -> estimate_x1           -1.25 to -1.65 ns
+   u_core_reset.stage2 -> lane 1 port flops     -1.12 ns (recovery)
+
+Two changes followed. Placement now runs setup repair after legalization,
+and synthesis builds clk_core with 0.7 ns more setup uncertainty than the
+specification's 0.2 ns, because its estimate read about 0.7 ns better than
+placed timing with scan flops and derates. The RTL also changed between the
+runs (the victim phase loop and the area rework of the DSP units).
+
+R04 (RTL at dc65b2c) gave the figures below.
+
+.. code-block:: text
+
+   placed_cells               326487
+   utilization_pct            59.04
+   worst_setup_slack_ns       -0.022
+   total_negative_setup_ns    -0.030
+
+==================  ==========  ==========
+Figure              R03         R04
+==================  ==========  ==========
+WNS (ns)            -4.388      -0.022
+TNS (ns)            -986.5      -0.030
+Placed cells        303,379     326,487
+Utilization         56.4%       59.04%
+==================  ==========  ==========
+
+The remaining two endpoints lie in the reconstruction's X1 stage of lane 1,
+fed from ``meta_p5``, whose fan-out spans several hundred micrometres. The
+slack is within 5% of the period, the bar at placement. Hold, the clock
+tree and routing were not run.
