@@ -45,3 +45,22 @@ The remaining two endpoints lie in the reconstruction's X1 stage of lane 1,
 fed from ``meta_p5``, whose fan-out spans several hundred micrometres. The
 slack is within 5% of the period, the bar at placement. Hold, the clock
 tree and routing were not run.
+
+The worst R04 path, shortened from ``build/cci/place_paths.rpt``, is logic
+depth (44 cells) with no long wire:
+
+.. code-block:: text
+
+   Startpoint: g_lane[1].u_lane.u_recon.meta_p5[22]$_DFF_PP0_
+   Endpoint: g_lane[1].u_lane.u_recon.estimate_x1_i[0][18]$_DFF_PP0_
+      0.388    0.388 v meta_p5[22]/Q (sg13g2_sdfrbpq_1)
+      ...
+      0.154    5.724 ^ _531108_/Y (sg13g2_xnor2_1)
+                5.724   data arrival time
+     -0.200    6.050   clock uncertainty
+     -0.347    5.703   library setup time
+               -0.022   slack (VIOLATED)
+
+The fix is in the RTL: the X1 products of the reconstruction take their
+decision level and spacing from ``meta_p5`` through a wide select. Decoding
+the level into shift controls one stage earlier would shorten it.
