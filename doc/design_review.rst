@@ -6,74 +6,101 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it and recomputing its budgets, and only faults
 with a failing case were kept (DR1 to DR11). Cases C1 to C6 were found after
 that review, and since their fixes change the architecture they were treated
-in the same way. Every fix is part of the design and interface specifications. The findings are listed in the
-following table, where "not run yet" marks a planned run without a result.
+in the same way. Cases C7 and C8 were found by the bench and the flow after
+the RTL was written. They change the architecture as well and have not yet had
+that review. Every fix is part of the design and interface specifications.
 
-=====  ============================================  =========  ================================================  ==============================
-Case   Failing case                                  Severity   Fix, or reason for none                           Covered by
-=====  ============================================  =========  ================================================  ==============================
-DR1    The aggressor phase loop (sine table and      serious    The NCO runs open loop from acquisition's phase   model and bench run long,
-       derotator, slicer, phase detector and NCO                and frequency, the derotator takes two            slow-corner timing of F1 to U
-       add) needs about 23 ns of logic against four             feed-forward stages, and the tap loop F1, F2, S,  after placement, not run yet
-       5.0 ns stages.                                           U tracks the remaining drift.
-DR2    The reconstruction error holds the whole      serious    During the victim preamble the known preamble,    model figure at the end of the
-       victim signal. At equal power the estimate               scaled by the victim gain and phase, is removed   preamble, bench run
-       needs about 460 symbols to leave the                     from the error. Preamble and data steps differ.   convergence, not run yet
+The results in the last column refer to commit dc65b2c: the eleven bench runs
+in the simulator and in the sign-off command's bench check (run B02), the
+synthesis, placement run R04 and the floorplan check on R04. The clock tree,
+routing, scan stitching, the scan shift simulation, the second layout and the
+pin comparison of the two layouts have not been run. The findings are listed
+in the following table.
+
+=====  ============================================  =========  ================================================  ================================================
+Case   Failing case                                  Severity   Fix, or reason for none                           Run and result
+=====  ============================================  =========  ================================================  ================================================
+DR1    The aggressor phase loop (sine table and      serious    The NCO runs open loop from acquisition's phase   Bench run long passes (319 sign errors, bound
+       derotator, slicer, phase detector and NCO                and frequency, the derotator takes two            994), but at a residual victim offset of 3.5
+       add) needs about 23 ns of logic against four             feed-forward stages, and the tap loop F1, F2, S,  units, not the largest that acquisition can
+       5.0 ns stages.                                           U tracks the remaining drift.                     leave. R04: F1 to U meet, worst slack -0.022 ns
+                                                                                                                  is in reconstruction X1. No clock tree yet.
+DR2    The reconstruction error holds the whole      serious    During the victim preamble the known preamble,    Bench run convergence passes. The model's figure
+       victim signal. At equal power the estimate               scaled by the victim gain and phase, is removed   at symbol 63 rests on the model's arithmetic and
+       needs about 460 symbols to leave the                     from the error. Preamble and data steps differ.   step values, not the RTL's.
        interference 20 dB down.
-DR3    Decisions are phase-free points, so the       moderate   The estimate is rotated by the delayed aggressor  bench run convergence
-       aggressor's offset never reaches the                     NCO phase, and the update by its conjugate.       (aggressor offsets), not run
-       estimate (16 dB left after 1,000 symbols at                                                                yet
+DR3    Decisions are phase-free points, so the       moderate   The loop works in the aggressor's frame, turned   Bench run convergence (aggressor offsets -300 to
+       aggressor's offset never reaches the                     by the delayed aggressor NCO phase.               +300 units) passes.
+       estimate (16 dB left after 1,000 symbols at
        1 kHz).
-DR4    The buffer word is full, so the clip flags    moderate   The input stage limits samples to -127..127 and   bench run clip, not run yet
-       cannot pass it, and a flop store would cost              codes the flag in the word itself (coding
-       2,048 flops per lane.                                    revised in C1).
-DR5    A soft-word spacing above one overflows the   moderate   Spacing dropped. Each carrier has 64 FIFO words   bench run workload (all
-       output FIFO in any long burst.                           as two halves, sent as contiguous blocks at one   carriers at 64-QAM), not run
-                                                                word per cycle.                                   yet
-DR6    Lane 1's output FIFO and east pins lay in     serious    Every macro and every west, east and south pin    floorplan check, pin
-       the north strip that the second outline                  lies below y = 1,661 um in both outlines. Only    comparison of the two layouts,
-       removes.                                                 north pins follow the north edge.                 not run yet
-DR7    A core reset just after the core              serious    Held address, write data and read data sit in     bench runs reset_core,
-       acknowledges still raises reg_ack, and a                 flops without reset. An access that the core has  reset_reg, reset_both, not run
-       reset while the held address or data are                 performed completes with its result.              yet
+DR4    The buffer word is full, so the clip flags    moderate   The input stage limits samples to -127..127 and   Bench run clip passes. Its clipped symbols lie
+       cannot pass it, and a flop store would cost              codes the flag in the word itself (coding         in data only, because acquisition has no clip
+       2,048 flops per lane.                                    revised in C1).                                   exclusion.
+DR5    A soft-word spacing above one overflows the   moderate   Spacing dropped. Each carrier has 64 FIFO words   Bench run workload passes at 320 Msym/s. The
+       output FIFO in any long burst.                           as two halves, sent as contiguous blocks at one   FIFO holds under the rule of use of the
+                                                                word per cycle.                                   interface specification, section 4.2.
+DR6    Lane 1's output FIFO and east pins lay in     serious    Every macro and every west, east and south pin    Floorplan check on R04 passes its macro and pin
+       the north strip that the second outline                  lies at or below y = 2,315 um in both outlines.   items, highest macro top at 2,315.00 um. Second
+       removes.                                                 Only north pins follow the north edge.            layout and pin comparison not run.
+DR7    A core reset just after the core              serious    Held address, write data and read data sit in     Bench runs reset_core, reset_reg and reset_both
+       acknowledges still raises reg_ack, and a                 flops without reset. An access that the core has  pass.
+       reset while the held address or data are                 performed completes with its result.
        sampled can write a wrong register.
-DR8    When a lane's last burst ends, its clock      moderate   The lane gate stays open for 64 cycles after the  bench run single, not run yet
+DR8    When a lane's last burst ends, its clock      moderate   The lane gate stays open for 64 cycles after the  Bench run single passes.
        gate closes with symbols still in the                    buffers go idle.
        pipeline.
-DR9    Utilization as cells and macros over the      serious    Utilization is cell area over the core less       floorplan check on both
-       core gives 63.9% in the second outline, not              macros and keep-out, 60% and 66.5%. The outline   layouts, not run yet
-       66%.                                                     is set again at RTL freeze.
-DR10   The south pins and the clock entry sat under  moderate   South pins between x = 1,750 and 2,140 um, with   floorplan check of pin edges,
-       the lane 0 bank, which blocks Metal1 to                  clk_core at their west end.                       not run yet
+DR9    Utilization as cells and macros over the      serious    Utilization is cell area over the core less       Floorplan check on R04: 59.0% of 7.858 mm2,
+       core gives 63.9% in the second outline, not              macros and keep-out. The outline was set again    pass. Second outline not built. At the R04 cell
+       66%.                                                     from measured area, 3,974 x 2,495 um.             area it runs at 63.8%.
+DR10   The south pins and the clock entry sat under  moderate   South pins between x = 1,750 and 2,140 um, with   Floorplan check on R04 passes its pin item
+       the lane 0 bank, which blocks Metal1 to                  clk_core at their west end.                       (clk_core at x = 1,750.08 um).
        Metal3, so the ports could not be registered
        at the edge.
-DR11   The estimate carried 4,000 clock and repair   moderate   The estimate carries about 10,000 clock,          cell counts at first synthesis
-       cells, but fanout 8, 4,682 tied SRAM inputs              scan-enable, tie and hold cells.                  and after placement, not run
-       and hold on about 900 SRAM inputs need more.                                                               yet
-C1     The clip marker replaced a real sample with   moderate   A clipped word keeps the top six bits of all      bench run clip, not run yet
+DR11   The estimate carried 4,000 clock and repair   moderate   The estimate carries about 10,000 clock,          Synthesis 294,784 cells, R04 326,487 cells,
+       cells, but fanout 8, 4,682 tied SRAM inputs              scan-enable, tie and hold cells.                  far above the whole estimate (C8). Clock tree
+       and hold on about 900 SRAM inputs need more.                                                               and hold buffers not built yet.
+C1     The clip marker replaced a real sample with   moderate   A clipped word keeps the top six bits of all      Bench run clip passes.
        -127, so clipped symbols disturbed the FFE.              four samples and marks byte 0 with -128. The
                                                                 samples are expanded after the read.
-C2     No unit removed the victim's carrier offset   serious    Acquisition measures the victim offset. A victim  model, bench run convergence
-       (40 kHz at 40 Msym/s leaves about 7 degrees              NCO in the reconstruction turns the preamble      (victim offset on every
-       of lag in the taps).                                     reference and derotates the cleaned samples       burst), not run yet
+C2     No unit removed the victim's carrier offset   serious    Acquisition measures the victim offset. A victim  Bench run convergence (victim offset on every
+       (40 kHz at 40 Msym/s leaves about 7 degrees              NCO in the reconstruction turns the preamble      burst) passes.
+       of lag in the taps).                                     reference and derotates the cleaned samples
                                                                 ahead of the victim FFE.
-C3     With one preamble for both bursts,            serious    Two preambles with low cross-correlation. The     bench run convergence, judged
-       coincident starts drove the cross-sector                 descriptor's psel gives the victim one and the    on the data, not run yet
-       estimate to zero.                                        aggressor the other.
-C4     An aggressor that starts inside victim data   moderate   The MAC map pairs only bursts that start on the   by construction (descriptor
-       cannot be trained within the preamble.                   same symbol, and the descriptor has no offset     format), bench run
-                                                                field.                                            convergence, not run yet
-C5     The residual phase that the aggressor FFE     moderate   Open. The data-phase update tracks it. Remedy     bench run long, at the end of
-       absorbs does not reach the reconstruction,               not built: take the residual phase from the       the longest burst, not run yet
-       so the cross-sector taps track the drift                 aggressor FFE's main tap and add it to the
-       with the victim signal in their error.                   decision rotation.
-C6     No rule tied a descriptor to a frame.         serious    A 4-bit frame number counted from the first       bench runs mac (late and
-                                                                smp_frame after a core reset. Late descriptors    next-frame descriptors),
-                                                                are discarded and counted, and no burst starts    reset_core, not run yet
+C3     With one preamble for both bursts,            serious    Two preambles with low cross-correlation. The     Bench run convergence passes, but it judges 5 of
+       coincident starts drove the cross-sector                 descriptor's psel gives the victim one and the    its 16 bursts by word count alone (the model
+       estimate to zero.                                        aggressor the other.                              loses lock there), and the other bounds allow
+                                                                                                                  three times the model's errors, so a partial
+                                                                                                                  loss of the estimate could still pass.
+C4     An aggressor that starts inside victim data   moderate   The MAC map pairs only bursts that start on the   By construction only. No run can present the
+       cannot be trained within the preamble.                   same symbol, and the descriptor has no offset     case, and the passing convergence run adds
+                                                                field.                                            nothing to it.
+C5     The residual phase that the aggressor FFE     moderate   Open. The data-phase update tracks it. Remedy     Still open. Bench run long passes with 319 sign
+       absorbs does not reach the reconstruction,               not built: take the residual phase from the       errors against its bound of 994, at a residual
+       so the cross-sector taps track the drift                 aggressor FFE's main tap and add it to the        offset of 3.5 units, not the largest that
+       with the victim signal in their error.                   decision rotation.                                acquisition can leave.
+C6     No rule tied a descriptor to a frame.         serious    A 4-bit frame number counted from the first       Bench runs mac and reset_core pass.
+                                                                smp_frame after a core reset. Late descriptors
+                                                                are discarded and counted, and no burst starts
                                                                 before smp_frame sets time zero.
-=====  ============================================  =========  ================================================  ==============================
+C7     The victim FFE adapted by sign alone, far     serious    A decision-directed carrier-phase loop per        Bench runs modulations, convergence and workload
+       slower than a proportional update, so it                 carrier turns the FFE output back before the      pass (10, 4,134 and 15,803 sign errors). Not
+       could not follow the residual victim offset              feedback subtraction. The FFE step is rounded,    reviewed yet. The model has no phase loop, so
+       that acquisition leaves at equal power. Runs             and the reconstruction's preamble shift is 3.     its bounds do not reflect this fix.
+       modulations, convergence and workload
+       failed on sign errors (B01).
+C8     The first full synthesis gave 459,379 cells   serious    DSP units reworked (sign-data updates, 12 x 10    R04: 326,487 cells, 59.04% utilization, worst
+       against the planned 105,000, and the cells               products in carry-save form, narrower rotators).  setup slack -0.022 ns. Not reviewed yet.
+       needed 172% of the planned outline (R01,                 Planned size corrected to about 330,000 cells
+       R02).                                                    and the outline derived again from measured
+                                                                area.
+=====  ============================================  =========  ================================================  ================================================
 
+The floorplan check on R04 passes all nine items. Its scan-flop item first
+failed 17,696 scan flops because it followed the enable tree through buffers
+only, and setup repair had put inverter pairs into that tree. The check now
+follows the polarity through both cell kinds and finds every scan flop on a
+true copy of ``scan_en``.
 
 One further budget point was not a fault. The derotator was first counted at
 5.4 to 5.8 ns against a 5.0 ns stage, within the error of a gate count, and it
-now has two stages. The first synthesis settles it.
+now has two stages. Placement R04 shows no failing path in it.

@@ -266,14 +266,23 @@ complete, so blocks of different carriers interleave, while each carrier's
 blocks stay in order. Consecutive blocks can follow without a gap. The
 decoder must take one word per cycle, because the port has no back-pressure.
 
+Each carrier owns two halves of 32 words in the lane's FIFO, and the FIFO has
+no overflow detection. A half leaves before its carrier fills the other half
+only under this rule of use: every carrier writes at most one soft word in any
+four cycles, and every burst has at least 128 symbols. The sample word rules
+of section 2.2 and the descriptor validity rules of section 3.3 give both, so
+traffic that keeps to them cannot overflow the FIFO. Traffic outside them has
+no specified outcome at the soft output.
+
 4.3 Latency
 -----------
 
 With every carrier's words arriving once in four cycles, the last word of a
 burst leaves within 1,024 ``clk_core`` cycles after the burst's last victim
-symbol is taken at the sample port. The buffer releases that symbol 134
-symbols later (536 cycles), the lane pipeline takes less than the 64-cycle
-drain count, and up to seven blocks of 32 words can leave ahead of it.
+symbol is taken at the sample port. The buffer releases that symbol 131
+symbols later (``BUFFER_LAG`` of 128 plus ``VICTIM_DELAY`` of 3, 524 cycles),
+the lane pipeline takes less than the 64-cycle drain count, and up to seven
+blocks of 32 words can leave ahead of it.
 
 5 Register port
 ===============
@@ -315,19 +324,25 @@ Address  Name               Access  Reset       Fields
                                                 [1] invalid descriptor seen
 0x03     ``LATE_COUNT``     RO      0x0000      late descriptors, saturating at 0xFFFF
 0x04     ``INVALID_COUNT``  RO      0x0000      invalid descriptors, saturating at 0xFFFF
-0x05     ``MU_AGGR``        RW      0x0086      [3:0] aggressor preamble shift,
-                                                [7:4] aggressor data shift
-0x06     ``MU_RECON``       RW      0x0A06      [3:0] reconstruction preamble shift,
-                                                [11:8] reconstruction data shift
-0x07     ``MU_VICTIM``      RW      0x0A86      [3:0] victim FFE preamble shift,
-                                                [7:4] victim FFE data shift, [11:8] DFE shift
+0x05     ``MU_AGGR``        RW      0x0086      [3:0] aggressor FFE preamble shift (6),
+                                                [7:4] aggressor FFE data shift (8)
+0x06     ``MU_RECON``       RW      0x0C03      [3:0] reconstruction preamble shift (3),
+                                                [11:8] reconstruction data shift (12)
+0x07     ``MU_VICTIM``      RW      0x0B33      [3:0] victim FFE preamble shift (3),
+                                                [7:4] victim FFE data shift (3),
+                                                [11:8] victim DFE shift (11)
 0x08     ``FRAME0``         RO      0x0000      lane 0 frame numbers, carrier k in [4k+3:4k]
 0x09     ``FRAME1``         RO      0x0000      lane 1 frame numbers, likewise (0 with one lane)
 0x0A     ``ACTIVE``         RO      0x0000      bit 4l+k: a victim burst of lane l, carrier k is
                                                 in the pipeline
 =======  =================  ======  ==========  ==================================================
 
-A step shift s scales an LMS step by 2^-s. ``STATUS`` bits are cleared by
+The field values at reset are given in parentheses. A step shift s divides
+the update term of its loop by 2^s. The aggressor FFE, the reconstruction and
+the victim FFE use sign-data updates rounded to nearest, and the victim DFE a
+complex LMS update rounded toward minus infinity, as the design specification
+gives in sections 5 to 7. The reconstruction adds 1 to its shift for a 16-QAM
+aggressor and 2 for a 64-QAM aggressor. ``STATUS`` bits are cleared by
 writing 1 to them. Every register, including the step sizes, returns to its
 reset value at a core reset.
 

@@ -1,5 +1,6 @@
-Reference model
-===============
+============================
+Sassuolo-CCI reference model
+============================
 
 1 Model
 -------
@@ -9,19 +10,72 @@ follows the lane pipeline of the specification: the burst buffer word with its
 clip coding, preamble acquisition, the aggressor demodulator with its open-loop
 NCO and sign-data LMS, reconstruction with the preamble reference, the victim
 FFE and DFE with delayed LMS, the soft demapper and the LLR packer. Every value
-is an integer in the units and word lengths of the specification, and products
-are shifted and saturated where the specification shifts and saturates them.
+is an integer in the units of the specification. The word lengths, update
+rules and step values are those of an earlier form of the specification,
+which section 2 compares with the RTL.
 Carriers are independent, so the model runs one burst at a time on the samples
 that the testbench receives.
 
 The model is in ``model/cci_model.py``, the transmitters and channels are in
 ``model/channel.py``, and the vector generator that writes ``tests/cases/`` is
-``model/make_cases.py``. The figures of section 4 come from
+``model/make_cases.py``. The figures of section 5 come from
 ``python3 model/figures.py``, which writes them to ``model/figures/`` and
 prints the values quoted below. Both commands use fixed seeds and finish in
 under a minute.
 
-2 Signal and channel
+2 Differences from the RTL
+--------------------------
+
+The model follows the arithmetic of the specification as it stood before the
+RTL settled. The RTL has since changed in the points listed in the following
+table, and the model has not followed. In particular the model has no victim
+phase loop, adapts the victim FFE by a proportional update and uses its own
+step values.
+
+=========================  ===========================================  ===========================================
+Item                       Model                                        RTL
+=========================  ===========================================  ===========================================
+Victim FFE update          proportional, e x conj(z), rounded           sign-data, error turned by the loop phase
+                                                                        rounded to 45 degrees, rounded
+Victim carrier phase       none beyond the victim NCO                   decision-directed loop per carrier, steps
+                                                                        of 64 and 1 phase units
+Victim DFE update          rounded                                      rounded toward minus infinity
+FFE products               16-bit taps x 12-bit samples                 top 12 bits of the taps x samples rounded
+                                                                        to 10 bits in input steps
+Victim FFE output          12 bit                                       10 bit
+Reconstruction             estimate turned by +phi, proportional        loop in the aggressor's frame, sign-data
+                           update on decision values                    update on level steps, shift + 1 or 2 for
+                                                                        16-QAM or 64-QAM aggressors
+Reconstruction, symbol 63  updates                                      no update
+Sine tables                1.0 = 1024 at full phase resolution          1.0 = 512 from the top 9 phase bits in the
+                                                                        lane, 1.0 = 256 in the victim derotator
+Demapper shifts            7, 6, 5                                      5, 4, 3
+MU_AGGR                    0x0052                                       0x0086 at reset
+MU_RECON                   0x0F09                                       0x0C03 at reset
+MU_VICTIM                  0x0C66                                       0x0B33 at reset
+=========================  ===========================================  ===========================================
+
+The testbench's error bounds come from this model, run with its own
+arithmetic and its own step values on the samples that the testbench sends
+(3e plus 0.2% of the bits for e model errors). They are therefore not a
+prediction of the RTL. The bench runs at commit dc65b2c, in the simulator,
+give the sign errors below against the model's.
+
+============  ============  ============
+Run           Model         RTL
+============  ============  ============
+modulations   388           10
+convergence   10,105        4,134
+workload      29,593        15,803
+long          315           319
+============  ============  ============
+
+The RTL's totals lie below the model's in every run but long. A burst on which the
+model loses lock gets a bound equal to its bit count, so the bench checks only
+its word count (5 of 16 bursts in convergence and 14 of 65 in workload). The
+figures of section 5 describe the model, not the RTL.
+
+3 Signal and channel
 --------------------
 
 Each burst is sent with a triangular pulse at half a symbol, so sample s0 of
@@ -45,14 +99,15 @@ Aggressor gain in its own sector     1.0 to 1.4 times the victim's
 Input peak at equal power, 64-QAM    about 75 LSB of 127
 ==================================== =============================
 
-3 Step sizes
+4 Step sizes
 ------------
 
 The step sizes were chosen by a coordinate search over every field and then
 checked one field at a time on the modulations and regs runs. The aggressor
 sector carries no interference in the model, so the aggressor steps change no
-decision there and are set from the loop gain alone. The recommended reset
-values are listed in the table below.
+decision there and are set from the loop gain alone. The model's own values
+are listed in the table below. They are not the RTL's reset values (section
+2), which were set for the RTL's sign-data updates and phase loop.
 
 =========== ========= ===================================================
 Register    Value     Fields
@@ -74,7 +129,7 @@ adds half an LSB before its arithmetic shift. With a bare shift, the bias of
 half an LSB per update pulls the taps that adapt slowly, and the modulations
 run rises from 0.85% to 24% sign errors at the same step sizes.
 
-4 Results
+5 Results
 ---------
 
 The results of ``python3 model/figures.py`` are listed in the table below. The
@@ -104,7 +159,7 @@ The reconstruction converges within the preamble at equal power and keeps the
 interference more than 20 dB down through the data at every aggressor offset,
 because the decisions are rotated by the aggressor NCO phase.
 
-5 Limitations
+6 Limitations
 -------------
 
 Acquisition measures the victim frequency and gain on samples that still carry

@@ -34,31 +34,32 @@ Modes                       ``func`` and ``shift`` (scan shift at 25 MHz)
 ==========================  ==================================================
 
 The ports, the sample and descriptor formats, the soft-output word and the
-register map are given in the Sassuolo-CCI interface specification. Figures
-measured on the layouts are not part of this document (section 17).
+register map are given in the Sassuolo-CCI interface specification. The size
+and the outline are derived from measured figures in sections 2.1 and 13.1,
+and other measured figures are kept as section 17 states.
 
 2 Units and data flow
 =====================
 
-Each lane contains the units below, in data-flow order. The cell figures are
-the planning estimates and are replaced by the first synthesis.
+Each lane contains the units below, in data-flow order.
 
-=========================  ======================  ==========================================  ==========
-Unit                       Module                  Function                                    Est. cells
-=========================  ======================  ==========================================  ==========
-Input and burst buffers    ``cci_lane_input``,     port flops, limiting, clip coding, symbol   3,000
+=========================  ======================  ============================================
+Unit                       Module                  Function
+=========================  ======================  ============================================
+Input and burst buffers    ``cci_lane_input``,     port flops, limiting, clip coding, symbol
                            ``cci_burst_buffer``    time per carrier, burst start, eight
                                                    two-port SRAMs, two read streams
-Preamble acquisition       ``cci_acquire``         correlation with the known preambles,       5,000
+Preamble acquisition       ``cci_acquire``         correlation with the known preambles,
                                                    gain, phase and frequency of both bursts
-Aggressor demodulator      ``cci_aggr_demod``      NCO and derotator, 8-tap T/2 FFE, slicer,   14,000
+Aggressor demodulator      ``cci_aggr_demod``      NCO and derotator, 8-tap T/2 FFE, slicer,
                                                    sign-data LMS
-Reconstruction             ``cci_recon``           decision rotation, cross-sector estimate,   6,000
-                                                   subtraction, LMS, victim derotation
-Victim equalizer           ``cci_victim_eq``       8-tap T/2 FFE, 4-tap DFE, LMS, slicer,      15,000
-                                                   soft demapper, LLR packer
-Lane total                 ``cci_lane``                                                        43,000
-=========================  ======================  ==========================================  ==========
+Reconstruction             ``cci_recon``           cross-sector estimate in the aggressor's
+                                                   frame, subtraction, sign-data LMS, victim
+                                                   derotation
+Victim equalizer           ``cci_victim_eq``       8-tap T/2 FFE, carrier-phase loop, 4-tap
+                                                   DFE, slicer, LMS, soft demapper, packer
+Output FIFO                ``cci_out_fifo``        per-carrier blocks of soft words
+=========================  ======================  ============================================
 
 Samples enter at the west edge and are written into the burst buffers by
 carrier tag. Acquisition taps the write side and measures the preamble of each
@@ -72,11 +73,8 @@ packed six to a word and leave through the lane's output FIFO at the east edge.
 
 Shared logic holds the burst scheduler (``cci_sched``, with the MAC link and
 the descriptor table), the register block (``cci_regs``, handshake in
-``clk_reg`` and register file in ``clk_core``), the output FIFOs
-(``cci_out_fifo``) and the clock, reset and test cells, about 9,000 cells.
-Clock trees, the scan-enable tree, tie cells and hold buffers add about 10,000
-cells, because every net is limited to a fanout of 8 and the SRAMs have 4,682
-tied inputs. The plan is therefore about 105,000 placed cells.
+``clk_reg`` and register file in ``clk_core``) and the clock, reset and test
+cells.
 
 The design constants are listed in the following table.
 
@@ -89,42 +87,82 @@ Constant          Value   Meaning
 ``MIN_BURST``     128     shortest victim or aggressor burst, preamble included
 ``MAX_BURST``     4095    longest burst
 ``DRAIN_CYCLES``  64      lane clock gate stays open this long after the buffers idle
-``VICTIM_DELAY``  6       victim stream lag behind the aggressor stream, in symbols
+``VICTIM_DELAY``  3       victim stream lag behind the aggressor stream, in symbols,
+                          equal to the reconstruction's decision latency
 ================  ======  ==========================================================
+
+2.1 Size
+--------
+
+The size is set by the arithmetic that a lane performs in every cycle. Each of
+its two 8-tap T/2 complex FFEs takes one symbol per clock, which is 32 real
+multiplies per clock. The reconstruction holds 8 complex taps (two sample
+phases by four symbols) and six complex rotators (victim samples, preamble
+reference and cleaned samples, each for two sample phases). The tap contexts
+of the four carriers live in flops beside their multipliers, 3,584 flops per
+lane for the tap banks of the three adaptive units alone.
+
+The requirements' figure of about 105,000 placed cells was an estimate made
+before the RTL, and the first full synthesis replaced it. The measured figures
+are compared with the estimate in the following table. Synthesis is ``make
+synth`` and placement is run R04 (``make place``), both on commit dc65b2c.
+
+=========================  ===============  ===========  ===========
+Figure                     Early estimate   Synthesis    Placement
+=========================  ===============  ===========  ===========
+Cells                      105,000          294,784      326,487
+Registers                  not estimated    29,365       29,365
+Standard cells (mm2)       1.9              3.99         4.637
+Macros (mm2)               1.78             1.78         1.78
+=========================  ===============  ===========  ===========
+
+Placement adds 31,703 cells for setup and electrical repair, and the scan swap
+adds 0.43 mm2 (14.5 um2 on each flop). The clock trees and hold buffers are
+not yet built. The planned size is therefore corrected to about 330,000
+placed cells at ``LANES`` = 2, and the outline of section 13 is derived from
+the measured area.
 
 3 Number formats
 ================
 
-The block works in integers, and the reference model uses the same formats.
-The quarter unit (q) is a quarter of an input LSB. The formats are listed in
-the following table.
+The block works in integers. The quarter unit (q) is a quarter of an input
+LSB, and an input step is 4 q. The formats are listed in the following table.
 
-==========================  ===========================  ======================================
-Quantity                    Format                       Scale
-==========================  ===========================  ======================================
-Input sample                signed 8 bit                 limited to -127..127
-Derotated, cleaned samples  signed 12 bit                q units
-Decision value              signed 10 bit                odd level x spacing A
-Equalizer taps              complex, signed 16 bit       11 fraction bits (1.0 = 2048)
-FFE output                  signed 12 bit, saturated     sum of tap x sample, shifted right 11
-Reconstruction taps h       complex, signed 16 bit       14 fraction bits
-Estimate r                  signed 12 bit, saturated     sum of h x d, shifted right 12, q units
-Phase                       unsigned 16 bit              2^16 = 2 pi
-Frequency                   signed 16 bit                phase step per symbol
-Sine and cosine             signed 12 bit                1.0 = 1024, largest value 1023
-Acquisition gains           complex, signed 12 bit       q units
-LLR                         signed 5 bit                 -15..15
-==========================  ===========================  ======================================
+===========================  ============================  ==========================================
+Quantity                     Format                        Scale
+===========================  ============================  ==========================================
+Input sample                 signed 8 bit                  limited to -127..127
+Aggressor derotated sample   signed 10 bit, rounded        input steps
+Cleaned sample               signed 12 bit, saturated      q units
+Victim FFE input             signed 10 bit, rounded        input steps
+Decision value               signed 10 bit                 odd level x spacing A, q units
+FFE and DFE taps             complex, signed 16 bit        11 fraction bits (1.0 = 2048)
+FFE product                  12-bit tap x 10-bit sample    top 12 bits of the tap, 1.0 = 128
+Aggressor FFE output         signed 12 bit, saturated      q units
+Victim FFE output            signed 10 bit, saturated      q units
+Victim equalizer output      signed 12 bit, saturated      q units, after derotation and feedback
+Reconstruction taps h        complex, signed 16 bit        q per level step, 5 fraction bits
+Reconstruction residual      signed 13 bit, saturated      q units, aggressor frame
+Reconstruction error         signed 16 bit, saturated      q units, 3 fraction bits
+Phase                        unsigned 16 bit               2^16 = 2 pi
+NCO frequency                signed 16 bit                 phase step per symbol
+Victim loop frequency        signed 8 bit                  -127..127 phase units per symbol
+Sine, cosine (acquisition)   signed 12 bit                 1.0 = 1024, largest value 1023
+Sine, cosine (lane)          signed 10 bit                 1.0 = 512, largest 511, top 9 phase bits
+Acquisition gains            complex, signed 12 bit        q units
+LLR                          signed 5 bit                  -15..15
+===========================  ============================  ==========================================
 
 The equalizers aim at +-256 for a QPSK component. The level spacing A is 256
 for QPSK (levels +-1), 114 for 16-QAM (levels +-1, +-3) and 56 for 64-QAM
 (levels +-1 to +-7). The slicer thresholds lie at 0 and at the even multiples
-of A, and the decision saturates at the outer level.
+of A, and the decision saturates at the outer level. The victim derotator
+uses the lane sine table at 1.0 = 256.
 
 The soft outputs are judged by their signs against bounds from the reference
-model. The formats and formulas here fix the word lengths and the algorithm,
-and rounding inside a stage is left to the implementation where this
-specification does not fix it.
+model. The reference model follows an earlier form of the arithmetic, and its
+differences from the formulas below are listed in the Sassuolo-CCI reference
+model, section 2.
 
 4 Preambles and acquisition
 ===========================
@@ -187,53 +225,76 @@ the burst's first symbol.
 The numerically controlled oscillator runs open loop from the frequency that
 acquisition measured. The phase of symbol n is fa x n (mod 2^16) from 0 at
 the burst start. Sample s0 is rotated by exp(-j phase[n]) and s1 by
-exp(-j (phase[n] + fa/2)) in two feed-forward stages (D1, D2). A per-carrier
-delay line holds the last eight half-symbol samples, z[0] = s1 of the newest
-symbol m, z[1] = s0 of m, z[2] = s1 of m-1, and so on to z[7] = s0 of m-3.
-The FFE output estimates symbol m-1::
+exp(-j (phase[n] + fa/2)), with the sine table in two stages (T1, T2) and the
+complex products in two more (D1, D2). The rotated samples are rounded to
+10 bits in input steps. A per-carrier delay line (stage L) holds the last
+eight half-symbol samples, z[0] = s1 of the newest symbol m, z[1] = s0 of m,
+z[2] = s1 of m-1, and so on to z[7] = s0 of m-3. The FFE output estimates
+symbol m-1::
 
-    y   = (sum_k c_k z_k) >>> 11                    F1 products, F2 sum
-    d   = slice(y), or S[not psel] x 256 while n < 64   S
+    y   = (sum_k c'_k z_k) >>> 11                          F1, F2
+    d   = slice(y), or S[not psel] x 256 while n < 64      S
     e   = d - y
-    c_k = c_k + (e x conj(csgn(z_k))) >>> mu        U, sign-data LMS
+    c_k = c_k + round(e x conj(csgn(z_k)) / 2^mu)           U, sign-data LMS
 
-Here csgn takes the sign of I and Q (+-1 each). The taps start at 0 except
-c_3, which is set to ainit. The step shift mu comes from ``MU_AGGR`` (preamble
-and data fields). A symbol whose aggressor clip flag is set makes no update.
-The taps absorb the phase drift that the open-loop NCO leaves, because the
-complex update rotates them. For each decided symbol the unit passes on the
-level pair, the modulation and the NCO phase of that symbol. Decisions of
-symbols at or beyond the aggressor length are 0.
+Here z_k is in q units, c'_k is c_k with its four low bits cleared (the
+products use the top 12 bits of each tap), csgn takes the sign of I and Q
+(+-1 each), and round adds half a step ahead of the arithmetic shift. F1
+forms the 16 real products of each output as Booth rows and reduces them in
+carry-save form, and F2 finishes the sum and saturates y to 12 bits.
+
+The taps start at 0 except c_3, which is set to ainit. The step shift mu is
+the preamble field of ``MU_AGGR`` while n < 64 and its data field after,
+both taken at the burst start. A symbol makes no update while an aggressor
+sample flagged as clipped is in the delay line (four symbols) or when it lies
+beyond the aggressor length. The taps absorb the phase drift that the
+open-loop NCO leaves, because the complex update rotates them. For each
+decided symbol the unit passes on the level pair, the modulation and the NCO
+phase of that symbol. Decisions of symbols at or beyond the aggressor length
+are 0.
 
 6 Reconstruction
 ================
 
 The cross-sector estimate has two sample phases (p = 0, 1) and four symbol
 taps, one of which reaches one symbol ahead. Victim symbol n is cleaned with
-the aggressor decisions d[n+1] to d[n-2]. The estimate is rotated by the
-aggressor NCO phase phi[n] of symbol n. Rotating the sum rather than each
-decision is exact, because the phase difference between taps is constant and
-the taps absorb it::
+the aggressor decisions d[n+1] to d[n-2]. The loop works in the aggressor's
+frame. Ahead of the loop the victim samples are turned by -phi[n], the
+aggressor NCO phase of symbol n, and the preamble reference by
+theta[n] = psi[n] - phi[n]. Behind the loop the cleaned samples are turned by
+-theta[n]::
 
-    r_p[n] = exp(j phi[n]) x (sum_k h_p,k d[n+1-k]) >>> 12
-    c_p    = 4 v_p - r_p                                    cleaned sample, q units
-    e_p    = c_p - ref_p                                    update error
-    h_p,k  = h_p,k + (exp(-j phi[n]) e_p conj(d[n+1-k])) >>> mu
+    v_p   = exp(-j phi[n]) x 4 s_p                        P2 to P5, q units
+    t_p   = v_p - exp(j theta[n]) x ref_p[n]
+    r_p   = (sum_k h_p,k g[n+1-k]) >>> 5                   X1
+    e_p   = t_p - r_p                                      X2
+    h_p,k = h_p,k + round(8 e_p x conj(csgn(g[n+1-k])) / 2^(mu+m))   X3, X4
+    c_p   = exp(-j theta[n]) x (v_p - r_p)                 cleaned sample
+
+Here s_p is the victim sample of phase p and g[n] is the aggressor decision
+counted in level steps of the aggressor's data modulation. A data decision is
+its odd level. A preamble decision is +-1 for a QPSK aggressor, +-2.25 for
+16-QAM and +-4.5 for 64-QAM, which is 256 over the spacing A rounded to a
+quarter step. The taps are therefore in q per level step, and the estimate r
+is in q units. The error keeps three fraction bits (8 e_p is an integer), m is
+0, 1 or 2 for a QPSK, 16-QAM or 64-QAM aggressor, and round adds half a step
+ahead of the shift. A tap whose decision is 0 does not move. Within rounding
+the cleaned sample equals exp(-j psi[n]) x (4 s_p - exp(j phi[n]) r_p), the
+estimate turned into the victim's frame and subtracted there.
 
 While the victim index n is below 64, ref_p removes the known victim preamble
-from the error, so the victim signal does not swamp the update. A victim NCO
-with phase psi[n] = fv x n, 0 at the burst start, turns the reference to the
-victim's carrier offset::
+from the error, so the victim signal does not swamp the update. The victim
+NCO has the phase psi[n] = fv x n, 0 at the burst start::
 
-    ref_p[n] = exp(j psi[n]) x (gv_p,0 pv[n] + gv_p,1 pv[n+1])
+    ref_p[n] = gv_p,0 pv[n] + gv_p,1 pv[n+1]         saturated to 11 bits
 
 From symbol 64 on ref_p is 0. The step shift mu is the preamble or the data
-field of ``MU_RECON``. The taps are cleared at every victim burst start. There
-is no update on a symbol whose victim clip flag is set or while the aggressor
-is inactive. The cleaned samples are derotated by exp(-j psi[n]) before they
-pass to the victim equalizer, so the victim taps see no carrier offset. An
-implementation may rotate the victim samples and the reference by -phi instead
-of the estimate by +phi, which gives the same result within rounding.
+field of ``MU_RECON``, taken at the victim burst start. The taps are cleared
+at every victim burst start. There is no update on a symbol whose victim clip
+flag is set, while the aggressor is inactive, or on symbol 63, whose phase-1
+reference would need pv[64] from the burst. The cleaned samples leave
+derotated by psi, so the victim equalizer sees no offset that acquisition
+measured.
 
 The residual phase that the aggressor FFE absorbs is not passed to the
 reconstruction. The cross-sector taps track it through their data-phase
@@ -242,21 +303,51 @@ update, and the longest burst measures what remains.
 7 Victim equalizer and soft demapper
 ====================================
 
-The victim FFE has eight T/2 taps on the cleaned samples, with the delay line
-of section 5, and starts from 0 with c_3 = vinit. The DFE has four taps on the
-last four decisions of the carrier. During the preamble (n < 64) the decision
-is the known S[psel] symbol. The FFE and DFE adapt by standard complex LMS on
-e = d - y, two symbols late (delayed LMS), with the step shifts of
-``MU_VICTIM``. A symbol whose victim clip flag is set makes no update.
+The victim FFE has eight T/2 taps on the cleaned samples, rounded to 10 bits
+in input steps, with the delay line of section 5. It starts from 0 with
+c_3 = vinit. A decision-directed carrier-phase loop per carrier turns the FFE
+output back by its phase theta before the feedback of the four-tap DFE is
+subtracted, so the DFE and the slicer see no residual carrier offset. During
+the preamble (n < 64) the decision is the known S[psel] symbol::
 
-Only data symbols (n >= 64) give LLRs. With y a component of the equalizer
+    y     = (sum_k c'_k z_k) >>> 11         saturated to 10 bits     V0, V1
+    u     = y x exp(-j theta)                                        V2, V3
+    x     = u - (sum_k b_k d[n-1-k]) >>> 11  saturated to 12 bits     V3
+    d     = slice(x), or S[psel] x 256 while n < 64                  V4
+    e     = d - x                                                    V5
+
+The phase detector takes the sign s of Im(x conj(l)), where l is the level
+pair of the decision. The loop has a proportional step of 64 phase units
+(about 0.35 degrees) and an integral step of one unit per symbol::
+
+    theta = theta + f + 64 s                                         V6
+    f     = f + s                           limited to -127..127
+
+Both start from 0 at a burst's first symbol, so symbols 0 and 1 are
+derotated by phase 0. The phase applied to symbol n holds the detector
+outputs up to symbol n-2. The FFE adapts by sign-data LMS and the DFE by
+complex LMS::
+
+    c_k = c_k + round(e' x conj(csgn(z_k)) / 2^mu_ffe)     e' = e x exp(j theta45)
+    b_k = b_k - (e x conj(d[n-1-k])) >>> mu_dfe
+
+The FFE sits ahead of the derotator, so its error is turned back by the
+symbol's phase rounded to 45 degrees (theta45). At an odd multiple of
+45 degrees the factor sqrt(2) that appears in the error sums is taken as
+1.375. The FFE step is rounded and the DFE step is floored. The update of
+symbol n applies from symbol n+2 (delayed LMS). The step shifts are the three
+fields of ``MU_VICTIM`` (FFE preamble, FFE data, DFE), taken at the burst
+start. No tap moves while a victim sample flagged as clipped is in the delay
+line (four symbols), and the phase loop runs on every symbol.
+
+Only data symbols (n >= 64) give LLRs. With x a component of the equalizer
 output and A the spacing, the demapper forms one distance per bit::
 
-    QPSK     D_msb = -y
-    16-QAM   D_msb = -y   D_lsb = |y| - 2A
-    64-QAM   D_msb = -y   D_mid = |y| - 4A   D_lsb = ||y| - 4A| - 2A
+    QPSK     D_msb = -x
+    16-QAM   D_msb = -x   D_lsb = |x| - 2A
+    64-QAM   D_msb = -x   D_mid = |x| - 4A   D_lsb = ||x| - 4A| - 2A
 
-    LLR = saturate(D >>> sh, -15, 15)     sh = 7, 6, 5 for QPSK, 16-QAM, 64-QAM
+    LLR = saturate(D >>> sh, -15, 15)     sh = 5, 4, 3 for QPSK, 16-QAM, 64-QAM
 
 A positive LLR means that bit 0 is the likelier. Each component carries the
 Gray code of its level index m (0 for the most negative level), most
@@ -270,29 +361,45 @@ with six LLRs.
 8.1 Stages and loops
 --------------------
 
-The read side of a lane serves carrier k in every cycle whose count modulo 4 is k,
-so a carrier returns to each stage every four cycles. The taps of the four
-carriers rotate through flop banks beside their multipliers, and the head of
-each bank always holds the taps of the carrier in that stage. Every loop that
-feeds a carrier's own next symbol is listed below.
+The read side of a lane serves carrier k in every cycle whose count modulo 4
+is k, so a carrier returns to each stage every four cycles. The taps of the
+four carriers rotate through flop banks beside their multipliers, and the
+head of each bank always holds the taps of the carrier in that stage. The
+stages of the three adaptive units are listed in the following table.
 
-=================================  ==================  =============================
+====================  ==================================================================
+Unit                  Stages, one cycle each
+====================  ==================================================================
+Aggressor demod.      N (NCO), T1, T2 (sine table), D1, D2 (rotation), L (delay line),
+                      F1, F2 (FFE), S (slicer, error), U (tap update)
+Reconstruction        P0 (victim NCO), P1 (reference), P2, P3 (sine tables), P4, P5
+                      (rotations), X1 (estimate), X2 (error, step shift), X3 (sign-data
+                      step terms), X4 (tap update), then two stages of output rotation
+Victim equalizer      V0 (FFE products, sine table), V1 (FFE sum, DFE products), V2
+                      (derotation products, DFE sum), V3 (feedback subtraction), V4
+                      (slicer, decision history), V5 (error, phase detector, demapper),
+                      V6 (phase update, gradients, packer), V7 (tap update)
+====================  ==================================================================
+
+Every loop that feeds a carrier's own next symbols is listed below.
+
+=================================  ==================  ==============================
 Loop                               Stages              Length
-=================================  ==================  =============================
+=================================  ==================  ==============================
 Aggressor taps                     F1, F2, S, U        4 cycles, no spare
-Reconstruction                     X1 to X3, update    at most 4 cycles
-Victim decision feedback           V3                  one stage, reused 4 cycles on
-Victim FFE and DFE adaptation      V3 to V5            delayed LMS, 8 cycles
-=================================  ==================  =============================
+Reconstruction taps                X1 to X4            4 cycles, no spare
+Victim decision feedback           V1 to V4            4 cycles, no spare
+Victim carrier phase               V0 to V6            8 cycles, symbol n+2
+Victim FFE and DFE adaptation      V0 to V7            8 cycles, symbol n+2
+=================================  ==================  ==============================
 
 The aggressor tap loop and the reconstruction loop must each close within the
 four cycles of the carrier period and may never be lengthened, because the
-cross-sector estimate must converge within the preamble. The reconstruction
-forms the estimate in X1, the residual and error in X2 and the gradient in X3,
-and the tap update may take the fourth cycle. The aggressor NCO and the
-derotator (D1, D2) lie outside every loop. The victim DFE subtracts the
-feedback from decisions at least one symbol old, so the slicer and the
-decision history close within V3.
+cross-sector estimate must converge within the preamble. The victim DFE
+closes in four cycles as well, because the feedback of symbol n uses the
+decision of symbol n-1. The aggressor NCO, the derotators and the rotations
+of the reconstruction lie outside every loop. The victim phase loop and the
+victim adaptation use delayed updates, so they take two carrier periods.
 
 8.2 Stage budget
 ----------------
@@ -312,9 +419,12 @@ Logic and wire                                  5.03
 ==============================================  ========
 
 The kit has no full-adder cell, so a carry-save level costs about 0.8 ns and a
-16-bit carry-propagate add about 2.2 ns. A 12 x 16 multiply therefore takes a
-stage of its own, each FFE takes two stages, and the aggressor tap loop has no
-spare cycle.
+16-bit carry-propagate add about 2.2 ns. Each FFE therefore spreads its
+products over two stages, as Booth rows reduced in carry-save form in F1 and
+finished in F2, and the aggressor tap loop has no spare cycle. In the placed
+run R04 the worst setup slack at the slow corner is -0.022 ns, on two
+endpoints of the reconstruction's X1 stage in lane 1, and every other path
+meets. The clock tree and routing are not yet built.
 
 8.3 SRAM read path
 ------------------
@@ -380,9 +490,11 @@ no burst is shorter than the lag.
 The output FIFO gives each carrier 64 words, used as two halves of 32. A half
 is ready when it holds 32 words or the last word of a burst, and ready halves
 leave in the order in which they became ready, one contiguous block each. The
-packer writes at most one word per cycle and the port reads one word per
-cycle, so a half always drains before the carrier fills its other half. No
-input rate that the lane accepts can overflow it.
+port reads one word per cycle. A half drains before its carrier fills the
+other half only if each carrier writes at most one word in any four cycles
+and every burst has at least ``MIN_BURST`` symbols. The sample word rule and
+the descriptor validity rules of the interface specification give both, and
+the FIFO has no overflow detection of its own.
 
 The descriptor table holds 16 descriptors of two words for each lane and
 carrier. The table has one access per cycle, and a prefetch read of a queue
@@ -517,93 +629,111 @@ ports are tied.
 ------------
 
 Utilization is the standard-cell area (placed cells without fill) over the
-core area less the macros and the keep-out. This is the reading under which
-the requirements' 60% for the first outline and about 66% for the second
-agree. The die has the aspect ratio 1.6:1, long side east-west, and a core
-margin of 15 um on every side. The keep-out is counted at its full
-300 x 300 um. The first outline follows from the estimate::
+core area less the macros and the part of the keep-out inside the core. This
+is the reading under which the requirements' 60% for the first outline and
+about 66% for the second were set. The core has the aspect ratio 1.6:1, long
+side east-west, and a margin of 15 um on every side. The keep-out is
+300 x 300 um at the die corner, so 285 x 285 um (0.081 mm2) of it lies inside
+the core. From the placed cell area of run R04 the rule gives::
 
-    core area = 1.9 / 0.60 + 1.78 + 0.09 = 5.04 mm2
-    (1.6 H - 30) x (H - 30) = 5.04 mm2  gives  H = 1,799 um, W = 2,878 um
+    core area = 4.637 / 0.60 + 1.782 + 0.081 = 9.592 mm2
+    1.6 Hc x Hc = 9.592 mm2  gives  Hc = 2,449 um, Wc = 3,918 um
 
-The outline is set again from the measured placed cell area at RTL freeze. The
-two outlines are compared in the following table.
+The outline is set at a core of 3,944 x 2,465 um (9.722 mm2), which holds
+4.715 mm2 of cells at 60%, 1.7% more than R04 placed. The die is
+3,974 x 2,495 um. Its ratio is 1.593:1, because the margins are added to a
+1.6:1 core. The two outlines are compared in the following table, with the
+utilization of the R04 cell area.
 
 =====================  ======================  ======================
 Figure                 ``cci``                 ``cci_strip``
 =====================  ======================  ======================
-Die (um)               2,878 x 1,799           2,878 x 1,691
-Core (um)              15..2,863 x 15..1,784   15..2,863 x 15..1,676
-Core area (mm2)        5.038                   4.730
+Die (um)               3,974 x 2,495           3,974 x 2,345
+Core (um)              15..3,959 x 15..2,480   15..3,959 x 15..2,330
+Core area (mm2)        9.722                   9.130
 Macros (mm2)           1.782                   1.782
-Keep-out (mm2)         0.090                   0.090
-Utilization            60.0%                   66.5%
+Keep-out in core       0.081                   0.081
+Free area (mm2)        7.858                   7.267
+Utilization            59.0%                   63.8%
 =====================  ======================  ======================
 
-The second outline removes a full-width strip of 6% of the height (108 um)
-from the north edge. Every macro and every west, east and south pin lies below
-y = 1,661 um in both outlines, at positions measured from the south-west
-corner. Only the north pins are placed from the north edge, in the same order.
-One floorplan script, which finds its objects by query, makes both outlines.
+The second outline removes a full-width strip of 6% of the height (150 um)
+from the north edge, so its die ends at y = 2,345 um and its core at 2,330.
+Every macro and every west, east and south pin must lie at or below
+y = 2,315 um (that core top less one margin) in both outlines, at positions
+measured from the south-west corner. In the placed first outline (R04) the
+highest macro top is 2,315.00 um (the upper aggressor macros of lane 1), the
+highest west pin is at 2,304.12 um, the highest east pin at 2,026.08 um and
+the south pins at 0.36 um, so every one of them meets the rule. Only the north
+pins are placed from the north edge, in the same order. One floorplan script,
+which finds its objects by query, makes both outlines.
 
 13.2 Regions
 ------------
 
-The regions of the first outline are listed below in die coordinates (um).
+The fixed objects of the first outline are listed below in die coordinates
+(um), as placed in R04.
 
-==============================  =================================================================
-Region                          Contents
-==============================  =================================================================
-x 0..300, y 0..300              keep-out: placement blockage, routing blockage on Metal1 to Metal4
-x 305..1,731, y 15..693         lane 0 buffer bank
-x 15..1,441, y 983..1,661       lane 1 buffer bank
-x 15..305, y 305..983           lane 0 sample input registers
-y 693..983, between the banks   acquisition units and buffer control of both lanes
-east of lane 0 bank, south      lane 0 demodulator, reconstruction and equalizer
-x 2,160..2,863, y 15..152       lane 0 output FIFO
-east of lane 1 bank, north      lane 1 demodulator, reconstruction and equalizer
-x 2,160..2,863, y 1,380..1,517  lane 1 output FIFO
-centre of the east half         scheduler, descriptor table, register block
-==============================  =================================================================
+==================================  ===============================================================
+Region                              Contents
+==================================  ===============================================================
+x 0..300, y 0..300                  keep-out: placement blockage, routing blockage on Metal1 to
+                                    Metal4, no rows
+x 304.80..1,730.51,                 lane 0 buffer bank
+y 15.12..693.00
+x 15.36..1,440.59,                  lane 1 buffer bank
+y 1,637.12..2,315.00
+x 3,255.36..3,958.19,               lane 0 output FIFO (MX, pins up)
+y 15.12..152.09
+x 3,255.36..3,958.19,               lane 1 output FIFO (R0, pins down)
+y 2,034.03..2,171.00
+x 2,772.00..3,188.64,               descriptor table (R0), centred at three quarters of the die
+y 1,188.11..1,306.89                width and half its height
+==================================  ===============================================================
 
 A buffer bank holds two columns of two facing pairs. In each pair the lower
 macro is flipped (MX, pins up) and the upper one is upright (R0, pins down),
 so both face a 60 um channel that holds their read registers, write registers
 and tie cells. The victim pair and the aggressor pair stand back to back,
-10 um apart. A bank is therefore 2 x 136.97 + 60 = 334 um per pair and
-2 x 334 + 10 = 678 um high, and two columns of 702.83 um with a 20 um gap make
-it 1,426 um wide. Write data enters each channel from the west and read data
-leaves it to the east, so samples flow from the west pins through the banks to
-the lane logic and out at the east edge. No macro is rotated. Lane 1's bank
-sits on the west core edge and takes its samples into the west ends of its
-channels. Lane 0's bank sits beside the keep-out, with its input registers in
-the strip above the keep-out. The lanes therefore differ in placement but not
-in logic.
+10 um apart, and the gap between them is a placement blockage. A bank is
+therefore 2 x 136.97 + 60 = 333.94 um per pair and 2 x 333.94 + 10 =
+677.88 um high, and two columns of 702.83 um with a 20 um gap make it about
+1,426 um wide. Lane 1's bank is placed with its top at y = 2,315 um on the
+west core edge, and lane 0's bank beside the keep-out on the south core edge.
+Lane 1's FIFO lies 144 um below y = 2,315 um, so a band of at least 159 um
+lies between it and the north edge of the second outline's core. No macro is
+rotated.
+
+Cell placement is not fenced. In R04 the registers of each lane sit in that
+lane's half of the die (lane 0 south, lane 1 north): acquisition and the
+aggressor demodulator between the banks and the centre line, the
+reconstruction east of its bank (x about 1,450 to 2,850 um) and the victim
+equalizer beside its FIFO (x about 2,800 to 3,730 um). The scheduler lies
+along the centre line and the register block towards the north pins.
 
 In the second outline the macros and pins stay, the north pins move down with
-the edge, and the cells are placed again at about 66%. The region east of the
-banks then runs at about 75% density, which is that outline's main risk. The
-first placement of the first outline must show that the channels, the band
-between the banks and the west strip carry their share.
+the edge, and the cells are placed again. At the R04 cell area that gives
+63.8%. The second layout has not been built yet.
 
 13.3 Pins
 ---------
 
-The pin edges are given in the following table for two lanes.
+The pin edges are given in the following table for two lanes, as placed in
+R04.
 
-=====  ====  =======  ==========================  ========================================
-Edge   Pins  Layer    Span                        Ports
-=====  ====  =======  ==========================  ========================================
-West   140   Metal3   y 320..1,650, about 9 um    samples, lane 0 below lane 1
-East   68    Metal3   beside each lane's FIFO     soft outputs
-North  77    Metal2   x 1,800..2,800              MAC link, register port
-South  38    Metal2   x 1,750..2,140              clocks (``clk_core`` at the west end),
-                                                  resets, test and scan
-=====  ====  =======  ==========================  ========================================
+=====  ====  =======  =================================  ========================================
+Edge   Pins  Layer    Span (um)                          Ports
+=====  ====  =======  =================================  ========================================
+West   140   Metal3   y 320.04..2,304.12, 14.3 pitch     samples, lane 0 below lane 1
+East   68    Metal3   y 160.02..291.90 (lane 0),         soft outputs, 4 um pitch beside each
+                      y 1,894.20..2,026.08 (lane 1)      lane's FIFO
+North  77    Metal2   x 2,485.92..3,865.92               MAC link, register port
+South  38    Metal2   x 1,750.08..2,139.84               clocks (``clk_core`` at the west end),
+                                                         resets, test and scan
+=====  ====  =======  =================================  ========================================
 
-A cell band of at least 130 um lies below the north pins in both outlines. The
-south pins lie clear of the lane 0 bank and its FIFO, so every port can be
-registered at the edge. The keep-out pushes the west pins above y = 320.
+The south pins lie clear of the lane 0 bank and its FIFO, so every port can be
+registered at the edge. The keep-out pushes the west pins above y = 320 um.
 
 14 Power grid
 =============
@@ -663,7 +793,7 @@ modulations    every pair of victim and aggressor modulation, a burst without
                aggressor and one with a shorter aggressor
 convergence    64-QAM at equal power, aggressor offsets from -300 to +300
                phase units per symbol and a victim offset on every burst
-clip           saturated symbols in preambles and data
+clip           saturated data symbols, unflagged -128 samples between bursts
 single         one isolated burst that must drain completely
 mac            a full queue, future frames, late and invalid descriptors
 regs           register accesses during traffic
@@ -680,10 +810,12 @@ ends. Further checks are a four-state simulation in which no control output is
 unknown after reset, a scan shift simulation through every chain, equivalence
 of every netlist with the RTL, and a floorplan check of utilization, keep-out,
 pin edges, macro orientation, scan chains and routing layers on both layouts.
+The outcome of each run so far is recorded in the Sassuolo-CCI design review.
 
 17 Measured results
 ===================
 
-Measured figures (cell counts, area, utilization, slack, IR drop and
-throughput) are kept in the README's table of targets and results and in the
-run records.
+The figures that size the design and its outline are given in sections 2.1
+and 13.1. All other measured figures (slack, IR drop and throughput among
+them) are kept in the README's table of targets and results and in the run
+records.
