@@ -79,7 +79,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=long"
+      "+test=long",
+      "+test=full_scale"
     ]
   },
   "spec": "doc/plan.rst",

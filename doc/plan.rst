@@ -797,10 +797,13 @@ clip           saturated data symbols, unflagged -128 samples between bursts
 single         one isolated burst that must drain completely
 mac            a full queue, future frames, late and invalid descriptors
 regs           register accesses during traffic
-reset_core     core reset in mid-traffic
+reset_core     core reset in mid-traffic, cutting an output block, then
+               every writable register read back at its reset value
 reset_reg      register reset in mid-traffic
 reset_both     both resets at their minimum length
 long           one 4,095-symbol burst with a residual offset on both sectors
+full_scale     clean bursts at full scale on every carrier, samples near and at
+               -128 inside the data, judged with a bound of one error a burst
 =============  ==============================================================
 
 The reset runs must start from a random state of every flop, apply each reset

@@ -40,6 +40,7 @@ class Run:
         self.core_reset = (0, 0)
         self.reg_reset = (0, 0)
         self.epochs = [0]
+        self.mu_victim = None
 
     # -- frame numbering --
     def set_core_reset(self, cycle, length):
@@ -56,7 +57,7 @@ class Run:
     # -- bursts --
     def burst(self, lane, carrier, start, vlen, vmod, amod=None, alen=None, offer=None,
               psel=None, expected=True, must_complete=True, on_air=True, sir_db=None,
-              fv=None, fa=None, gain=16.0, aggressor_gain=None, lead=DEFAULT_LEAD):
+              fv=None, fa=None, gain=16.0, aggressor_gain=None, lead=DEFAULT_LEAD, phase=None):
         rng = self.rng
         amod = vmod if amod is None else amod
         sir_db = self.sir_db if sir_db is None else sir_db
@@ -70,7 +71,7 @@ class Run:
             "expected": expected, "must_complete": must_complete, "on_air": on_air,
             "fv": rng.uniform(-40, 40) if fv is None else fv,
             "fa": rng.uniform(-150, 150) if fa is None else fa,
-            "gv": gain * np.exp(1j * rng.uniform(0, 2 * np.pi)),
+            "gv": gain * np.exp(1j * (rng.uniform(0, 2 * np.pi) if phase is None else phase)),
             "ga": (gain if aggressor_gain is None else aggressor_gain)
             * rng.uniform(1.0, 1.4) * np.exp(1j * rng.uniform(0, 2 * np.pi)),
             "cross_phase": rng.uniform(0, 2 * np.pi),
@@ -232,7 +233,8 @@ def write_run(run, folder):
             words, bit_count = burst_words(burst)
             model_errors = None
             if cci_model is not None:
-                model_errors = cci_model.burst_errors(burst, samples, clip_flags)
+                mu = None if run.mu_victim is None else cci_model.fields(mu_victim=run.mu_victim)
+                model_errors = cci_model.burst_errors(burst, samples, clip_flags, mu)
             bound = error_bound(burst, bit_count, model_errors)
             burst_file.write(f"{burst['lane']:01x}{burst['carrier']:01x}{burst_id:02x}"
                              f"{len(words):04x}{bound:04x}{int(burst['must_complete']):01x}\n")
@@ -355,6 +357,29 @@ def run_clip():
         # reading back as a clip marker
         run.clip(lane, carrier, 830, 0, 0, -128, flagged=False)
         run.clip(lane, carrier, 831, 1, 0, -128, flagged=False)
+    return run
+
+
+def run_full_scale():
+    # Clean bursts without aggressor, with no carrier offset and no rotation,
+    # so component levels land on fixed sample values. Level -1 of QPSK at
+    # gain 112 and level -3 of 16-QAM at gain 84 give byte values near 0x90,
+    # and gain 125 puts level -1 next to the limit, where unflagged -128
+    # samples replace some of them. The victim equalizer steps are slowed
+    # down, because the loop gain grows with the signal power.
+    run = Run("full_scale", 112, 5800)
+    run.mu_victim = 0x0CCC
+    qam16_outer = 256.0 / (3 * 114)
+    for index, (lane, carrier) in enumerate(lane_carriers()):
+        options = {"alen": 0, "fv": 0.0, "phase": 0.0}
+        run.burst(lane, carrier, 100 + 8 * index, 300, QPSK, gain=112.0, **options)
+        full = run.burst(lane, carrier, 450 + 8 * index, 300, QPSK, gain=125.0, **options)
+        run.burst(lane, carrier, 800 + 8 * index, 300, QAM16, gain=112.0 * qam16_outer, **options)
+
+        # unflagged -128 on victim s0 I of data symbols at level -1
+        negative = [n for n in range(64, full["vlen"]) if full["vlevels"][n, 0] < 0]
+        for n in run.rng.choice(negative, 24, replace=False):
+            run.clip(lane, carrier, full["start"] + int(n), 0, 0, -128, flagged=False)
     return run
 
 
@@ -482,6 +507,7 @@ RUNS = {
     "modulations": run_modulations,
     "convergence": run_convergence,
     "clip": run_clip,
+    "full_scale": run_full_scale,
     "single": run_single,
     "mac": run_mac,
     "regs": run_regs,

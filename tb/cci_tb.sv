@@ -273,6 +273,19 @@ module cci_tb;
     end
   endfunction
 
+  // A core reset that the bench moves later takes the words offered after it
+  // along, so the first word after the release still meets its first cycle.
+  int reset_delay = 0;
+  bit reset_done  = 1'b0;
+
+  function automatic int mac_offer_cycle(input int index);
+    int cycle;
+    cycle = int'(mac_memory[index][63:32]);
+    if (core_reset_len == 0 || cycle < core_reset_cycle) return cycle;
+    if (!reset_done) return total_cycles + 1;
+    return cycle + reset_delay;
+  endfunction
+
   task automatic drive_line(input logic [143:0] line);
     for (int l = 0; l < LANES; l++) begin
       smp_data[64*l +: 64]   <= line[70*l +: 64];
@@ -329,7 +342,7 @@ module cci_tb;
         drive_line('0);
         stream_done = 1'b1;
       end
-      if (mac_index < mac_count && int'(mac_memory[mac_index][63:32]) <= next) begin
+      if (mac_index < mac_count && mac_offer_cycle(mac_index) <= next) begin
         mac_valid <= 1'b1;
         mac_data  <= mac_memory[mac_index][31:0];
       end else begin
@@ -366,6 +379,8 @@ module cci_tb;
   // Soft output checking
   // ==========================================================================
   bit     checker_armed  = 1'b0;
+  bit     cut_block      = 1'b0;
+  int     quiet_until    = -1;
   bit     in_core_reset  = 1'b0;
   int     queue_position [STREAMS];
   int     burst_word     [STREAMS];
@@ -488,6 +503,12 @@ module cci_tb;
       if (checker_armed) begin
         if ($isunknown({soft_valid, soft_last, soft_carrier, mac_ready})) begin
           fail("unknown control output after reset");
+        end
+        // No burst starts before the next smp_frame after a core reset, and
+        // its first data symbol leaves the buffer 192 symbols after that.
+        if (soft_valid !== '0 && stream_cycle < quiet_until) begin
+          fail($sformatf("soft_valid 0x%0h at stream cycle %0d, before any burst after the core reset can have data",
+                         soft_valid, stream_cycle));
         end
         for (int l = 0; l < LANES; l++) begin
           if (soft_valid[l]) check_word(l);
@@ -649,12 +670,28 @@ module cci_tb;
     both_resets();
   endtask
 
-  // Mid-stream resets at the cycles that run.hex gives, asserted between edges
+  // Mid-stream resets at the cycles that run.hex gives, asserted between edges.
+  // A core reset alone waits, for up to RESET_SEARCH cycles, until both lanes
+  // are inside an output block, so that it cuts a block that is leaving.
   task automatic stream_resets();
     int first;
+    int waited;
     first = core_reset_len > 0 ? core_reset_cycle : reg_reset_cycle;
     if (core_reset_len == 0 && reg_reset_len == 0) return;
     do @(negedge clk_core); while (stream_cycle < first - 1);
+    if (core_reset_len > 0 && reg_reset_len == 0) begin
+      waited = 0;
+      while (waited < RESET_SEARCH && !(block_length[0] > 1 && block_length[1] > 1)) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      reset_delay = waited;
+      if (waited < RESET_SEARCH) begin
+        cut_block = 1'b1;
+        $display("core reset cuts blocks of %0d and %0d words at stream cycle %0d", block_length[0],
+                 block_length[1], stream_cycle);
+      end
+    end
     @(posedge clk_core);
     #(RESET_SKEW);
     fork
@@ -663,6 +700,8 @@ module cci_tb;
         repeat (core_reset_len) @(posedge clk_core);
         #(RESET_SKEW);
         rst_core_n = 1'b1;
+        quiet_until = stream_cycle + RESET_QUIET;
+        reset_done  = 1'b1;
         -> core_release;
       end
       if (reg_reset_len > 0) begin
@@ -877,6 +916,30 @@ module cci_tb;
     end
   endtask
 
+  // Every read-write register returns to its reset value at a core reset,
+  // whichever register the last write went to.
+  task automatic core_reset_defaults();
+    logic [7:0] last_address [4];
+    last_address = '{REG_SCRATCH, REG_MU_AGGR, REG_MU_RECON, REG_MU_VICTIM};
+    foreach (last_address[i]) begin
+      reg_write(REG_SCRATCH, 16'hA5C3);
+      reg_write(REG_MU_AGGR, ~MU_AGGR_RESET & MU_AGGR_FIELDS);
+      reg_write(REG_MU_RECON, ~MU_RECON_RESET & MU_RECON_FIELDS);
+      reg_write(REG_MU_VICTIM, ~MU_VICTIM_RESET & MU_VICTIM_FIELDS);
+      reg_write(last_address[i], 16'h5A3C);
+      @(posedge clk_core);
+      #(RESET_SKEW);
+      rst_core_n = 1'b0;
+      repeat (CORE_RESET_MIN) @(posedge clk_core);
+      #(RESET_SKEW);
+      rst_core_n = 1'b1;
+      reg_expect(REG_MU_VICTIM, MU_VICTIM_RESET, "MU_VICTIM after a core reset");
+      reg_expect(REG_MU_RECON, MU_RECON_RESET, "MU_RECON after a core reset");
+      reg_expect(REG_MU_AGGR, MU_AGGR_RESET, "MU_AGGR after a core reset");
+      reg_expect(REG_SCRATCH, 16'h0000, "SCRATCH after a core reset");
+    end
+  endtask
+
   // Both resets in each core cycle of a write transfer, after the stream
   task automatic both_reset_sweep();
     logic [15:0] value;
@@ -928,6 +991,10 @@ module cci_tb;
     if (soft_valid !== '0) fail("soft_valid high before the stream");
     measure_transfer();
     if (test_name == "regs") check_reset_values();
+    if (test_name == "full_scale") begin
+      reg_write(REG_MU_VICTIM, MU_VICTIM_SLOW);
+      reg_expect(REG_MU_VICTIM, MU_VICTIM_SLOW, "MU_VICTIM before the stream");
+    end
     if (test_name == "reset_core" || test_name == "reset_reg") begin
       scratch_value = 16'h3C5A;
       reg_write(REG_SCRATCH, scratch_value);
@@ -978,7 +1045,11 @@ module cci_tb;
     reg_expect(REG_FRAME0, frame_register(0), "FRAME0 after the stream");
     reg_expect(REG_FRAME1, frame_register(1), "FRAME1 after the stream");
     check_counts(core_reset_len == 0);
-    if (test_name == "reset_core") core_reset_sweep();
+    if (test_name == "reset_core") begin
+      if (!cut_block) fail("no output block was leaving on both lanes for the core reset");
+      core_reset_sweep();
+      core_reset_defaults();
+    end
     if (test_name == "reset_both") both_reset_sweep();
     if (test_name == "mac" && !mac_stalled) $display("note: the MAC link never held a word");
 

@@ -30,6 +30,7 @@ package cci_tb_pkg;
   localparam logic [15:0] MU_AGGR_RESET    = 16'h0086;
   localparam logic [15:0] MU_RECON_RESET   = 16'h0C03;
   localparam logic [15:0] MU_VICTIM_RESET  = 16'h0B33;
+  localparam logic [15:0] MU_VICTIM_SLOW   = 16'h0CCC;
   localparam logic [15:0] MU_AGGR_FIELDS   = 16'h00FF;
   localparam logic [15:0] MU_RECON_FIELDS  = 16'h0F0F;
   localparam logic [15:0] MU_VICTIM_FIELDS = 16'h0FFF;
@@ -42,6 +43,8 @@ package cci_tb_pkg;
   localparam int  CORE_RESET_MIN  = 4;
   localparam int  ACK_TIMEOUT     = 64;
   localparam int  DRAIN_GRACE     = 4096;
+  localparam int  RESET_SEARCH    = 400;
+  localparam int  RESET_QUIET     = 4 * (64 + 128);
 
   // ---- descriptor pair check ------------------------------------------------
   // Returns 1 when a word 0 and word 1 pair is a valid descriptor.
