@@ -31,6 +31,9 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/read_design.tcl
 SCAN_INPUTS      := flow/scan.tcl flow/read_design.tcl
 PDN_INPUTS       := flow/pdn.tcl flow/read_design.tcl
 PLACE_INPUTS     := flow/place.tcl flow/read_design.tcl flow/report.tcl $(SDC_FUNC) $(SDC_COMMON)
+STITCH_INPUTS    := flow/stitch.tcl flow/read_design.tcl flow/report.tcl $(SDC_FUNC) $(SDC_COMMON)
+GRT_INPUTS       := flow/grt.tcl flow/read_design.tcl flow/report.tcl flow/clock_report.tcl $(SDC_FUNC) $(SDC_COMMON)
+CTS_INPUTS       := flow/cts.tcl flow/read_design.tcl flow/report.tcl flow/clock_report.tcl $(SDC_FUNC) $(SDC_COMMON)
 
 $(call stamp,synth,$(SYNTH_INPUTS),$(TOP) $(SYNTH_MARGIN) $(DONT_USE) $(SLOW_LIB) $(SRAM_SLOW_LIBS))
 $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(STRIP_SHARE) \
@@ -43,12 +46,18 @@ $(call stamp,pdn,$(PDN_INPUTS),$(RAIL_WIDTH) $(TM1_WIDTH) $(TM1_PITCH) $(TM1_OFF
   $(M5_PITCH) $(M5_OFFSET))
 $(call stamp,place,$(PLACE_INPUTS),$(LAYOUT_DONT_USE) $(PLACE_DENSITY) $(TIMING_DRIVEN) $(TIE_HIGH) $(TIE_LOW) \
   $(SLEW_MARGIN) $(CAP_MARGIN) $(PATH_COUNT) $(SETUP_MARGIN))
+$(call stamp,stitch,$(STITCH_INPUTS),$(LAYOUT_DONT_USE) $(SCAN_DOMAINS) $(SYNC_FIRST_STAGE) $(SCAN_BAND) \
+  $(SCAN_PORT_BUFFER) $(SLEW_MARGIN) $(CAP_MARGIN) $(PATH_COUNT))
+$(call stamp,cts,$(CTS_INPUTS),$(LAYOUT_DONT_USE) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(MACRO_CLOCK) \
+  $(MACRO_CLOCK_LEAF) $(MACRO_CLOCK_LEAD) $(MACRO_LEAF_DELAY) $(MACRO_GROUP_SIZE) $(MACRO_GROUP_SPAN) \
+  $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(SETUP_MARGIN) $(PATH_COUNT))
+$(call stamp,grt,$(GRT_INPUTS),$(GRT_ADJUSTMENTS) $(SIGNAL_LAYERS) $(PATH_COUNT))
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: all synth floorplan scan pdn place image picture bench early check-floorplan \
-        check-floorplan-bad ci clean
+        check-floorplan-bad ci clean stitch check-stitch cts grt
 
 all: place image check-floorplan
 
@@ -58,6 +67,9 @@ scan:      $(BUILD_DIR)/scan.odb
 pdn:       $(BUILD_DIR)/pdn.odb
 place:     $(BUILD_DIR)/place.def
 image:     $(BUILD_DIR)/place.png
+stitch:    $(BUILD_DIR)/stitch.def
+cts:       $(BUILD_DIR)/cts.def
+grt:       $(BUILD_DIR)/grt.def $(BUILD_DIR)/grt.png
 
 # ---- synthesis -------------------------------------------------------------
 $(BUILD_DIR)/synth.v: $(STAMPS)/synth.sum
@@ -83,6 +95,21 @@ $(BUILD_DIR)/place.def: $(BUILD_DIR)/pdn.odb $(STAMPS)/place.sum
 	$(PNR) -log $(LOGS)/place.log flow/place.tcl > /dev/null || { tail -20 $(LOGS)/place.log; exit 1; }
 	@cat $(BUILD_DIR)/place_summary.rpt
 
+$(BUILD_DIR)/stitch.def: $(BUILD_DIR)/place.def $(STAMPS)/stitch.sum
+	$(PNR) -log $(LOGS)/stitch.log flow/stitch.tcl > /dev/null || { tail -20 $(LOGS)/stitch.log; exit 1; }
+	@cat $(BUILD_DIR)/stitch_chains.rpt $(BUILD_DIR)/stitch_summary.rpt
+
+$(BUILD_DIR)/cts.def: $(BUILD_DIR)/stitch.def $(STAMPS)/cts.sum
+	$(PNR) -log $(LOGS)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(LOGS)/cts.log; exit 1; }
+	@cat $(BUILD_DIR)/cts_summary.rpt $(BUILD_DIR)/cts_clock.rpt
+
+$(BUILD_DIR)/grt.def: $(BUILD_DIR)/cts.def $(STAMPS)/grt.sum
+	$(PNR) -log $(LOGS)/grt.log flow/grt.tcl > /dev/null || { tail -20 $(LOGS)/grt.log; exit 1; }
+	@cat $(BUILD_DIR)/grt_summary.rpt
+
+$(BUILD_DIR)/grt.png: $(BUILD_DIR)/grt.def flow/grt_image.tcl
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -log $(LOGS)/grt_image.log flow/grt_image.tcl > /dev/null
+
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen $(VIEWER) -log $(LOGS)/image.log flow/image.tcl > /dev/null
 
@@ -93,6 +120,9 @@ picture: $(BUILD_DIR)/place.png scripts/make_picture.py
 # ---- checks ----------------------------------------------------------------
 check-floorplan: $(BUILD_DIR)/place.def
 	$(PYTHON) scripts/check_floorplan.py --stage place --def $<
+
+check-stitch: $(BUILD_DIR)/stitch.def
+	$(PYTHON) scripts/check_floorplan.py --stage stitched --def $<
 
 # The check must reject a floorplan with planted faults, for the right reasons.
 BAD_CASE := tests/cases/floorplan_bad

@@ -114,6 +114,36 @@ export PATH_COUNT      = 20
 export SETUP_MARGIN    = 0.05
 
 # ----------------------------------------------------------------------------
+# Scan stitching
+# ----------------------------------------------------------------------------
+# Clock port and chain count of each domain, chains numbered in this order
+export SCAN_DOMAINS      = clk_core 15 clk_reg 1
+export SYNC_FIRST_STAGE  = *.stage1*
+export SCAN_BAND         = 20
+export SCAN_PORT_BUFFER  = sg13g2_buf_2
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay
+# at 8 sinks.
+export CTS_CLUSTER_SIZE   = 8
+export CTS_MAX_SKEW       = 0.15
+export MACRO_CLOCK        = clk_core
+export MACRO_CLOCK_LEAF   = sg13g2_buf_8
+export MACRO_CLOCK_LEAD   = 0.5
+export MACRO_LEAF_DELAY   = 0.15
+export MACRO_GROUP_SIZE   = 4
+export MACRO_GROUP_SPAN   = 800
+export HOLD_MARGIN        = 0.03
+export SRAM_HOLD_MARGIN   = 0.1
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+export GRT_ADJUSTMENTS    = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan targets of the check
 # ----------------------------------------------------------------------------
 export TARGET_UTILIZATION = 60

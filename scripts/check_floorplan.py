@@ -440,21 +440,44 @@ def check_scan(design, settings, stage, checker):
     if stage == "place":
         checker.record("scan_chains", True, f"{len(stitched)} SI pins joined; chains are stitched after placement")
         return
+    # Port buffers and repair buffers may sit on any chain link, so each link
+    # is followed through buffers and inverter pairs to its true copies.
+    def copies(start):
+        found = {start: 0}
+        frontier = [start]
+        while frontier:
+            net = frontier.pop()
+            for instance, pin in design["nets"].get(net, []):
+                master = components.get(instance, (None, None))[0]
+                if not master or pin != "A":
+                    continue
+                if re.match(r"sg13g2_buf_", master):
+                    output, flip = pin_net.get((instance, "X")), 0
+                elif re.match(r"sg13g2_inv_", master):
+                    output, flip = pin_net.get((instance, "Y")), 1
+                else:
+                    continue
+                if output is not None and output not in found:
+                    found[output] = found[net] ^ flip
+                    frontier.append(output)
+        return [net for net, inverted in found.items() if not inverted]
+
     chains = 0
     seen = set()
     for index in range(int(settings["SCAN_CHAINS"])):
         net = pin_net.get(("PIN", f"scan_in[{index}]"))
-        length = 0
         while net is not None:
-            nexts = [instance for instance, pin in design["nets"].get(net, []) if pin == "SCD" and instance in scan]
+            reach = copies(net)
+            if any(instance == "PIN" and pin == f"scan_out[{index}]"
+                   for link in reach for instance, pin in design["nets"].get(link, [])):
+                chains += 1
+                break
+            nexts = [instance for link in reach for instance, pin in design["nets"].get(link, [])
+                     if pin == "SCD" and instance in scan]
             if len(nexts) != 1 or nexts[0] in seen:
                 break
             seen.add(nexts[0])
-            length += 1
             net = pin_net.get((nexts[0], "Q"))
-            if any(instance == "PIN" and pin == f"scan_out[{index}]" for instance, pin in design["nets"].get(net, [])):
-                chains += 1
-                break
     checker.record("scan_chains", chains == int(settings["SCAN_CHAINS"]) and len(seen) == len(scan),
                    f"{chains} of {settings['SCAN_CHAINS']} chains, {len(seen)} of {len(scan)} flops on them")
 
