@@ -24,6 +24,9 @@ R03    107770a      placement, no       303,379    -4.388      -986.5    -      
                     setup repair
 R04    dc65b2c      placement with      326,487    -0.022      -0.030    -         -      -            4.64 mm2
                     setup repair
+R05    dc65b2c      scan stitching      327,340    -0.373      -15.7     -         -      -            -
+R06    dc65b2c      clock tree          334,465    -0.237      -5.89     -         -      -            -
+R07    dc65b2c      global route        334,465    -1.995      -53.5     -0.895    630    -            4.75 mm2
 =====  ===========  ==================  =========  ==========  ========  ========  =====  ===========  ===========
 
 The verification runs are listed below.
@@ -50,3 +53,4 @@ The runs that decided something have a short record each:
 * ``r03_placement_repair.rst``: R03 and R04, setup at placement.
 * ``b01_bench_integration.rst``: B01 and B02, the integrated bench.
 * ``m01_mutants.rst``: M01, the mutants check.
+* ``r05_clock_tree_global_route.rst``: R05 to R07, stitching, the clock tree and global route.
