@@ -40,6 +40,8 @@ B02    dc65b2c      sign-off lock, design, bench                pass, 15 of 15 i
                                                                 ``bench_throughput_msym_s`` = 320
 M01    dc65b2c      sign-off mutants                            16 of 30 caught (bar 26), control 15 of 20
                                                                 (bar 14)
+M02    b69ca67      sign-off mutants, clean checkout (CI)       18 of 30 caught (bar 26), control 16 of 20
+                                                                (bar 14); whole CI run 14.5 minutes
 E01    dc65b2c      sign-off early on the R04 placement         partial: lock, sdc, constrained and
                                                                 exceptions pass
 =====  ===========  ==========================================  ===========================================

@@ -21,3 +21,13 @@ demapper's saturation need samples and bits that the vectors do not contain.
 Flops that lose their reset (the output FIFO's block flag, an SRAM read
 enable) show only if a reset cuts an output block. The item is listed in
 signoff/pending until the bench reaches them.
+
+M02 repeated the check on a clean checkout of b69ca67, after new bench checks:
+a full-scale run with samples near and at -128 inside the data, a core reset
+that cuts an output block, and every writable register read back after a
+core reset. The whole-design draw rose from 16 to 18 of 30 and control from
+15 to 16 of 20. The remaining survivors either change nothing at the ports
+under the specification's rules (a flop that clears itself in the first
+cycle of any legal reset, a clock-gate term that only costs power, the
+scheduler's prefetch order) or change the soft bits by less than the bounds
+(arithmetic bits, the demapper's saturation from 14 to 15).
