@@ -496,11 +496,20 @@ module cci_acquire
   logic [1:0]  phasor_index;
   logic        take_sine;
 
+  // Operation terms past the last sum belong to the tap products, which
+  // take no gain component, so those indexes read zero.
+  logic [TERMS-1:0][14:0] carrier_im;
+  logic [TERMS-1:0][14:0] carrier_re;
+
+  assign carrier_im = total_im[multiply_carrier];
+  assign carrier_re = total_re[multiply_carrier];
+
   always_comb begin
-    if (operation_part[0]) begin
-      gain_component = total_im[multiply_carrier][operation_term];
-    end else begin
-      gain_component = total_re[multiply_carrier][operation_term];
+    gain_component = 15'd0;
+    for (int t = 0; t < TERMS; t++) begin
+      if (operation_term == 3'(t)) begin
+        gain_component = operation_part[0] ? carrier_im[t] : carrier_re[t];
+      end
     end
     take_sine = (operation_part == 2'd1) || (operation_part == 2'd2);
     phasor_index = (operation_term == 3'(TERM_AGGR)) ? 2'd1 : 2'd0;

@@ -96,8 +96,8 @@ package cci_pkg;
 
   // ---- preamble symbol n of sequence sel: {q_bit, i_bit} ----------------------
   function automatic logic [1:0] cci_preamble(input logic sel, input logic [6:0] n);
-    logic [129:0] table_bits;
-    table_bits = sel ? PREAMBLE_S1 : PREAMBLE_S0;
+    logic [255:0] table_bits;
+    table_bits = {126'd0, sel ? PREAMBLE_S1 : PREAMBLE_S0};
     return table_bits[{n, 1'b0} +: 2];
   endfunction
 
