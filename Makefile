@@ -50,14 +50,16 @@ $(call stamp,stitch,$(STITCH_INPUTS),$(LAYOUT_DONT_USE) $(SCAN_DOMAINS) $(SYNC_F
   $(SCAN_PORT_BUFFER) $(SLEW_MARGIN) $(CAP_MARGIN) $(PATH_COUNT))
 $(call stamp,cts,$(CTS_INPUTS),$(LAYOUT_DONT_USE) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(MACRO_CLOCK) \
   $(MACRO_CLOCK_LEAF) $(MACRO_CLOCK_LEAD) $(MACRO_LEAF_DELAY) $(MACRO_GROUP_SIZE) $(MACRO_GROUP_SPAN) \
-  $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(SETUP_MARGIN) $(PATH_COUNT))
-$(call stamp,grt,$(GRT_INPUTS),$(GRT_ADJUSTMENTS) $(SIGNAL_LAYERS) $(PATH_COUNT))
+  $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(SETUP_MARGIN) $(PATH_COUNT) $(MACRO_LEAD_BAND) $(MACRO_TAP_ROUNDS) \
+  $(MACRO_TAP_REACH) $(GRT_ADJUSTMENTS) $(SIGNAL_LAYERS))
+$(call stamp,grt,$(GRT_INPUTS),$(GRT_ADJUSTMENTS) $(SIGNAL_LAYERS) $(PATH_COUNT) $(LAYOUT_DONT_USE) \
+  $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN))
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: all synth floorplan scan pdn place image picture bench early check-floorplan \
-        check-floorplan-bad ci clean stitch check-stitch cts grt
+        check-floorplan-bad ci clean stitch check-stitch cts grt check-clock
 
 all: place image check-floorplan
 
@@ -124,6 +126,10 @@ check-floorplan: $(BUILD_DIR)/place.def
 check-stitch: $(BUILD_DIR)/stitch.def
 	$(PYTHON) scripts/check_floorplan.py --stage stitched --def $<
 
+check-clock: $(BUILD_DIR)/grt.def
+	$(PYTHON) scripts/clock_report.py $(BUILD_DIR)/grt_clock.rpt --lead-low $(CLOCK_LEAD_LOW) \
+	    --lead-high $(CLOCK_LEAD_HIGH) --skew-limit $(CLOCK_SKEW_LIMIT)
+
 # The check must reject a floorplan with planted faults, for the right reasons.
 BAD_CASE := tests/cases/floorplan_bad
 
@@ -134,6 +140,70 @@ check-floorplan-bad:
 	$(PYTHON) scripts/check_floorplan.py --stage place --def $(BUILD_DIR)/floorplan_bad/bad.def \
 	    --expect-faults $(BAD_CASE)/faults.txt
 
+# Every control output must be known after both resets, in a four-state
+# run from unknown flops and SRAM contents.
+XCHECK_DIR := $(BUILD_DIR)/xcheck
+XCHECK_RUN  = $(SIM_RUN) cci_xcheck_tb
+
+.PHONY: xcheck xcheck-bad
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	$(XCHECK_RUN) -f tb/files.f tb/cci_xcheck_tb.sv > $(XCHECK_DIR)/xcheck.log 2>&1 \
+	    || { tail -20 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	@sed -n '/in reset   after reset/,$$p' $(XCHECK_DIR)/xcheck.log
+	@tail -n 1 $(XCHECK_DIR)/xcheck.log | grep -qx 'XCHECK PASS'
+
+# The bench must reject a design whose mac_ready has lost its reset, and a
+# run that starts from known values.
+xcheck-bad:
+	@mkdir -p $(XCHECK_DIR)/bad
+	sed "/mac_ready <= 1'b0;/d" rtl/cci_sched_link.sv > $(XCHECK_DIR)/bad/cci_sched_link.sv
+	! cmp -s rtl/cci_sched_link.sv $(XCHECK_DIR)/bad/cci_sched_link.sv
+	sed 's#^rtl/cci_sched_link.sv$$#$(XCHECK_DIR)/bad/cci_sched_link.sv#' tb/files.f > $(XCHECK_DIR)/bad/files.f
+	grep -q '^$(XCHECK_DIR)/bad/cci_sched_link.sv$$' $(XCHECK_DIR)/bad/files.f
+	! $(XCHECK_RUN) -f $(XCHECK_DIR)/bad/files.f tb/cci_xcheck_tb.sv > $(XCHECK_DIR)/bad/reset.log 2>&1
+	grep -qE 'XCHECK mac_ready is [xX] after reset' $(XCHECK_DIR)/bad/reset.log
+	tail -n 1 $(XCHECK_DIR)/bad/reset.log | grep -q '^XCHECK FAIL'
+	! $(XCHECK_RUN) $(SIM_KNOWN_START) -f tb/files.f tb/cci_xcheck_tb.sv > $(XCHECK_DIR)/bad/known.log 2>&1
+	grep -q 'XCHECK outputs are known before the reset' $(XCHECK_DIR)/bad/known.log
+	tail -n 1 $(XCHECK_DIR)/bad/known.log | grep -q '^XCHECK FAIL'
+
+# ---- equivalence -----------------------------------------------------------
+# The placed netlist, with its scan flops and repair cells, is proved equal to
+# the RTL with scan_en held at 0.
+EQUIV_DIR      := $(BUILD_DIR)/equiv
+NETLIST_INPUTS := flow/netlist.tcl flow/read_design.tcl
+EQUIV_INPUTS   := $(RTL_FILES) tools/equiv.sh tools/equiv_setup.py tools/equiv_job.yaml
+
+$(call stamp,netlist,$(NETLIST_INPUTS),)
+$(call stamp,equiv,$(EQUIV_INPUTS),$(TOP) $(SLOW_LIB) $(SRAM_SLOW_LIBS) $(EQUIV_CLOCKS) \
+  $(EQUIV_CONSTANTS) $(EQUIV_HIDDEN_PORTS) $(EQUIV_TIE_OPEN) $(EQUIV_BUDGET))
+
+.PHONY: equiv equiv-bad
+
+equiv: $(EQUIV_DIR)/out/equiv.rpt
+
+$(BUILD_DIR)/place.v: $(BUILD_DIR)/place.def $(STAMPS)/netlist.sum
+	$(PNR) -log $(LOGS)/netlist.log flow/netlist.tcl > /dev/null || { tail -20 $(LOGS)/netlist.log; exit 1; }
+
+$(EQUIV_DIR)/out/equiv.rpt: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v $(STAMPS)/equiv.sum
+	@mkdir -p $(LOGS)
+	$(EQUIV_RUN) $< $(BUILD_DIR)/synth_stages $(EQUIV_DIR) > $(LOGS)/equiv.log 2>&1 \
+	    || { tail -20 $(LOGS)/equiv.log; exit 1; }
+	@cat $@
+
+# The check must find a copy of the placed netlist with one gate changed not
+# equivalent, which is exit 1. Any other exit is a failure of the check.
+equiv-bad: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v
+	@mkdir -p $(BUILD_DIR)/equiv_bad $(LOGS)
+	$(EQUIV_MUTANT) $< $(BUILD_DIR)/equiv_bad/place.v
+	status=0; \
+	$(EQUIV_RUN) $(BUILD_DIR)/equiv_bad/place.v $(BUILD_DIR)/synth_stages $(BUILD_DIR)/equiv_bad/run \
+	    > $(LOGS)/equiv_bad.log 2>&1 || status=$$?; \
+	tail -n 4 $(LOGS)/equiv_bad.log; \
+	test $$status -eq 1
+
 bench:
 	rm -rf build/signoff_bench
 	$(SIGNOFF) run signoff/cci.toml --only lock,design,bench,mutants --out build/signoff_bench
@@ -142,7 +212,7 @@ early: $(BUILD_DIR)/place.def
 	rm -rf build/signoff_early
 	$(SIGNOFF) run signoff/cci.toml --early $< --out build/signoff_early
 
-ci: bench check-floorplan-bad synth place check-floorplan early
+ci: bench xcheck xcheck-bad check-floorplan-bad synth place check-floorplan early equiv
 
 clean:
 	rm -rf $(BUILD_DIR)

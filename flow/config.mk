@@ -133,10 +133,25 @@ export MACRO_CLOCK        = clk_core
 export MACRO_CLOCK_LEAF   = sg13g2_buf_8
 export MACRO_CLOCK_LEAD   = 0.5
 export MACRO_LEAF_DELAY   = 0.15
-export MACRO_GROUP_SIZE   = 4
 export MACRO_GROUP_SPAN   = 800
+# One leaf buffer per SRAM. A leaf shared by four SRAMs spread its wire over
+# 700 um and gave the clock pins a 1.1 ns slew, which raised their hold time.
+export MACRO_GROUP_SIZE   = 1
+# Leads are measured on a trial global route and trimmed with delay cells
+# until each is within MACRO_LEAD_BAND of MACRO_CLOCK_LEAD, in at most
+# MACRO_TAP_ROUNDS rounds. A tap further than MACRO_TAP_REACH gets a buffer
+# of its own (um).
+export MACRO_LEAD_BAND    = 0.05
+export MACRO_TAP_ROUNDS   = 3
+export MACRO_TAP_REACH    = 150
 export HOLD_MARGIN        = 0.03
 export SRAM_HOLD_MARGIN   = 0.1
+
+# Window of the SRAM clock lead and bound on register arrival spread that
+# the clock check holds the global-route stage to (ns)
+export CLOCK_LEAD_LOW     = 0.4
+export CLOCK_LEAD_HIGH    = 0.6
+export CLOCK_SKEW_LIMIT   = 0.35
 
 # ----------------------------------------------------------------------------
 # Global routing

@@ -48,14 +48,18 @@ read_sdc $::env(SDC_FUNC)
 # ----------------------------------------------------------------------------
 # Macro subtree
 # ----------------------------------------------------------------------------
-# The macros are split into groups of at most four within one bank column,
-# so that no leaf buffer drives more than eight clock pins. Each leaf buffer sits at the
-# middle of its pins and taps the ungated register tree at the nearest net
-# whose arrival leaves the planned lead over the register mean.
+# The macros are split into groups within one bank column, at most
+# MACRO_GROUP_SIZE to a leaf buffer. Each leaf buffer sits at the middle of
+# its pins and taps the ungated register tree at the nearest net whose
+# arrival leaves the planned lead over the register mean.
 proc mean_register_arrival {clock} {
   set sum   0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      continue
+    }
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
     incr count
   }
@@ -65,20 +69,98 @@ proc mean_register_arrival {clock} {
 set register_mean [mean_register_arrival $::env(MACRO_CLOCK)]
 set macro_target  [expr {$register_mean - $::env(MACRO_CLOCK_LEAD)}]
 
+# The tree may hold inverters, so only nets behind an even count of them
+# are taps.
 set taps     {}
-set frontier [list [[$block findBTerm $::env(MACRO_CLOCK)] getNet]]
+set frontier [list [[$block findBTerm $::env(MACRO_CLOCK)] getNet] 0]
 while {[llength $frontier] > 0} {
-  set frontier [lassign $frontier net]
-  set loads 0
+  set frontier [lassign $frontier net inverted]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} {
-      incr loads
-      set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        set out [$inst findITerm X]
-        lappend frontier [$out getNet]
-        lappend taps [list [$out getNet] $inst]
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        set out [[$inst findITerm X] getNet]
+        lappend frontier $out $inverted
+        if {!$inverted} {
+          lappend taps [list $out $inst]
+        }
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend frontier [[$inst findITerm Y] getNet] [expr {!$inverted}]
       }
+    }
+  }
+}
+
+# nearest tap within the window, counting wire_rate ns per um of wire to it
+# A late tap costs four times an early one, since delay cells can only add.
+proc choose_tap {buffer target leaf_delay wire_rate} {
+  global taps dbu
+  lassign [$buffer getLocation] x y
+  set best {}
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap tap_net driver
+    if {[llength [$tap_net getITerms]] > $::env(CTS_CLUSTER_SIZE)} {
+      continue
+    }
+    lassign [$driver getLocation] tap_x tap_y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    set arrival  [get_property [get_pins "[$driver getName]/X"] arrival_max_rise]
+    set arrival  [expr {$arrival + $leaf_delay + $wire_rate * $distance}]
+    if {$distance > $::env(MACRO_TAP_REACH)} {
+      set arrival [expr {$arrival + $::env(MACRO_LEAF_DELAY)}]
+    }
+    set error    [expr {$arrival - $target}]
+    set cost     [expr {($error > 0 ? 4000 * $error : -1000 * $error) + 0.2 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best_cost $cost
+      set best $tap_net
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no clock net with room for [$buffer getName] among [llength $taps] taps"
+  }
+  return $best
+}
+
+# A tap further than MACRO_TAP_REACH gets a buffer of its own beside the
+# driver, so that the long wire to the leaf does not load the register tree.
+set tap_buffers 0
+proc hang_on_tap {buffer tap_net} {
+  global block db dbu tap_buffers
+  lassign [$buffer getLocation] x y
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] tap_x tap_y
+  if {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu) <= $::env(MACRO_TAP_REACH)} {
+    [$buffer findITerm A] connect $tap_net
+    return
+  }
+  set repeater [odb::dbInst_create $block [$db findMaster $::env(MACRO_CLOCK_LEAF)] "macro_clock_tap_$tap_buffers"]
+  set net      [odb::dbNet_create $block "clk_core_macro_tap_$tap_buffers"]
+  $net setSigType CLOCK
+  $repeater setLocation $tap_x $tap_y
+  $repeater setPlacementStatus PLACED
+  [$repeater findITerm A] connect $tap_net
+  [$repeater findITerm X] connect $net
+  [$buffer findITerm A] connect $net
+  incr tap_buffers
+}
+
+# takes a leaf off its tap, with the tap's own buffer if it has one
+proc leave_tap {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  [$buffer findITerm A] disconnect
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match macro_clock_tap_* [[$iterm getInst] getName]]} {
+      set repeater [$iterm getInst]
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $net
+      return
     }
   }
 }
@@ -109,7 +191,8 @@ foreach macro $placed {
 }
 lappend groups $members
 
-set group 0
+set leaves {}
+set group  0
 foreach group_members $groups {
   set members {}
   foreach member $group_members {
@@ -121,46 +204,137 @@ foreach group_members $groups {
   set sum_x 0
   set sum_y 0
   set count 0
+  set pins  {}
   foreach iterm $macro_pins {
     if {[[$iterm getInst] getName] ni $members} {
       continue
     }
     $iterm connect $net
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set box [$iterm getBBox]
     incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
     incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
     incr count
   }
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm X] connect $net
 
-  # nearest tap within the window, counting 0.4 ns per mm of wire beyond it
-  set best {}
-  set best_cost 1e9
-  foreach tap $taps {
-    lassign $tap tap_net driver
-    set fanout [llength [$tap_net getITerms]]
-    if {$fanout > $::env(CTS_CLUSTER_SIZE)} {
-      continue
-    }
-    lassign [$driver getLocation] tap_x tap_y
-    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    set arrival  [get_property [get_pins "[$driver getName]/X"] arrival_max_rise]
-    set arrival  [expr {$arrival + $::env(MACRO_LEAF_DELAY) + 0.0004 * $distance}]
-    set cost     [expr {abs($arrival - $macro_target) * 1000 + 0.2 * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $tap_net
-    }
-  }
-  [$buffer findITerm A] connect $best
-  puts "cts: macro group $group ([llength $members] macros) taps [$best getName]"
+  set tap [choose_tap $buffer $macro_target $::env(MACRO_LEAF_DELAY) 0.0004]
+  hang_on_tap $buffer $tap
+  puts "cts: macro group $group ([llength $members] macros) taps [$tap getName]"
+  lappend leaves $buffer $pins
   incr group
 }
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Macro leads on routed clock wires
+# ----------------------------------------------------------------------------
+# The leads that placement's wire estimate gave were off by up to 0.35 ns at
+# global route, so each group is measured on a trial global route, moved
+# once if it comes late and trimmed with delay cells in front of its leaf
+# buffer if it comes early. The global-route stage routes everything anew.
+proc group_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+proc report_leads {label} {
+  global leaves register_mean
+  set register_mean [mean_register_arrival $::env(MACRO_CLOCK)]
+  foreach {buffer pins} $leaves {
+    puts [format "cts: %s, %s lead %.3f" $label [$buffer getName] [expr {$register_mean - [group_arrival $pins]}]]
+  }
+}
+
+foreach {layer share} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+report_leads "first taps"
+
+# late groups move once to an earlier tap
+set target [expr {$register_mean - $::env(MACRO_CLOCK_LEAD) - $::env(MACRO_LEAD_BAND)}]
+global_route -start_incremental
+foreach {buffer pins} $leaves {
+  set lead [expr {$register_mean - [group_arrival $pins]}]
+  if {$lead >= $::env(MACRO_CLOCK_LEAD) - $::env(MACRO_LEAD_BAND)} {
+    continue
+  }
+  set leaf_delay [expr {[group_arrival $pins] - [get_property [get_pins "[$buffer getName]/A"] arrival_max_rise]}]
+  leave_tap $buffer
+  set tap [choose_tap $buffer $target $leaf_delay 0.0004]
+  hang_on_tap $buffer $tap
+  puts "cts: [$buffer getName] moves to [$tap getName]"
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_leads "second taps"
+
+# Early groups get one delay cell a round. Taps are not moved again: in
+# repeated moves the leaves crowded onto the same trunk nets and the leads
+# swung further each round. The nominal delays are those at the slow corner
+# into a leaf buffer, and each round measures again.
+set delay_cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.30 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_1 0.10}
+set delays 0
+for {set round 1} {$round <= $::env(MACRO_TAP_ROUNDS)} {incr round} {
+  set inserted 0
+  global_route -start_incremental
+  foreach {buffer pins} $leaves {
+    set excess [expr {$register_mean - [group_arrival $pins] - $::env(MACRO_CLOCK_LEAD)}]
+    if {$excess <= $::env(MACRO_LEAD_BAND)} {
+      continue
+    }
+    set master {}
+    foreach {cell delay} $delay_cells {
+      if {$delay <= $excess + $::env(MACRO_LEAD_BAND)} {
+        set master $cell
+        break
+      }
+    }
+    if {$master eq ""} {
+      continue
+    }
+    set input [[$buffer findITerm A] getNet]
+    set delay [odb::dbInst_create $block [$db findMaster $master] "macro_clock_delay_$delays"]
+    set net   [odb::dbNet_create $block "clk_core_macro_delay_$delays"]
+    $net setSigType CLOCK
+    lassign [$buffer getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    [$buffer findITerm A] disconnect
+    [$delay findITerm A] connect $input
+    [$delay findITerm X] connect $net
+    [$buffer findITerm A] connect $net
+    puts "cts: [$buffer getName] gets $master"
+    incr delays
+    incr inserted
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_leads "delay round $round"
+  if {$inserted == 0} {
+    break
+  }
+}
+
+# Repairs would size or rebuffer the leaves and undo the measured leads.
+foreach {buffer pins} $leaves {
+  set_dont_touch [get_cells [$buffer getName]]
+  set_dont_touch [get_nets [[[$buffer findITerm X] getNet] getName]]
+}
+foreach inst [$block getInsts] {
+  if {[string match macro_clock_delay_* [$inst getName]] || [string match macro_clock_tap_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
 estimate_parasitics -placement
 
 proc macro_lead {} {
@@ -174,6 +348,7 @@ proc macro_lead {} {
   }
   list $register_mean $earliest $latest
 }
+set register_mean [mean_register_arrival $::env(MACRO_CLOCK)]
 lassign [macro_lead] mean earliest latest
 puts [format "cts: register mean %.3f, macros %.3f to %.3f" $mean $earliest $latest]
 
