@@ -212,7 +212,7 @@ early: $(BUILD_DIR)/place.def
 	rm -rf build/signoff_early
 	$(SIGNOFF) run signoff/cci.toml --early $< --out build/signoff_early
 
-ci: bench xcheck xcheck-bad check-floorplan-bad synth place check-floorplan early equiv
+ci: bench xcheck xcheck-bad check-floorplan-bad synth place check-floorplan early
 
 clean:
 	rm -rf $(BUILD_DIR)

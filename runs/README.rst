@@ -27,6 +27,10 @@ R04    dc65b2c      placement with      326,487    -0.022      -0.030    -      
 R05    dc65b2c      scan stitching      327,340    -0.373      -15.7     -         -      -            -
 R06    dc65b2c      clock tree          334,465    -0.237      -5.89     -         -      -            -
 R07    dc65b2c      global route        334,465    -1.995      -53.5     -0.895    630    -            4.75 mm2
+R08g   9293626      global route with   339,428    -2.667      -68.0     +0.097    2,326  -            -
+                    repair
+R09    98f392d      placement (CI on a  327,453    +0.174      0.000     -         -      -            4.65 mm2
+                    clean checkout)
 =====  ===========  ==================  =========  ==========  ========  ========  =====  ===========  ===========
 
 The verification runs are listed below.
@@ -42,6 +46,9 @@ M01    dc65b2c      sign-off mutants                            16 of 30 caught 
                                                                 (bar 14)
 M02    b69ca67      sign-off mutants, clean checkout (CI)       18 of 30 caught (bar 26), control 16 of 20
                                                                 (bar 14); whole CI run 14.5 minutes
+E02    dc65b2c      equivalence, R04 placed netlist to RTL      equivalent (exit 0), 93 s
+E03    98f392d      equivalence, R09 placed netlist to RTL      no answer (exit 2) after 840 s: 81 points of
+                                                                the victim feedback sum undecided
 E01    dc65b2c      sign-off early on the R04 placement         partial: lock, sdc, constrained and
                                                                 exceptions pass
 =====  ===========  ==========================================  ===========================================
@@ -56,3 +63,4 @@ The runs that decided something have a short record each:
 * ``b01_bench_integration.rst``: B01 and B02, the integrated bench.
 * ``m01_mutants.rst``: M01, the mutants check.
 * ``r05_clock_tree_global_route.rst``: R05 to R07, stitching, the clock tree and global route.
+* ``r08_tree_and_route_repair.rst``: R08, SRAM clock leads and repair at global route.

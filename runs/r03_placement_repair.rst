@@ -64,3 +64,9 @@ depth (44 cells) with no long wire:
 The fix is in the RTL: the X1 products of the reconstruction take their
 decision level and spacing from ``meta_p5`` through a wide select. Decoding
 the level into shift controls one stage earlier would shorten it.
+
+R09, the CI run on a clean checkout of 98f392d, placed the netlist of
+9293626, in which acquisition's gain-component read and the preamble table
+no longer index past their arrays. Synthesis gave 294,647 cells, placement
+327,453 cells at 59.23% utilization, and the worst setup slack at placement
+became +0.174 ns with no failing endpoint.
