@@ -47,8 +47,9 @@ M01    dc65b2c      sign-off mutants                            16 of 30 caught 
 M02    b69ca67      sign-off mutants, clean checkout (CI)       18 of 30 caught (bar 26), control 16 of 20
                                                                 (bar 14); whole CI run 14.5 minutes
 E02    dc65b2c      equivalence, R04 placed netlist to RTL      equivalent (exit 0), 93 s
-E03    98f392d      equivalence, R09 placed netlist to RTL      no answer (exit 2) after 840 s: 81 points of
-                                                                the victim feedback sum undecided
+E03    98f392d      equivalence, R09 placed netlist to RTL      no answer (exit 2) after 840 s, and again
+                                                                with a 1,800 s budget: 81 points of the
+                                                                victim feedback sum undecided
 E01    dc65b2c      sign-off early on the R04 placement         partial: lock, sdc, constrained and
                                                                 exceptions pass
 =====  ===========  ==========================================  ===========================================
