@@ -58,22 +58,26 @@ MU_VICTIM                  0x0C66                                       0x0B33 a
 The testbench's error bounds come from this model, run with its own
 arithmetic and its own step values on the samples that the testbench sends
 (3e plus 0.2% of the bits for e model errors). They are therefore not a
-prediction of the RTL. The bench runs at commit dc65b2c, in the simulator,
-give the sign errors below against the model's.
+prediction of the RTL. The bench runs in Verilator at one lane give the sign
+errors below against the model's.
 
 ============  ============  ============
 Run           Model         RTL
 ============  ============  ============
-modulations   388           10
-convergence   10,105        4,134
-workload      29,593        15,803
-long          315           319
+modulations   152           2
+convergence   6,901         4,174
+workload      16,431        8,574
+long          330           217
 ============  ============  ============
 
-The RTL's totals lie below the model's in every run but long. A burst on which the
-model loses lock gets a bound equal to its bit count, so the bench checks only
-its word count (5 of 16 bursts in convergence and 14 of 65 in workload). The
-figures of section 5 describe the model, not the RTL.
+The RTL's totals lie below the model's in every run. The two lose lock on
+different 64-QAM bursts at equal power, so a per-burst bound there fails by
+chance. Over seven draws of the workload's samples the RTL exceeded such a
+bound on one to two of 33 bursts in three draws, while its total stayed below
+0.55 of the model's in all seven. Every 64-QAM burst at equal power is
+therefore held only to its word count, and each run's total of sign errors to
+the model's total plus 0.2% of the bits. The figures of section 5 describe the
+model, not the RTL.
 
 3 Signal and channel
 --------------------

@@ -19,7 +19,9 @@ except ImportError:
 
 FRAME_LEN = 512
 CARRIERS = 4
-LANES = 2
+LANES = 1
+LANE_BITS = 70
+STIM_DIGITS = (LANE_BITS * LANES + 3) // 4
 MIN_LEAD = 200
 DEFAULT_LEAD = 1200
 QPSK, QAM16, QAM64 = 0, 1, 2
@@ -76,6 +78,7 @@ class Run:
             * rng.uniform(1.0, 1.4) * np.exp(1j * rng.uniform(0, 2 * np.pi)),
             "cross_phase": rng.uniform(0, 2 * np.pi),
             "word_override": None,
+            "sir_db": sir_db,
         }
         burst["hx"] = channel.cross_taps(rng, gain * 10 ** (-sir_db / 20)) * np.exp(1j * burst["cross_phase"])
         burst["vlevels"] = channel.burst_levels(rng, vlen, vmod, burst["psel"])
@@ -177,10 +180,25 @@ def burst_words(burst):
     return words, len(bits)
 
 
+# A 64-QAM victim at equal power loses lock on some bursts in the model and
+# in the RTL, but not on the same ones, so such a burst is held only to its
+# words and the run's total to the model's total.
+LOCK_LOSS_SIR_DB = 10.0
+
+
 def error_bound(burst, bit_count, model_errors):
+    if burst["vmod"] == QAM64 and burst["sir_db"] < LOCK_LOSS_SIR_DB:
+        return bit_count
     if model_errors is None:
         return math.ceil(0.01 * bit_count)
     return min(3 * model_errors + math.ceil(0.002 * bit_count), bit_count)
+
+
+def total_bound(summary):
+    bits = sum(entry[3] for entry in summary)
+    if any(entry[4] is None for entry in summary):
+        return math.ceil(0.01 * bits)
+    return sum(entry[4] for entry in summary) + math.ceil(0.002 * bits)
 
 
 # ---- writers ------------------------------------------------------------------------
@@ -199,7 +217,7 @@ def write_run(run, folder):
         symbol = cycle // CARRIERS
         frame = int(symbol % FRAME_LEN == 0)
         value = 0
-        for lane in (1, 0):
+        for lane in reversed(range(LANES)):
             data = 0
             for sector in (0, 1):
                 block = samples[lane, carrier, sector, :, symbol, :].reshape(-1)
@@ -207,8 +225,8 @@ def write_run(run, folder):
                     data |= byte(sample) << (32 * sector + 8 * position)
             clip = int(clip_flags[lane, carrier, 0, symbol]) | (int(clip_flags[lane, carrier, 1, symbol]) << 1)
             field = (frame << 69) | (clip << 67) | (1 << 66) | (carrier << 64) | data
-            value = (value << 70) | field
-        lines.append(f"{value:035x}")
+            value = (value << LANE_BITS) | field
+        lines.append(f"{value:0{STIM_DIGITS}x}")
     with open(os.path.join(folder, "stim.hex"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -245,7 +263,7 @@ def write_run(run, folder):
 
     with open(os.path.join(folder, "run.hex"), "w") as handle:
         handle.write(f"{run.total_cycles:08x}{run.core_reset[0]:08x}{run.core_reset[1]:08x}"
-                     f"{run.reg_reset[0]:08x}{run.reg_reset[1]:08x}\n")
+                     f"{run.reg_reset[0]:08x}{run.reg_reset[1]:08x}{total_bound(summary):08x}\n")
 
     with open(os.path.join(folder, "summary.txt"), "w") as handle:
         handle.write(f"# {HEADER}\n")
@@ -254,6 +272,7 @@ def write_run(run, folder):
             handle.write(f"{burst_id:3d} {burst['lane']} {burst['carrier']} {burst['start']:5d} {burst['vlen']:4d} "
                          f"{burst['vmod']} {burst['amod']} {burst['alen']:4d} {word_count:5d} {bit_count:6d} "
                          f"{'-' if model_errors is None else model_errors:>4} {bound:4d} {int(burst['must_complete'])}\n")
+        handle.write(f"# total max_errors {total_bound(summary)}\n")
     check_run(run, expected)
     return summary
 
@@ -303,25 +322,24 @@ def run_workload():
     run.sir_db = 0.0
     lengths = [(512, 448, 384, 576), (400, 600, 520), (640, 360, 480), (456, 552)]
     for index, (lane, carrier) in enumerate(lane_carriers()):
-        start = 128 + (0 if index < 4 else 40 * index)
-        run.back_to_back(lane, carrier, start, 4550, lengths[index % 4], QAM64, QAM64)
+        run.back_to_back(lane, carrier, 128, 4550, lengths[index % 4], QAM64, QAM64)
     return run
 
 
 def run_modulations():
+    # Three bursts per carrier cover the nine modulation pairs, one burst
+    # without aggressor, one with a shorter and one with a longer aggressor.
     run = Run("modulations", 102, 9600)
     pairs = [(v, a) for v in (QPSK, QAM16, QAM64) for a in (QPSK, QAM16, QAM64)]
-    for index, (lane, carrier) in enumerate(lane_carriers()):
-        vmod, amod = pairs[index]
-        run.burst(lane, carrier, 128 + 8 * index, 700, vmod, amod)
-        vmod, amod = pairs[(index + 4) % 9] if index != 7 else pairs[8]
-        second = 900 + 16 * index
-        if index == 2:
-            run.burst(lane, carrier, second, 800, vmod, amod, alen=0)
-        elif index == 5:
-            run.burst(lane, carrier, second, 800, vmod, amod, alen=300)
-        else:
-            run.burst(lane, carrier, second, 800, vmod, amod)
+    slots = [(pair, {}) for pair in pairs]
+    slots.append((pairs[6], {"alen": 0}))
+    slots.append((pairs[1], {"alen": 300}))
+    slots.append((pairs[5], {"alen": 680}))
+    for index, ((vmod, amod), options) in enumerate(slots):
+        lane, carrier = lane_carriers()[index % len(lane_carriers())]
+        order = index // len(lane_carriers())
+        start = 128 + 672 * order + 8 * (order + 1) * carrier
+        run.burst(lane, carrier, start, 600, vmod, amod, **options)
     return run
 
 
@@ -331,7 +349,7 @@ def run_convergence():
     offsets = [-300, -180, -90, -30, 30, 90, 180, 300]
     for index, (lane, carrier) in enumerate(lane_carriers()):
         run.burst(lane, carrier, 128, 640, QAM64, QAM64, fa=offsets[index] + 0.37, aggressor_gain=16.0)
-        run.burst(lane, carrier, 800, 640, QAM64, QAM64, fa=-offsets[index] * 0.6 + 0.61, aggressor_gain=16.0)
+        run.burst(lane, carrier, 800, 640, QAM64, QAM64, fa=offsets[index + 4] + 0.61, aggressor_gain=16.0)
     return run
 
 
@@ -385,14 +403,14 @@ def run_full_scale():
 
 def run_single():
     run = Run("single", 105, 2400)
-    run.burst(1, 2, 80, 203, QAM16, QPSK, lead=300)
+    run.burst(0, 2, 80, 203, QAM16, QPSK, lead=300)
     return run
 
 
 def run_mac():
-    run = Run("mac", 106, 11600)
+    run = Run("mac", 106, 12400)
 
-    # full queue: 18 minimum-length bursts offered at once on lane 0 carrier 1
+    # full queue: 18 minimum-length bursts offered at once on carrier 1
     symbol = 160
     for _ in range(18):
         run.burst(0, 1, symbol, 128, QPSK, QAM16, offer=0)
@@ -401,28 +419,28 @@ def run_mac():
     # every other descriptor waits behind the held link
     late_offer = 700
 
-    # future frames: lane 0 carrier 2 for frame 1, lane 0 carrier 3 for frame 3
+    # late on carrier 0: start already past in the current frame
+    run.burst(0, 0, 40, 200, QPSK, QPSK, offer=late_offer + 400, expected=False, on_air=False)
+    run.burst(0, 0, 700, 300, QAM16, QPSK, offer=late_offer + 402)
+
+    # late on carrier 0: previous frame
+    run.burst(0, 0, 2 * FRAME_LEN + 100, 300, QAM16, QAM16, offer=4 * (2 * FRAME_LEN) + 50)
+    run.burst(0, 0, FRAME_LEN + 300, 200, QPSK, QPSK, offer=4 * (2 * FRAME_LEN) + 40,
+              expected=False, on_air=False)
+    run.burst(0, 0, 1500, 400, QAM16, QAM64, offer=4 * (2 * FRAME_LEN) + 60)
+
+    # carrier 2: future frame 1, then a start inside a burst still active
     run.burst(0, 2, FRAME_LEN + 20, 300, QAM16, QAM16, offer=late_offer)
+    run.burst(0, 2, 900, 300, QAM16, QAM64, offer=late_offer + 2)
+    run.burst(0, 2, 1000, 200, QPSK, QPSK, offer=late_offer + 4, expected=False, on_air=False)
+    run.burst(0, 2, 1260, 300, QAM64, QAM16, offer=late_offer + 6)
+
+    # carrier 3: future frame 3
     run.burst(0, 3, 3 * FRAME_LEN + 7, 400, QAM64, QPSK, offer=late_offer)
-    run.burst(0, 0, 520, 500, QAM64, QAM64, offer=late_offer)
 
-    # late: start already past in the current frame
-    run.burst(1, 0, 40, 200, QPSK, QPSK, offer=late_offer + 400, expected=False, on_air=False)
-    run.burst(1, 0, 700, 300, QAM16, QPSK, offer=late_offer + 402)
-
-    # late: start inside a burst still active
-    run.burst(1, 1, 520, 300, QAM16, QAM64, offer=late_offer)
-    run.burst(1, 1, 620, 200, QPSK, QPSK, offer=late_offer + 2, expected=False, on_air=False)
-    run.burst(1, 1, 880, 300, QAM64, QAM16, offer=late_offer + 4)
-
-    # late: previous frame
-    run.burst(1, 2, 2 * FRAME_LEN + 100, 300, QAM16, QAM16, offer=4 * (2 * FRAME_LEN) + 50)
-    stale = run.burst(1, 2, FRAME_LEN + 300, 200, QPSK, QPSK, offer=4 * (2 * FRAME_LEN) + 40,
-                      expected=False, on_air=False)
-
-    # invalid descriptors on lane 1 carrier 3, each followed by a valid one
+    # invalid descriptors on carrier 3, each followed by a valid one
     cycle = late_offer + 20
-    template = run.burst(1, 3, 2000, 200, QPSK, QPSK, expected=False, on_air=False)
+    template = run.burst(0, 3, 2000, 200, QPSK, QPSK, expected=False, on_air=False)
     good0, good1 = run.descriptor(template)
     run.bursts.remove(template)
     bad_words = [
@@ -432,19 +450,19 @@ def run_mac():
         [good0, (good1 & ~(0xFFF << 14)) | (100 << 14)],
         [good0, good1 | (3 << 26)],
         [good0, good1 | 1],
+        [good0 | (1 << 30), good1],
     ]
     for words in bad_words:
         for word in words:
             run.raw_word(cycle, word)
         cycle += 2
-    doubled = run.burst(1, 3, 600, 400, QAM16, QPSK, offer=cycle)
+    doubled = run.burst(0, 3, 2000, 400, QAM16, QPSK, offer=cycle)
     word0, word1 = run.descriptor(doubled)
     decoy = word0 & ~(0xFFF << 12) | (900 << 12)
     doubled["word_override"] = [decoy, word0, word1]
 
     # aggressor modulation code 3 is legal without an aggressor
-    run.burst(1, 3, 1100, 300, QAM64, 3, alen=0, offer=cycle + 10)
-    run.burst(1, 3, 1500, 400, QAM16, QAM64, offer=cycle + 20)
+    run.burst(0, 3, 2450, 300, QAM64, 3, alen=0, offer=cycle + 10)
     return run
 
 

@@ -2,7 +2,7 @@
 // cci_regs.sv : register port handshake between clk_reg and clk_core
 // ============================================================================
 module cci_regs #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                  clk_core,
   input  logic                  rst_core_n,

@@ -2,7 +2,7 @@
 // cci_regs_file.sv : control and status registers in clk_core
 // ============================================================================
 module cci_regs_file #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -4,7 +4,7 @@
 module cci_sched
   import cci_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

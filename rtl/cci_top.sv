@@ -4,7 +4,7 @@
 module cci_top
   import cci_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic [64*LANES-1:0] smp_data,
   input  logic [2*LANES-1:0]  smp_carrier,

@@ -116,17 +116,18 @@ module cci_tb;
   // ==========================================================================
   // Each memory is one hex digit wider than its lines and filled with ones
   // first, so a set top digit marks an entry that the file did not give.
-  logic [143:0] stim_memory   [STIM_DEPTH];
+  logic [STIM_BITS+3:0] stim_memory [STIM_DEPTH];
   logic [67:0]  mac_memory    [MAC_DEPTH];
   logic [55:0]  burst_memory  [BURST_DEPTH];
   logic [31:0]  expect_memory [EXPECT_DEPTH];
-  logic [163:0] run_memory    [1];
+  logic [195:0] run_memory    [1];
 
   int total_cycles     = 0;
   int core_reset_cycle = 0;
   int core_reset_len   = 0;
   int reg_reset_cycle  = 0;
   int reg_reset_len    = 0;
+  int run_error_limit  = 0;
   int stim_lines       = 0;
   int mac_count        = 0;
   int burst_count      = 0;
@@ -178,17 +179,18 @@ module cci_tb;
     $readmemh(case_file("expect.hex"), expect_memory);
 
     // run description
-    if (run_memory[0][163:160] != 4'h0) begin
+    if (run_memory[0][195:192] != 4'h0) begin
       fail("run.hex is empty");
       finish_run();
     end
-    total_cycles     = int'(run_memory[0][159:128]);
-    core_reset_cycle = int'(run_memory[0][127:96]);
-    core_reset_len   = int'(run_memory[0][95:64]);
-    reg_reset_cycle  = int'(run_memory[0][63:32]);
-    reg_reset_len    = int'(run_memory[0][31:0]);
+    total_cycles     = int'(run_memory[0][191:160]);
+    core_reset_cycle = int'(run_memory[0][159:128]);
+    core_reset_len   = int'(run_memory[0][127:96]);
+    reg_reset_cycle  = int'(run_memory[0][95:64]);
+    reg_reset_len    = int'(run_memory[0][63:32]);
+    run_error_limit  = int'(run_memory[0][31:0]);
 
-    while (stim_lines < STIM_DEPTH && stim_memory[stim_lines][143:140] == 4'h0) stim_lines++;
+    while (stim_lines < STIM_DEPTH && stim_memory[stim_lines][STIM_BITS +: 4] == 4'h0) stim_lines++;
     while (mac_count < MAC_DEPTH && mac_memory[mac_count][67:64] == 4'h0) mac_count++;
     while (burst_count < BURST_DEPTH && burst_memory[burst_count][55:52] == 4'h0) burst_count++;
     while (expect_count < EXPECT_DEPTH && expect_memory[expect_count][31:28] == 4'h0) expect_count++;
@@ -254,9 +256,13 @@ module cci_tb;
     end
   end
 
+  // A frame register of a lane that is not built reads 0.
   function automatic logic [15:0] frame_register(input int lane);
     logic [15:0] value;
-    for (int k = 0; k < CARRIERS; k++) value[4*k +: 4] = frame_number[lane][k];
+    value = '0;
+    if (lane < LANES) begin
+      for (int k = 0; k < CARRIERS; k++) value[4*k +: 4] = frame_number[lane][k];
+    end
     return value;
   endfunction
 
@@ -286,35 +292,35 @@ module cci_tb;
     return cycle + reset_delay;
   endfunction
 
-  task automatic drive_line(input logic [143:0] line);
+  task automatic drive_line(input logic [STIM_BITS-1:0] line);
     for (int l = 0; l < LANES; l++) begin
-      smp_data[64*l +: 64]   <= line[70*l +: 64];
-      smp_carrier[2*l +: 2]  <= line[70*l+64 +: 2];
-      smp_valid[l]           <= line[70*l+66];
-      smp_clip[2*l +: 2]     <= line[70*l+67 +: 2];
-      smp_frame[l]           <= line[70*l+69];
+      smp_data[64*l +: 64]   <= line[LANE_BITS*l +: 64];
+      smp_carrier[2*l +: 2]  <= line[LANE_BITS*l+64 +: 2];
+      smp_valid[l]           <= line[LANE_BITS*l+66];
+      smp_clip[2*l +: 2]     <= line[LANE_BITS*l+67 +: 2];
+      smp_frame[l]           <= line[LANE_BITS*l+69];
     end
   endtask
 
   always @(posedge clk_core) begin : stream_driver
     int next;
-    logic [143:0] line;
+    logic [STIM_BITS-1:0] line;
 
     // line that the edge just sampled
     if (stream_cycle >= 0 && stream_cycle < total_cycles) begin
-      line = stim_memory[stream_cycle];
+      line = stim_memory[stream_cycle][STIM_BITS-1:0];
       if (rst_core_n) begin
         for (int l = 0; l < LANES; l++) begin
-          if (line[70*l+66]) begin
+          if (line[LANE_BITS*l+66]) begin
             symbols_in++;
             if (first_valid < 0) first_valid = stream_cycle;
             last_valid = stream_cycle;
-            if (line[70*l+69]) begin
-              if (frame_seen[l][line[70*l+64 +: 2]]) begin
-                frame_number[l][line[70*l+64 +: 2]] = frame_number[l][line[70*l+64 +: 2]] + 4'd1;
+            if (line[LANE_BITS*l+69]) begin
+              if (frame_seen[l][line[LANE_BITS*l+64 +: 2]]) begin
+                frame_number[l][line[LANE_BITS*l+64 +: 2]] = frame_number[l][line[LANE_BITS*l+64 +: 2]] + 4'd1;
               end else begin
-                frame_number[l][line[70*l+64 +: 2]] = 4'h0;
-                frame_seen[l][line[70*l+64 +: 2]] = 1'b1;
+                frame_number[l][line[LANE_BITS*l+64 +: 2]] = 4'h0;
+                frame_seen[l][line[LANE_BITS*l+64 +: 2]] = 1'b1;
               end
             end
           end
@@ -337,7 +343,7 @@ module cci_tb;
     if (stream_request) begin
       next = stream_cycle + 1;
       stream_cycle = next;
-      if (next < total_cycles) drive_line(stim_memory[next]);
+      if (next < total_cycles) drive_line(stim_memory[next][STIM_BITS-1:0]);
       else begin
         drive_line('0);
         stream_done = 1'b1;
@@ -350,11 +356,11 @@ module cci_tb;
         mac_data  <= '0;
       end
     end else if (random_drive) begin
-      smp_data    <= {$urandom, $urandom, $urandom, $urandom};
-      smp_carrier <= 4'($urandom);
-      smp_valid   <= 2'($urandom);
-      smp_frame   <= 2'($urandom);
-      smp_clip    <= 4'($urandom);
+      smp_data    <= (64*LANES)'({$urandom, $urandom, $urandom, $urandom});
+      smp_carrier <= (2*LANES)'($urandom);
+      smp_valid   <= LANES'($urandom);
+      smp_frame   <= LANES'($urandom);
+      smp_clip    <= (2*LANES)'($urandom);
       mac_valid   <= 1'($urandom);
       mac_data    <= $urandom;
     end else begin
@@ -521,6 +527,13 @@ module cci_tb;
     end
   end
 
+  function automatic bit blocks_leaving();
+    for (int l = 0; l < LANES; l++) begin
+      if (block_length[l] <= 1) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic bit outputs_complete();
     for (int s = 0; s < STREAMS; s++) begin
       if (burst_word[s] > 0) return 1'b0;
@@ -671,8 +684,8 @@ module cci_tb;
   endtask
 
   // Mid-stream resets at the cycles that run.hex gives, asserted between edges.
-  // A core reset alone waits, for up to RESET_SEARCH cycles, until both lanes
-  // are inside an output block, so that it cuts a block that is leaving.
+  // A core reset alone waits, for up to RESET_SEARCH cycles, until every lane
+  // is inside an output block, so that it cuts a block that is leaving.
   task automatic stream_resets();
     int first;
     int waited;
@@ -681,15 +694,17 @@ module cci_tb;
     do @(negedge clk_core); while (stream_cycle < first - 1);
     if (core_reset_len > 0 && reg_reset_len == 0) begin
       waited = 0;
-      while (waited < RESET_SEARCH && !(block_length[0] > 1 && block_length[1] > 1)) begin
+      while (waited < RESET_SEARCH && !blocks_leaving()) begin
         @(negedge clk_core);
         waited++;
       end
       reset_delay = waited;
       if (waited < RESET_SEARCH) begin
         cut_block = 1'b1;
-        $display("core reset cuts blocks of %0d and %0d words at stream cycle %0d", block_length[0],
-                 block_length[1], stream_cycle);
+        for (int l = 0; l < LANES; l++) begin
+          $display("core reset cuts a block of %0d words on lane %0d at stream cycle %0d", block_length[l], l,
+                   stream_cycle);
+        end
       end
     end
     @(posedge clk_core);
@@ -767,11 +782,11 @@ module cci_tb;
     if (value !== MU_VICTIM_RESET) fail("MU_VICTIM not restored");
   endtask
 
-  // Accesses of every kind while both lanes stream
+  // Accesses of every kind during traffic
   task automatic traffic_accesses();
     logic [15:0] value;
     logic [15:0] pattern;
-    logic [15:0] frame_before [LANES];
+    logic [15:0] frame_before [2];
     logic [15:0] late_before;
     logic [15:0] invalid_before;
     logic [15:0] status_before;
@@ -787,7 +802,7 @@ module cci_tb;
       reg_expect(REG_SCRATCH, pattern, "SCRATCH during traffic");
       reg_expect(REG_ID, ID_VALUE, "ID during traffic");
 
-      for (int l = 0; l < LANES; l++) begin
+      for (int l = 0; l < 2; l++) begin
         frame_before[l] = frame_register(l);
         reg_read(l == 0 ? REG_FRAME0 : REG_FRAME1, value);
         if (value !== frame_before[l] && value !== frame_register(l)) begin
@@ -1046,7 +1061,7 @@ module cci_tb;
     reg_expect(REG_FRAME1, frame_register(1), "FRAME1 after the stream");
     check_counts(core_reset_len == 0);
     if (test_name == "reset_core") begin
-      if (!cut_block) fail("no output block was leaving on both lanes for the core reset");
+      if (!cut_block) fail("no output block was leaving on every lane for the core reset");
       core_reset_sweep();
       core_reset_defaults();
     end
@@ -1058,8 +1073,11 @@ module cci_tb;
       throughput = real'(symbols_in) * 1000.0 / (real'(last_valid - first_valid + 1) * period_ns);
       $display("FIGURE throughput_msym_s %0.3f", throughput);
     end
-    $display("%0d bursts judged, %0d words, %0d sign errors in %0d bits", bursts_judged, words_seen,
-             errors_seen, care_bits_seen);
+    $display("%0d bursts judged, %0d words, %0d sign errors in %0d bits, limit %0d", bursts_judged, words_seen,
+             errors_seen, care_bits_seen, run_error_limit);
+    if (errors_seen > longint'(run_error_limit)) begin
+      fail($sformatf("%0d sign errors in the run, limit %0d", errors_seen, run_error_limit));
+    end
     finish_run();
   end
 

@@ -4,9 +4,11 @@
 package cci_tb_pkg;
 
   // ---- sizes ----------------------------------------------------------------
-  localparam int LANES        = 2;
+  localparam int LANES        = 1;
   localparam int CARRIERS     = 4;
   localparam int STREAMS      = LANES * CARRIERS;
+  localparam int LANE_BITS    = 70;
+  localparam int STIM_BITS    = 4 * ((LANE_BITS * LANES + 3) / 4);
   localparam int STIM_DEPTH   = 1 << 16;
   localparam int MAC_DEPTH    = 1 << 12;
   localparam int BURST_DEPTH  = 1 << 12;

@@ -3,7 +3,7 @@
 // ============================================================================
 module cci_xcheck_tb;
 
-  localparam int  LANES          = 2;
+  localparam int  LANES          = 1;
   localparam real CORE_PERIOD_NS = 6.25;
   localparam real REG_PERIOD_NS  = 25.0;
   localparam real REG_OFFSET_NS  = 3.3;
