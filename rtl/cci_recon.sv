@@ -386,6 +386,28 @@ module cci_recon
     end
   end
 
+  // ---- window of the next X1 carrier ----------------------------------------
+  // The window is selected one cycle ahead, with a decision of the same
+  // carrier written through, so that X1 starts from flops. The four-way
+  // select ahead of the products missed setup after routing.
+  grid_t [TAPS-1:0] window_next;
+  grid_t [TAPS-1:0] window_p5;
+
+  always_comb begin
+    window_next = history[meta_p4.carrier];
+    if (dec.valid && dec.carrier == meta_p4.carrier) begin
+      window_next = {history[dec.carrier][TAPS-2:0], dec_grid};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_p5 <= '0;
+    end else begin
+      window_p5 <= window_next;
+    end
+  end
+
   // ---- product with a stored decision --------------------------------------
   // Two rows, negated by inversion with a carry of one, so that a sum of
   // products stays one addition.
@@ -457,7 +479,7 @@ module cci_recon
   logic signed [23:0] estimate_i [2];
   logic signed [23:0] estimate_q [2];
 
-  assign window = history[meta_p5.carrier];
+  assign window = window_p5;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
