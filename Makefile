@@ -33,18 +33,20 @@ PDN_INPUTS       := flow/pdn.tcl flow/read_design.tcl
 PLACE_INPUTS     := flow/place.tcl flow/read_design.tcl flow/report.tcl $(SDC_FUNC) $(SDC_COMMON)
 STITCH_INPUTS    := flow/stitch.tcl flow/read_design.tcl flow/report.tcl $(SDC_FUNC) $(SDC_COMMON)
 GRT_INPUTS       := flow/grt.tcl flow/read_design.tcl flow/report.tcl flow/clock_report.tcl $(SDC_FUNC) $(SDC_COMMON)
+FINAL_INPUTS     := flow/final.tcl flow/report.tcl $(SDC_FUNC) $(SDC_COMMON)
+ROUTE_INPUTS     := flow/route.tcl flow/read_design.tcl flow/report.tcl $(SDC_FUNC) $(SDC_COMMON)
 CTS_INPUTS       := flow/cts.tcl flow/read_design.tcl flow/report.tcl flow/clock_report.tcl $(SDC_FUNC) $(SDC_COMMON)
 
 $(call stamp,synth,$(SYNTH_INPUTS),$(TOP) $(SYNTH_MARGIN) $(DONT_USE) $(SLOW_LIB) $(SRAM_SLOW_LIBS))
 $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(STRIP_SHARE) \
-  $(KEEPOUT_SIZE) $(KEEPOUT_LAYERS) $(KEEPOUT_GAP) $(CHANNEL_WIDTH) $(BACK_GAP) $(COLUMN_GAP) \
+  $(KEEPOUT_SIZE) $(KEEPOUT_LAYERS) $(KEEPOUT_GAP) $(CHANNEL_WIDTH) $(BACK_GAP) $(CHANNEL_DENSITY) \
   $(MACRO_HALO) $(NORTH_BAND) $(WEST_PIN_LOW) $(WEST_PIN_HIGH) $(NORTH_PIN_LEFT) $(NORTH_PIN_RIGHT) \
   $(SOUTH_PIN_LEFT) $(SOUTH_PIN_RIGHT) $(EAST_PIN_PITCH) $(EAST_PIN_GAP) $(SIDE_LAYER) $(END_LAYER) \
   $(SIGNAL_LAYERS))
 $(call stamp,scan,$(SCAN_INPUTS),$(SCAN_ENABLE) $(SCAN_PAIRS))
 $(call stamp,pdn,$(PDN_INPUTS),$(RAIL_WIDTH) $(TM1_WIDTH) $(TM1_PITCH) $(TM1_OFFSET) $(M5_WIDTH) \
   $(M5_PITCH) $(M5_OFFSET))
-$(call stamp,place,$(PLACE_INPUTS),$(LAYOUT_DONT_USE) $(PLACE_DENSITY) $(TIMING_DRIVEN) $(TIE_HIGH) $(TIE_LOW) \
+$(call stamp,place,$(PLACE_INPUTS),$(LAYOUT_DONT_USE) $(PLACE_DENSITY) $(TIMING_DRIVEN) $(ROUTABILITY_DRIVEN) $(TIE_HIGH) $(TIE_LOW) \
   $(SLEW_MARGIN) $(CAP_MARGIN) $(PATH_COUNT) $(SETUP_MARGIN))
 $(call stamp,stitch,$(STITCH_INPUTS),$(LAYOUT_DONT_USE) $(SCAN_DOMAINS) $(SYNC_FIRST_STAGE) $(SCAN_BAND) \
   $(SCAN_PORT_BUFFER) $(SLEW_MARGIN) $(CAP_MARGIN) $(PATH_COUNT))
@@ -52,6 +54,10 @@ $(call stamp,cts,$(CTS_INPUTS),$(LAYOUT_DONT_USE) $(CTS_CLUSTER_SIZE) $(CTS_MAX_
   $(MACRO_CLOCK_LEAF) $(MACRO_CLOCK_LEAD) $(MACRO_LEAF_DELAY) $(MACRO_GROUP_SIZE) $(MACRO_GROUP_SPAN) \
   $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(SETUP_MARGIN) $(PATH_COUNT) $(MACRO_LEAD_BAND) $(MACRO_TAP_ROUNDS) \
   $(MACRO_TAP_REACH) $(GRT_ADJUSTMENTS) $(SIGNAL_LAYERS))
+$(call stamp,final,$(FINAL_INPUTS),$(SIGNAL_LAYERS) $(LAYOUT_DONT_USE) $(DROUTE_END_ITER) $(RCX_RULES) \
+  $(FAST_LIB) $(SRAM_FAST_LIBS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN))
+$(call stamp,route,$(ROUTE_INPUTS),$(GRT_ADJUSTMENTS) $(SIGNAL_LAYERS) $(LAYOUT_DONT_USE) $(FILL_CELLS) \
+  $(DROUTE_END_ITER) $(RCX_RULES))
 $(call stamp,grt,$(GRT_INPUTS),$(GRT_ADJUSTMENTS) $(SIGNAL_LAYERS) $(PATH_COUNT) $(LAYOUT_DONT_USE) \
   $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN))
 
@@ -59,7 +65,8 @@ $(call stamp,grt,$(GRT_INPUTS),$(GRT_ADJUSTMENTS) $(SIGNAL_LAYERS) $(PATH_COUNT)
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: all synth floorplan scan pdn place image picture bench early check-floorplan \
-        check-floorplan-bad ci clean stitch check-stitch cts grt check-clock
+        check-floorplan-bad ci clean stitch check-stitch cts grt route final check-clock \
+        check-route check-route-bad congestion
 
 all: place image check-floorplan
 
@@ -72,6 +79,8 @@ image:     $(BUILD_DIR)/place.png
 stitch:    $(BUILD_DIR)/stitch.def
 cts:       $(BUILD_DIR)/cts.def
 grt:       $(BUILD_DIR)/grt.def $(BUILD_DIR)/grt.png
+route:     $(BUILD_DIR)/route.def
+final:     $(BUILD_DIR)/final.def
 
 # ---- synthesis -------------------------------------------------------------
 $(BUILD_DIR)/synth.v: $(STAMPS)/synth.sum
@@ -109,6 +118,14 @@ $(BUILD_DIR)/grt.def: $(BUILD_DIR)/cts.def $(STAMPS)/grt.sum
 	$(PNR) -log $(LOGS)/grt.log flow/grt.tcl > /dev/null || { tail -20 $(LOGS)/grt.log; exit 1; }
 	@cat $(BUILD_DIR)/grt_summary.rpt
 
+$(BUILD_DIR)/route.def: $(BUILD_DIR)/grt.def $(STAMPS)/route.sum
+	$(PNR) -log $(LOGS)/route.log flow/route.tcl > /dev/null || { tail -20 $(LOGS)/route.log; exit 1; }
+	@cat $(BUILD_DIR)/route_summary.rpt
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/route.def $(STAMPS)/final.sum
+	$(PNR) -log $(LOGS)/final.log flow/final.tcl > /dev/null || { tail -20 $(LOGS)/final.log; exit 1; }
+	@cat $(BUILD_DIR)/final_summary.rpt
+
 $(BUILD_DIR)/grt.png: $(BUILD_DIR)/grt.def flow/grt_image.tcl
 	QT_QPA_PLATFORM=offscreen $(VIEWER) -log $(LOGS)/grt_image.log flow/grt_image.tcl > /dev/null
 
@@ -125,6 +142,22 @@ check-floorplan: $(BUILD_DIR)/place.def
 
 check-stitch: $(BUILD_DIR)/stitch.def
 	$(PYTHON) scripts/check_floorplan.py --stage stitched --def $<
+
+# The routed layout must be free of router, antenna, wiring and supply
+# faults, and have no negative slack that signoff/pending does not list.
+check-route: $(BUILD_DIR)/final.def
+	$(PYTHON) scripts/check_route.py $(BUILD_DIR)/final_summary.rpt
+
+check-route-bad:
+	! $(PYTHON) scripts/check_route.py tests/cases/route_bad/final_summary.rpt > $(BUILD_DIR)/route_bad.log
+	grep -qE '^FAIL  router_violations +3$$' $(BUILD_DIR)/route_bad.log
+	grep -qE '^FAIL  setup_slack_slow_ns +-0.042$$' $(BUILD_DIR)/route_bad.log
+	grep -qE '^FAIL  hold_slack_fast_ns +-0.003$$' $(BUILD_DIR)/route_bad.log
+	grep -qE '^FAIL  supply_nets_failing +missing' $(BUILD_DIR)/route_bad.log
+
+congestion: $(BUILD_DIR)/grt.def scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py --def $< --report $(BUILD_DIR)/grt_congestion.rpt \
+	    --lef $(SRAM_LEFS) --output $(BUILD_DIR)/grt_congestion.png
 
 check-clock: $(BUILD_DIR)/grt.def
 	$(PYTHON) scripts/clock_report.py $(BUILD_DIR)/grt_clock.rpt --lead-low $(CLOCK_LEAD_LOW) \

@@ -30,7 +30,12 @@ export SLOW_LIB       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
 
+export FAST_LIB       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib
+
 export RC_TCL         = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES      = $(PLATFORM_DIR)/rcx_patterns.rules
 export SITE           = CoreSite
 
 # ----------------------------------------------------------------------------
@@ -50,28 +55,28 @@ export SYNTH_MARGIN = 0.7
 # ----------------------------------------------------------------------------
 # The outline holds the measured cell area after scan swap and repair at
 # 60% of the core less macros and keep-out, at 1.6:1.
-export DIE_WIDTH       = 3974
-export DIE_HEIGHT      = 2495
+export DIE_WIDTH       = 2840
+export DIE_HEIGHT      = 1775
 export CORE_MARGIN     = 15
 export STRIP_SHARE     = 0.06
 
 export KEEPOUT_SIZE    = 300
 export KEEPOUT_LAYERS  = Metal1 Metal2 Metal3 Metal4
-export KEEPOUT_GAP     = 5
+export KEEPOUT_GAP     = 45
 
 export CHANNEL_WIDTH   = 60
 export BACK_GAP        = 10
-export COLUMN_GAP      = 20
+export CHANNEL_DENSITY = 30
 export MACRO_HALO      = 2
 
 export NORTH_BAND      = 144
 
 export WEST_PIN_LOW    = 320
-export WEST_PIN_HIGH   = 2304
-export NORTH_PIN_LEFT  = 2486
-export NORTH_PIN_RIGHT = 3866
+export WEST_PIN_HIGH   = 950
+export NORTH_PIN_LEFT  = 1750
+export NORTH_PIN_RIGHT = 2750
 export SOUTH_PIN_LEFT  = 1750
-export SOUTH_PIN_RIGHT = 2140
+export SOUTH_PIN_RIGHT = 2090
 export EAST_PIN_PITCH  = 4
 export EAST_PIN_GAP    = 8
 export SIDE_LAYER      = Metal3
@@ -106,6 +111,9 @@ export LAYOUT_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrb
                          sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*
 export PLACE_DENSITY   = 0.70
 export TIMING_DRIVEN   = 1
+# Cells in crowded bins are inflated from a trial global route. Without it
+# the lane logic east of the lowest channels overflowed Metal3.
+export ROUTABILITY_DRIVEN = 1
 export TIE_HIGH        = sg13g2_tiehi/L_HI
 export TIE_LOW         = sg13g2_tielo/L_LO
 export SLEW_MARGIN     = 20
@@ -157,6 +165,12 @@ export CLOCK_SKEW_LIMIT   = 0.35
 # Global routing
 # ----------------------------------------------------------------------------
 export GRT_ADJUSTMENTS    = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+export FILL_CELLS         = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export DROUTE_END_ITER    = 64
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of the check

@@ -74,10 +74,12 @@ set table_h   [expr {double([$sram_1p getHeight]) / $dbu}]
 
 set channel   $::env(CHANNEL_WIDTH)
 set back_gap  $::env(BACK_GAP)
-set col_gap   $::env(COLUMN_GAP)
 set pair_h    [expr {2 * $macro_h + $channel}]
-set bank_w    [expr {2 * $macro_w + $col_gap}]
-set bank_h    [expr {2 * $pair_h + $back_gap}]
+set bank_h    [expr {4 * $pair_h + 3 * $back_gap}]
+
+if {$lanes ne {0}} {
+  error "floorplan: the outline holds one lane, found lanes $lanes"
+}
 
 # ----------------------------------------------------------------------------
 # Macro placement
@@ -103,41 +105,44 @@ proc put_macro {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# A column holds carriers 2c and 2c+1. Its lower pair holds their victim
-# buffers and its upper pair their aggressor buffers. In each pair the lower
-# macro is flipped so that both face the channel between them.
+# The bank is one column of four facing pairs, from the south: victim
+# carriers 0 and 1, aggressor 0 and 1, victim 2 and 3, aggressor 2 and 3.
+# In each pair the lower macro is flipped so that both face the channel
+# between them, and every channel opens west to the sample registers and
+# east to the lane logic. A two-column bank made the west column's read data
+# cross the east column's channel, which overflowed global routing.
 proc place_bank {lane x0 y0} {
-  global banks macro_w macro_h channel col_gap pair_h back_gap
-  foreach column {0 1} {
-    set x [expr {$x0 + $column * ($macro_w + $col_gap)}]
-    foreach kind {victim aggr} pair {0 1} {
+  global banks macro_h channel pair_h back_gap
+  set pair 0
+  foreach first {0 2} {
+    foreach kind {victim aggr} {
       set y [expr {$y0 + $pair * ($pair_h + $back_gap)}]
-      put_macro [dict get $banks $lane $kind [expr {2 * $column}]]     $x $y MX
-      put_macro [dict get $banks $lane $kind [expr {2 * $column + 1}]] $x [expr {$y + $macro_h + $channel}] R0
+      put_macro [dict get $banks $lane $kind $first]              $x0 $y MX
+      put_macro [dict get $banks $lane $kind [expr {$first + 1}]] $x0 [expr {$y + $macro_h + $channel}] R0
+      incr pair
     }
   }
 }
 
+# The bank stands beside the keep-out with a gap that carries the write data
+# of the lowest channel from the sample registers above the keep-out.
 set keepout $::env(KEEPOUT_SIZE)
-
-# Lane 0 sits beside the keep-out, lane 1 on the west core edge below the kept top.
-place_bank 0 [expr {$keepout + $::env(KEEPOUT_GAP)}] $core_y0
-if {1 in $lanes} {
-  place_bank 1 $core_x0 [expr {$kept_top - $bank_h}]
+set bank_x0 [expr {$keepout + $::env(KEEPOUT_GAP)}]
+if {$core_y0 + $bank_h > $kept_top} {
+  error "floorplan: bank top [expr {$core_y0 + $bank_h}] above the kept top $kept_top"
 }
+place_bank 0 $bank_x0 $core_y0
 
-# Output FIFOs sit on the east core edge with their pins toward their lane.
+# The output FIFO sits on the east core edge with its pins up, toward the
+# lane logic and its own east pins.
 set fifo_x [expr {$core_right - $macro_w}]
 put_macro [dict get $fifos 0] $fifo_x $core_y0 MX
-if {1 in $lanes} {
-  set fifo1_y [expr {$kept_top - $::env(NORTH_BAND) - $macro_h}]
-  put_macro [dict get $fifos 1] $fifo_x $fifo1_y R0
-}
 
-# The descriptor table is centred in the east half, between the lanes.
-set east_mid_x [expr {0.75 * $die_width}]
-set table_x    [expr {$east_mid_x - $table_w / 2}]
-set table_y    [expr {$die_height / 2.0 - $table_h / 2}]
+# The descriptor table sits under the north pins, where the MAC link enters,
+# below the cell band that both outlines keep under those pins.
+set north_mid [expr {($::env(NORTH_PIN_LEFT) + $::env(NORTH_PIN_RIGHT)) / 2.0}]
+set table_x   [expr {$north_mid - $table_w / 2}]
+set table_y   [expr {$kept_top - $::env(NORTH_BAND) - $table_h}]
 put_macro [lindex $tables 0] $table_x $table_y R0
 
 # ----------------------------------------------------------------------------
@@ -149,13 +154,23 @@ foreach layer $::env(KEEPOUT_LAYERS) {
   odb::dbObstruction_create $block [$tech findLayer $layer] 0 0 $keepout_dbu $keepout_dbu
 }
 
-# The gap between back-to-back pairs is too narrow to route into, so cells
-# are kept out of it.
-foreach lane $lanes {
-  foreach column {0 1} {
-    set lower [[dict get $banks $lane victim [expr {2 * $column + 1}]] getBBox]
-    set upper [[dict get $banks $lane aggr   [expr {2 * $column}]] getBBox]
-    odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]
+# The gaps between back-to-back pairs are too narrow to route into, so cells
+# are kept out of them. In the channels, cells other than the anchored read
+# registers would take the tracks that the macro pins need, so placement
+# density there is capped (percent).
+set order {{victim 1 aggr 0} {aggr 1 victim 2} {victim 3 aggr 2}}
+foreach gap $order {
+  lassign $gap lower_kind lower_carrier upper_kind upper_carrier
+  set lower [[dict get $banks 0 $lower_kind $lower_carrier] getBBox]
+  set upper [[dict get $banks 0 $upper_kind $upper_carrier] getBBox]
+  odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]
+}
+foreach kind {victim aggr} {
+  foreach first {0 2} {
+    set lower [[dict get $banks 0 $kind $first] getBBox]
+    set upper [[dict get $banks 0 $kind [expr {$first + 1}]] getBBox]
+    set channel_blockage [odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+    $channel_blockage setMaxDensity $::env(CHANNEL_DENSITY)
   }
 }
 
@@ -214,7 +229,7 @@ proc spread {names side layer from to} {
   }
 }
 
-# West: samples, lane 0 below lane 1
+# West: samples
 set west {}
 foreach lane $lanes {
   lappend west {*}[bits smp_data [expr {64 * $lane}] [expr {64 * $lane + 63}]]
@@ -238,12 +253,6 @@ set soft0      [soft_bits 0]
 set fifo0_top  [expr {double([[[dict get $fifos 0] getBBox] yMax]) / $dbu}]
 set from       [expr {$fifo0_top + $east_gap}]
 spread $soft0 east $::env(SIDE_LAYER) $from [expr {$from + ([llength $soft0] - 1) * $east_pitch}]
-if {1 in $lanes} {
-  set soft1        [soft_bits 1]
-  set fifo1_bottom [expr {double([[[dict get $fifos 1] getBBox] yMin]) / $dbu}]
-  set to           [expr {$fifo1_bottom - $east_gap}]
-  spread $soft1 east $::env(SIDE_LAYER) [expr {$to - ([llength $soft1] - 1) * $east_pitch}] $to
-}
 
 # North: MAC link, then the register port
 set north [bits mac_data 0 31]

@@ -141,15 +141,30 @@ puts "place: [llength $anchored] registers anchored"
 # Timing-driven placement weights nets only. Its own buffering strung chains
 # of dozens of buffers on the reset net, which repair_design then could not
 # undo, so the netlist is left to repair_design.
+set placement_options [list -density $::env(PLACE_DENSITY)]
 if {$::env(TIMING_DRIVEN)} {
-  global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
-} else {
-  global_placement -density $::env(PLACE_DENSITY)
+  lappend placement_options -timing_driven -keep_resize_below_overflow 0
 }
+if {$::env(ROUTABILITY_DRIVEN)} {
+  lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options
 
 foreach inst $anchored {
   $inst setPlacementStatus PLACED
 }
+
+# The density caps in the bank channels steer global placement only. The
+# legalizer takes any partial blockage as a full one and would push the read
+# registers out of their channels, so the caps go now.
+set partial 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+    incr partial
+  }
+}
+puts "place: $partial channel density caps removed"
 
 # ----------------------------------------------------------------------------
 # Ports, ties and electrical repair

@@ -299,25 +299,25 @@ def check(design, settings, stage, checker):
         if len(bank) != 8:
             faults.append(f"lane {lane} has {len(bank)} buffer macros")
             continue
-        for column in (0, 1):
-            stack = []
+        stack = []
+        for first in (0, 2):
             for kind in ("victim", "aggr"):
-                lower, upper = bank[(kind, 2 * column)], bank[(kind, 2 * column + 1)]
+                lower, upper = bank[(kind, first)], bank[(kind, first + 1)]
                 if lower not in boxes or upper not in boxes:
-                    faults.append(f"lane {lane} {kind} pair unplaced")
+                    faults.append(f"lane {lane} {kind} pair {first} unplaced")
                     continue
                 if macros[lower][1][2] != "FS" or macros[upper][1][2] != "N":
-                    faults.append(f"lane {lane} {kind} pair {2 * column} does not face its channel")
+                    faults.append(f"lane {lane} {kind} pair {first} does not face its channel")
                 gap = boxes[upper][1] - boxes[lower][3]
                 if abs(gap - channel) > TOLERANCE or abs(boxes[upper][0] - boxes[lower][0]) > TOLERANCE:
-                    faults.append(f"lane {lane} {kind} channel {gap:.2f} um")
+                    faults.append(f"lane {lane} {kind} pair {first} channel {gap:.2f} um")
                 stack.append((boxes[lower], boxes[upper]))
-            if len(stack) == 2:
-                gap = stack[1][0][1] - stack[0][1][3]
-                if abs(gap - back_gap) > TOLERANCE:
-                    faults.append(f"lane {lane} column {column} back gap {gap:.2f} um")
+        for below, above in zip(stack, stack[1:]):
+            gap = above[0][1] - below[1][3]
+            if abs(gap - back_gap) > TOLERANCE or abs(above[0][0] - below[0][0]) > TOLERANCE:
+                faults.append(f"lane {lane} back gap {gap:.2f} um")
     checker.record("banks", not faults, "; ".join(faults[:4]) or
-                   f"{len(lanes)} banks of two columns, channels {channel:.0f} um, back gaps {back_gap:.0f} um")
+                   f"{len(lanes)} bank of one column, channels {channel:.0f} um, back gaps {back_gap:.0f} um")
 
     # ---- pins ----
     faults = []
