@@ -55,8 +55,8 @@ export SYNTH_MARGIN = 0.7
 # ----------------------------------------------------------------------------
 # The outline holds the measured cell area after scan swap and repair at
 # 60% of the core less macros and keep-out, at 1.6:1.
-export DIE_WIDTH       = 2840
-export DIE_HEIGHT      = 1775
+export DIE_WIDTH       = 2824
+export DIE_HEIGHT      = 1765
 export CORE_MARGIN     = 15
 export STRIP_SHARE     = 0.06
 
