@@ -1,3 +1,7 @@
+.. ===========================================================================
+.. interface.rst : ports and registers of the cci block
+.. ===========================================================================
+
 ====================================
 Sassuolo-CCI interface specification
 ====================================
@@ -11,6 +15,8 @@ straight into a flop and every output comes straight from a flop, with no
 logic between pin and flop. Synchronous ports are sampled and launched on the
 rising edge of their clock. The per-lane ports are packed vectors, and lane l
 owns slice l (for example ``smp_data[64*l+63:64*l]`` and ``soft_valid[l]``).
+The block is built with ``LANES`` = 1, so each per-lane port has exactly the
+width of one lane (for example ``smp_data[63:0]`` and ``soft_valid[0]``).
 The pin edges, spans and counts are given in the design specification,
 section 13.3.
 
@@ -334,7 +340,7 @@ Address  Name               Access  Reset       Fields
 0x08     ``FRAME0``         RO      0x0000      lane 0 frame numbers, carrier k in [4k+3:4k]
 0x09     ``FRAME1``         RO      0x0000      lane 1 frame numbers, likewise (0 with one lane)
 0x0A     ``ACTIVE``         RO      0x0000      bit 4l+k: a victim burst of lane l, carrier k is
-                                                in the pipeline
+                                                in the pipeline (bits 7:4 are 0 with one lane)
 =======  =================  ======  ==========  ==================================================
 
 The field values at reset are given in parentheses. A step shift s divides
@@ -443,7 +449,7 @@ result.
 | cycle of an event                        |                                                              |
 +------------------------------------------+--------------------------------------------------------------+
 | Late descriptors of both lanes in one    | Both are counted, one per cycle, so the second count can     |
-| cycle                                    | appear one cycle later.                                      |
+| cycle (``LANES`` = 2 only)               | appear one cycle later.                                      |
 +------------------------------------------+--------------------------------------------------------------+
 | Blocks of several carriers ready         | At most one block per lane becomes ready in a cycle, because |
 |                                          | the packer writes one word per cycle, so the order of        |

@@ -1,3 +1,7 @@
+.. ===========================================================================
+.. plan.rst : design specification of the cci block
+.. ===========================================================================
+
 =================================
 Sassuolo-CCI design specification
 =================================
@@ -18,8 +22,12 @@ The block is one flat level in IHP SG13G2 with the top module ``cci_top``. It
 runs from a 160 MHz core clock and a 40 MHz register clock. A lane takes one
 victim and one aggressor symbol per clock and interleaves four carriers, which
 gives each carrier 40 Msym/s. The number of lanes is the parameter ``LANES``
-(planned 2, accepted 1 to 2), and the throughput is ``LANES`` x 4 x 40 Msym/s,
-which is 320 Msym/s at two lanes.
+(accepted 1 to 2), and the throughput is ``LANES`` x 4 x 40 Msym/s.
+
+The block is built with ``LANES`` = 1 for the reason given in section 2.1, so
+its throughput is 160 Msym/s. The locked throughput goal of 319 Msym/s
+presumes two lanes. It is missed and listed as pending. The RTL is frozen at
+commit 850455d.
 
 The names below are fixed, because the sign-off limits and scripts use them.
 
@@ -102,25 +110,29 @@ reference and cleaned samples, each for two sample phases). The tap contexts
 of the four carriers live in flops beside their multipliers, 3,584 flops per
 lane for the tap banks of the three adaptive units alone.
 
-The requirements' figure of about 105,000 placed cells was an estimate made
-before the RTL, and the first full synthesis replaced it. The measured figures
-are compared with the estimate in the following table. Synthesis is ``make
-synth`` and placement is run R04 (``make place``), both on commit dc65b2c.
+The requirements' figure of about 105,000 placed cells for two lanes was an
+estimate made before the RTL, and synthesis replaced it. The measured figures
+are compared with the estimate in the following table. The one-lane figures
+are those of the frozen RTL, placed and routed on the outline of section 13.1.
+A dash marks a figure that was not recorded.
 
-=========================  ===============  ===========  ===========
-Figure                     Early estimate   Synthesis    Placement
-=========================  ===============  ===========  ===========
-Cells                      105,000          294,784      326,487
-Registers                  not estimated    29,365       29,365
-Standard cells (mm2)       1.9              3.99         4.637
-Macros (mm2)               1.78             1.78         1.78
-=========================  ===============  ===========  ===========
+=========================  =====  =========  =========  ===============  ================
+Stage                      Lanes  Cells      Registers  Std cells (mm2)  Source
+=========================  =====  =========  =========  ===============  ================
+Early estimate             2      105,000    -          1.9              requirements
+Synthesis                  2      294,647    29,365     -                commit 98f392d
+Synthesis                  1      147,279    14,895     2.001            commit 850455d
+Placement                  1      159,084    14,895     2.289            commit 850455d
+Routed and repaired        1      163,816    14,895     2.348            commit 850455d
+=========================  =====  =========  =========  ===============  ================
 
-Placement adds 31,703 cells for setup and electrical repair, and the scan swap
-adds 0.43 mm2 (14.5 um2 on each flop). The clock trees and hold buffers are
-not yet built. The planned size is therefore corrected to about 330,000
-placed cells at ``LANES`` = 2, and the outline of section 13 is derived from
-the measured area.
+The sign-off command fits up to about 150,000 synthesized cells at 130 nm on
+the build machine, and the requirements allow the sizing parameter to go down
+when trial synthesis gives more. Two lanes gave twice that, and the block is
+therefore built with one lane. Placement adds 0.216 mm2 for the scan swap
+(14.5 um2 on each flop) and 0.072 mm2 for setup and electrical repair, and the
+clock trees and the repair after routing add 4,732 cells. The macros add
+0.916 mm2 at one lane (section 9).
 
 3 Number formats
 ================
@@ -421,48 +433,49 @@ Logic and wire                                  5.03
 The kit has no full-adder cell, so a carry-save level costs about 0.8 ns and a
 16-bit carry-propagate add about 2.2 ns. Each FFE therefore spreads its
 products over two stages, as Booth rows reduced in carry-save form in F1 and
-finished in F2, and the aggressor tap loop has no spare cycle. In the placed
-run R04 the worst setup slack at the slow corner is -0.022 ns, on two
-endpoints of the reconstruction's X1 stage in lane 1, and every other path
-meets. The clock tree and routing are not yet built.
+finished in F2, and the aggressor tap loop has no spare cycle. The decision
+window that X1 multiplies is selected for its carrier in P5, one cycle ahead,
+with a decision of the same carrier written through, so X1 starts from flops.
+In the routed and repaired layout of the frozen RTL every path meets setup at
+the slow corner, with a worst slack of +0.217 ns.
 
 8.3 SRAM read path
 ------------------
 
 The SRAM read is the tightest path. Clock to ``B_DOUT`` is 5.30 ns at the slow
 corner and 5.57 ns with derate, which leaves about 0.2 ns for wire and skew at
-equal clock arrival. The 19 macros are therefore clocked about 0.5 ns before
+equal clock arrival. The 10 macros are therefore clocked about 0.5 ns before
 the registers, and every read register is placed within 30 um of its macro
 pin. Address and write data have about 5 ns of slack, so the early clock costs
-nothing there. It also eases the macros' input hold of up to 0.98 ns, although
-hold buffers are still expected on about 900 SRAM inputs. These figures rest
-on the kit's SRAM timing models and are estimates until the placed timing
-confirms them.
+nothing there. It also eases the macros' input hold of up to 0.98 ns. Hold
+into the macros is repaired with an extra margin of 0.1 ns. These figures rest
+on the kit's SRAM timing models at the slow and fast corners.
 
 9 Memories and wrappers
 =======================
 
-All 19 memories are macros of the kit behind the project's wrappers, as listed
-in the following table.
+Every memory is a macro of the kit behind the project's wrappers. The
+memories are listed in the following table, with their count at ``LANES`` = 1.
 
 ==================  ===============  =====  ==============================================
 Use                 Wrapper          Count  Organization
 ==================  ===============  =====  ==============================================
-Burst buffers       ``cci_sram_2p``  16     per lane, victim and aggressor per carrier,
+Burst buffers       ``cci_sram_2p``  8      per lane, victim and aggressor per carrier,
                                             one symbol per word, 256 symbols
-Output FIFOs        ``cci_sram_2p``  2      per lane, 64 words per carrier as two halves
-Descriptor table    ``cci_sram_1p``  1      8 queues (lane, carrier) of 16 descriptors
+Output FIFO         ``cci_sram_2p``  1      per lane, 64 words per carrier as two halves
+Descriptor table    ``cci_sram_1p``  1      4 x ``LANES`` queues (lane, carrier) of 16
+                                            descriptors, 128 of its 256 words at one lane
 ==================  ===============  =====  ==============================================
 
 The macros and their sizes are given below.
 
-===================================  ===============  =====  =====  =========
-Macro                                Size (um)        mm2    Count  Total mm2
-===================================  ===============  =====  =====  =========
-``RM_IHPSG13_2P_256x32_c2_bm_bist``  702.83 x 136.97  0.096  18     1.733
-``RM_IHPSG13_1P_256x32_c2_bm_bist``  416.64 x 118.78  0.049  1      0.049
-Total                                                               1.782
-===================================  ===============  =====  =====  =========
+===================================  ===============  ======  =====  =========
+Macro                                Size (um)        mm2     Count  Total mm2
+===================================  ===============  ======  =====  =========
+``RM_IHPSG13_2P_256x32_c2_bm_bist``  702.83 x 136.97  0.0963  9      0.8664
+``RM_IHPSG13_1P_256x32_c2_bm_bist``  416.64 x 118.78  0.0495  1      0.0495
+Total                                                         10     0.9159
+===================================  ===============  ======  =====  =========
 
 Every signal pin of a macro lies on its bottom edge, and its supply pins run
 upright on Metal4. The two-port wrapper writes through port A and reads
@@ -530,7 +543,7 @@ Gate              Count                  Open while                             
 Lane gate         one per lane           any carrier has a burst recorded and not   aggressor demodulator,
                                          finished in the buffers, and for 64        reconstruction, victim equalizer
                                          cycles after the last one
-SRAM read gate    one per wrapper (19)   a read was issued in the previous cycle    read-data register
+SRAM read gate    one per wrapper (10)   a read was issued in the previous cycle    read-data register
 ================  =====================  =========================================  ==================================
 
 The 64-cycle drain count must exceed the latency from the buffer read to the
@@ -613,14 +626,14 @@ Reset            Slowest clock reached   Minimum
 =======
 
 Every flop is a scan flop, including the synchronizers and the flops without
-reset. There are 16 chains, 15 in ``clk_core`` and one in ``clk_reg``, with
-``scan_in`` and ``scan_out`` on the south edge. In ``shift`` both clocks run at
-25 MHz, ``scan_en`` opens every clock gate and ``test_mode`` bypasses the reset
+reset. There are 16 chains, 15 in ``clk_core`` of 988 or 989 flops and one in
+``clk_reg`` of 73 flops, 14,895 flops in all, with ``scan_in`` and
+``scan_out`` on the south edge. In ``shift`` both clocks run at 25 MHz,
+``scan_en`` opens every clock gate and ``test_mode`` bypasses the reset
 synchronizers. The chains are stitched by placement after a first global
 placement, each inside one clock domain, and no chain ends on a synchronizer's
-first stage. The RTL ties ``scan_out`` to 0, and the
-layout replaces the tie. The macros are outside the chains, and their BIST
-ports are tied.
+first stage. The RTL ties ``scan_out`` to 0, and the layout replaces the tie.
+The macros are outside the chains, and their BIST ports are tied.
 
 13 Floorplan
 ============
@@ -631,108 +644,143 @@ ports are tied.
 Utilization is the standard-cell area (placed cells without fill) over the
 core area less the macros and the part of the keep-out inside the core. This
 is the reading under which the requirements' 60% for the first outline and
-about 66% for the second were set. The core has the aspect ratio 1.6:1, long
-side east-west, and a margin of 15 um on every side. The keep-out is
-300 x 300 um at the die corner, so 285 x 285 um (0.081 mm2) of it lies inside
-the core. From the placed cell area of run R04 the rule gives::
+about 66% for the second were set. The rule is applied to the placed cell
+area. The die has the aspect ratio 1.6:1, long side east-west, and the core
+has a margin of 15 um on every side. The keep-out is 300 x 300 um at the die
+corner, so 285 x 285 um (0.081 mm2) of it lies inside the core. The placed
+cell area of the frozen RTL is 2.304 mm2 (measured on a trial die of
+2,840 x 1,775 um), and the rule gives::
 
-    core area = 4.637 / 0.60 + 1.782 + 0.081 = 9.592 mm2
-    1.6 Hc x Hc = 9.592 mm2  gives  Hc = 2,449 um, Wc = 3,918 um
+    free area  = 2.304 / 0.60 = 3.840 mm2
+    core area  = 3.840 + 0.916 + 0.081 = 4.837 mm2
+    (1.6 H - 30) x (H - 30) = 4.837 mm2  gives  H = 1,763 um, W = 2,821 um
 
-The outline is set at a core of 3,944 x 2,465 um (9.722 mm2), which holds
-4.715 mm2 of cells at 60%, 1.7% more than R04 placed. The die is
-3,974 x 2,495 um. Its ratio is 1.593:1, because the margins are added to a
-1.6:1 core. The two outlines are compared in the following table, with the
-utilization of the R04 cell area.
+The die is set at 2,824 x 1,765 um, exactly 1.6:1. The ratio applies to the
+die and not to the core, so the core is 2,794 x 1,735 um (1.610:1). The two
+outlines are compared in the following table. The layout reports count the
+core as its rows (2,793.60 x 1,731.24 um in the first outline), and the
+second outline is counted in the same way, with 430 rows. Its utilization is
+that of the same cell areas, because that layout has not been built.
 
-=====================  ======================  ======================
-Figure                 ``cci``                 ``cci_strip``
-=====================  ======================  ======================
-Die (um)               3,974 x 2,495           3,974 x 2,345
-Core (um)              15..3,959 x 15..2,480   15..3,959 x 15..2,330
-Core area (mm2)        9.722                   9.130
-Macros (mm2)           1.782                   1.782
-Keep-out in core       0.081                   0.081
-Free area (mm2)        7.858                   7.267
-Utilization            59.0%                   63.8%
-=====================  ======================  ======================
+==============================  ======================  ======================
+Figure                          ``cci``                 ``cci_strip``
+==============================  ======================  ======================
+Die (um)                        2,824 x 1,765           2,824 x 1,659
+Core (um)                       15..2,809 x 15..1,750   15..2,809 x 15..1,644
+Core area in rows (mm2)         4.836                   4.541
+Macros (mm2)                    0.916                   0.916
+Keep-out in core (mm2)          0.081                   0.081
+Free area (mm2)                 3.839                   3.544
+Utilization, placed             59.62%                  64.60%
+Utilization, routed             61.16%                  66.26%
+==============================  ======================  ======================
 
-The second outline removes a full-width strip of 6% of the height (150 um)
-from the north edge, so its die ends at y = 2,345 um and its core at 2,330.
-Every macro and every west, east and south pin must lie at or below
-y = 2,315 um (that core top less one margin) in both outlines, at positions
-measured from the south-west corner. In the placed first outline (R04) the
-highest macro top is 2,315.00 um (the upper aggressor macros of lane 1), the
-highest west pin is at 2,304.12 um, the highest east pin at 2,026.08 um and
-the south pins at 0.36 um, so every one of them meets the rule. Only the north
-pins are placed from the north edge, in the same order. One floorplan script,
-which finds its objects by query, makes both outlines.
+The placed figure is that of the placement of the frozen RTL on the first
+outline (2.289 mm2 of cells), and the routed figure that of the routed and
+repaired layout (2.348 mm2), which includes the clock trees and hold buffers.
+
+The second outline removes a full-width strip of 6% of the die height
+(106 um) from the north edge, so its die ends at y = 1,659 um and its core at
+1,644 um. Every macro and every west, east and south pin must lie at or below
+y = 1,629 um (that core top less one margin) in both outlines, at positions
+measured from the south-west corner. In the routed first outline the highest
+macro top is 1,485.00 um (the descriptor table), the highest west pin is at
+950.04 um, the highest east pin at 291.90 um and the south pins at 0.36 um, so
+every one of them meets the rule. Only the north pins are placed from the
+north edge, in the same order. One floorplan script, which finds its objects
+by query, makes both outlines.
 
 13.2 Regions
 ------------
 
 The fixed objects of the first outline are listed below in die coordinates
-(um), as placed in R04.
+(um), as placed in the routed layout.
 
 ==================================  ===============================================================
 Region                              Contents
 ==================================  ===============================================================
 x 0..300, y 0..300                  keep-out: placement blockage, routing blockage on Metal1 to
                                     Metal4, no rows
-x 304.80..1,730.51,                 lane 0 buffer bank
-y 15.12..693.00
-x 15.36..1,440.59,                  lane 1 buffer bank
-y 1,637.12..2,315.00
-x 3,255.36..3,958.19,               lane 0 output FIFO (MX, pins up)
+x 344.64..1,047.47,                 buffer bank, one column of four facing pairs
+y 15.12..1,380.88
+x 2,105.76..2,808.59,               output FIFO (MX, pins up) on the east core edge
 y 15.12..152.09
-x 3,255.36..3,958.19,               lane 1 output FIFO (R0, pins down)
-y 2,034.03..2,171.00
-x 2,772.00..3,188.64,               descriptor table (R0), centred at three quarters of the die
-y 1,188.11..1,306.89                width and half its height
+x 2,041.44..2,458.08,               descriptor table (R0, pins down), centred under the north pins
+y 1,366.22..1,485.00
 ==================================  ===============================================================
 
-A buffer bank holds two columns of two facing pairs. In each pair the lower
-macro is flipped (MX, pins up) and the upper one is upright (R0, pins down),
-so both face a 60 um channel that holds their read registers, write registers
-and tie cells. The victim pair and the aggressor pair stand back to back,
-10 um apart, and the gap between them is a placement blockage. A bank is
-therefore 2 x 136.97 + 60 = 333.94 um per pair and 2 x 333.94 + 10 =
-677.88 um high, and two columns of 702.83 um with a 20 um gap make it about
-1,426 um wide. Lane 1's bank is placed with its top at y = 2,315 um on the
-west core edge, and lane 0's bank beside the keep-out on the south core edge.
-Lane 1's FIFO lies 144 um below y = 2,315 um, so a band of at least 159 um
-lies between it and the north edge of the second outline's core. No macro is
-rotated.
+In each pair of the bank the lower macro is flipped (MX, pins up) and the
+upper one is upright (R0, pins down), so both face a 60 um channel that holds
+their read registers, write registers and tie cells. The pairs stand back to
+back, 10 um apart, and the gaps between them are placement blockages. A pair
+is therefore 2 x 136.97 + 60 = 333.94 um high and the bank 4 x 333.94 +
+3 x 10 = 1,365.76 um. The pairs are listed below from the south.
 
-Cell placement is not fenced. In R04 the registers of each lane sit in that
-lane's half of the die (lane 0 south, lane 1 north): acquisition and the
-aggressor demodulator between the banks and the centre line, the
-reconstruction east of its bank (x about 1,450 to 2,850 um) and the victim
-equalizer beside its FIFO (x about 2,800 to 3,730 um). The scheduler lies
-along the centre line and the register block towards the north pins.
+====  ====================  ====================  ===================  ===================
+Pair  Lower macro (MX)      Upper macro (R0)      Pair y (um)          Channel y (um)
+====  ====================  ====================  ===================  ===================
+1     victim, carrier 0     victim, carrier 1     15.12..349.06        152.09..212.09
+2     aggressor, carrier 0  aggressor, carrier 1  359.06..693.00       496.03..556.03
+3     victim, carrier 2     victim, carrier 3     703.00..1,036.94     839.97..899.97
+4     aggressor, carrier 2  aggressor, carrier 3  1,046.94..1,380.88   1,183.91..1,243.91
+====  ====================  ====================  ===================  ===================
 
-In the second outline the macros and pins stay, the north pins move down with
-the edge, and the cells are placed again. At the R04 cell area that gives
-63.8%. The second layout has not been built yet.
+The bank is one column because in a bank of two columns the read data of the
+west column had to cross the channel of the east column, and global routing
+overflowed inside the bank (2,326 congested gcell edges in run R08g). In one
+column every channel opens west to the sample registers and east to the lane
+logic, and the global route of the frozen RTL has 15 congested gcell edges.
+The bank starts 45 um east of the keep-out (x = 344.64 um on the site grid).
+That gap carries the write data of the lowest channel, which lies beside the
+keep-out, from the sample registers above it.
+
+Cells other than the read registers in a channel would take the tracks that
+the macro pins need, so placement density in the channels is capped at 30%.
+The cap applies during global placement only and is removed before
+legalization, because the legalizer treats a partial blockage as a full one
+and would push the read registers out of their channels.
+
+The FIFO lies at the bottom of the east core edge with its pins facing the
+lane logic, and the east pins start about 8 um above its top. The descriptor
+table sits under the north pins, where the MAC link enters, with its top
+144 um below y = 1,629 um. A band of 159 um of cells therefore lies between
+the table and the north edge of the second outline's core.
+
+Cell placement is not fenced. In the routed layout the registers of the
+reconstruction sit east of the lower half of the bank (x about 1,050 to
+1,950 um, y below about 1,100 um), those of the aggressor demodulator above
+the bank and along the north edge (x about 400 to 1,800 um, y above about
+1,270 um), and those of the victim equalizer in the east third above the FIFO
+(x about 2,050 to 2,750 um). Most of acquisition lies in the strip between
+the west pins and the bank, the scheduler round the descriptor table, and the
+register block in the band under the north pins. The register block and the
+north part of the aggressor demodulator lie in the strip that the second
+outline removes, so there they are placed again below it.
+
+In the second outline the macros and the west, east and south pins stay, the
+north pins move down with the edge, and the cells are placed again. The
+second layout has not been built.
 
 13.3 Pins
 ---------
 
-The pin edges are given in the following table for two lanes, as placed in
-R04.
+The pin edges are given in the following table, as placed in the routed
+layout.
 
 =====  ====  =======  =================================  ========================================
 Edge   Pins  Layer    Span (um)                          Ports
 =====  ====  =======  =================================  ========================================
-West   140   Metal3   y 320.04..2,304.12, 14.3 pitch     samples, lane 0 below lane 1
-East   68    Metal3   y 160.02..291.90 (lane 0),         soft outputs, 4 um pitch beside each
-                      y 1,894.20..2,026.08 (lane 1)      lane's FIFO
-North  77    Metal2   x 2,485.92..3,865.92               MAC link, register port
-South  38    Metal2   x 1,750.08..2,139.84               clocks (``clk_core`` at the west end),
-                                                         resets, test and scan
+West   70    Metal3   y 320.04..950.04, about 9.1 pitch  samples from the south, ``smp_data``
+                                                         from bit 0, then carrier, valid, frame
+                                                         and clip
+East   34    Metal3   y 160.02..291.90, 4 pitch          soft outputs, beside the FIFO
+North  77    Metal2   x 1,750.08..2,749.92, about 13     MAC link, then register port
+                      pitch
+South  38    Metal2   x 1,750.08..2,089.92, about 9.2    clocks (``clk_core`` at the west end),
+                      pitch                              resets, test and scan
 =====  ====  =======  =================================  ========================================
 
-The south pins lie clear of the lane 0 bank and its FIFO, so every port can be
+The south pins lie clear of the bank and the FIFO, so every port can be
 registered at the edge. The keep-out pushes the west pins above y = 320 um.
 
 14 Power grid
@@ -752,7 +800,8 @@ workload run, stays within 3% on each rail from the feed points of section 15.
 
 The chip's TopMetal2 grid must cross the block's TopMetal1 straps and feed
 each of them through a via array at least every 100 um along the strap. The
-block's static IR analysis places its supply sources at these crossings. The
+block's static IR analysis places its supply sources at these crossings, at
+most 100 um apart along every strap and at both ends of each strap piece. The
 3% limit per rail applies from the feed points to every cell and macro pin.
 The chip's own drop ahead of the feed points adds to it, so the chip's grid
 must keep its share within the chip's total limit less the block's 3%.
@@ -786,7 +835,7 @@ that must complete. Its runs are listed in the following table.
 =============  ==============================================================
 Run            Content
 =============  ==============================================================
-workload       all eight lane carriers with back-to-back 64-QAM bursts against
+workload       all four carriers with back-to-back 64-QAM bursts against
                equal-power aggressors, prints ``throughput_msym_s`` and gives
                the activity for power
 modulations    every pair of victim and aggressor modulation, a burst without
