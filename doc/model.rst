@@ -65,7 +65,7 @@ errors below against the model's.
 Run           Model         RTL
 ============  ============  ============
 modulations   152           2
-convergence   6,901         4,174
+convergence   6,024         2,268
 workload      16,431        8,574
 long          330           217
 ============  ============  ============

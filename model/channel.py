@@ -98,19 +98,19 @@ def half_symbol_stream(symbols):
     return s0, s1
 
 
-def cross_taps(rng, gain):
+def cross_taps(rng, gain, profile=None):
     """Cross-sector taps h[p][k] on a[n+1-k] from a half-sample echo profile.
 
     Half-sample taps c[-1..3] on the T/2 pulse fold exactly into two sample
-    phases of four symbols each, with one future symbol.
+    phases of four symbols each, with one future symbol. A given profile
+    fixes the magnitudes of c[-1..3], and the phases stay random.
     """
-    echo = np.array([
-        rng.uniform(0.0, 0.25),
-        1.0,
-        rng.uniform(0.0, 0.40),
-        rng.uniform(0.0, 0.20),
-        rng.uniform(0.0, 0.10),
-    ]) * np.exp(1j * rng.uniform(0, 2 * np.pi, 5))
+    if profile is None:
+        magnitudes = [rng.uniform(0.0, 0.25), 1.0, rng.uniform(0.0, 0.40), rng.uniform(0.0, 0.20),
+                      rng.uniform(0.0, 0.10)]
+    else:
+        magnitudes = list(profile)
+    echo = np.array(magnitudes) * np.exp(1j * rng.uniform(0, 2 * np.pi, 5))
     echo[1] = 1.0
     c_early, c0, c1, c2, c3 = echo
     taps = np.zeros((2, 4), dtype=complex)

@@ -59,7 +59,8 @@ class Run:
     # -- bursts --
     def burst(self, lane, carrier, start, vlen, vmod, amod=None, alen=None, offer=None,
               psel=None, expected=True, must_complete=True, on_air=True, sir_db=None,
-              fv=None, fa=None, gain=16.0, aggressor_gain=None, lead=DEFAULT_LEAD, phase=None):
+              fv=None, fa=None, gain=16.0, aggressor_gain=None, lead=DEFAULT_LEAD, phase=None,
+              echo=None):
         rng = self.rng
         amod = vmod if amod is None else amod
         sir_db = self.sir_db if sir_db is None else sir_db
@@ -80,7 +81,8 @@ class Run:
             "word_override": None,
             "sir_db": sir_db,
         }
-        burst["hx"] = channel.cross_taps(rng, gain * 10 ** (-sir_db / 20)) * np.exp(1j * burst["cross_phase"])
+        burst["hx"] = (channel.cross_taps(rng, gain * 10 ** (-sir_db / 20), echo)
+                       * np.exp(1j * burst["cross_phase"]))
         burst["vlevels"] = channel.burst_levels(rng, vlen, vmod, burst["psel"])
         burst["alevels"] = channel.burst_levels(rng, max(alen, channel.PREAMBLE_LEN + 1),
                                                 amod if amod != 3 else QPSK, 1 - burst["psel"])
@@ -255,7 +257,7 @@ def write_run(run, folder):
                 model_errors = cci_model.burst_errors(burst, samples, clip_flags, mu)
             bound = error_bound(burst, bit_count, model_errors)
             burst_file.write(f"{burst['lane']:01x}{burst['carrier']:01x}{burst_id:02x}"
-                             f"{len(words):04x}{bound:04x}{int(burst['must_complete']):01x}\n")
+                             f"{len(words):04x}{bound:04x}{int(burst['must_complete']):01x}{burst['vmod']:01x}\n")
             for index, (care, bits) in enumerate(words):
                 last = int(index == len(words) - 1)
                 expect_file.write(f"{burst_id:02x}{last:01x}{care:02x}{bits:02x}\n")
@@ -343,13 +345,19 @@ def run_modulations():
     return run
 
 
+# Strong late echoes load the oldest taps of the cross-sector estimate.
+LATE_ECHO = (0.1, 1.0, 0.3, 0.5, 0.8)
+
+
 def run_convergence():
-    run = Run("convergence", 103, 7200)
+    # The 16-QAM bursts keep lock at equal power, so they are judged one by one.
+    run = Run("convergence", 103, 9600)
     run.sir_db = 0.0
     offsets = [-300, -180, -90, -30, 30, 90, 180, 300]
     for index, (lane, carrier) in enumerate(lane_carriers()):
         run.burst(lane, carrier, 128, 640, QAM64, QAM64, fa=offsets[index] + 0.37, aggressor_gain=16.0)
         run.burst(lane, carrier, 800, 640, QAM64, QAM64, fa=offsets[index + 4] + 0.61, aggressor_gain=16.0)
+        run.burst(lane, carrier, 1500 + 8 * carrier, 600, QAM16, QAM64, aggressor_gain=16.0, echo=LATE_ECHO)
     return run
 
 

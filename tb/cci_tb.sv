@@ -91,6 +91,7 @@ module cci_tb;
   string test_name = "workload";
   string case_dir  = "tests/cases";
   int    failures  = 0;
+  bit    verbose   = 1'b0;
 
   function automatic void fail(input string message);
     failures++;
@@ -118,7 +119,7 @@ module cci_tb;
   // first, so a set top digit marks an entry that the file did not give.
   logic [STIM_BITS+3:0] stim_memory [STIM_DEPTH];
   logic [67:0]  mac_memory    [MAC_DEPTH];
-  logic [55:0]  burst_memory  [BURST_DEPTH];
+  logic [59:0]  burst_memory  [BURST_DEPTH];
   logic [31:0]  expect_memory [EXPECT_DEPTH];
   logic [195:0] run_memory    [1];
 
@@ -139,6 +140,7 @@ module cci_tb;
   int          burst_words   [BURST_DEPTH];
   int          burst_limit   [BURST_DEPTH];
   bit          burst_must    [BURST_DEPTH];
+  logic [1:0]  burst_vmod    [BURST_DEPTH];
   int          burst_first   [BURST_DEPTH];
   int          stream_queue  [STREAMS][$];
 
@@ -192,7 +194,7 @@ module cci_tb;
 
     while (stim_lines < STIM_DEPTH && stim_memory[stim_lines][STIM_BITS +: 4] == 4'h0) stim_lines++;
     while (mac_count < MAC_DEPTH && mac_memory[mac_count][67:64] == 4'h0) mac_count++;
-    while (burst_count < BURST_DEPTH && burst_memory[burst_count][55:52] == 4'h0) burst_count++;
+    while (burst_count < BURST_DEPTH && burst_memory[burst_count][59:56] == 4'h0) burst_count++;
     while (expect_count < EXPECT_DEPTH && expect_memory[expect_count][31:28] == 4'h0) expect_count++;
     if (total_cycles == 0 || total_cycles > STIM_DEPTH || stim_lines < total_cycles) begin
       fail($sformatf("stim.hex holds %0d lines for %0d cycles", stim_lines, total_cycles));
@@ -202,12 +204,13 @@ module cci_tb;
     // bursts and their expected words, grouped in file order
     line = 0;
     for (index = 0; index < burst_count; index++) begin
-      burst_lane[index]    = int'(burst_memory[index][51:48]);
-      burst_carrier[index] = int'(burst_memory[index][47:44]);
-      burst_id[index]      = burst_memory[index][43:36];
-      burst_words[index]   = int'(burst_memory[index][35:20]);
-      burst_limit[index]   = int'(burst_memory[index][19:4]);
-      burst_must[index]    = burst_memory[index][3:0] != 4'h0;
+      burst_lane[index]    = int'(burst_memory[index][55:52]);
+      burst_carrier[index] = int'(burst_memory[index][51:48]);
+      burst_id[index]      = burst_memory[index][47:40];
+      burst_words[index]   = int'(burst_memory[index][39:24]);
+      burst_limit[index]   = int'(burst_memory[index][23:8]);
+      burst_must[index]    = burst_memory[index][7:4] != 4'h0;
+      burst_vmod[index]    = burst_memory[index][1:0];
       burst_first[index]   = line;
       while (line < expect_count && expect_memory[line][27:20] == burst_id[index]
              && line - burst_first[index] < burst_words[index]) line++;
@@ -384,25 +387,30 @@ module cci_tb;
   // ==========================================================================
   // Soft output checking
   // ==========================================================================
-  bit     checker_armed  = 1'b0;
-  bit     cut_block      = 1'b0;
-  int     quiet_until    = -1;
-  bit     in_core_reset  = 1'b0;
-  int     queue_position [STREAMS];
-  int     burst_word     [STREAMS];
-  int     burst_errors   [STREAMS];
-  int     block_length   [LANES];
-  int     block_carrier  [LANES];
-  int     bursts_judged  = 0;
-  int     words_seen     = 0;
-  longint errors_seen    = 0;
-  longint care_bits_seen = 0;
+  bit          checker_armed   = 1'b0;
+  bit          cut_block       = 1'b0;
+  int          quiet_until     = -1;
+  bit          in_core_reset   = 1'b0;
+  int          queue_position  [STREAMS];
+  int          burst_word      [STREAMS];
+  int          burst_errors    [STREAMS];
+  logic [14:0] component_held  [STREAMS];
+  int          component_fill  [STREAMS];
+  int          block_length    [LANES];
+  int          block_carrier   [LANES];
+  int          bursts_judged   = 0;
+  int          words_seen      = 0;
+  int          components_seen = 0;
+  longint      errors_seen     = 0;
+  longint      care_bits_seen  = 0;
 
   initial begin
     foreach (queue_position[s]) begin
       queue_position[s] = 0;
       burst_word[s]     = 0;
       burst_errors[s]   = 0;
+      component_held[s] = '0;
+      component_fill[s] = 0;
     end
     foreach (block_length[l]) begin
       block_length[l]  = 0;
@@ -411,6 +419,10 @@ module cci_tb;
   end
 
   function automatic void judge_burst(input int stream, input int burst);
+    if (verbose) begin
+      $display("burst %0d (carrier %0d): %0d words, %0d sign errors, limit %0d", burst, burst_carrier[burst],
+               burst_word[stream], burst_errors[stream], burst_limit[burst]);
+    end
     if (burst_errors[stream] > burst_limit[burst]) begin
       fail($sformatf("burst %0d (lane %0d carrier %0d) has %0d sign errors, limit %0d",
                      burst, burst_lane[burst], burst_carrier[burst], burst_errors[stream],
@@ -435,10 +447,34 @@ module cci_tb;
       end
       while (queue_position[s] < stream_queue[s].size()
              && !burst_must[stream_queue[s][queue_position[s]]]) queue_position[s]++;
-      burst_word[s]   = 0;
-      burst_errors[s] = 0;
+      burst_word[s]     = 0;
+      burst_errors[s]   = 0;
+      component_held[s] = '0;
+      component_fill[s] = 0;
     end
     foreach (block_length[l]) block_length[l] = 0;
+  endfunction
+
+  // The LLRs of one component must all come from one equalizer output value,
+  // as the demapper formulas give them.
+  function automatic void check_components(input int stream, input int burst, input logic [29:0] data,
+                                           input logic [7:0] care);
+    int per_component;
+    per_component = llrs_per_component(burst_vmod[burst]);
+    for (int j = 0; j < 6; j++) begin
+      if (care[j]) begin
+        component_held[stream][14 - 5 * component_fill[stream] -: 5] = data[5*j +: 5];
+        component_fill[stream]++;
+        if (component_fill[stream] == per_component) begin
+          components_seen++;
+          if (!component_consistent(component_held[stream], burst_vmod[burst])) begin
+            fail($sformatf("LLRs 0x%04h of burst %0d fit no equalizer output", component_held[stream], burst));
+          end
+          component_held[stream] = '0;
+          component_fill[stream] = 0;
+        end
+      end
+    end
   endfunction
 
   function automatic void check_word(input int lane);
@@ -474,6 +510,7 @@ module cci_tb;
       if (block_length[lane] == 0 && word % BLOCK_WORDS != 0) begin
         fail($sformatf("lane %0d block starts at word %0d of burst %0d", lane, word, burst));
       end
+      check_components(stream, burst, data, entry[15:8]);
       burst_errors[stream] += sign_errors(data, entry[15:8], entry[7:0]);
       errors_seen          += sign_errors(data, entry[15:8], entry[7:0]);
       care_bits_seen       += $countones(entry[15:8]);
@@ -488,8 +525,10 @@ module cci_tb;
       if (soft_last[lane] || expect_last) begin
         judge_burst(stream, burst);
         queue_position[stream]++;
-        burst_word[stream]   = 0;
-        burst_errors[stream] = 0;
+        burst_word[stream]     = 0;
+        burst_errors[stream]   = 0;
+        component_held[stream] = '0;
+        component_fill[stream] = 0;
       end
     end
 
@@ -993,6 +1032,7 @@ module cci_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
+    verbose = $test$plusargs("verbose");
     load_case();
     watchdog_ns = real'(total_cycles + 60000) * period_ns;
     $display("run %s: %0d cycles, %0d MAC words, %0d bursts, %0d words", test_name, total_cycles,
@@ -1073,8 +1113,8 @@ module cci_tb;
       throughput = real'(symbols_in) * 1000.0 / (real'(last_valid - first_valid + 1) * period_ns);
       $display("FIGURE throughput_msym_s %0.3f", throughput);
     end
-    $display("%0d bursts judged, %0d words, %0d sign errors in %0d bits, limit %0d", bursts_judged, words_seen,
-             errors_seen, care_bits_seen, run_error_limit);
+    $display("%0d bursts judged, %0d words, %0d sign errors in %0d bits, limit %0d, %0d components checked",
+             bursts_judged, words_seen, errors_seen, care_bits_seen, run_error_limit, components_seen);
     if (errors_seen > longint'(run_error_limit)) begin
       fail($sformatf("%0d sign errors in the run, limit %0d", errors_seen, run_error_limit));
     end

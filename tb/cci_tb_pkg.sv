@@ -86,6 +86,90 @@ package cci_tb_pkg;
     return errors;
   endfunction
 
+  // ---- soft demapper ---------------------------------------------------------
+  localparam int SPACING_QAM16 = 114;
+  localparam int SPACING_QAM64 = 56;
+  localparam int OUTPUT_LIMIT  = 2048;
+
+  function automatic int demap_shift(input logic [1:0] vmod);
+    case (vmod)
+      2'd1:    return 4;
+      2'd2:    return 3;
+      default: return 5;
+    endcase
+  endfunction
+
+  function automatic int llrs_per_component(input logic [1:0] vmod);
+    case (vmod)
+      2'd1:    return 2;
+      2'd2:    return 3;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic logic [4:0] limit_llr(input int distance, input int shift);
+    int scaled;
+    scaled = distance >>> shift;
+    if (scaled > 15) scaled = 15;
+    if (scaled < -15) scaled = -15;
+    return 5'(scaled);
+  endfunction
+
+  // LLRs of one equalizer output component x, most significant bit first
+  // from [14:10], unused fields zero.
+  function automatic logic [14:0] component_llrs(input int x, input logic [1:0] vmod);
+    int magnitude;
+    int inner;
+    int shift;
+    magnitude = x < 0 ? -x : x;
+    shift     = demap_shift(vmod);
+    case (vmod)
+      2'd1: begin
+        return {limit_llr(-x, shift), limit_llr(magnitude - 2 * SPACING_QAM16, shift), 5'd0};
+      end
+      2'd2: begin
+        inner = magnitude - 4 * SPACING_QAM64;
+        return {limit_llr(-x, shift), limit_llr(inner, shift),
+                limit_llr((inner < 0 ? -inner : inner) - 2 * SPACING_QAM64, shift)};
+      end
+      default: return {limit_llr(-x, shift), 10'd0};
+    endcase
+  endfunction
+
+  // Returns 1 when some 12-bit equalizer output gives exactly these LLRs.
+  // The first LLR bounds x, and the search starts at the bound nearest 0,
+  // where a saturated first LLR leaves the answer close by.
+  function automatic bit component_consistent(input logic [14:0] llrs, input logic [1:0] vmod);
+    int shift;
+    int first;
+    int low;
+    int high;
+    shift = demap_shift(vmod);
+    first = int'($signed(llrs[14:10]));
+    if (first == 15) begin
+      low  = -OUTPUT_LIMIT;
+      high = -(15 <<< shift);
+    end else if (first == -15) begin
+      low  = (14 <<< shift) + 1;
+      high = OUTPUT_LIMIT - 1;
+    end else begin
+      low  = -(first <<< shift) - (1 <<< shift) + 1;
+      high = -(first <<< shift);
+    end
+    if (low < -OUTPUT_LIMIT) low = -OUTPUT_LIMIT;
+    if (high > OUTPUT_LIMIT - 1) high = OUTPUT_LIMIT - 1;
+    if (high <= 0) begin
+      for (int x = high; x >= low; x--) begin
+        if (component_llrs(x, vmod) == llrs) return 1'b1;
+      end
+    end else begin
+      for (int x = low; x <= high; x++) begin
+        if (component_llrs(x, vmod) == llrs) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // ---- padding of a last word -----------------------------------------------
   function automatic bit padding_clear(input logic [29:0] data, input logic [7:0] care);
     for (int j = 0; j < 6; j++) begin
