@@ -38,3 +38,7 @@ export EQUIV_BUDGET       := 840
 
 EQUIV_RUN       = tools/equiv.sh
 EQUIV_MUTANT    = $(PYTHON) tools/equiv_mutant.py
+
+# ---- scan shift -----------------------------------------------------------
+SCAN_SIM        = tools/scan_sim.sh
+export SCAN_SIM_THREADS := 3
