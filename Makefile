@@ -33,12 +33,12 @@ PDN_INPUTS       := flow/pdn.tcl flow/read_design.tcl
 PLACE_INPUTS     := flow/place.tcl flow/read_design.tcl flow/report.tcl $(SDC_FUNC) $(SDC_COMMON)
 STITCH_INPUTS    := flow/stitch.tcl flow/read_design.tcl flow/report.tcl $(SDC_FUNC) $(SDC_COMMON)
 GRT_INPUTS       := flow/grt.tcl flow/read_design.tcl flow/report.tcl flow/clock_report.tcl $(SDC_FUNC) $(SDC_COMMON)
-FINAL_INPUTS     := flow/final.tcl flow/report.tcl $(SDC_FUNC) $(SDC_COMMON)
+FINAL_INPUTS     := flow/final.tcl flow/report.tcl flow/clock_report.tcl $(SDC_FUNC) $(SDC_COMMON)
 ROUTE_INPUTS     := flow/route.tcl flow/read_design.tcl flow/report.tcl $(SDC_FUNC) $(SDC_COMMON)
 CTS_INPUTS       := flow/cts.tcl flow/read_design.tcl flow/report.tcl flow/clock_report.tcl $(SDC_FUNC) $(SDC_COMMON)
 
 $(call stamp,synth,$(SYNTH_INPUTS),$(TOP) $(SYNTH_MARGIN) $(DONT_USE) $(SLOW_LIB) $(SRAM_SLOW_LIBS))
-$(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(STRIP_SHARE) \
+$(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(OUTLINE) $(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(STRIP_SHARE) \
   $(KEEPOUT_SIZE) $(KEEPOUT_LAYERS) $(KEEPOUT_GAP) $(CHANNEL_WIDTH) $(BACK_GAP) $(CHANNEL_DENSITY) \
   $(MACRO_HALO) $(NORTH_BAND) $(WEST_PIN_LOW) $(WEST_PIN_HIGH) $(NORTH_PIN_LEFT) $(NORTH_PIN_RIGHT) \
   $(SOUTH_PIN_LEFT) $(SOUTH_PIN_RIGHT) $(EAST_PIN_PITCH) $(EAST_PIN_GAP) $(SIDE_LAYER) $(END_LAYER) \
@@ -55,7 +55,7 @@ $(call stamp,cts,$(CTS_INPUTS),$(LAYOUT_DONT_USE) $(CTS_CLUSTER_SIZE) $(CTS_MAX_
   $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(SETUP_MARGIN) $(PATH_COUNT) $(MACRO_LEAD_BAND) $(MACRO_TAP_ROUNDS) \
   $(MACRO_TAP_REACH) $(GRT_ADJUSTMENTS) $(SIGNAL_LAYERS))
 $(call stamp,final,$(FINAL_INPUTS),$(SIGNAL_LAYERS) $(LAYOUT_DONT_USE) $(DROUTE_END_ITER) $(RCX_RULES) \
-  $(FAST_LIB) $(SRAM_FAST_LIBS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN))
+  $(FAST_LIB) $(SRAM_FAST_LIBS) $(FINAL_SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN))
 $(call stamp,route,$(ROUTE_INPUTS),$(GRT_ADJUSTMENTS) $(SIGNAL_LAYERS) $(LAYOUT_DONT_USE) $(FILL_CELLS) \
   $(DROUTE_END_ITER) $(RCX_RULES))
 $(call stamp,grt,$(GRT_INPUTS),$(GRT_ADJUSTMENTS) $(SIGNAL_LAYERS) $(PATH_COUNT) $(LAYOUT_DONT_USE) \
@@ -66,7 +66,7 @@ $(call stamp,grt,$(GRT_INPUTS),$(GRT_ADJUSTMENTS) $(SIGNAL_LAYERS) $(PATH_COUNT)
 # ----------------------------------------------------------------------------
 .PHONY: all synth floorplan scan pdn place image picture bench early check-floorplan \
         check-floorplan-bad ci clean stitch check-stitch cts grt route final check-clock \
-        check-route check-route-bad congestion
+        check-route check-route-bad congestion power-sources check-clock-bad
 
 all: place image check-floorplan
 
@@ -155,13 +155,35 @@ check-route-bad:
 	grep -qE '^FAIL  hold_slack_fast_ns +-0.003$$' $(BUILD_DIR)/route_bad.log
 	grep -qE '^FAIL  supply_nets_failing +missing' $(BUILD_DIR)/route_bad.log
 
+# Supply feed points for the sign-off drop analysis, where the chip's
+# TopMetal2 grid crosses the TopMetal1 straps (every 100 um along each).
+# The generated file is committed and must be written again whenever the
+# grid or the outline changes.
+FEED_PITCH  := 100
+POWER_TOML  := signoff/$(if $(filter strip,$(OUTLINE)),cci_strip,cci)_power.toml
+
+power-sources: $(BUILD_DIR)/final.def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $< --pitch $(FEED_PITCH) --output $(POWER_TOML)
+
 congestion: $(BUILD_DIR)/grt.def scripts/congestion_map.py
 	$(PYTHON) scripts/congestion_map.py --def $< --report $(BUILD_DIR)/grt_congestion.rpt \
 	    --lef $(SRAM_LEFS) --output $(BUILD_DIR)/grt_congestion.png
 
-check-clock: $(BUILD_DIR)/grt.def
-	$(PYTHON) scripts/clock_report.py $(BUILD_DIR)/grt_clock.rpt --lead-low $(CLOCK_LEAD_LOW) \
-	    --lead-high $(CLOCK_LEAD_HIGH) --skew-limit $(CLOCK_SKEW_LIMIT)
+check-clock: $(BUILD_DIR)/final.def
+	$(PYTHON) scripts/clock_report.py $(BUILD_DIR)/final_clock.rpt --lead-low $(CLOCK_LEAD_LOW) \
+	    --lead-high $(CLOCK_LEAD_HIGH) --skew-limit $(CLOCK_SKEW_LIMIT) --srams $(SRAM_COUNT)
+
+# The clock check must reject a report with a late SRAM, an early one, too
+# much register skew and a missing SRAM.
+check-clock-bad:
+	@mkdir -p $(BUILD_DIR)
+	! $(PYTHON) scripts/clock_report.py tests/cases/clock_bad/final_clock.rpt --lead-low $(CLOCK_LEAD_LOW) \
+	    --lead-high $(CLOCK_LEAD_HIGH) --skew-limit $(CLOCK_SKEW_LIMIT) --srams $(SRAM_COUNT) \
+	    > $(BUILD_DIR)/clock_bad.log
+	grep -q 'fault: clk_core: register skew 0.412 ns' $(BUILD_DIR)/clock_bad.log
+	grep -q 'u_aggr_ram1.u_macro: lead 0.310 to 0.310 ns outside' $(BUILD_DIR)/clock_bad.log
+	grep -q 'u_victim_ram2.u_macro: lead 0.655 to 0.655 ns outside' $(BUILD_DIR)/clock_bad.log
+	grep -q 'fault: 9 SRAMs in the report, 10 expected' $(BUILD_DIR)/clock_bad.log
 
 # The check must reject a floorplan with planted faults, for the right reasons.
 BAD_CASE := tests/cases/floorplan_bad
@@ -217,8 +239,9 @@ $(call stamp,equiv,$(EQUIV_INPUTS),$(TOP) $(SLOW_LIB) $(SRAM_SLOW_LIBS) $(EQUIV_
 
 equiv: $(EQUIV_DIR)/out/equiv.rpt
 
-$(BUILD_DIR)/place.v: $(BUILD_DIR)/place.def $(STAMPS)/netlist.sum
-	$(PNR) -log $(LOGS)/netlist.log flow/netlist.tcl > /dev/null || { tail -20 $(LOGS)/netlist.log; exit 1; }
+# Netlists of the layout stages, from one script
+$(BUILD_DIR)/%.v: $(BUILD_DIR)/%.def $(STAMPS)/netlist.sum
+	NETLIST_STAGE=$* $(PNR) -log $(LOGS)/netlist_$*.log flow/netlist.tcl > /dev/null || { tail -20 $(LOGS)/netlist_$*.log; exit 1; }
 
 $(EQUIV_DIR)/out/equiv.rpt: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v $(STAMPS)/equiv.sum
 	@mkdir -p $(LOGS)
@@ -237,15 +260,172 @@ equiv-bad: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v
 	tail -n 4 $(LOGS)/equiv_bad.log; \
 	test $$status -eq 1
 
+# ---- hand-off views ------------------------------------------------------------
+# The merge, the views and the antenna check read the repaired routed layout.
+VIEWS_INPUT   ?= $(BUILD_DIR)/final.odb
+GDS_DEF       ?= $(BUILD_DIR)/final.def
+VIEWS_DIR     := $(BUILD_DIR)/views
+GDS_FILE      := $(BUILD_DIR)/$(DESIGN).gds
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+KLAYOUT       ?= klayout
+
+STDCELL_GDS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS      := $(SRAM_DIR)/gds/$(SRAM_2P).gds $(SRAM_DIR)/gds/$(SRAM_1P).gds
+ANTENNA_DECK  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_RATIO := 220
+
+MERGE_VIEWS  = --lyt $(PLATFORM_DIR)/sg13g2.lyt --layer-map $(PLATFORM_DIR)/sg13g2.map \
+               $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))
+MERGE_CELLS  = $(addprefix --gds ,$(STDCELL_GDS))
+MERGE_MACROS = $(addprefix --gds ,$(SRAM_GDS))
+
+.PHONY: gds views check-antenna check-antenna-bad gds-bad
+
+gds:   $(GDS_FILE)
+views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
+       $(VIEWS_DIR)/$(TOP).sdc $(GDS_FILE)
+
+$(GDS_FILE): $(GDS_DEF) scripts/merge_gds.py
+	@mkdir -p $(LOGS)
+	$(LAYOUT_PYTHON) scripts/merge_gds.py --def $< --top $(TOP) $(MERGE_VIEWS) $(MERGE_CELLS) $(MERGE_MACROS) \
+	    --out $@ > $(LOGS)/gds.log 2>&1 \
+	    || { grep -v '^Warning: No mapping' $(LOGS)/gds.log | tail -30; exit 1; }
+	@grep -v '^Warning' $(LOGS)/gds.log
+
+# Abstract, netlist, SDC and SPEF come from one session, and each corner's
+# timing model from a session of its own.
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).spef &: \
+    $(VIEWS_INPUT) flow/views.tcl flow/read_design.tcl $(SDC_FUNC) $(SDC_COMMON)
+	@mkdir -p $(LOGS) $(VIEWS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_INPUT=$(VIEWS_INPUT) \
+	$(PNR) -log $(LOGS)/views.log flow/views.tcl > /dev/null || { tail -20 $(LOGS)/views.log; exit 1; }
+
+# The timing models are written from a copy of the constraints without the
+# driving cell, which would otherwise be counted into every input arc.
+$(VIEWS_DIR)/sdc/$(notdir $(SDC_FUNC)): $(SDC_FUNC) $(SDC_COMMON)
+	@mkdir -p $(@D)
+	for file in $^; do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	! grep -q set_driving_cell $(@D)/*.sdc
+
+$(VIEWS_DIR)/$(TOP)_slow.lib: VIEWS_LIBS = $(SLOW_LIB) $(SRAM_SLOW_LIBS)
+$(VIEWS_DIR)/$(TOP)_fast.lib: VIEWS_LIBS = $(FAST_LIB) $(SRAM_FAST_LIBS)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_INPUT) $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/sdc/$(notdir $(SDC_FUNC)) \
+    flow/views_timing.tcl
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_INPUT=$(VIEWS_INPUT) VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS)" \
+	VIEWS_SDC=$(VIEWS_DIR)/sdc/$(notdir $(SDC_FUNC)) \
+	$(PNR) -log $(LOGS)/views_$*.log flow/views_timing.tcl > /dev/null || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+# ---- strict antenna check --------------------------------------------------
+# The kit's deck with the diode credit taken per metal level. A ratio up to
+# ANTENNA_RATIO against the rule's 200 is accepted.
+check-antenna: $(GDS_FILE)
+	$(LAYOUT_PYTHON) scripts/check_antenna.py --gds $< --top $(TOP) --kit-deck $(ANTENNA_DECK) \
+	    --work $(BUILD_DIR)/antenna --tolerated-ratio $(ANTENNA_RATIO) --klayout $(KLAYOUT)
+
+# The check must reject gates on long wires, one of them with a diode that
+# only Metal2 reaches, and accept one that is over 200 but under the bound.
+ANTENNA_BAD := $(BUILD_DIR)/antenna_bad
+
+check-antenna-bad:
+	@mkdir -p $(ANTENNA_BAD)
+	$(LAYOUT_PYTHON) tests/cases/antenna_bad/make_bad.py $(ANTENNA_BAD)/bad.gds antenna_bad
+	status=0; \
+	$(LAYOUT_PYTHON) scripts/check_antenna.py --gds $(ANTENNA_BAD)/bad.gds --top antenna_bad \
+	    --kit-deck $(ANTENNA_DECK) --work $(ANTENNA_BAD)/run --tolerated-ratio $(ANTENNA_RATIO) \
+	    --klayout $(KLAYOUT) > $(ANTENNA_BAD)/check.log 2>&1 || status=$$?; \
+	cat $(ANTENNA_BAD)/check.log; \
+	test $$status -eq 1
+	grep -qE '^gates over 220 +2$$' $(ANTENNA_BAD)/check.log
+	grep -qE '^gates tolerated +1$$' $(ANTENNA_BAD)/check.log
+
+# The merge must refuse a layout without the SRAM cells, and a DEF whose via
+# the technology LEF does not define.
+MERGE_BAD := $(BUILD_DIR)/merge_bad
+
+gds-bad:
+	@mkdir -p $(MERGE_BAD)
+	$(LAYOUT_PYTHON) tests/cases/merge_bad/make_bad.py $(MERGE_BAD)
+	$(LAYOUT_PYTHON) scripts/merge_gds.py --def $(MERGE_BAD)/good.def --top merge_case \
+	    $(MERGE_VIEWS) $(MERGE_CELLS) $(MERGE_MACROS) --out $(MERGE_BAD)/good.gds > $(MERGE_BAD)/good.log 2>&1
+	! $(LAYOUT_PYTHON) scripts/merge_gds.py --def $(MERGE_BAD)/good.def --top merge_case \
+	    $(MERGE_VIEWS) $(MERGE_CELLS) --out $(MERGE_BAD)/no_sram.gds > $(MERGE_BAD)/no_sram.log 2>&1
+	grep -q 'FAIL master $(SRAM_2P) has no layout' $(MERGE_BAD)/no_sram.log
+	! $(LAYOUT_PYTHON) scripts/merge_gds.py --def $(MERGE_BAD)/bad_via.def --top merge_case \
+	    $(MERGE_VIEWS) $(MERGE_CELLS) $(MERGE_MACROS) --out $(MERGE_BAD)/bad_via.gds > $(MERGE_BAD)/bad_via.log 2>&1
+	grep -q 'FAIL via via2_3_2200_440_1_5_410_410 is defined in neither' $(MERGE_BAD)/bad_via.log
+
+# ---- scan shift ------------------------------------------------------------
+# A pattern is shifted through every chain of the final netlist, from unknown
+# flops, and compared at scan_out. Any netlist with the chains can be checked
+# (make scan-sim SCAN_NETLIST=FILE), against the chain report of the stitch
+# stage, since later stages keep the chain order.
+SCAN_DIR     := $(BUILD_DIR)/scan
+SCAN_NETLIST ?= $(BUILD_DIR)/final.v
+SCAN_REPORT  ?= $(BUILD_DIR)/stitch_chains.rpt
+SCAN_LIBS     = $(SLOW_LIB) $(SRAM_SLOW_LIBS)
+SCAN_SHIFT    = $(PYTHON) scripts/scan_shift.py --report $(SCAN_REPORT) --liberty $(SCAN_LIBS)
+SCAN_CUT     := 6
+
+.PHONY: scan-sim scan-sim-bad
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_REPORT)
+	@mkdir -p $(SCAN_DIR)
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(SCAN_DIR)/good -- $(SCAN_SIM) | tee $(SCAN_DIR)/good.log
+
+# The check must reject a copy of the netlist with one chain cut in the
+# middle, both in the trace and in the simulation, and pass every other chain.
+scan-sim-bad: $(SCAN_NETLIST) $(SCAN_REPORT)
+	@mkdir -p $(SCAN_DIR)/bad
+	$(PYTHON) tests/cases/scan_bad/make_bad.py --netlist $(SCAN_NETLIST) --liberty $(SCAN_LIBS) \
+	    --chain $(SCAN_CUT) --out $(SCAN_DIR)/bad/cut.v
+	! $(SCAN_SHIFT) --netlist $(SCAN_DIR)/bad/cut.v --work $(SCAN_DIR)/bad -- $(SCAN_SIM) > $(SCAN_DIR)/bad.log 2>&1
+	grep -E '^scan: chain $(SCAN_CUT) ' $(SCAN_DIR)/bad.log
+	grep -qE '^scan: chain $(SCAN_CUT) ends after .* without reaching a scan output$$' $(SCAN_DIR)/bad.log
+	grep -qE '^scan: chain $(SCAN_CUT) shift: .*output constant 0$$' $(SCAN_DIR)/bad.log
+	test "$$(awk '$$1 ~ /^[0-9]+$$/ && $$NF == "FAIL" {print $$1}' $(SCAN_DIR)/bad.log)" = "$(SCAN_CUT)"
+	test "$$(awk '$$1 ~ /^[0-9]+$$/ && $$NF == "pass"' $(SCAN_DIR)/bad.log | wc -l)" -eq 15
+	tail -n 1 $(SCAN_DIR)/bad.log | grep -qx 'SCAN FAIL'
+
+# ---- second outline and pin comparison ------------------------------------
+STRIP_DIR := build/cci_strip
+
+.PHONY: strip check-pins check-pins-bad signoff
+
+strip:
+	$(MAKE) OUTLINE=strip BUILD_DIR=$(STRIP_DIR) final gds check-route check-clock check-floorplan
+
+# West, east and south pins must be identical in both layouts, and the north
+# pins must keep their order on the moved edge.
+check-pins: $(BUILD_DIR)/final.def
+	$(MAKE) strip
+	$(PYTHON) scripts/compare_pins.py $(BUILD_DIR)/final.def $(STRIP_DIR)/final.def
+
+check-pins-bad: $(BUILD_DIR)/final.def
+	$(PYTHON) tests/cases/pins_bad/make_bad.py $< $(BUILD_DIR)/pins_bad.def
+	! $(PYTHON) scripts/compare_pins.py $< $(BUILD_DIR)/pins_bad.def > $(BUILD_DIR)/pins_bad.log
+	grep -q '^fault: smp_data\[5\] moves' $(BUILD_DIR)/pins_bad.log
+	grep -q '^fault: soft_valid\[0\] moves: Metal3 .* to Metal2' $(BUILD_DIR)/pins_bad.log
+	grep -q '^fault: north pins change their order' $(BUILD_DIR)/pins_bad.log
+
+# ---- sign-off --------------------------------------------------------------
 bench:
 	rm -rf build/signoff_bench
-	$(SIGNOFF) run signoff/cci.toml --only lock,design,bench,mutants --out build/signoff_bench
+	$(SIGNOFF) run signoff/cci.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 early: $(BUILD_DIR)/place.def
 	rm -rf build/signoff_early
 	$(SIGNOFF) run signoff/cci.toml --early $< --out build/signoff_early
 
-ci: bench xcheck xcheck-bad check-floorplan-bad synth place check-floorplan early
+# Both outlines to GDS, the project's own checks, and a whole sign-off run of
+# each outline. Run outside CI; its failures are the next work.
+signoff: final gds check-floorplan check-route check-clock scan-sim equiv xcheck check-pins
+	rm -rf build/signoff/cci build/signoff/cci_strip
+	$(SIGNOFF) run signoff/cci.toml --out build/signoff/cci
+	$(SIGNOFF) run signoff/cci_strip.toml --out build/signoff/cci_strip
+
+ci: bench xcheck xcheck-bad check-floorplan-bad check-route-bad check-clock-bad synth place check-floorplan \
+    early final check-route check-clock check-pins-bad scan-sim scan-sim-bad equiv equiv-bad
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -55,6 +55,9 @@ export SYNTH_MARGIN = 0.7
 # ----------------------------------------------------------------------------
 # The outline holds the measured cell area after scan swap and repair at
 # 60% of the core less macros and keep-out, at 1.6:1.
+# OUTLINE = strip gives the second outline, with the north strip of
+# STRIP_SHARE of the die height removed.
+export OUTLINE        ?= full
 export DIE_WIDTH       = 2824
 export DIE_HEIGHT      = 1765
 export CORE_MARGIN     = 15
@@ -160,6 +163,7 @@ export SRAM_HOLD_MARGIN   = 0.1
 export CLOCK_LEAD_LOW     = 0.4
 export CLOCK_LEAD_HIGH    = 0.6
 export CLOCK_SKEW_LIMIT   = 0.35
+export SRAM_COUNT         = 10
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -173,8 +177,17 @@ export FILL_CELLS         = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fil
 export DROUTE_END_ITER    = 64
 
 # ----------------------------------------------------------------------------
+# Repair on the routed layout
+# ----------------------------------------------------------------------------
+# Sign-off times the slow corner with the extraction rules' capacitance
+# raised by 12%, which read 0.15 ns worse than nominal extraction on the
+# worst reconstruction path, so the last repair aims that much higher.
+export FINAL_SETUP_MARGIN = 0.15
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan targets of the check
 # ----------------------------------------------------------------------------
 export TARGET_UTILIZATION = 60
+export STRIP_UTILIZATION  = 66
 export TARGET_ASPECT      = 1.6
 export SCAN_CHAINS        = 16

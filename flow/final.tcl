@@ -56,7 +56,7 @@ puts [format "final: before repair, setup %.3f, hold %.3f" [sta::worst_slack -ma
 
 # The last misses sit behind 5 ns of reconstruction logic that sizing alone
 # cannot shorten, so the repair may also delay the clocks of late registers.
-repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -all_gains \
+repair_routed_timing -setup_margin $::env(FINAL_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -all_gains \
   -route_args [list -droute_end_iter $::env(DROUTE_END_ITER)]
 
 read_sdc $::env(SDC_FUNC)
@@ -87,6 +87,7 @@ write_def $::env(BUILD_DIR)/final.def
 extract_parasitics -for_timing
 set report_stage final
 source flow/report.tcl
+source flow/clock_report.tcl
 
 report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
   > $::env(BUILD_DIR)/final_hold_paths.rpt

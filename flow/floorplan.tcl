@@ -14,18 +14,26 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 set die_width   $::env(DIE_WIDTH)
-set die_height  $::env(DIE_HEIGHT)
+set full_height $::env(DIE_HEIGHT)
 set margin      $::env(CORE_MARGIN)
+
+# The second outline (OUTLINE = strip) removes a strip of the die's height at
+# the north edge. Macros and the west, east and south pins stay below the
+# core top of that outline less one margin, so both outlines share their
+# positions, and only the north pins follow the edge.
+set strip    [expr {round($::env(STRIP_SHARE) * $full_height)}]
+set kept_top [expr {$full_height - $strip - 2 * $margin}]
+if {$::env(OUTLINE) eq "strip"} {
+  set die_height [expr {$full_height - $strip}]
+} elseif {$::env(OUTLINE) eq "full"} {
+  set die_height $full_height
+} else {
+  error "floorplan: unknown outline $::env(OUTLINE)"
+}
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
   -site $::env(SITE)
-
-# The second outline removes a strip of the die's height at the north edge.
-# Macros and the west, east and south pins stay below the core top of that
-# outline less one margin, so both outlines share their positions.
-set strip    [expr {round($::env(STRIP_SHARE) * $die_height)}]
-set kept_top [expr {$die_height - $strip - 2 * $margin}]
 
 # ----------------------------------------------------------------------------
 # Tracks

@@ -1,7 +1,7 @@
 # ============================================================================
-# netlist.tcl : Verilog netlist of the placed cci
+# netlist.tcl : Verilog netlist of one layout stage of cci
 # ============================================================================
 source flow/read_design.tcl
-read_db $::env(BUILD_DIR)/place.odb
+read_db $::env(BUILD_DIR)/$::env(NETLIST_STAGE).odb
 
-write_verilog $::env(BUILD_DIR)/place.v
+write_verilog $::env(BUILD_DIR)/$::env(NETLIST_STAGE).v

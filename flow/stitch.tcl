@@ -165,6 +165,9 @@ for {set index 0} {$index < [llength $chains_of]} {incr index} {
   [$buffer findITerm A] connect $port_net
   set net [odb::dbNet_create $block "scan_in_$index"]
   [$buffer findITerm X] connect $net
+  # Later repairs removed some of these buffers as redundant, which left the
+  # port driving a flop pin directly.
+  $buffer setDoNotTouch 1
 
   foreach inst $chain {
     [$inst findITerm SCD] connect $net

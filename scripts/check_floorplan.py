@@ -14,6 +14,7 @@ SETTINGS = [
     "CHANNEL_WIDTH", "BACK_GAP", "WEST_PIN_LOW", "WEST_PIN_HIGH", "NORTH_PIN_LEFT",
     "NORTH_PIN_RIGHT", "SOUTH_PIN_LEFT", "SOUTH_PIN_RIGHT", "SIDE_LAYER", "END_LAYER",
     "SIGNAL_LAYERS", "SCAN_ENABLE", "TARGET_UTILIZATION", "TARGET_ASPECT", "SCAN_CHAINS",
+    "OUTLINE", "STRIP_UTILIZATION",
     "TECH_LEF", "CELL_LEF", "SRAM_LEFS",
 ]
 
@@ -218,19 +219,24 @@ def check(design, settings, stage, checker):
     die = design["die"]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     margin = float(settings["CORE_MARGIN"])
-    strip = round(float(settings["STRIP_SHARE"]) * float(settings["DIE_HEIGHT"]))
-    kept_top = die_height - strip - 2 * margin
+    full_height = float(settings["DIE_HEIGHT"])
+    strip = round(float(settings["STRIP_SHARE"]) * full_height)
+    kept_top = full_height - strip - 2 * margin
+    second = settings["OUTLINE"] == "strip"
+    expected_height = full_height - strip if second else full_height
     keepout = float(settings["KEEPOUT_SIZE"])
     keepout_box = (0.0, 0.0, keepout, keepout)
     sizes, classes = read_lef_sizes([settings["TECH_LEF"], settings["CELL_LEF"]]
                                     + settings["SRAM_LEFS"].split())
 
     # ---- outline ----
-    aspect = die_width / die_height
+    # The second outline keeps the first one's width and loses its north strip.
+    aspect = die_width / full_height
     target = float(settings["TARGET_ASPECT"])
     checker.record("outline", abs(aspect - target) <= 0.02 * target and
-                   die_width == float(settings["DIE_WIDTH"]) and die_height == float(settings["DIE_HEIGHT"]),
-                   f"die {die_width:.0f} x {die_height:.0f} um, aspect {aspect:.3f} (target {target})")
+                   die_width == float(settings["DIE_WIDTH"]) and die_height == expected_height,
+                   f"die {die_width:.0f} x {die_height:.0f} um, first outline's aspect {aspect:.3f} "
+                   f"(target {target})" + (f", north strip of {strip:.0f} um removed" if second else ""))
 
     # ---- keep-out ----
     placement = [box for kind, box in design["blockages"] if kind == "PLACEMENT"]
@@ -398,7 +404,7 @@ def check(design, settings, stage, checker):
     keepout_core = max(0.0, keepout - margin) ** 2
     free = core_width * core_height - macro_area - keepout_core
     utilization = 100.0 * cell_area / free
-    limit = float(settings["TARGET_UTILIZATION"])
+    limit = float(settings["STRIP_UTILIZATION" if second else "TARGET_UTILIZATION"])
     checker.record("utilization", utilization <= limit and unplaced == 0,
                    f"{utilization:.1f}% of {free / 1e6:.3f} mm2 (target {limit:.0f}%), {unplaced} cells unplaced")
 

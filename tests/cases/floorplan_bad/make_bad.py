@@ -21,7 +21,6 @@ def main(path):
     channel, back_gap = setting("CHANNEL_WIDTH"), setting("BACK_GAP")
     kept_top = die_height - round(setting("STRIP_SHARE") * die_height) - 2 * margin
     width, height = MACRO_2P
-    bank_height = 4 * height + 2 * channel + back_gap
     um = 1000
 
     components = []
@@ -29,21 +28,20 @@ def main(path):
     def place(name, master, x, y, orient):
         components.append(f"    - {name} {master} + PLACED ( {round(x * um)} {round(y * um)} ) {orient} ;")
 
-    for lane, (x0, y0) in enumerate([(keepout + 5, margin), (margin, kept_top - bank_height)]):
-        for column in (0, 1):
-            x = x0 + column * (width + 20)
-            for pair, kind in enumerate(("victim", "aggr")):
-                y = y0 + pair * (2 * height + channel + back_gap)
-                prefix = f"g_lane\\[{lane}\\].u_lane.u_buffer.u_{kind}_ram"
-                place(f"{prefix}{2 * column}.u_macro", "RM_IHPSG13_2P_256x32_c2_bm_bist", x, y, "FS")
-                place(f"{prefix}{2 * column + 1}.u_macro", "RM_IHPSG13_2P_256x32_c2_bm_bist", x, y + height + channel, "N")
+    x0, y0 = keepout + setting("KEEPOUT_GAP"), margin
+    pair = 0
+    for first in (0, 2):
+        for kind in ("victim", "aggr"):
+            y = y0 + pair * (2 * height + channel + back_gap)
+            prefix = f"g_lane\\[0\\].u_lane.u_buffer.u_{kind}_ram"
+            place(f"{prefix}{first}.u_macro", "RM_IHPSG13_2P_256x32_c2_bm_bist", x0, y, "FS")
+            place(f"{prefix}{first + 1}.u_macro", "RM_IHPSG13_2P_256x32_c2_bm_bist", x0, y + height + channel, "N")
+            pair += 1
     fifo_x = die_width - margin - width
     place("g_lane\\[0\\].u_lane.u_fifo.u_ram.u_macro", "RM_IHPSG13_2P_256x32_c2_bm_bist", fifo_x, margin, "FS")
     # fault: a macro turned by 90 degrees
-    place("g_lane\\[1\\].u_lane.u_fifo.u_ram.u_macro", "RM_IHPSG13_2P_256x32_c2_bm_bist",
-          die_width - margin - height, kept_top - width - 200, "W")
-    place("u_sched.u_table.u_ram.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist",
-          0.75 * die_width - MACRO_1P[0] / 2, die_height / 2, "N")
+    place("u_sched.u_table.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist",
+          0.75 * die_width - MACRO_1P[1] / 2, kept_top - MACRO_1P[0] - 200, "W")
     place("u_input_reg", "sg13g2_sdfrbpq_1", 1500, 800, "N")
     # fault: a cell inside the keep-out
     place("u_lost_buffer", "sg13g2_buf_1", 100.32, 100.8, "N")
@@ -57,7 +55,7 @@ def main(path):
                     f"      + PORT + LAYER {layer} ( -100 -100 ) ( 100 100 ) + FIXED ( {round(x * um)} {round(y * um)} ) N ;")
 
     west = []
-    for lane in (0, 1):
+    for lane in (0,):
         west += [f"smp_data[{64 * lane + bit}]" for bit in range(64)]
         west += [f"smp_carrier[{2 * lane + bit}]" for bit in range(2)]
         west += [f"smp_valid[{lane}]", f"smp_frame[{lane}]"]
@@ -70,10 +68,10 @@ def main(path):
             pin(name, "Metal3", die_width, y)
         else:
             pin(name, "Metal3", 0, y)
-    for lane in (0, 1):
+    for lane in (0,):
         soft = [f"soft_data[{30 * lane + bit}]" for bit in range(30)]
         soft += [f"soft_carrier[{2 * lane + bit}]" for bit in range(2)] + [f"soft_last[{lane}]", f"soft_valid[{lane}]"]
-        base = margin + height + 10 if lane == 0 else kept_top - 400
+        base = margin + height + 10
         for index, name in enumerate(soft):
             pin(name, "Metal3", die_width, base + 4 * index)
     north = [f"mac_data[{bit}]" for bit in range(32)] + ["mac_valid", "mac_ready", "reg_req", "reg_we"]

@@ -1,0 +1,101 @@
+# ============================================================================
+# cci_common.toml : sign-off settings shared by both outlines
+# ============================================================================
+design = "design.json"
+
+[decks]
+extra_rules = false
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+[[mode]]
+name = "func"
+sdc = ["constraints/cci_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cci_shift.sdc"]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "soft_*"
+modes = ["shift"]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = "mac_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched into chains after placement, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes  = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_reg_core_reset.stage1", "u_reg_core_reset.stage2", "u_reg_reset.stage1", "u_reg_reset.stage2"]
+modes  = ["func"]
+reason = "the register reset is released through one synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.xfer_req", "u_regs.core_ack"]
+reason = "request and acknowledge of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hold_we", "u_regs.hold_addr", "u_regs.hold_wdata"]
+reason = "held in clk_reg from the start of a transfer until the acknowledge returns, and sampled by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_hold"]
+to     = ["u_regs.reg_rdata"]
+reason = "held in clk_core from the core's acknowledge until the request falls, and loaded into reg_rdata only after the synchronized acknowledge"
