@@ -5,22 +5,26 @@
 import re
 import sys
 
-PORT   = "reg_ack"
-MUTANT = "sg13g2_inv_1"
+PRODUCT = "u_victim.dfe_re["
+SWAP    = {"nand2": "nor2", "nor2": "nand2"}
 
-source, target = sys.argv[1:3]
-text = open(source).read()
+original, target = sys.argv[1:3]
+text = open(original).read()
 
-# The output buffer of a port becomes an inverter. A fault behind a flop
-# leaves the free register pairing without an answer inside the budget,
-# while one at a port is a plain difference of outputs.
-buffer = re.compile(rf"^(\s*)(sg13g2_buf_\d+)(\s+\S+\s*\(\.A\([^)]+\),\s*)\.X\({re.escape(PORT)}\)\);",
-                    re.M)
-match = buffer.search(text)
-if not match:
-    sys.exit(f"equiv_mutant: no buffer drives {PORT}")
+# The first NAND or NOR that reads a feedback product register becomes the
+# other gate. The fault lies between registers, deep in the feedback sum, so
+# only a register-level comparison of that cone can find it.
+gate = re.compile(r"^(\s*)sg13g2_(nand2|nor2)_(\d+)(\s+(?:\\\S+|\S+)\s*\()(.*?)\);", re.M | re.S)
+for match in gate.finditer(text):
+    if PRODUCT in match.group(5):
+        break
+else:
+    sys.exit(f"equiv_mutant: no NAND or NOR reads {PRODUCT}")
 
-mutant = f"{match.group(1)}{MUTANT}{match.group(3)}.Y({PORT}));"
+kind, drive = match.group(2), match.group(3)
+mutant = f"{match.group(1)}sg13g2_{SWAP[kind]}_{drive}{match.group(4)}{match.group(5)});"
 text = text[:match.start()] + mutant + text[match.end():]
 open(target, "w").write(text)
-print(f"{PORT}: {match.group(2)} -> {MUTANT}")
+
+name = match.group(4).strip().rstrip("(").strip()
+print(f"{name}: sg13g2_{kind}_{drive} -> sg13g2_{SWAP[kind]}_{drive}")

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
-# equiv_setup.py : candidate netlist and job of the equivalence check
+# equiv_setup.py : inputs and job of one equivalence step
 # ============================================================================
 import argparse
 import fnmatch
 import re
+import shutil
 import sys
 from pathlib import Path
 from string import Template
@@ -19,7 +20,23 @@ def quoted(items):
 
 
 # ----------------------------------------------------------------------------
-# Candidate
+# Claims
+# ----------------------------------------------------------------------------
+# Synthesis: memories of the RTL become flops under other names, so the
+# registers are left free and the search follows the stages of the same
+# synthesis run.
+SYNTHESIS_CLAIM = """\
+mode: replace
+coarse_cells: true"""
+
+# Layout: every flop keeps its synthesis name, so registers are paired one to
+# one and each cone is compared on its own. Cones that the layout repair built
+# anew stay small this way.
+LAYOUT_CLAIM = "registers: paired"
+
+
+# ----------------------------------------------------------------------------
+# Netlists
 # ----------------------------------------------------------------------------
 def hide_ports(text, top, ports):
     match = re.search(rf"^module {re.escape(top)}\s*\((.*?)\);", text, re.M | re.S)
@@ -57,18 +74,29 @@ def tie_open_pins(text, rules):
     return instance.sub(tie, text), tied
 
 
+def copy_netlist(source, target, top, ports, rules):
+    text = Path(source).read_text()
+    text = hide_ports(text, top, ports)
+    text, tied = tie_open_pins(text, rules)
+    target.write_text(text)
+    return tied
+
+
 # ----------------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------------
-def write_job(args, path):
+def write_job(args, path, golden, candidate, claim, hints):
     constants = ", ".join(f"{name}: {value}" for name, value in
                           (item.split("=") for item in args.constant))
     fields = {
+        "golden":    quoted(golden),
+        "candidate": quoted(candidate),
         "top":       args.top,
         "libraries": quoted(args.lib),
+        "claim":     claim,
         "clocks":    quoted(args.clock),
         "constants": "{" + constants + "}",
-        "hints":     quoted([args.hints]),
+        "hints":     quoted(hints),
         "threads":   args.threads,
         "budget":    args.budget,
     }
@@ -77,7 +105,11 @@ def write_job(args, path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
+    golden = parser.add_mutually_exclusive_group(required=True)
+    golden.add_argument("--reference", help="RTL reference of gatesyn ref, with its .boxes file")
+    golden.add_argument("--golden", help="netlist that the candidate is compared with")
+    parser.add_argument("--candidate", required=True)
+    parser.add_argument("--hints")
     parser.add_argument("--work", required=True)
     parser.add_argument("--template", required=True)
     parser.add_argument("--top", required=True)
@@ -86,17 +118,35 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--constant", action="append", default=[], metavar="NAME=VALUE")
-    parser.add_argument("--hints", required=True)
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--budget", type=int, required=True)
     args = parser.parse_args()
 
+    # eqcheck reads its inputs from a folder below the one it runs in.
     work = Path(args.work)
-    text = Path(args.netlist).read_text()
-    text = hide_ports(text, args.top, args.hide_port)
-    text, tied = tie_open_pins(text, args.tie_open)
-    (work / "in" / "net.v").write_text(text)
-    write_job(args, work / "job.yaml")
+    inputs = work / "in"
+    inputs.mkdir(parents=True, exist_ok=True)
+    (work / "out").mkdir(exist_ok=True)
+
+    if args.reference:
+        if not args.hints:
+            fail("a proof against the reference needs the stages of synthesis")
+        boxes = Path(args.reference + ".boxes")
+        shutil.copyfile(args.reference, inputs / "ref.v")
+        shutil.copyfile(boxes, inputs / "ref.v.boxes")
+        golden = ["in/ref.v", "in/ref.v.boxes"]
+        candidate = ["in/net.v", "in/ref.v.boxes"]
+        claim = SYNTHESIS_CLAIM
+        hints = [str(Path(args.hints).resolve())]
+    else:
+        copy_netlist(args.golden, inputs / "golden.v", args.top, args.hide_port, [])
+        golden = ["in/golden.v"]
+        candidate = ["in/net.v"]
+        claim = LAYOUT_CLAIM
+        hints = []
+
+    tied = copy_netlist(args.candidate, inputs / "net.v", args.top, args.hide_port, args.tie_open)
+    write_job(args, work / "job.yaml", golden, candidate, claim, hints)
 
     print(f"hidden ports: {' '.join(args.hide_port) or 'none'}")
     for rule, count in tied.items():

@@ -28,13 +28,13 @@ SIM_RUN         = $(SIM) $(SIM_OPTIONS) --seed 1 --top
 # The scan outputs are tied low in the RTL and come from the chains in the
 # layout, so they are left out of the comparison. Scan data pins are open
 # until the chains are stitched and are tied low in the checked copy, which
-# scan_en held at 0 never reads.
+# scan_en held at 0 never reads. The budget holds for each of the two jobs.
 export EQUIV_CLOCKS       := clk_core clk_reg
 export EQUIV_CONSTANTS    := $(SCAN_ENABLE)=0
 export EQUIV_HIDDEN_PORTS := scan_out
 export EQUIV_TIE_OPEN     := sg13g2_sdf*:SCD
 export EQUIV_THREADS      := $(THREADS)
-export EQUIV_BUDGET       := 840
+export EQUIV_BUDGET       := 480
 
 EQUIV_RUN       = tools/equiv.sh
 EQUIV_MUTANT    = $(PYTHON) tools/equiv_mutant.py
