@@ -78,7 +78,7 @@ place:     $(BUILD_DIR)/place.def
 image:     $(BUILD_DIR)/place.png
 stitch:    $(BUILD_DIR)/stitch.def
 cts:       $(BUILD_DIR)/cts.def
-grt:       $(BUILD_DIR)/grt.def $(BUILD_DIR)/grt.png
+grt:       $(BUILD_DIR)/grt.def
 route:     $(BUILD_DIR)/route.def
 final:     $(BUILD_DIR)/final.def
 
@@ -126,15 +126,14 @@ $(BUILD_DIR)/final.def: $(BUILD_DIR)/route.def $(STAMPS)/final.sum
 	$(PNR) -log $(LOGS)/final.log flow/final.tcl > /dev/null || { tail -20 $(LOGS)/final.log; exit 1; }
 	@cat $(BUILD_DIR)/final_summary.rpt
 
-$(BUILD_DIR)/grt.png: $(BUILD_DIR)/grt.def flow/grt_image.tcl
-	QT_QPA_PLATFORM=offscreen $(VIEWER) -log $(LOGS)/grt_image.log flow/grt_image.tcl > /dev/null
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def flow/image.tcl
+	IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen $(VIEWER) -log $(LOGS)/image_$*.log flow/image.tcl > /dev/null
 
-$(BUILD_DIR)/place.png: $(BUILD_DIR)/place.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen $(VIEWER) -log $(LOGS)/image.log flow/image.tcl > /dev/null
-
-# The README's picture is generated from the placed layout and committed.
-picture: $(BUILD_DIR)/place.png scripts/make_picture.py
-	$(PYTHON) scripts/make_picture.py $< doc/images/cci_place.png
+# The README's pictures, the routed layout and the congestion at global
+# route, are generated and committed.
+picture: $(BUILD_DIR)/final.png congestion scripts/make_picture.py
+	$(PYTHON) scripts/make_picture.py $< doc/images/cci_final.png
+	$(PYTHON) scripts/make_picture.py $(BUILD_DIR)/grt_congestion.png doc/images/cci_congestion.png
 
 # ---- checks ----------------------------------------------------------------
 check-floorplan: $(BUILD_DIR)/place.def
@@ -225,15 +224,18 @@ xcheck-bad:
 	tail -n 1 $(XCHECK_DIR)/bad/known.log | grep -q '^XCHECK FAIL'
 
 # ---- equivalence -----------------------------------------------------------
-# The placed netlist, with its scan flops and repair cells, is proved equal to
-# the RTL with scan_en held at 0.
+# The last layout netlist is proved equal to the RTL in two steps: the RTL
+# against the synthesized netlist, guided by the stages of that run, and the
+# synthesized netlist against the layout netlist, register by register, with
+# scan_en held at 0.
 EQUIV_DIR      := $(BUILD_DIR)/equiv
+EQUIV_NETLIST  ?= $(BUILD_DIR)/final.v
 NETLIST_INPUTS := flow/netlist.tcl flow/read_design.tcl
 EQUIV_INPUTS   := $(RTL_FILES) tools/equiv.sh tools/equiv_setup.py tools/equiv_job.yaml
 
 $(call stamp,netlist,$(NETLIST_INPUTS),)
 $(call stamp,equiv,$(EQUIV_INPUTS),$(TOP) $(SLOW_LIB) $(SRAM_SLOW_LIBS) $(EQUIV_CLOCKS) \
-  $(EQUIV_CONSTANTS) $(EQUIV_HIDDEN_PORTS) $(EQUIV_TIE_OPEN) $(EQUIV_BUDGET))
+  $(EQUIV_CONSTANTS) $(EQUIV_HIDDEN_PORTS) $(EQUIV_TIE_OPEN) $(EQUIV_BUDGET) $(EQUIV_NETLIST))
 
 .PHONY: equiv equiv-bad
 
@@ -243,22 +245,27 @@ equiv: $(EQUIV_DIR)/out/equiv.rpt
 $(BUILD_DIR)/%.v: $(BUILD_DIR)/%.def $(STAMPS)/netlist.sum
 	NETLIST_STAGE=$* $(PNR) -log $(LOGS)/netlist_$*.log flow/netlist.tcl > /dev/null || { tail -20 $(LOGS)/netlist_$*.log; exit 1; }
 
-$(EQUIV_DIR)/out/equiv.rpt: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v $(STAMPS)/equiv.sum
+$(EQUIV_DIR)/out/equiv.rpt: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v $(STAMPS)/equiv.sum
 	@mkdir -p $(LOGS)
-	$(EQUIV_RUN) $< $(BUILD_DIR)/synth_stages $(EQUIV_DIR) > $(LOGS)/equiv.log 2>&1 \
+	$(EQUIV_RUN) $< $(BUILD_DIR)/synth.v $(BUILD_DIR)/synth_stages $(EQUIV_DIR) > $(LOGS)/equiv.log 2>&1 \
 	    || { tail -20 $(LOGS)/equiv.log; exit 1; }
 	@cat $@
 
-# The check must find a copy of the placed netlist with one gate changed not
-# equivalent, which is exit 1. Any other exit is a failure of the check.
-equiv-bad: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v
-	@mkdir -p $(BUILD_DIR)/equiv_bad $(LOGS)
-	$(EQUIV_MUTANT) $< $(BUILD_DIR)/equiv_bad/place.v
+# The check must find a copy of the netlist with one gate of the victim
+# feedback sum changed not equivalent, which is exit 1, in the layout step
+# after a synthesis step that passed. Any other exit fails the check.
+EQUIV_BAD := $(BUILD_DIR)/equiv_bad
+
+equiv-bad: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
+	@mkdir -p $(EQUIV_BAD) $(LOGS)
+	$(EQUIV_MUTANT) $< $(EQUIV_BAD)/netlist.v
 	status=0; \
-	$(EQUIV_RUN) $(BUILD_DIR)/equiv_bad/place.v $(BUILD_DIR)/synth_stages $(BUILD_DIR)/equiv_bad/run \
+	$(EQUIV_RUN) $(EQUIV_BAD)/netlist.v $(BUILD_DIR)/synth.v $(BUILD_DIR)/synth_stages $(EQUIV_BAD)/run \
 	    > $(LOGS)/equiv_bad.log 2>&1 || status=$$?; \
-	tail -n 4 $(LOGS)/equiv_bad.log; \
+	tail -n 3 $(LOGS)/equiv_bad.log; \
 	test $$status -eq 1
+	grep -qE '^synthesis +0 ' $(EQUIV_BAD)/run/out/equiv.rpt
+	grep -qE '^layout +1 ' $(EQUIV_BAD)/run/out/equiv.rpt
 
 # ---- hand-off views ------------------------------------------------------------
 # The merge, the views and the antenna check read the repaired routed layout.

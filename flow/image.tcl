@@ -1,7 +1,7 @@
 # ============================================================================
-# image.tcl : picture of the placed cci block
+# image.tcl : picture of one layout stage of cci
 # ============================================================================
 source flow/read_design.tcl
-read_def $::env(BUILD_DIR)/place.def
+read_def $::env(BUILD_DIR)/$::env(IMAGE_STAGE).def
 
-save_image -resolution 2 $::env(BUILD_DIR)/place.png
+save_image -resolution 2 $::env(BUILD_DIR)/$::env(IMAGE_STAGE).png
