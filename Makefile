@@ -267,8 +267,10 @@ equiv-bad: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
 	grep -qE '^synthesis +0 ' $(EQUIV_BAD)/run/out/equiv.rpt
 	grep -qE '^layout +1 ' $(EQUIV_BAD)/run/out/equiv.rpt
 
-# ---- hand-off views ------------------------------------------------------------
-# The merge, the views and the antenna check read the repaired routed layout.
+# ---- hand-off views --------------------------------------------------------
+# The GDS and the antenna check also run on an earlier stage, such as
+# make gds GDS_DEF=build/cci/grt.def, but the views need routed wires because
+# extraction refuses open nets.
 VIEWS_INPUT   ?= $(BUILD_DIR)/final.odb
 GDS_DEF       ?= $(BUILD_DIR)/final.def
 VIEWS_DIR     := $(BUILD_DIR)/views
@@ -281,7 +283,7 @@ SRAM_GDS      := $(SRAM_DIR)/gds/$(SRAM_2P).gds $(SRAM_DIR)/gds/$(SRAM_1P).gds
 ANTENNA_DECK  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_RATIO := 220
 
-MERGE_VIEWS  = --lyt $(PLATFORM_DIR)/sg13g2.lyt --layer-map $(PLATFORM_DIR)/sg13g2.map \
+MERGE_TECH   = --lyt $(PLATFORM_DIR)/sg13g2.lyt --layer-map $(PLATFORM_DIR)/sg13g2.map \
                $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))
 MERGE_CELLS  = $(addprefix --gds ,$(STDCELL_GDS))
 MERGE_MACROS = $(addprefix --gds ,$(SRAM_GDS))
@@ -289,12 +291,12 @@ MERGE_MACROS = $(addprefix --gds ,$(SRAM_GDS))
 .PHONY: gds views check-antenna check-antenna-bad gds-bad
 
 gds:   $(GDS_FILE)
-views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
-       $(VIEWS_DIR)/$(TOP).sdc $(GDS_FILE)
+views: $(GDS_FILE) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef \
+       $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
 
 $(GDS_FILE): $(GDS_DEF) scripts/merge_gds.py
 	@mkdir -p $(LOGS)
-	$(LAYOUT_PYTHON) scripts/merge_gds.py --def $< --top $(TOP) $(MERGE_VIEWS) $(MERGE_CELLS) $(MERGE_MACROS) \
+	$(LAYOUT_PYTHON) scripts/merge_gds.py --def $< --top $(TOP) $(MERGE_TECH) $(MERGE_CELLS) $(MERGE_MACROS) \
 	    --out $@ > $(LOGS)/gds.log 2>&1 \
 	    || { grep -v '^Warning: No mapping' $(LOGS)/gds.log | tail -30; exit 1; }
 	@grep -v '^Warning' $(LOGS)/gds.log
@@ -328,7 +330,8 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_INPUT) $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/
 # ANTENNA_RATIO against the rule's 200 is accepted.
 check-antenna: $(GDS_FILE)
 	$(LAYOUT_PYTHON) scripts/check_antenna.py --gds $< --top $(TOP) --kit-deck $(ANTENNA_DECK) \
-	    --work $(BUILD_DIR)/antenna --tolerated-ratio $(ANTENNA_RATIO) --klayout $(KLAYOUT)
+	    --work $(BUILD_DIR)/antenna --tolerated-ratio $(ANTENNA_RATIO) --klayout $(KLAYOUT) \
+	    --threads $(THREADS)
 
 # The check must reject gates on long wires, one of them with a diode that
 # only Metal2 reaches, and accept one that is over 200 but under the bound.
@@ -343,7 +346,7 @@ check-antenna-bad:
 	    --klayout $(KLAYOUT) > $(ANTENNA_BAD)/check.log 2>&1 || status=$$?; \
 	cat $(ANTENNA_BAD)/check.log; \
 	test $$status -eq 1
-	grep -qE '^gates over 220 +2$$' $(ANTENNA_BAD)/check.log
+	grep -qE '^gates over $(ANTENNA_RATIO) +2$$' $(ANTENNA_BAD)/check.log
 	grep -qE '^gates tolerated +1$$' $(ANTENNA_BAD)/check.log
 
 # The merge must refuse a layout without the SRAM cells, and a DEF whose via
@@ -354,12 +357,12 @@ gds-bad:
 	@mkdir -p $(MERGE_BAD)
 	$(LAYOUT_PYTHON) tests/cases/merge_bad/make_bad.py $(MERGE_BAD)
 	$(LAYOUT_PYTHON) scripts/merge_gds.py --def $(MERGE_BAD)/good.def --top merge_case \
-	    $(MERGE_VIEWS) $(MERGE_CELLS) $(MERGE_MACROS) --out $(MERGE_BAD)/good.gds > $(MERGE_BAD)/good.log 2>&1
+	    $(MERGE_TECH) $(MERGE_CELLS) $(MERGE_MACROS) --out $(MERGE_BAD)/good.gds > $(MERGE_BAD)/good.log 2>&1
 	! $(LAYOUT_PYTHON) scripts/merge_gds.py --def $(MERGE_BAD)/good.def --top merge_case \
-	    $(MERGE_VIEWS) $(MERGE_CELLS) --out $(MERGE_BAD)/no_sram.gds > $(MERGE_BAD)/no_sram.log 2>&1
+	    $(MERGE_TECH) $(MERGE_CELLS) --out $(MERGE_BAD)/no_sram.gds > $(MERGE_BAD)/no_sram.log 2>&1
 	grep -q 'FAIL master $(SRAM_2P) has no layout' $(MERGE_BAD)/no_sram.log
 	! $(LAYOUT_PYTHON) scripts/merge_gds.py --def $(MERGE_BAD)/bad_via.def --top merge_case \
-	    $(MERGE_VIEWS) $(MERGE_CELLS) $(MERGE_MACROS) --out $(MERGE_BAD)/bad_via.gds > $(MERGE_BAD)/bad_via.log 2>&1
+	    $(MERGE_TECH) $(MERGE_CELLS) $(MERGE_MACROS) --out $(MERGE_BAD)/bad_via.gds > $(MERGE_BAD)/bad_via.log 2>&1
 	grep -q 'FAIL via via2_3_2200_440_1_5_410_410 is defined in neither' $(MERGE_BAD)/bad_via.log
 
 # ---- scan shift ------------------------------------------------------------
@@ -431,8 +434,9 @@ signoff: final gds check-floorplan check-route check-clock scan-sim equiv xcheck
 	$(SIGNOFF) run signoff/cci.toml --out build/signoff/cci
 	$(SIGNOFF) run signoff/cci_strip.toml --out build/signoff/cci_strip
 
-ci: bench xcheck xcheck-bad check-floorplan-bad check-route-bad check-clock-bad synth place check-floorplan \
-    early final check-route check-clock check-pins-bad scan-sim scan-sim-bad equiv equiv-bad
+ci: bench xcheck xcheck-bad check-floorplan-bad check-route-bad check-clock-bad check-antenna-bad gds-bad \
+    synth place check-floorplan early final check-route check-clock check-pins-bad scan-sim scan-sim-bad \
+    equiv equiv-bad
 
 clean:
 	rm -rf $(BUILD_DIR)

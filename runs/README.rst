@@ -8,10 +8,12 @@ Runs
 1. Run table
 ------------
 
-Each row is one run of the flow or of the sign-off command on the full-size
-design (``LANES`` = 2). Slack is at the slow corner (1.08 V, 125 C) with 5%
-derates and 0.2 ns setup uncertainty. A dash means that the stage was not
-reached, so the figure does not exist.
+Each row is one run of the flow on the full-size design, with ``LANES`` = 2
+up to R09 and ``LANES`` = 1 from R10. Slack is at the slow corner (1.08 V,
+125 C) with 5% derates and 0.2 ns setup uncertainty, on the flow's own
+nominal extraction; hold is at the fast corner from R11 on and at the slow
+corner before. Ovfl counts congested gcell edges at global route. A dash
+means that the stage was not reached, so the figure does not exist.
 
 =====  ===========  ==================  =========  ==========  ========  ========  =====  ===========  ===========
 Run    Commit       Stage reached       Cells      WNS (ns)    TNS (ns)  Hold      Ovfl   Router DRC   Std area
@@ -31,6 +33,20 @@ R08g   9293626      global route with   339,428    -2.667      -68.0     +0.097 
                     repair
 R09    98f392d      placement (CI on a  327,453    +0.174      0.000     -         -      -            4.65 mm2
                     clean checkout)
+R10b   bee4b9d      placement, one      163,234    +0.160      0.000     -         188    -            2.33 mm2
+       (trial       lane, one-column
+       flow)        bank
+R11    bee4b9d      routed and          165,969    -0.026      -0.19     +0.036    411    0            2.38 mm2
+       (trial       repaired
+       flow)
+R12    850455d      routed and          165,998    +0.104      0.000     +0.050    18     0            2.35 mm2
+                    repaired
+R13    dc492d7      routed and          164,267    +0.250      0.000     +0.037    19     0            2.35 mm2
+                    repaired, frozen
+                    outline
+R13s   dc492d7      second outline,     164,354    +0.153      0.000     +0.067    103    0            2.33 mm2
+                    routed and
+                    repaired
 =====  ===========  ==================  =========  ==========  ========  ========  =====  ===========  ===========
 
 The verification runs are listed below.
@@ -65,3 +81,4 @@ The runs that decided something have a short record each:
 * ``m01_mutants.rst``: M01, the mutants check.
 * ``r05_clock_tree_global_route.rst``: R05 to R07, stitching, the clock tree and global route.
 * ``r08_tree_and_route_repair.rst``: R08, SRAM clock leads and repair at global route.
+* ``r10_one_lane_route.rst``: R10 to R13, one lane, the one-column bank, routing and the frozen outline.
