@@ -6,11 +6,12 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it and recomputing its budgets, and only faults
 with a failing case were kept (DR1 to DR11). Cases C1 to C6 were found after
 that review, and since their fixes change the architecture they were treated
-in the same way. Cases C7 and C8 were found by the bench and the flow after
-the RTL was written. They change the architecture as well and have not yet had
-that review. Every fix is part of the design and interface specifications.
+in the same way. Cases C7 to C10 were found by the bench and the flow after
+the RTL was written. They change the architecture or the floorplan as well
+and have not yet had that review. Every fix is part of the design and
+interface specifications.
 
-The results in the last column refer to commit dc65b2c: the eleven bench runs
+The results in the last column of the first table refer to commit dc65b2c: the eleven bench runs
 in the simulator and in the sign-off command's bench check (run B02), the
 synthesis, placement run R04 and the floorplan check on R04. The clock tree,
 routing, scan stitching, the scan shift simulation, the second layout and the
@@ -93,7 +94,43 @@ C8     The first full synthesis gave 459,379 cells   serious    DSP units rework
        needed 172% of the planned outline (R01,                 Planned size corrected to about 330,000 cells
        R02).                                                    and the outline derived again from measured
                                                                 area.
+C9     The two-column buffer banks made one          serious    One lane (C8, below the 150,000 cells that        R13: 19 congested edges, router clean. Not
+       column's read data cross the other column's              sign-off fits), and one column of four facing     reviewed yet.
+       channel, and 2,326 gcell edges overflowed                pairs, so every channel opens west to the
+       at global route (R08g).                                  sample registers and east to the lane logic.
+C10    After routing, setup missed by 0.150 ns from  moderate   The window is selected one cycle ahead with a     S02: setup +0.144 ns at the slow corner. Every
+       the carrier field of meta_p5 through the                 write-through of the same carrier's decision      bench run gives the sign-error counts it gave
+       four-way history select into the X1                      (commit 850455d).                                 before. Not reviewed yet.
+       products (R11).
 =====  ============================================  =========  ================================================  ================================================
+
+The results at RTL freeze, on the routed layouts R13 and R13s and the whole
+sign-off run S02 (commit 5cdb9f2, ``LANES`` = 1), are listed in the following
+table for every case whose test or run has moved on since dc65b2c.
+
+=====  ============================================================================================
+Case   Test or run and result at RTL freeze
+=====  ============================================================================================
+DR1    Bench run long passes. S02: setup +0.144 ns at the slow corner, worst path in the
+       reconstruction's X1, none in the aggressor loop.
+DR2    Bench run convergence passes, with four 16-QAM bursts at equal power through a
+       late-echo channel judged burst by burst (0 sign errors).
+DR5    Bench run workload passes at 160 Msym/s, one lane.
+DR6    Second outline built (R13s). Highest macro top 1,485 um, highest west pin 950 um,
+       highest east pin 292 um, all below the kept top of 1,629 um. Pin comparison of the two
+       layouts passes: west, east and south pins identical, north pins in the same order.
+DR9    Floorplan check on R13: 59.5% placed (60% target). Second outline 64.1% placed, 65.8%
+       routed.
+DR10   Floorplan check on R13 passes its pin item; ``clk_core`` at x = 1,750 um.
+DR11   One lane: 147,279 cells synthesized, 164,267 routed and repaired, of which about 17,000
+       are clock, hold, tie and repair cells.
+C3     Bench run convergence passes; its 64-QAM bursts at equal power are judged by word
+       count and a run-wide sign-error limit, because the RTL and the model lose lock on
+       different bursts.
+C5     Still open. Bench run long passes.
+C7     Bench runs modulations, convergence and workload pass. The model still has no phase loop.
+C8     ``LANES`` = 1. S02 passes every check but mutants (open) and the throughput goal (open).
+=====  ============================================================================================
 
 The floorplan check on R04 passes all nine items. Its scan-flop item first
 failed 17,696 scan flops because it followed the enable tree through buffers

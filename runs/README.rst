@@ -68,6 +68,20 @@ E03    98f392d      equivalence, R09 placed netlist to RTL      no answer (exit 
                                                                 victim feedback sum undecided
 E01    dc65b2c      sign-off early on the R04 placement         partial: lock, sdc, constrained and
                                                                 exceptions pass
+E04    5cdb9f2      equivalence, R13 final netlist to RTL in    equivalent (exit 0): RTL to synthesis 38 s,
+                    two steps                                   synthesis to layout 2 s; bad copy exit 1
+V01    5cdb9f2      scan shift simulation, R13 final netlist    pass, 16 chains (15 x 988 or 989 flops,
+                                                                1 x 73); chain 6 cut is rejected
+V02    5cdb9f2      strict antenna deck on the routed GDS       pass, no gate over a ratio of 220 (34 min)
+                    (R12 layout)
+S01    b8a882d      whole sign-off, R12, extra DRC rules        fail: setup -0.048 ns, 3 scan_in ports
+                                                                without buffer, mutants run error; drc
+                                                                and lvs pass
+S02    5cdb9f2      whole sign-off, R13                         fail on record only; mutants and goals
+                                                                open; all else passes
+S03    5cdb9f2      whole sign-off, R13, --record               see s01_whole_signoff.rst
+S04    5cdb9f2      whole sign-off, second outline R13s         see s01_whole_signoff.rst
+C01    5cdb9f2      CI on a clean checkout                      pass, 10.5 minutes
 =====  ===========  ==========================================  ===========================================
 
 2. Records
@@ -82,3 +96,4 @@ The runs that decided something have a short record each:
 * ``r05_clock_tree_global_route.rst``: R05 to R07, stitching, the clock tree and global route.
 * ``r08_tree_and_route_repair.rst``: R08, SRAM clock leads and repair at global route.
 * ``r10_one_lane_route.rst``: R10 to R13, one lane, the one-column bank, routing and the frozen outline.
+* ``s01_whole_signoff.rst``: S01 to S04, the whole sign-off runs.
