@@ -122,8 +122,8 @@ Stage                      Lanes  Cells      Registers  Std cells (mm2)  Source
 Early estimate             2      105,000    -          1.9              requirements
 Synthesis                  2      294,647    29,365     -                commit 98f392d
 Synthesis                  1      147,279    14,895     2.001            commit 850455d
-Placement                  1      159,084    14,895     2.289            commit 850455d
-Routed and repaired        1      163,816    14,895     2.348            commit 850455d
+Placement                  1      159,084    14,895     2.289            run R13
+Routed and repaired        1      164,267    14,895     2.346            run R13
 =========================  =====  =========  =========  ===============  ================
 
 The sign-off command fits up to about 150,000 synthesized cells at 130 nm on
@@ -131,7 +131,7 @@ the build machine, and the requirements allow the sizing parameter to go down
 when trial synthesis gives more. Two lanes gave twice that, and the block is
 therefore built with one lane. Placement adds 0.216 mm2 for the scan swap
 (14.5 um2 on each flop) and 0.072 mm2 for setup and electrical repair, and the
-clock trees and the repair after routing add 4,732 cells. The macros add
+clock trees and the repair after routing add 5,183 cells. The macros add
 0.916 mm2 at one lane (section 9).
 
 3 Number formats
@@ -437,7 +437,7 @@ finished in F2, and the aggressor tap loop has no spare cycle. The decision
 window that X1 multiplies is selected for its carrier in P5, one cycle ahead,
 with a decision of the same carrier written through, so X1 starts from flops.
 In the routed and repaired layout of the frozen RTL every path meets setup at
-the slow corner, with a worst slack of +0.217 ns.
+the slow corner, with a worst slack of +0.144 ns in sign-off run S02.
 
 8.3 SRAM read path
 ------------------
@@ -659,8 +659,8 @@ The die is set at 2,824 x 1,765 um, exactly 1.6:1. The ratio applies to the
 die and not to the core, so the core is 2,794 x 1,735 um (1.610:1). The two
 outlines are compared in the following table. The layout reports count the
 core as its rows (2,793.60 x 1,731.24 um in the first outline), and the
-second outline is counted in the same way, with 430 rows. Its utilization is
-that of the same cell areas, because that layout has not been built.
+second outline is counted in the same way, with 430 rows. Both outlines were
+built from the frozen RTL with the same scripts (runs R13 and R13s).
 
 ==============================  ======================  ======================
 Figure                          ``cci``                 ``cci_strip``
@@ -671,13 +671,14 @@ Core area in rows (mm2)         4.836                   4.541
 Macros (mm2)                    0.916                   0.916
 Keep-out in core (mm2)          0.081                   0.081
 Free area (mm2)                 3.839                   3.544
-Utilization, placed             59.62%                  64.60%
-Utilization, routed             61.16%                  66.26%
+Utilization, placed             59.62%                  64.27%
+Utilization, routed             61.10%                  65.80%
 ==============================  ======================  ======================
 
-The placed figure is that of the placement of the frozen RTL on the first
-outline (2.289 mm2 of cells), and the routed figure that of the routed and
-repaired layout (2.348 mm2), which includes the clock trees and hold buffers.
+The placed figures are those of placement in each outline (2.289 mm2 of
+cells in the first), and the routed figures those of the routed and
+repaired layouts (2.346 and 2.332 mm2), which include the clock trees and
+hold buffers.
 
 The second outline removes a full-width strip of 6% of the die height
 (106 um) from the north edge, so its die ends at y = 1,659 um and its core at
@@ -758,8 +759,9 @@ north part of the aggressor demodulator lie in the strip that the second
 outline removes, so there they are placed again below it.
 
 In the second outline the macros and the west, east and south pins stay, the
-north pins move down with the edge, and the cells are placed again. The
-second layout has not been built.
+north pins move down with the edge, and the cells are placed again (run
+R13s). The pin comparison of the two layouts finds the west, east and south
+pins identical and the north pins in the same order.
 
 13.3 Pins
 ---------

@@ -180,9 +180,10 @@ export DROUTE_END_ITER    = 64
 # Repair on the routed layout
 # ----------------------------------------------------------------------------
 # Sign-off times the slow corner with the extraction rules' capacitance
-# raised by 12%, which read 0.15 ns worse than nominal extraction on the
-# worst reconstruction path, so the last repair aims that much higher.
-export FINAL_SETUP_MARGIN = 0.15
+# raised by 12%. That read 0.15 ns worse than nominal extraction on the
+# worst reconstruction path, and 0.25 ns worse on a scheduler path of long
+# wires in the second outline, so the last repair aims 0.3 ns higher.
+export FINAL_SETUP_MARGIN = 0.30
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of the check
