@@ -132,6 +132,11 @@ C7     Bench runs modulations, convergence and workload pass. The model still ha
 C8     ``LANES`` = 1. S02 passes every check but mutants (open) and the throughput goal (open).
 =====  ============================================================================================
 
+The later layouts R14 and R14s, whose last repair aims 0.3 ns higher, give the
+same results in sign-off runs S05 and S06, with setup slack of +0.186 ns and
++0.188 ns at the slow corner. Their rtl check fails on registers it leaves
+unmatched, which the run records treat as a fault of the command.
+
 The floorplan check on R04 passes all nine items. Its scan-flop item first
 failed 17,696 scan flops because it followed the enable tree through buffers
 only, and setup repair had put inverter pairs into that tree. The check now

@@ -660,7 +660,7 @@ die and not to the core, so the core is 2,794 x 1,735 um (1.610:1). The two
 outlines are compared in the following table. The layout reports count the
 core as its rows (2,793.60 x 1,731.24 um in the first outline), and the
 second outline is counted in the same way, with 430 rows. Both outlines were
-built from the frozen RTL with the same scripts (runs R13 and R13s).
+built from the frozen RTL with the same scripts (runs R14 and R14s).
 
 ==============================  ======================  ======================
 Figure                          ``cci``                 ``cci_strip``
@@ -672,13 +672,15 @@ Macros (mm2)                    0.916                   0.916
 Keep-out in core (mm2)          0.081                   0.081
 Free area (mm2)                 3.839                   3.544
 Utilization, placed             59.62%                  64.27%
-Utilization, routed             61.10%                  65.80%
+Utilization, routed             61.11%                  67.13%
 ==============================  ======================  ======================
 
 The placed figures are those of placement in each outline (2.289 mm2 of
 cells in the first), and the routed figures those of the routed and
-repaired layouts (2.346 and 2.332 mm2), which include the clock trees and
-hold buffers.
+repaired layouts R14 and R14s (2.346 and 2.379 mm2), which include the
+clock trees, hold buffers and the repair after routing. The second outline
+ends above 66% because its strip is fixed and the repair adds more area in
+its denser rows.
 
 The second outline removes a full-width strip of 6% of the die height
 (106 um) from the north edge, so its die ends at y = 1,659 um and its core at
@@ -760,7 +762,7 @@ outline removes, so there they are placed again below it.
 
 In the second outline the macros and the west, east and south pins stay, the
 north pins move down with the edge, and the cells are placed again (run
-R13s). The pin comparison of the two layouts finds the west, east and south
+R14s). The pin comparison of the two layouts finds the west, east and south
 pins identical and the north pins in the same order.
 
 13.3 Pins

@@ -47,6 +47,11 @@ R13    dc492d7      routed and          164,267    +0.250      0.000     +0.037 
 R13s   dc492d7      second outline,     164,354    +0.153      0.000     +0.067    103    0            2.33 mm2
                     routed and
                     repaired
+R14    5e1590d      routed and          164,267    +0.344      0.000     +0.037    19     0            2.35 mm2
+                    repaired, repair
+                    aimed 0.3 ns high
+R14s   5e1590d      second outline,     166,412    +0.363      0.000     +0.069    103    0            2.38 mm2
+                    as R14
 =====  ===========  ==================  =========  ==========  ========  ========  =====  ===========  ===========
 
 The verification runs are listed below.
@@ -72,15 +77,25 @@ E04    5cdb9f2      equivalence, R13 final netlist to RTL in    equivalent (exit
                     two steps                                   synthesis to layout 2 s; bad copy exit 1
 V01    5cdb9f2      scan shift simulation, R13 final netlist    pass, 16 chains (15 x 988 or 989 flops,
                                                                 1 x 73); chain 6 cut is rejected
-V02    5cdb9f2      strict antenna deck on the routed GDS       pass, no gate over a ratio of 220 (34 min)
-                    (R12 layout)
+V02    5cdb9f2      strict antenna deck on the R13 GDS          pass, no gate over a ratio of 220 and none
+                                                                over 200 (35.5 min)
 S01    b8a882d      whole sign-off, R12, extra DRC rules        fail: setup -0.048 ns, 3 scan_in ports
                                                                 without buffer, mutants run error; drc
                                                                 and lvs pass
 S02    5cdb9f2      whole sign-off, R13                         fail on record only; mutants and goals
                                                                 open; all else passes
-S03    5cdb9f2      whole sign-off, R13, --record               see s01_whole_signoff.rst
-S04    5cdb9f2      whole sign-off, second outline R13s         see s01_whole_signoff.rst
+S03    5cdb9f2      whole sign-off, R13, --record               killed by the system for memory after
+                                                                11 minutes, while S04 ran beside it
+S04    5cdb9f2      whole sign-off, second outline R13s,        fail: setup -0.097 ns on a scheduler path;
+                    --record                                    mutants judged before the pending row
+                                                                named the second outline
+S05    5e1590d      whole sign-off, R14, --record               fail on rtl only (1,259 registers left
+                                                                unmatched, listed as a fault of the
+                                                                command); mutants and goals open;
+                                                                setup +0.186 ns, hold +0.032 ns
+S06    5e1590d      whole sign-off, second outline R14s,        as S05 (1,265 registers); setup
+                    --record                                    +0.188 ns, hold +0.069 ns
+S07    5e1590d      rtl check alone on R14                      S07RESULT
 C01    5cdb9f2      CI on a clean checkout                      pass, 10.5 minutes
 =====  ===========  ==========================================  ===========================================
 
@@ -96,4 +111,4 @@ The runs that decided something have a short record each:
 * ``r05_clock_tree_global_route.rst``: R05 to R07, stitching, the clock tree and global route.
 * ``r08_tree_and_route_repair.rst``: R08, SRAM clock leads and repair at global route.
 * ``r10_one_lane_route.rst``: R10 to R13, one lane, the one-column bank, routing and the frozen outline.
-* ``s01_whole_signoff.rst``: S01 to S04, the whole sign-off runs.
+* ``s01_whole_signoff.rst``: S01 to S06, the whole sign-off runs.

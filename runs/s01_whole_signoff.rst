@@ -2,7 +2,7 @@
 .. s01_whole_signoff.rst : first whole sign-off runs of the routed block
 .. ===========================================================================
 
-S01 to S04: whole sign-off runs
+S01 to S06: whole sign-off runs
 ===============================
 
 S01 was the first whole run of the sign-off command, on the routed and
@@ -52,5 +52,51 @@ DRC                    pass, extra rules too      pass, main rules
 LVS                    pass                       pass
 =====================  =========================  =========================
 
-S03 repeats S02 with ``--record``, which writes ``runs/signoff.csv``. S04 is
-the whole run of the second outline ``cci_strip`` (R13s).
+S03 repeated S02 with ``--record`` but ran beside S04 and was killed by the
+system for lack of memory after 11 minutes, so whole runs are now made one at
+a time. S04, the first run of the second outline (R13s), failed setup by
+0.097 ns on a scheduler path through five long wires (135 to 171 fF each),
+which the flow had read at +0.153 ns on nominal extraction. The final repair
+now aims 0.3 ns high in both outlines (R14, R14s, commit 5e1590d).
+
+S05 (R14) and S06 (R14s) were the recorded runs. Each passes every check but
+mutants and the throughput goal, which are pending, and ``rtl``:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 2221 s
+         fail registers: 1259 of 8975 registers' next states differ from the
+         RTL: g_lane[0].u_lane.u_demod.tap_f1_i[0], ... and 1254 more
+         fail macros: 46 of 2926 macro inputs differ from the RTL:
+         u_sched.u_table.u_macro/A_ADDR[0], ... and 41 more
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF FAIL cci (not signed off): 26 passed; failed: rtl; open: mutants,
+   goals
+
+The check's points file lists these registers as unmatched, and 11,836
+registers of the final netlist as paired with none, where S02 had 44. The
+final netlists that the command wrote in S02 and S05 differ only in the drive
+strength of 56 cells, which cannot change a next state, and on the same runs
+the command's own comparison of the synthesized with the final netlist and
+the gate-level bench pass. The project's two-step proof of the final netlist
+(``make equiv``) passes on R14. The item is listed in ``signoff/pending`` as a
+fault of the command, and that proof stands in for it. A repeat of the rtl
+check alone on R14 (S07) is recorded in the run table.
+
+The figures of the recorded runs are compared in the following table.
+
+=====================  ===================  ===================
+Figure                 S05 (R14, cci)       S06 (R14s,
+                                            cci_strip)
+=====================  ===================  ===================
+Setup, func, slow      +0.186 ns            +0.188 ns
+Hold, func, fast       +0.032 ns            +0.069 ns
+Setup, shift, slow     +1.648 ns            +1.276 ns
+Hold, shift, fast      +0.032 ns            +0.069 ns
+IR drop VDD / VSS      0.188% / 0.139%      0.178% / 0.187%
+Power, workload        254.2 mW             256.9 mW
+DRC, LVS, antenna      pass                 pass
+Router violations      0                    0
+=====================  ===================  ===================
+
