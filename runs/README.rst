@@ -95,7 +95,9 @@ S05    5e1590d      whole sign-off, R14, --record               fail on rtl only
                                                                 setup +0.186 ns, hold +0.032 ns
 S06    5e1590d      whole sign-off, second outline R14s,        as S05 (1,265 registers); setup
                     --record                                    +0.188 ns, hold +0.069 ns
-S07    5e1590d      rtl check alone on R14                      S07RESULT
+S07    5e1590d      rtl check alone on R14, nothing else        fail, the same 1,259 registers and 46
+                    running                                     macro inputs as in S05, so the result
+                                                                does not follow the machine's load
 C01    5cdb9f2      CI on a clean checkout                      pass, 10.5 minutes
 =====  ===========  ==========================================  ===========================================
 

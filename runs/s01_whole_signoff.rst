@@ -82,7 +82,8 @@ the command's own comparison of the synthesized with the final netlist and
 the gate-level bench pass. The project's two-step proof of the final netlist
 (``make equiv``) passes on R14. The item is listed in ``signoff/pending`` as a
 fault of the command, and that proof stands in for it. A repeat of the rtl
-check alone on R14 (S07) is recorded in the run table.
+check alone on R14 with nothing else running (S07) gave the same 1,259
+registers, so the result does not depend on the machine's load.
 
 The figures of the recorded runs are compared in the following table.
 
