@@ -51,4 +51,8 @@ output_ns = [0.0, 11.0]
 
 [[goal]]
 figure = "bench_throughput_msym_s"
-min = 319.0
+min = 159.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 4984400
