@@ -48,7 +48,7 @@ $(call stamp,pdn,$(PDN_INPUTS),$(RAIL_WIDTH) $(TM1_WIDTH) $(TM1_PITCH) $(TM1_OFF
   $(M5_PITCH) $(M5_OFFSET))
 $(call stamp,place,$(PLACE_INPUTS),$(LAYOUT_DONT_USE) $(PLACE_DENSITY) $(TIMING_DRIVEN) $(ROUTABILITY_DRIVEN) $(TIE_HIGH) $(TIE_LOW) \
   $(SLEW_MARGIN) $(CAP_MARGIN) $(PATH_COUNT) $(SETUP_MARGIN))
-$(call stamp,stitch,$(STITCH_INPUTS),$(LAYOUT_DONT_USE) $(SCAN_DOMAINS) $(SYNC_FIRST_STAGE) $(SCAN_BAND) \
+$(call stamp,stitch,$(STITCH_INPUTS) $(SCAN_ORDER),$(LAYOUT_DONT_USE) $(SCAN_DOMAINS) $(SYNC_FIRST_STAGE) $(SCAN_BAND) \
   $(SCAN_PORT_BUFFER) $(SLEW_MARGIN) $(CAP_MARGIN) $(PATH_COUNT))
 $(call stamp,cts,$(CTS_INPUTS),$(LAYOUT_DONT_USE) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(MACRO_CLOCK) \
   $(MACRO_CLOCK_LEAF) $(MACRO_CLOCK_LEAD) $(MACRO_LEAF_DELAY) $(MACRO_GROUP_SIZE) $(MACRO_GROUP_SPAN) \
@@ -106,7 +106,7 @@ $(BUILD_DIR)/place.def: $(BUILD_DIR)/pdn.odb $(STAMPS)/place.sum
 	$(PNR) -log $(LOGS)/place.log flow/place.tcl > /dev/null || { tail -20 $(LOGS)/place.log; exit 1; }
 	@cat $(BUILD_DIR)/place_summary.rpt
 
-$(BUILD_DIR)/stitch.def: $(BUILD_DIR)/place.def $(STAMPS)/stitch.sum
+$(BUILD_DIR)/stitch.def: $(BUILD_DIR)/place.def $(STAMPS)/stitch.sum $(SCAN_ORDER)
 	$(PNR) -log $(LOGS)/stitch.log flow/stitch.tcl > /dev/null || { tail -20 $(LOGS)/stitch.log; exit 1; }
 	@cat $(BUILD_DIR)/stitch_chains.rpt $(BUILD_DIR)/stitch_summary.rpt
 
@@ -403,6 +403,7 @@ STRIP_DIR := build/cci_strip
 .PHONY: strip check-pins check-pins-bad signoff
 
 strip:
+	$(MAKE) stitch
 	$(MAKE) OUTLINE=strip BUILD_DIR=$(STRIP_DIR) final gds check-route check-clock check-floorplan
 
 # West, east and south pins must be identical in both layouts, and the north

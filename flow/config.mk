@@ -133,6 +133,10 @@ export SYNC_FIRST_STAGE  = *.stage1*
 export SCAN_BAND         = 20
 export SCAN_PORT_BUFFER  = sg13g2_buf_2
 
+# The second outline repeats the first outline's chain order.
+export FIRST_DIR        ?= build/cci
+export SCAN_ORDER        = $(if $(filter strip,$(OUTLINE)),$(FIRST_DIR)/scan_order.txt,)
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -155,7 +159,9 @@ export MACRO_GROUP_SIZE   = 1
 export MACRO_LEAD_BAND    = 0.05
 export MACRO_TAP_ROUNDS   = 3
 export MACRO_TAP_REACH    = 150
-export HOLD_MARGIN        = 0.03
+# Sign-off's fast-corner hold read up to 25 ps below the flow's own on the
+# routed layout, so repairs aim 60 ps high.
+export HOLD_MARGIN        = 0.06
 export SRAM_HOLD_MARGIN   = 0.1
 
 # Window of the SRAM clock lead and bound on register arrival spread that

@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/read_design.tcl
 read_db $::env(BUILD_DIR)/stitch.odb
+set_opt_config -keep_logic 1
 read_sdc $::env(SDC_FUNC)
 source $::env(RC_TCL)
 

@@ -21,6 +21,7 @@ foreach lib $::env(SRAM_FAST_LIBS) {
 }
 
 read_db $::env(BUILD_DIR)/route.odb
+set_opt_config -keep_logic 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(RC_TCL)

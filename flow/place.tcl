@@ -3,6 +3,10 @@
 # ============================================================================
 source flow/read_design.tcl
 read_db $::env(BUILD_DIR)/pdn.odb
+
+# Repairs size, buffer and clone but never rebuild logic, so that both
+# outlines hold the synthesized logic and can be compared cell for cell.
+set_opt_config -keep_logic 1
 read_sdc $::env(SDC_FUNC)
 source $::env(RC_TCL)
 

@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/read_design.tcl
 read_db $::env(BUILD_DIR)/place.odb
+set_opt_config -keep_logic 1
 read_sdc $::env(SDC_FUNC)
 source $::env(RC_TCL)
 
@@ -145,6 +146,60 @@ foreach {clock_port chains} $::env(SCAN_DOMAINS) {
     error "stitch: $clock_port gave [expr {[llength $chains_of] - $index}] chains, not $chains"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Order of another layout
+# ----------------------------------------------------------------------------
+# The second outline takes the first outline's chains flop for flop, so that
+# both layouts hold the same logic. Its chain wires are longer, which only the
+# slow shift clock sees.
+if {$::env(SCAN_ORDER) ne ""} {
+  set chains_of {}
+  set chain_domain {}
+  set ordered [dict create]
+  set order [open $::env(SCAN_ORDER) r]
+  while {[gets $order line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set names [lassign $line index clock_port]
+    if {$index != [llength $chains_of]} {
+      error "stitch: chain $index of $::env(SCAN_ORDER) is out of order"
+    }
+    set chain {}
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![is_scan_flop $inst]} {
+        error "stitch: $name of $::env(SCAN_ORDER) is no scan flop here"
+      }
+      if {[dict exists $ordered $name]} {
+        error "stitch: $name stands twice in $::env(SCAN_ORDER)"
+      }
+      dict set ordered $name 1
+      lappend chain $inst
+    }
+    lappend chains_of $chain
+    lappend chain_domain $clock_port
+  }
+  close $order
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] && ![dict exists $ordered [$inst getName]]} {
+      error "stitch: [$inst getName] is in no chain of $::env(SCAN_ORDER)"
+    }
+  }
+  puts "stitch: [llength $chains_of] chains taken from $::env(SCAN_ORDER)"
+}
+
+set order [open $::env(BUILD_DIR)/scan_order.txt w]
+puts $order "# chain clock flops, scan_in to scan_out"
+for {set index 0} {$index < [llength $chains_of]} {incr index} {
+  set names {}
+  foreach inst [lindex $chains_of $index] {
+    lappend names [$inst getName]
+  }
+  puts $order [list $index [lindex $chain_domain $index] {*}$names]
+}
+close $order
 
 # ----------------------------------------------------------------------------
 # Stitch
