@@ -280,9 +280,10 @@ report_leads "second taps"
 
 # Early groups get one delay cell a round. Taps are not moved again: in
 # repeated moves the leaves crowded onto the same trunk nets and the leads
-# swung further each round. The nominal delays are those at the slow corner
-# into a leaf buffer, and each round measures again.
-set delay_cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.30 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_1 0.10}
+# swung further each round. The delays are those measured on the trial
+# route at the slow corner into a leaf buffer, and the cell nearest to the
+# excess is taken, so that a group does not land below the band.
+set delay_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_1 0.14}
 set delays 0
 for {set round 1} {$round <= $::env(MACRO_TAP_ROUNDS)} {incr round} {
   set inserted 0
@@ -293,10 +294,11 @@ for {set round 1} {$round <= $::env(MACRO_TAP_ROUNDS)} {incr round} {
       continue
     }
     set master {}
+    set miss $excess
     foreach {cell delay} $delay_cells {
-      if {$delay <= $excess + $::env(MACRO_LEAD_BAND)} {
+      if {abs($excess - $delay) < $miss && $delay <= $excess + $::env(MACRO_LEAD_BAND)} {
         set master $cell
-        break
+        set miss [expr {abs($excess - $delay)}]
       }
     }
     if {$master eq ""} {
