@@ -1,5 +1,5 @@
 // ============================================================================
-// cci_aggr_demod.sv : aggressor NCO, derotator, FFE, slicer and LMS
+// cci_aggr_demod.sv : aggressor NCO, phase loop, derotator, FFE and LMS
 // ============================================================================
 module cci_aggr_demod
   import cci_pkg::*;
@@ -22,6 +22,8 @@ module cci_aggr_demod
   // ==========================================================================
   logic [3:0][15:0] nco_phase;
   logic [3:0][15:0] nco_step;
+  logic [3:0][7:0]  loop_freq;
+  logic [3:0]       burst_tag;
   logic [3:0][1:0]  burst_mod;
   logic [3:0]       burst_psel;
   logic [3:0][3:0]  burst_mu_preamble;
@@ -43,10 +45,19 @@ module cci_aggr_demod
   assign step_now  = aggr_sym.start ? fa_start : nco_step[carrier];
   assign half_now  = phase_now + {step_now[15], step_now[15:1]};
 
+  // Loop correction of one decided symbol (stage R2, below)
+  logic        loop_valid;
+  logic [1:0]  loop_carrier;
+  logic [15:0] loop_kick;
+  logic        loop_moves;
+  logic        loop_up;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       nco_phase         <= '0;
       nco_step          <= '0;
+      loop_freq         <= '0;
+      burst_tag         <= '0;
       burst_mod         <= '0;
       burst_psel        <= '0;
       burst_mu_preamble <= '0;
@@ -55,18 +66,31 @@ module cci_aggr_demod
       prev_active       <= '0;
       prev_phase        <= '0;
       prev_clip         <= '0;
-    end else if (aggr_sym.valid) begin
-      nco_phase[carrier]   <= phase_now + step_now;
-      nco_step[carrier]    <= step_now;
-      prev_n[carrier]      <= aggr_sym.n;
-      prev_active[carrier] <= aggr_sym.aggr_active;
-      prev_phase[carrier]  <= phase_now;
-      prev_clip[carrier]   <= {prev_clip[carrier][1:0], aggr_sym.clip};
-      if (aggr_sym.start) begin
-        burst_mod[carrier]         <= aggr_desc.amod;
-        burst_psel[carrier]        <= aggr_desc.psel;
-        burst_mu_preamble[carrier] <= mu_aggr[3:0];
-        burst_mu_data[carrier]     <= mu_aggr[7:4];
+    end else begin
+      // Stage R2 serves carrier k three cycles after stage N has, so the
+      // two never write the same carrier in one cycle.
+      if (loop_valid) begin
+        nco_phase[loop_carrier] <= nco_phase[loop_carrier] + loop_kick;
+        if (loop_moves) begin
+          loop_freq[loop_carrier] <= loop_freq[loop_carrier] + (loop_up ? 8'd1 : 8'hFF);
+          nco_step[loop_carrier]  <= nco_step[loop_carrier] + (loop_up ? 16'd1 : 16'hFFFF);
+        end
+      end
+      if (aggr_sym.valid) begin
+        nco_phase[carrier]   <= phase_now + step_now;
+        nco_step[carrier]    <= step_now;
+        prev_n[carrier]      <= aggr_sym.n;
+        prev_active[carrier] <= aggr_sym.aggr_active;
+        prev_phase[carrier]  <= phase_now;
+        prev_clip[carrier]   <= aggr_sym.start ? {2'b00, aggr_sym.clip} : {prev_clip[carrier][1:0], aggr_sym.clip};
+        if (aggr_sym.start) begin
+          loop_freq[carrier]         <= '0;
+          burst_tag[carrier]         <= ~burst_tag[carrier];
+          burst_mod[carrier]         <= aggr_desc.amod;
+          burst_psel[carrier]        <= aggr_desc.psel;
+          burst_mu_preamble[carrier] <= mu_aggr[3:0];
+          burst_mu_data[carrier]     <= mu_aggr[7:4];
+        end
       end
     end
   end
@@ -80,6 +104,8 @@ module cci_aggr_demod
     logic        start;
     logic [11:0] n;
     logic        active;
+    logic        tag;
+    logic [1:0]  data_mod;
     logic        training;
     logic [1:0]  training_bits;
     logic [1:0]  mod;
@@ -101,6 +127,8 @@ module cci_aggr_demod
     meta_now.start         = aggr_sym.start;
     meta_now.n             = prev_n[carrier];
     meta_now.active        = prev_active[carrier];
+    meta_now.tag           = burst_tag[carrier];
+    meta_now.data_mod      = burst_mod[carrier];
     meta_now.training      = decided_training;
     meta_now.training_bits = cci_preamble(~burst_psel[carrier], prev_n[carrier][6:0]);
     meta_now.mod           = decided_training ? MOD_QPSK : burst_mod[carrier];
@@ -249,9 +277,21 @@ module cci_aggr_demod
   assign derot_i[1] = round_sample(rot0_i);
   assign derot_q[1] = round_sample(rot0_q);
 
+  meta_t meta_l;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_l <= '0;
+    end else begin
+      meta_l <= meta_d2;
+    end
+  end
+
   // The line rotates through four banks with the carriers, so the head bank
   // always holds the window of the carrier in F1 and needs no selection. An
-  // invalid slot passes its line on unshifted.
+  // invalid slot passes its line on unshifted. A burst start keeps only its
+  // own word, so that no sample turned by an earlier burst's NCO reaches the
+  // new burst.
   logic signed [7:0][9:0] window_i;
   logic signed [7:0][9:0] window_q;
   logic [2:0][5:0][9:0]   line_i;
@@ -266,22 +306,17 @@ module cci_aggr_demod
     end else begin
       window_i <= {line_i[2], derot_i[1], derot_i[0]};
       window_q <= {line_q[2], derot_q[1], derot_q[0]};
-      line_i[0] <= meta_l.valid ? window_i[5:0] : window_i[7:2];
-      line_q[0] <= meta_l.valid ? window_q[5:0] : window_q[7:2];
+      if (meta_l.valid && meta_l.start) begin
+        line_i[0] <= {40'sd0, window_i[1:0]};
+        line_q[0] <= {40'sd0, window_q[1:0]};
+      end else begin
+        line_i[0] <= meta_l.valid ? window_i[5:0] : window_i[7:2];
+        line_q[0] <= meta_l.valid ? window_q[5:0] : window_q[7:2];
+      end
       line_i[1] <= line_i[0];
       line_q[1] <= line_q[0];
       line_i[2] <= line_i[1];
       line_q[2] <= line_q[1];
-    end
-  end
-
-  meta_t meta_l;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      meta_l <= '0;
-    end else begin
-      meta_l <= meta_d2;
     end
   end
 
@@ -429,6 +464,10 @@ module cci_aggr_demod
   logic signed [13:0] err_diff_neg;
   logic [TAPS-1:0]    sign_s_i;
   logic [TAPS-1:0]    sign_s_q;
+  logic signed [11:0] y_s_i;
+  logic signed [11:0] y_s_q;
+  logic signed [3:0]  level_s_i;
+  logic signed [3:0]  level_s_q;
 
   // A plain arithmetic shift would floor every small negative step to -1 and
   // walk the taps, so half a step is added ahead of the shift in U.
@@ -445,6 +484,10 @@ module cci_aggr_demod
       err_diff_neg <= '0;
       sign_s_i     <= '0;
       sign_s_q     <= '0;
+      y_s_i        <= '0;
+      y_s_q        <= '0;
+      level_s_i    <= '0;
+      level_s_q    <= '0;
       dec          <= '0;
     end else begin
       meta_s       <= meta_f2;
@@ -454,13 +497,19 @@ module cci_aggr_demod
       err_diff_neg <= diff_y - diff_d + half_step;
       sign_s_i     <= sign_f2_i;
       sign_s_q     <= sign_f2_q;
+      y_s_i        <= y_i;
+      y_s_q        <= y_q;
+      level_s_i    <= level_i;
+      level_s_q    <= level_q;
       dec.valid    <= meta_f2.valid;
       dec.carrier  <= meta_f2.carrier;
       dec.active   <= meta_f2.active;
+      dec.tag      <= meta_f2.tag;
       dec.n        <= meta_f2.n;
       dec.level_i  <= meta_f2.active ? level_i : 4'sd0;
       dec.level_q  <= meta_f2.active ? level_q : 4'sd0;
       dec.mod      <= meta_f2.mod;
+      dec.data_mod <= meta_f2.data_mod;
       dec.phase    <= meta_f2.phase;
     end
   end
@@ -549,6 +598,62 @@ module cci_aggr_demod
           tap_f1_q[k] <= tap_u_q[k];
         end
       end
+    end
+  end
+
+  // ==========================================================================
+  // Carrier phase loop (U, R1, R2)
+  // ==========================================================================
+  // Phase detector, the sign of Im(y conj(d)) on the decision levels, with
+  // the products in U and the sign in R1. A decision of an earlier burst of
+  // the carrier, whose U stage can follow the next burst's start, leaves the
+  // loop alone.
+  logic               detect_valid;
+  logic [1:0]         detect_carrier;
+  logic signed [15:0] product_qi;
+  logic signed [15:0] product_iq;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detect_valid   <= 1'b0;
+      detect_carrier <= '0;
+      product_qi     <= '0;
+      product_iq     <= '0;
+    end else begin
+      detect_valid   <= meta_s.valid & ~meta_s.frozen & (meta_s.tag == burst_tag[meta_s.carrier]);
+      detect_carrier <= meta_s.carrier;
+      product_qi     <= 16'(y_s_q) * 16'(level_s_i);
+      product_iq     <= 16'(y_s_i) * 16'(level_s_q);
+    end
+  end
+
+  // Proportional step of 64 phase units and an integral step of one unit per
+  // symbol. The integral is limited to -127..127 and is held in the NCO step.
+  localparam logic [15:0] LOOP_STEP = 16'd64;
+
+  logic signed [16:0] phase_error;
+  logic               ahead;
+  logic               behind;
+  logic signed [7:0]  freq_now;
+
+  assign phase_error = 17'(product_qi) - 17'(product_iq);
+  assign ahead       = !phase_error[16] && (phase_error != 17'sd0);
+  assign behind      = phase_error[16];
+  assign freq_now    = signed'(loop_freq[detect_carrier]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_valid   <= 1'b0;
+      loop_carrier <= '0;
+      loop_kick    <= '0;
+      loop_moves   <= 1'b0;
+      loop_up      <= 1'b0;
+    end else begin
+      loop_valid   <= detect_valid;
+      loop_carrier <= detect_carrier;
+      loop_kick    <= ahead ? LOOP_STEP : (behind ? -LOOP_STEP : 16'd0);
+      loop_moves   <= (ahead && freq_now != 8'sd127) || (behind && freq_now != -8'sd127);
+      loop_up      <= ahead;
     end
   end
 

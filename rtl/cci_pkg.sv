@@ -68,14 +68,18 @@ package cci_pkg;
   } cci_sym_t;
 
   // ---- aggressor decision ---------------------------------------------------
+  // tag alternates from one aggressor burst to the next on a carrier, and
+  // data_mod is the data modulation of the decision's own burst.
   typedef struct packed {
     logic                    valid;
     logic [1:0]              carrier;
     logic                    active;
+    logic                    tag;
     logic [11:0]             n;
     logic signed [3:0]       level_i;
     logic signed [3:0]       level_q;
     logic [1:0]              mod;
+    logic [1:0]              data_mod;
     logic [15:0]             phase;
   } cci_dec_t;
 

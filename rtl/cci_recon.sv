@@ -21,6 +21,8 @@ module cci_recon
   // preamble reference are turned by -phi ahead of the loop, so the error
   // there is already e^-j phi e, and the cleaned samples are turned by
   // phi - psi behind it. Within rounding this equals rotating the estimate.
+  // phi comes from the aggressor's phase loop, so the frame follows the
+  // aggressor's drift through the burst.
 
   localparam int TAPS = 4;
 
@@ -30,6 +32,7 @@ module cci_recon
     logic        start;
     logic        last;
     logic        active;
+    logic        tag;
     logic [11:0] n;
     logic        clip;
     logic        use_reference;
@@ -45,18 +48,21 @@ module cci_recon
   logic [3:0][3:0]  burst_mu_preamble;
   logic [3:0][3:0]  burst_mu_data;
   logic [3:0][44:0] burst_desc;
+  logic [3:0]       burst_tag;
 
   logic [1:0]  carrier;
   logic [15:0] psi_now;
   logic [15:0] step_now;
   logic        psel_now;
   logic        preamble_now;
+  logic        tag_now;
 
   assign carrier      = victim_sym.carrier;
   assign psi_now      = victim_sym.start ? 16'd0 : psi_phase[carrier];
   assign step_now     = victim_sym.start ? acq[carrier].fv : psi_step[carrier];
   assign psel_now     = victim_sym.start ? victim_desc.psel : burst_psel[carrier];
   assign preamble_now = (victim_sym.n < 12'(PREAMBLE_LEN));
+  assign tag_now      = victim_sym.start ? ~burst_tag[carrier] : burst_tag[carrier];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -66,9 +72,11 @@ module cci_recon
       burst_mu_preamble <= '0;
       burst_mu_data     <= '0;
       burst_desc        <= '0;
+      burst_tag         <= '0;
     end else if (victim_sym.valid) begin
       psi_phase[carrier] <= psi_now + step_now;
       psi_step[carrier]  <= step_now;
+      burst_tag[carrier] <= tag_now;
       if (victim_sym.start) begin
         burst_psel[carrier]        <= victim_desc.psel;
         burst_mu_preamble[carrier] <= mu_recon[3:0];
@@ -104,6 +112,7 @@ module cci_recon
       meta_p0.start     <= victim_sym.start;
       meta_p0.last      <= victim_sym.last;
       meta_p0.active    <= victim_sym.active;
+      meta_p0.tag       <= tag_now;
       meta_p0.n         <= victim_sym.n;
       meta_p0.clip      <= victim_sym.clip;
       meta_p0.use_reference <= preamble_now & victim_sym.active;
@@ -315,6 +324,7 @@ module cci_recon
   // 4.5 steps of 64-QAM, stored as 9 and 18.
   typedef struct packed {
     logic       active;
+    logic       tag;
     logic       neg_i;
     logic [2:0] code_i;
     logic       neg_q;
@@ -362,6 +372,9 @@ module cci_recon
     end
   end
 
+  // A decision is coded with the modulation of its own burst, because the
+  // first decisions of the next burst arrive while the victim stream is
+  // still in the previous one.
   grid_t dec_grid;
   logic  dec_preamble;
 
@@ -369,10 +382,11 @@ module cci_recon
 
   always_comb begin
     dec_grid.active = dec.active;
+    dec_grid.tag    = dec.tag;
     dec_grid.neg_i  = dec.level_i[3];
-    dec_grid.code_i = grid_code(dec.level_i, dec_preamble, burst_amod[dec.carrier]);
+    dec_grid.code_i = grid_code(dec.level_i, dec_preamble, dec.data_mod);
     dec_grid.neg_q  = dec.level_q[3];
-    dec_grid.code_q = grid_code(dec.level_q, dec_preamble, burst_amod[dec.carrier]);
+    dec_grid.code_q = grid_code(dec.level_q, dec_preamble, dec.data_mod);
   end
 
   // history[k][j] holds d[m-j] of carrier k, m the newest decision
@@ -393,10 +407,17 @@ module cci_recon
   grid_t [TAPS-1:0] window_next;
   grid_t [TAPS-1:0] window_p5;
 
+  // Decisions of another aggressor burst than the victim's own are cleared,
+  // at both ends of a burst that follows or precedes another on the carrier.
   always_comb begin
     window_next = history[meta_p4.carrier];
     if (dec.valid && dec.carrier == meta_p4.carrier) begin
       window_next = {history[dec.carrier][TAPS-2:0], dec_grid};
+    end
+    for (int k = 0; k < TAPS; k++) begin
+      if (window_next[k].tag != meta_p4.tag) begin
+        window_next[k] = '0;
+      end
     end
   end
 
