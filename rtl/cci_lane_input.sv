@@ -13,8 +13,11 @@ module cci_lane_input
   input  logic [1:0]      smp_clip,
   input  logic [3:0]      pend_valid,
   input  cci_desc_t [3:0] pend_desc,
+  input  logic [3:0]      next_valid,
+  input  cci_desc_t [3:0] next_desc,
   output logic [3:0]      take,
   output logic [3:0]      late,
+  output logic [3:0]      late_next,
   output logic            in_valid,
   output logic [1:0]      in_carrier,
   output logic [31:0]     in_victim,
@@ -137,26 +140,46 @@ module cci_lane_input
   // --------------------------------------------------------------------------
   // Descriptor match
   // --------------------------------------------------------------------------
+  // A late head hands its word to the next descriptor, which can still start
+  // a burst on it or be late as well. The result is {starts, late}.
+  function automatic logic [1:0] match(input cci_desc_t  candidate,
+                                       input logic [3:0]  frame,
+                                       input logic [11:0] count,
+                                       input logic        busy);
+    logic [3:0] frame_ahead;
+    logic       same_frame;
+    logic       same_time;
+    frame_ahead = candidate.frame - frame;
+    same_frame  = (frame_ahead == 4'd0);
+    same_time   = same_frame && (candidate.start == count);
+    return {same_time && !busy,
+            frame_ahead[3] || (same_frame && (candidate.start < count)) || (same_time && busy)};
+  endfunction
+
   cci_desc_t   desc;
-  logic [3:0]  frame_ahead;
-  logic        same_frame;
-  logic        same_time;
-  logic        start_passed;
+  cci_desc_t   successor;
+  logic [1:0]  head_match;
+  logic [1:0]  next_match;
   logic        eligible;
-  logic        hit;
+  logic        head_hit;
   logic        passed;
+  logic        next_hit;
+  logic        next_passed;
+  logic        hit;
 
   logic [3:0]       burst_on;
   logic [3:0][11:0] burst_left;
 
-  assign desc         = pend_desc[code_carrier];
-  assign frame_ahead  = desc.frame - code_frame;
-  assign same_frame   = (frame_ahead == 4'd0);
-  assign same_time    = same_frame && (desc.start == code_count);
-  assign start_passed = same_frame && (desc.start < code_count);
-  assign eligible     = code_valid && code_ok && pend_valid[code_carrier];
-  assign hit          = eligible && same_time && !burst_on[code_carrier];
-  assign passed       = eligible && (frame_ahead[3] || start_passed || (same_time && burst_on[code_carrier]));
+  assign desc        = pend_desc[code_carrier];
+  assign successor   = next_desc[code_carrier];
+  assign head_match  = match(desc, code_frame, code_count, burst_on[code_carrier]);
+  assign next_match  = match(successor, code_frame, code_count, burst_on[code_carrier]);
+  assign eligible    = code_valid && code_ok && pend_valid[code_carrier];
+  assign head_hit    = eligible && head_match[1];
+  assign passed      = eligible && head_match[0];
+  assign next_hit    = passed && next_valid[code_carrier] && next_match[1];
+  assign next_passed = passed && next_valid[code_carrier] && next_match[0];
+  assign hit         = head_hit || next_hit;
 
   // Write-side burst extent, used only to refuse an overlapping start. The
   // count is loaded with vlen, not vlen - 1, to keep a subtractor off the
@@ -168,7 +191,7 @@ module cci_lane_input
     end else if (code_valid) begin
       if (hit) begin
         burst_on[code_carrier]   <= 1'b1;
-        burst_left[code_carrier] <= desc.vlen;
+        burst_left[code_carrier] <= next_hit ? successor.vlen : desc.vlen;
       end else if (burst_on[code_carrier]) begin
         burst_left[code_carrier] <= burst_left[code_carrier] - 12'd1;
         if (burst_left[code_carrier] == 12'd2) begin
@@ -185,6 +208,7 @@ module cci_lane_input
     if (!rst_n) begin
       take       <= '0;
       late       <= '0;
+      late_next  <= '0;
       in_valid   <= 1'b0;
       in_carrier <= '0;
       in_victim  <= '0;
@@ -194,13 +218,14 @@ module cci_lane_input
     end else begin
       take       <= hit ? (4'b0001 << code_carrier) : 4'b0000;
       late       <= passed ? (4'b0001 << code_carrier) : 4'b0000;
+      late_next  <= next_passed ? (4'b0001 << code_carrier) : 4'b0000;
       in_valid   <= code_valid;
       in_carrier <= code_carrier;
       in_victim  <= code_victim;
       in_aggr    <= code_aggr;
       in_start   <= hit;
       if (hit) begin
-        in_desc <= desc;
+        in_desc <= next_hit ? successor : desc;
       end
     end
   end

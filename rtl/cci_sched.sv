@@ -14,8 +14,11 @@ module cci_sched
   output logic                      mac_ready,
   output logic [4*LANES-1:0]        pend_valid,
   output cci_desc_t [4*LANES-1:0]   pend_desc,
+  output logic [4*LANES-1:0]        next_valid,
+  output cci_desc_t [4*LANES-1:0]   next_desc,
   input  logic [4*LANES-1:0]        take,
   input  logic [4*LANES-1:0]        late,
+  input  logic [4*LANES-1:0]        late_next,
   output logic                      late_event,
   output logic                      invalid_event
 );
@@ -63,7 +66,9 @@ module cci_sched
 
   fetch_state_t          fetch_state;
   logic [QUEUE_BITS-1:0] fetch_queue;
-  logic [QUEUES-1:0]     fetching;
+  logic [3:0]            fetch_slot;
+  logic                  fetch_start;
+  logic [1:0]            in_flight [QUEUES];
   logic [QUEUES-1:0]     eligible;
   logic                  pick_found;
   logic [QUEUE_BITS-1:0] pick;
@@ -74,10 +79,15 @@ module cci_sched
   logic [1:0]            tag_second;
   logic [QUEUE_BITS-1:0] tag_queue [2];
 
-  logic [QUEUES-1:0]     release_mask;
-  logic [3:0]            late_hits;
-  logic [3:0]            late_total;
-  logic [3:0]            late_owed;
+  logic [QUEUES-1:0]     pop_head;
+  logic [QUEUES-1:0]     pop_next;
+  logic [QUEUES-1:0]     kept_head;
+  logic                  arrive;
+  cci_desc_t             arrived;
+  logic [27:0]           staged;
+  logic [4:0]            late_hits;
+  logic [4:0]            late_total;
+  logic [4:0]            late_owed;
 
   // ---- link -----------------------------------------------------------------
   cci_sched_link u_link (
@@ -161,7 +171,7 @@ module cci_sched
 
   // ---- descriptor table -----------------------------------------------------
   // A queue owns 32 words, two per descriptor. Prefetch reads win the port.
-  assign read_addr  = 8'({fetch_queue, head_ptr[fetch_queue][3:0], (fetch_state == FETCH_WORD1)});
+  assign read_addr  = 8'({fetch_queue, fetch_slot, (fetch_state == FETCH_WORD1)});
   assign fetch_read = table_busy;
   assign table_en   = fetch_read | mac_write;
   assign table_we   = !fetch_read;
@@ -189,14 +199,26 @@ module cci_sched
       if (mac_commit) begin
         tail_ptr[open_queue] <= tail_ptr[open_queue] + 5'd1;
       end
-      if (fetch_state == FETCH_WORD1) begin
-        head_ptr[fetch_queue] <= head_ptr[fetch_queue] + 5'd1;
+      if (fetch_start) begin
+        head_ptr[pick] <= head_ptr[pick] + 5'd1;
       end
     end
   end
 
   // ---- prefetch selection ---------------------------------------------------
-  assign eligible = ~pend_valid & ~fetching & ~queue_empty;
+  // A queue keeps its head and the next descriptor in flops. It may start a
+  // fetch while fewer than two are held or in flight, counting the ones that
+  // leave in this cycle, so a refill starts one cycle after the lane reports.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      pop_head[q]  = pend_valid[q] & (take[q] | late[q]);
+      pop_next[q]  = pend_valid[q] & next_valid[q] & ((take[q] & late[q]) | late_next[q]);
+      kept_head[q] = pend_valid[q] & (!pop_head[q] | (next_valid[q] & !pop_next[q]));
+      eligible[q]  = !queue_empty[q]
+                   & ((3'(pend_valid[q]) + 3'(next_valid[q]) + 3'(in_flight[q])
+                       - 3'(pop_head[q]) - 3'(pop_next[q])) < 3'd2);
+    end
+  end
 
   always_comb begin
     pick_found = 1'b0;
@@ -210,27 +232,27 @@ module cci_sched
     end
   end
 
+  // Fetches run back to back, a new one starting in the cycle that reads the
+  // second word of the one before.
+  assign fetch_start = pick_found && (fetch_state != FETCH_WORD0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_state <= FETCH_IDLE;
       fetch_queue <= '0;
+      fetch_slot  <= '0;
       last_pick   <= '0;
     end else begin
-      case (fetch_state)
-        FETCH_IDLE: begin
-          if (pick_found) begin
-            fetch_state <= FETCH_WORD0;
-            fetch_queue <= pick;
-            last_pick   <= pick;
-          end
-        end
-        FETCH_WORD0: begin
-          fetch_state <= FETCH_WORD1;
-        end
-        default: begin
-          fetch_state <= FETCH_IDLE;
-        end
-      endcase
+      if (fetch_start) begin
+        fetch_state <= FETCH_WORD0;
+        fetch_queue <= pick;
+        fetch_slot  <= head_ptr[pick][3:0];
+        last_pick   <= pick;
+      end else if (fetch_state == FETCH_WORD0) begin
+        fetch_state <= FETCH_WORD1;
+      end else begin
+        fetch_state <= FETCH_IDLE;
+      end
     end
   end
 
@@ -253,41 +275,66 @@ module cci_sched
   end
 
   // ---- pending bursts -------------------------------------------------------
-  assign release_mask = pend_valid & (take | late);
+  // A take together with a late head means that the next descriptor started
+  // on the head's word. A fetched descriptor joins behind what its queue keeps.
+  assign arrive = tag_valid[1] && tag_second[1];
+
+  always_comb begin
+    arrived.frame = staged[27:24];
+    arrived.start = staged[23:12];
+    arrived.vlen  = staged[11:0];
+    arrived.psel  = table_rdata[30];
+    arrived.vmod  = table_rdata[29:28];
+    arrived.amod  = table_rdata[27:26];
+    arrived.alen  = table_rdata[25:14];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged <= '0;
+    end else if (tag_valid[1] && !tag_second[1]) begin
+      staged <= table_rdata[27:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pend_valid <= '0;
-      fetching   <= '0;
       pend_desc  <= '0;
+      next_valid <= '0;
+      next_desc  <= '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        in_flight[q] <= '0;
+      end
     end else begin
-      pend_valid <= pend_valid & ~release_mask;
-      if (pick_found && (fetch_state == FETCH_IDLE)) begin
-        fetching[pick] <= 1'b1;
-      end
-      if (tag_valid[1] && !tag_second[1]) begin
-        pend_desc[tag_queue[1]].frame <= table_rdata[27:24];
-        pend_desc[tag_queue[1]].start <= table_rdata[23:12];
-        pend_desc[tag_queue[1]].vlen  <= table_rdata[11:0];
-      end
-      if (tag_valid[1] && tag_second[1]) begin
-        pend_desc[tag_queue[1]].psel <= table_rdata[30];
-        pend_desc[tag_queue[1]].vmod <= table_rdata[29:28];
-        pend_desc[tag_queue[1]].amod <= table_rdata[27:26];
-        pend_desc[tag_queue[1]].alen <= table_rdata[25:14];
-        pend_valid[tag_queue[1]]     <= 1'b1;
-        fetching[tag_queue[1]]       <= 1'b0;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (pop_head[q]) begin
+          pend_valid[q] <= next_valid[q] & !pop_next[q];
+          pend_desc[q]  <= next_desc[q];
+          next_valid[q] <= 1'b0;
+        end
+        if (arrive && (tag_queue[1] == QUEUE_BITS'(q))) begin
+          if (kept_head[q]) begin
+            next_valid[q] <= 1'b1;
+            next_desc[q]  <= arrived;
+          end else begin
+            pend_valid[q] <= 1'b1;
+            pend_desc[q]  <= arrived;
+          end
+        end
+        in_flight[q] <= in_flight[q] + 2'(fetch_start && (pick == QUEUE_BITS'(q)))
+                      - 2'(arrive && (tag_queue[1] == QUEUE_BITS'(q)));
       end
     end
   end
 
   // ---- events ---------------------------------------------------------------
-  // Both lanes can report a late burst in one cycle, so late reports queue up
-  // and leave as single-cycle pulses.
+  // Both lanes can report late bursts in one cycle, two on one word, so late
+  // reports queue up and leave as single-cycle pulses.
   always_comb begin
     late_hits = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      late_hits = late_hits + 4'(pend_valid[q] & late[q]);
+      late_hits = late_hits + 5'(pend_valid[q] & late[q]) + 5'({pend_valid[q] & next_valid[q] & late_next[q]});
     end
   end
 
@@ -299,8 +346,8 @@ module cci_sched
       late_event    <= 1'b0;
       invalid_event <= 1'b0;
     end else begin
-      late_owed     <= late_total - 4'(late_total != 4'd0);
-      late_event    <= (late_total != 4'd0);
+      late_owed     <= late_total - 5'(late_total != 5'd0);
+      late_event    <= (late_total != 5'd0);
       invalid_event <= head_pop & mac_discard;
     end
   end

@@ -42,8 +42,11 @@ module cci_top
 
   logic [4*LANES-1:0]           pend_valid;
   cci_desc_t [4*LANES-1:0]      pend_desc;
+  logic [4*LANES-1:0]           next_valid;
+  cci_desc_t [4*LANES-1:0]      next_desc;
   logic [4*LANES-1:0]           take;
   logic [4*LANES-1:0]           late;
+  logic [4*LANES-1:0]           late_next;
   logic                         late_event;
   logic                         invalid_event;
   logic [16*LANES-1:0]          frame_num;
@@ -87,8 +90,11 @@ module cci_top
       .smp_clip     (smp_clip[2*l +: 2]),
       .pend_valid   (pend_valid[4*l +: 4]),
       .pend_desc    (pend_desc[4*l +: 4]),
+      .next_valid   (next_valid[4*l +: 4]),
+      .next_desc    (next_desc[4*l +: 4]),
       .take         (take[4*l +: 4]),
       .late         (late[4*l +: 4]),
+      .late_next    (late_next[4*l +: 4]),
       .frame_num    (frame_num[16*l +: 16]),
       .active       (active[4*l +: 4]),
       .mu_aggr      (mu_aggr),
@@ -113,8 +119,11 @@ module cci_top
     .mac_ready     (mac_ready),
     .pend_valid    (pend_valid),
     .pend_desc     (pend_desc),
+    .next_valid    (next_valid),
+    .next_desc     (next_desc),
     .take          (take),
     .late          (late),
+    .late_next     (late_next),
     .late_event    (late_event),
     .invalid_event (invalid_event)
   );

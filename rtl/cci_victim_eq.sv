@@ -83,16 +83,6 @@ module cci_victim_eq
     return value[11:0];
   endfunction
 
-  function automatic logic signed [9:0] sat10(input logic signed [11:0] value);
-    if (value > 12'sd511) begin
-      return 10'sd511;
-    end
-    if (value < -12'sd512) begin
-      return -10'sd512;
-    end
-    return value[9:0];
-  endfunction
-
   function automatic logic signed [15:0] sat16(input logic signed [24:0] value);
     if (value > 25'sd32767) begin
       return 16'sd32767;
@@ -569,8 +559,8 @@ module cci_victim_eq
   // ==========================================================================
   slot_t              s2;
   logic [1:0]         s2_known;
-  logic signed [9:0]  ffe_out_i;
-  logic signed [9:0]  ffe_out_q;
+  logic signed [11:0] ffe_out_i;
+  logic signed [11:0] ffe_out_q;
   logic signed [19:0] feedback_i;
   logic signed [19:0] feedback_q;
   logic signed [30:0] dfe_sum_i;
@@ -607,8 +597,8 @@ module cci_victim_eq
     end else begin
       s2         <= s1;
       s2_known   <= cci_preamble(s1.psel, {1'b0, s1.index});
-      ffe_out_i  <= sat10(sat12(ffe_sum_i[25:5]));
-      ffe_out_q  <= sat10(sat12(ffe_sum_q[25:5]));
+      ffe_out_i  <= sat12(ffe_sum_i[25:5]);
+      ffe_out_q  <= sat12(ffe_sum_q[25:5]);
     end
   end
 
@@ -619,10 +609,10 @@ module cci_victim_eq
   logic [1:0]         sr_known;
   logic signed [9:0]  rotate_cos;
   logic signed [9:0]  rotate_sin;
-  logic signed [19:0] product_ic;
-  logic signed [19:0] product_qs;
-  logic signed [19:0] product_qc;
-  logic signed [19:0] product_is;
+  logic signed [21:0] product_ic;
+  logic signed [21:0] product_qs;
+  logic signed [21:0] product_qc;
+  logic signed [21:0] product_is;
 
   assign rotate_cos = derotate_cos[11:2];
   assign rotate_sin = derotate_sin[11:2];
@@ -658,13 +648,15 @@ module cci_victim_eq
   logic signed [11:0] eq_q;
   logic signed [14:0] raw_i;
   logic signed [14:0] raw_q;
-  logic signed [20:0] rotated_i;
-  logic signed [20:0] rotated_q;
+  logic signed [21:0] rotated_i;
+  logic signed [21:0] rotated_q;
 
-  assign rotated_i = 21'(product_ic) + 21'(product_qs);
-  assign rotated_q = 21'(product_qc) - 21'(product_is);
-  assign raw_i     = 15'($signed(rotated_i[20:8])) - 15'(sat14(feedback_i));
-  assign raw_q     = 15'($signed(rotated_q[20:8])) - 15'(sat14(feedback_q));
+  // A turned 64-QAM corner can exceed 511 q ahead of the derotation, so the
+  // FFE output keeps 12 bits and the only saturation is the one below.
+  assign rotated_i = product_ic + product_qs;
+  assign rotated_q = product_qc - product_is;
+  assign raw_i     = 15'($signed(rotated_i[21:8])) - 15'(sat14(feedback_i));
+  assign raw_q     = 15'($signed(rotated_q[21:8])) - 15'(sat14(feedback_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
