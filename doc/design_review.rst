@@ -146,3 +146,62 @@ true copy of ``scan_en``.
 One further budget point was not a fault. The derotator was first counted at
 5.4 to 5.8 ns against a 5.0 ns stage, within the error of a gate count, and it
 now has two stages. Placement R04 shows no failing path in it.
+
+Cases R1 to R5 were found by reading the design and interface specifications
+as they stood at RTL freeze, with the fixes of C2, C3, C5 to C10 as built.
+Nothing was run in that reading. Each case was first shown with a directed
+run on the frozen RTL, then fixed at its cause, and the run repeated. The
+reading also found the following to hold, and they were left alone: the C7
+loop delay and pull-in, the four-cycle DFE loop, the victim NCO, the
+cross-correlation of the two preambles, the reconstruction's preamble
+convergence, the C9 pin counts and floorplan coordinates, the port budgets and
+the SRAM read path, the FIFO rule and latency, the C10 carrier match and the
+scan chain total. Cases C11 and C12 were found while the reference model was
+made bit-exact. The review runs ``phase_drift`` and ``burst_change`` are those
+of ``make review``, and the bench runs are judged word by word against the
+model. The cases are listed in the following table.
+
+=====  ============================================  =========  ================================================  ================================================
+Case   Failing case                                  Severity   Fix, or reason for none                           Run and result
+=====  ============================================  =========  ================================================  ================================================
+R1     The aggressor FFE's sign-data update has a    serious    A decision-directed phase loop per carrier        Review run phase_drift (four 4,095-symbol bursts,
+       dead zone (no tap moves below 128 q of                   steers the aggressor NCO (steps of 64 and 1       2.5 units a symbol of residual from symbol 64):
+       error sum), so the taps cannot follow a                  phase units, section 5). The taps no longer       aggressor decision errors 3,248, 1,452 and 1,785
+       residual aggressor offset, and 64-QAM                    need to rotate. A data shift of 3 alone fixed     on the 64-QAM and 16-QAM carriers before, 0 on
+       decisions are lost from about symbol 625                 the decisions but left the cancellation at        every carrier after.
+       at 2.5 units a symbol.                                   -0.4 dB by the end of the burst.
+R2     The reconstruction's data update never fires  serious    Through R1 and C5: the NCO phase that goes with   Review run phase_drift: 0 reconstruction updates
+       after the preamble, so the frozen estimate               each decision to the reconstruction now           after symbol 63 before and after. Cancellation in
+       falls behind the aggressor's residual                    follows the aggressor, so the estimate's frame    the last 256 symbols 8.0 to 16.1 dB before,
+       drift.                                                   holds still.                                      21.4 to 24.8 dB after, and at least 20.7 dB in
+                                                                                                                  every block of every burst.
+C5     The residual phase that the aggressor FFE     moderate   Fixed at its cause by the loop of R1.             As R2, on the longest burst at the largest
+       absorbs is not passed to the                                                                               residual that acquisition leaves in the model.
+       reconstruction.
+R3     The 10-bit victim FFE output clips a 64-QAM   serious    The FFE output keeps 12 bits and the first        Three sweep bursts in bench run long (residual
+       corner that the phase loop has not yet                   saturation is on the equalizer output x, after    61, -61 and 30 units, 0.1 echo, no interference)
+       turned back, so both lower levels are wrong              derotation and feedback (sections 3 and 7).       held to 0 sign errors: 41, 49 and 52 before, 0
+       with no noise after a 0.1 echo.                                                                            after. The same sweep without noise gave 198
+                                                                                                                  before.
+R4     At a burst change the reconstruction window   moderate   Each decision carries a tag of its burst and      Review run burst_change (QPSK to 64-QAM and back,
+       held the next burst's first decision and the             its own burst's modulation, and a window entry    first bursts of 128, 129, 130 and 300 symbols):
+       previous burst's last two.                               from another burst is 0 (section 6).              36 window faults before, 0 after. The last two
+                                                                                                                  cleaned symbols of a burst now reach 7.8 to
+                                                                                                                  14.0 dB. The case's further claims (the last
+                                                                                                                  symbol decided with the next burst's taps, the
+                                                                                                                  start record at 128 to 130 symbols) did not
+                                                                                                                  hold: both were right on the frozen RTL.
+R5     A late discard uses up one word's             moderate   Each queue holds its head and the next            Bench run mac: a start at count 0 behind a head
+       comparison, so a valid start behind late                 descriptor in flops, and a late head hands its    past the frame end, and a start at count 2
+       heads can be lost.                                       word to the next (interface specification,        behind three stale heads, were lost before and
+                                                                section 3.4).                                     are taken after.
+C11    The aggressor delay line was not cleared at   minor      A burst start clears the six older entries and    Every bench run is exact against the model, which
+       a burst start, so decisions 0 and 1 of a                 their clip flags (section 5).                     clears them too.
+       burst saw the words before it, turned by an
+       NCO phase that stands still while the lane
+       clock is stopped.
+C12    An idle input cycle can leave a read slot     minor      None in the RTL. The interface rules already      A run with idle cycles differed from the model in
+       empty inside a burst, and the delayed                    exclude idle cycles once the stream runs, and     8 to 12 of 93 words, on the frozen RTL too. It is
+       updates, which count carrier periods, then               the interface specification now says so and       not in the bench, since its stimulus breaks the
+       reach one symbol early.                                  that such a burst's results are not defined.      interface rules.
+=====  ============================================  =========  ================================================  ================================================

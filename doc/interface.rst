@@ -17,8 +17,11 @@ rising edge of their clock. The per-lane ports are packed vectors, and lane l
 owns slice l (for example ``smp_data[64*l+63:64*l]`` and ``soft_valid[l]``).
 The block is built with ``LANES`` = 1, so each per-lane port has exactly the
 width of one lane (for example ``smp_data[63:0]`` and ``soft_valid[0]``).
-The pin edges, spans and counts are given in the design specification,
-section 13.3.
+In the gate-level netlist and the layout views, synthesis names the four
+one-bit lane ports without an index (``smp_valid``, ``smp_frame``,
+``soft_last`` and ``soft_valid``), and a top that instantiates the hardened
+block connects them by these names. The pin edges, spans and counts are given
+in the design specification, section 13.3.
 
 1.1 Lane ports
 --------------
@@ -127,7 +130,13 @@ by ``smp_carrier``. The front end must keep to these rules:
 * ``smp_frame`` marks the word that is symbol 0 of a new frame of its
   carrier, and a frame holds at most 4,096 symbols of a carrier.
 
-The order of carriers within the lane is free.
+The order of carriers within the lane is free, but together the first two
+rules leave one order only: once the stream runs, ``smp_valid`` is high in
+every cycle and each carrier's words come exactly four cycles apart. The
+lane's delayed updates (the victim equalizer's taps and phase, and the
+reconstruction's aggressor phase) count carrier periods, so an idle cycle in
+the stream would move a later update by one symbol. The results of a burst
+that such a cycle falls into are therefore not defined.
 
 2.3 Clip flags
 --------------
@@ -217,10 +226,11 @@ With ``alen`` = 0 the aggressor modulation is ignored, also the code 3.
 3.4 Frame rule and lateness
 ---------------------------
 
-Every lane and carrier has a queue of 16 descriptors in the table and one
-pending descriptor, taken from the head of the queue. The pending descriptor is compared
-with each word of its carrier after that carrier's time zero. With d the
-frame difference ``(frame - current frame) mod 16``, the outcome is:
+Every lane and carrier has a queue of 16 descriptors in the table and two
+pending descriptors in flops, the head of the queue and the descriptor behind
+it. The head is compared with each word of its carrier after that carrier's
+time zero. With d the frame difference ``(frame - current frame) mod 16``,
+the outcome for a pending descriptor is:
 
 =====================================================  ==========================
 Case                                                   Outcome
@@ -234,8 +244,19 @@ d = 8 to 15                                            late
 =====================================================  ==========================
 
 A late descriptor is discarded and counted in ``LATE_COUNT`` and
-``STATUS[0]``, and the next descriptor of the queue becomes pending. A start
-beyond the frame's last symbol is therefore discarded at the next frame.
+``STATUS[0]``. When the head is late, the descriptor behind it is compared
+with the same word by the same rules, so it can start a burst on that word,
+wait or be late as well. Two late descriptors of one word are counted one per
+cycle. The queue then moves up and refills from the table. A start beyond the
+frame's last symbol is therefore discarded at the next frame, and a descriptor
+behind it for count 0 of that frame still starts.
+
+The table refills one descriptor every two cycles, shared by all queues. A
+queue that loses both pending descriptors on one word has them back two words
+of its carrier later, when no other queue refills at the same time. When k
+descriptors in a row are late from word w on, a start behind them is
+therefore kept if it lies at word w + 2 floor(k/2) or later.
+
 Descriptors of one carrier must be sent in order of their start. A burst
 lasts ``vlen`` symbols, and a descriptor whose start falls inside the previous
 burst of its carrier is late.

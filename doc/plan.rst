@@ -151,7 +151,7 @@ Decision value               signed 10 bit                 odd level x spacing A
 FFE and DFE taps             complex, signed 16 bit        11 fraction bits (1.0 = 2048)
 FFE product                  12-bit tap x 10-bit sample    top 12 bits of the tap, 1.0 = 128
 Aggressor FFE output         signed 12 bit, saturated      q units
-Victim FFE output            signed 10 bit, saturated      q units
+Victim FFE output            signed 12 bit, saturated      q units, ahead of derotation
 Victim equalizer output      signed 12 bit, saturated      q units, after derotation and feedback
 Reconstruction taps h        complex, signed 16 bit        q per level step, 5 fraction bits
 Reconstruction residual      signed 13 bit, saturated      q units, aggressor frame
@@ -168,13 +168,21 @@ LLR                          signed 5 bit                  -15..15
 The equalizers aim at +-256 for a QPSK component. The level spacing A is 256
 for QPSK (levels +-1), 114 for 16-QAM (levels +-1, +-3) and 56 for 64-QAM
 (levels +-1 to +-7). The slicer thresholds lie at 0 and at the even multiples
-of A, and the decision saturates at the outer level. The victim derotator
-uses the lane sine table at 1.0 = 256.
+of A, a value on a threshold takes the level above it, and the decision
+saturates at the outer level. The victim derotator uses the lane sine table at
+1.0 = 256.
 
-The soft outputs are judged by their signs against bounds from the reference
-model. The reference model follows an earlier form of the arithmetic, and its
-differences from the formulas below are listed in the Sassuolo-CCI reference
-model, section 2.
+Every shift written ``>>>`` is arithmetic and rounds toward minus infinity.
+Where a formula says round, half a step is added ahead of the shift, so a
+value of exactly one half rounds up. Saturation limits a value to the range of
+its format, and phases wrap modulo 2^16. A sine table entry is taken at the
+centre of its phase step. With k the top nine phase bits, the lane table gives
+round(512 cos(2 pi (k + 0.5) / 512)) and round(512 sin(2 pi (k + 0.5) / 512)),
+limited to -511..511. The acquisition table takes the top ten bits in the same
+way with 1.0 = 1024, limited to -1023..1023.
+
+The testbench compares every soft output word with the Sassuolo-CCI
+reference model, which follows the formulas of sections 3 to 7 exactly.
 
 4 Preambles and acquisition
 ===========================
@@ -206,43 +214,69 @@ S1        2    x^7 + x^3 + 1   ``130'h38779648113175b066a73da157d28dc7f``
 ---------------
 
 Acquisition taps the write side. From a burst's first symbol it correlates the
-64 preamble symbols of both sectors, without derotation, separately over the
-first half (n = 0..31, index 1) and the second half (n = 32..63, index 2).
-With y_p the victim samples of phase p, x_0 the aggressor symbol-centre
-samples (both in q units), pv the victim preamble and pa the aggressor
-preamble, the sums are::
+64 preamble words of both sectors as the buffer reads them back (section 9),
+without derotation and without clip exclusion. With y_p the victim samples of
+phase p, x_0 the aggressor symbol-centre samples (both in input steps), pv the
+victim preamble and pa the aggressor preamble, the sums are::
 
-    C_p,l = sum y_p[n] conj(pv[n+l])      p in {0, 1}, l in {0, 1}
+    C_p,l = sum y_p[n] conj(pv[n+l])      n = 0..63, p in {0, 1}, l in {0, 1}
     CA    = sum x_0[n] conj(pa[n])
 
-The results follow from them::
+C1 and CA1 are the sums of C_0,0 and CA over the first half (n = 0..31), and
+C2 and CA2 are the totals less the first halves. The angles come from a
+vectoring CORDIC, which is run on C_0,0, C1, C2, CA, CA1 and CA2. It starts
+from (x, y) = 4 v and z = 0. A vector with x < 0 is first turned by a quarter
+turn, to (-y, x) with z = -16384 when y < 0 and to (y, -x) with z = 16384
+otherwise. Twelve steps i = 0..11 follow, each from the values before it::
 
-    fa    = angle(CA2 conj(CA1)) / 32
-    fv    = angle(C2_0,0 conj(C1_0,0)) / 32
-    g     = (C1 + C2) / 128 x exp(-j 31.5 f)       (ga with fa, gv_p,l with fv)
-    ainit = 2^19 conj(ga) / |ga|^2                  saturated to 16 bits
-    vinit = 2^19 conj(gv_0,0) / |gv_0,0|^2          saturated to 16 bits
+    y < 0     x = x - (y >>> i)     y = y + (x >>> i)     z = z - a_i
+    y >= 0    x = x + (y >>> i)     y = y - (x >>> i)     z = z + a_i
+
+Here a_i = round(2^16 atan(2^-i) / 2 pi), which gives 8192, 4836, 2555, 1297,
+651, 326, 163, 81, 41, 20, 10 and 5. The angle is z modulo 2^16, and the final
+x is 6.587 times the magnitude of v (four times the CORDIC gain of 1.646760).
+With delta the angle of C2 less that of C1 as a signed 16-bit value and x_t
+the final x of C_0,0 (CA2, CA1 and CA for the aggressor), the results are::
+
+    f     = (delta + 16) >>> 5                          fv, fa
+    rho   = (delta >>> 6) - delta                       about -31.5 f
+    g     = round(C exp(j rho) / 2^15)                  gv_p,l, ga, q units
+    q     = floor(110512206 / x_t)                      32767 if x_t <= 3372
+    phi   = -(angle(C_0,0) + rho)                       angle(CA) for ainit
+    init  = round(q exp(j phi) / 2^10)                  vinit, ainit
+
+The phasors come from the acquisition table (1.0 = 1024), and each component
+of a product is rounded. The victim's four gains use the victim rho, and ga
+uses the aggressor rho. The dividend is 1.646760 x 2^26, so q is 2^24 over the
+magnitude of C, and init is 2^19 / g within rounding. The ranges of the sums
+keep g within 12 bits and init within 16 bits without saturation.
 
 The gains are referred to symbol 0 of the burst. The angles and the two
-reciprocals share one iterative CORDIC and divider per lane. They must finish
+reciprocals come from two iterative CORDIC engines and two dividers per lane,
+one of each for either sector, which the four carriers share. They must finish
 within 256 cycles of the preamble's last word, because the read side reaches
 the burst's first symbol 128 symbols (512 cycles) after it was written, which
-is 64 symbols after the preamble ends. Each carrier's results are held until
-its next burst start, and every consumer loads them when its stream reaches
-the burst's first symbol.
+is 64 symbols after the preamble ends. A burst's results replace those of the
+carrier's previous burst as they are computed, and every consumer loads them
+when its stream reaches the burst's first symbol. The preamble reference of
+section 6 is the exception, because it reads the gains in every victim symbol
+below 64. The next burst's gains arrive more than eight symbols after that,
+because no burst is shorter than ``MIN_BURST``.
 
 5 Aggressor demodulator
 =======================
 
-The numerically controlled oscillator runs open loop from the frequency that
-acquisition measured. The phase of symbol n is fa x n (mod 2^16) from 0 at
-the burst start. Sample s0 is rotated by exp(-j phase[n]) and s1 by
-exp(-j (phase[n] + fa/2)), with the sine table in two stages (T1, T2) and the
+The numerically controlled oscillator starts each burst from the frequency fa
+that acquisition measured and is steered by the phase loop given below.
+Sample s0 of symbol n is rotated by exp(-j phi[n]) and s1 by
+exp(-j (phi[n] + (f[n] >>> 1))), where phi[n] is the NCO phase and f[n] the
+NCO step of symbol n, with the sine table in two stages (T1, T2) and the
 complex products in two more (D1, D2). The rotated samples are rounded to
-10 bits in input steps. A per-carrier delay line (stage L) holds the last
-eight half-symbol samples, z[0] = s1 of the newest symbol m, z[1] = s0 of m,
-z[2] = s1 of m-1, and so on to z[7] = s0 of m-3. The FFE output estimates
-symbol m-1::
+10 bits in input steps. Each component is (s exp(-j phase) + 256) >>> 9, with
+s in input steps and the lane table at 1.0 = 512, and it needs no saturation.
+A per-carrier delay line (stage L) holds the last eight half-symbol samples,
+z[0] = s1 of the newest symbol m, z[1] = s0 of m, z[2] = s1 of m-1, and so on
+to z[7] = s0 of m-3. The FFE output estimates symbol m-1::
 
     y   = (sum_k c'_k z_k) >>> 11                          F1, F2
     d   = slice(y), or S[not psel] x 256 while n < 64      S
@@ -251,19 +285,54 @@ symbol m-1::
 
 Here z_k is in q units, c'_k is c_k with its four low bits cleared (the
 products use the top 12 bits of each tap), csgn takes the sign of I and Q
-(+-1 each), and round adds half a step ahead of the arithmetic shift. F1
-forms the 16 real products of each output as Booth rows and reduces them in
-carry-save form, and F2 finishes the sum and saturates y to 12 bits.
+(+1 at or above 0, -1 below), and round adds half a step to each component of
+the product ahead of the arithmetic shift. The taps saturate at 16 bits, and
+the update made with symbol n applies from symbol n+1. F1 forms the 16 real
+products of each output as Booth rows and reduces them in carry-save form, and
+F2 finishes the sum and saturates y to 12 bits.
 
 The taps start at 0 except c_3, which is set to ainit. The step shift mu is
 the preamble field of ``MU_AGGR`` while n < 64 and its data field after,
 both taken at the burst start. A symbol makes no update while an aggressor
 sample flagged as clipped is in the delay line (four symbols) or when it lies
-beyond the aggressor length. The taps absorb the phase drift that the
-open-loop NCO leaves, because the complex update rotates them. For each
-decided symbol the unit passes on the level pair, the modulation and the NCO
-phase of that symbol. Decisions of symbols at or beyond the aggressor length
-are 0.
+beyond the aggressor length. For each decided symbol the unit passes on the
+level pair, the modulation, the data modulation of the symbol's burst, a tag
+bit that alternates from one burst of the carrier to the next, and the NCO
+phase phi of that symbol. Decisions of symbols at or beyond the aggressor
+length are 0.
+
+The read of a burst's first word decides the word before it with the taps,
+parameters and tag that were in use, makes no update and then loads the new
+taps. The start also clears the six older entries of the delay line and
+their clip flags, so the decisions of symbols 0 and 1 see zeros in place of
+the words read before the burst, whatever phase the carrier's NCO had reached
+then. Between bursts the NCO keeps adding its last step f in every read of the
+carrier while the lane clock runs (section 10), and a reset leaves phase and
+step at 0.
+
+A decision-directed phase loop per carrier keeps the NCO on the aggressor's
+carrier, so the taps need not rotate to follow the residual offset that
+acquisition leaves. The phase detector of decided symbol j takes the sign
+s[j] of Im(y conj(l)) = y_q l_i - y_i l_q, where y is the FFE output and l the
+level pair of the decision (the training pair while j < 64), and s[j] is 0
+when this is 0. s[j] is also 0 for every symbol that makes no tap update for a
+clipped sample or lies at or beyond the aggressor length. The loop has a
+proportional step of 64 phase units and an integral step of one unit per
+symbol. With phi[0] = 0 and I[0] = 0 at the burst start and s[j] = 0 for
+j < 0::
+
+    phi[n+1] = phi[n] + f[n] + 64 s[n-3]      mod 2^16                N, R2
+    I[n+1]   = I[n] + s[n-3]                  limited to -127..127
+    f[n]     = fa + I[n]                      mod 2^16
+
+The phase applied to symbol n therefore holds the detector outputs up to
+symbol n-4. The detector forms its products in U and their sign in R1.
+Decision j is made in the read of symbol j+1, and R2 adds its steps to the
+carrier's NCO state in the cycle before the read of symbol j+4 reaches N. The
+steps count carrier periods, which equal symbols because each
+carrier's words arrive exactly four cycles apart (Sassuolo-CCI interface
+specification, section 2.2). The decisions of the previous burst that reach U
+after a burst start are kept out of the loop by the tag.
 
 6 Reconstruction
 ================
@@ -280,19 +349,43 @@ theta[n] = psi[n] - phi[n]. Behind the loop the cleaned samples are turned by
     t_p   = v_p - exp(j theta[n]) x ref_p[n]
     r_p   = (sum_k h_p,k g[n+1-k]) >>> 5                   X1
     e_p   = t_p - r_p                                      X2
-    h_p,k = h_p,k + round(8 e_p x conj(csgn(g[n+1-k])) / 2^(mu+m))   X3, X4
+    h_p,k = h_p,k + round(8 e_p / 2^(mu+m)) x conj(csgn(g[n+1-k]))   X3, X4
     c_p   = exp(-j theta[n]) x (v_p - r_p)                 cleaned sample
 
 Here s_p is the victim sample of phase p and g[n] is the aggressor decision
-counted in level steps of the aggressor's data modulation. A data decision is
-its odd level. A preamble decision is +-1 for a QPSK aggressor, +-2.25 for
+counted in level steps of the data modulation of its own burst. A data
+decision is its odd level. A preamble decision is +-1 for a QPSK aggressor, +-2.25 for
 16-QAM and +-4.5 for 64-QAM, which is 256 over the spacing A rounded to a
 quarter step. The taps are therefore in q per level step, and the estimate r
 is in q units. The error keeps three fraction bits (8 e_p is an integer), m is
 0, 1 or 2 for a QPSK, 16-QAM or 64-QAM aggressor, and round adds half a step
-ahead of the shift. A tap whose decision is 0 does not move. Within rounding
-the cleaned sample equals exp(-j psi[n]) x (4 s_p - exp(j phi[n]) r_p), the
+ahead of the shift. A tap whose decision is 0 does not move. g[j] is 0 for
+j < 0 and for j at or beyond the aggressor length, so the window of a victim
+symbol never holds a decision of the carrier's previous or next aggressor
+burst. The window entries are matched to the victim burst by the tag bit of
+section 5. Within rounding the cleaned sample equals exp(-j psi[n]) x (4 s_p - exp(j phi[n]) r_p), the
 estimate turned into the victim's frame and subtracted there.
+
+In integers the rotations use the lane table at 1.0 = 512 and round down. With
+s_p in input steps, G = 4 g the decision in quarter level steps and
+E_p = sum_k h_p,k G[n+1-k], the loop computes the following, where sh = mu + m::
+
+    w_p   = s_p exp(-j phi[n])
+    v_p   = w_p >>> 7                                       saturated to 13 bits
+    t_p   = (w_p >>> 7) - ((ref_p[n] exp(j theta[n])) >>> 9)   saturated to 13 bits
+    r_p   = E_p >>> 7
+    e'_p  = (8 t_p - (E_p >>> 4) + 2^(sh-1)) >>> sh         sum saturated to 16 bits
+    h_p,k = h_p,k + e'_p x conj(csgn(g[n+1-k]))             saturated to 16 bits
+    c_p   = ((v_p - r_p) exp(-j theta[n])) >>> 9            difference saturated to
+                                                            13 bits, c_p to 12 bits
+
+The rounding of the update therefore applies to each component of the error,
+ahead of the product with conj(csgn), and the 16-bit saturation comes after
+the half step is added, which is 0 when sh is 0. The update made with symbol
+n applies from symbol n+1, and the taps that symbol 0 reads are 0. The
+reconstruction also runs in the read after a burst's last symbol, without
+update or reference, and cleans it with the burst's own taps and window,
+unless the next burst starts in that read.
 
 While the victim index n is below 64, ref_p removes the known victim preamble
 from the error, so the victim signal does not swamp the update. The victim
@@ -308,49 +401,88 @@ reference would need pv[64] from the burst. The cleaned samples leave
 derotated by psi, so the victim equalizer sees no offset that acquisition
 measured.
 
-The residual phase that the aggressor FFE absorbs is not passed to the
-reconstruction. The cross-sector taps track it through their data-phase
-update, and the longest burst measures what remains.
+The aggressor phase phi[n] carries the phase loop of section 5, so the
+estimate's frame follows the aggressor's residual offset through the whole
+burst. At the reset data shift of 12 a tap moves in data only when the
+magnitude of e_I or e_Q reaches about 256 x 2^m q, which the victim signal
+seldom gives, so the taps keep their preamble values.
 
 7 Victim equalizer and soft demapper
 ====================================
 
-The victim FFE has eight T/2 taps on the cleaned samples, rounded to 10 bits
-in input steps, with the delay line of section 5. It starts from 0 with
-c_3 = vinit. A decision-directed carrier-phase loop per carrier turns the FFE
-output back by its phase theta before the feedback of the four-tap DFE is
-subtracted, so the DFE and the slicer see no residual carrier offset. During
-the preamble (n < 64) the decision is the known S[psel] symbol::
+The victim FFE has eight T/2 taps on the cleaned samples, with the delay line
+of section 5 (m = n + 1). A cleaned sample c enters as (c + 2) >>> 2 in input
+steps, limited to 511. Samples before symbol 0 of a burst are 0. The sample
+pair after the burst's last symbol is the one that the carrier's next read
+slot brings (symbol 0 of the next burst or an idle symbol), or 0 if that slot
+has no read. At the burst start the FFE taps are 0 except c_3 = vinit, and the
+DFE taps and the decision history are 0.
 
-    y     = (sum_k c'_k z_k) >>> 11         saturated to 10 bits     V0, V1
-    u     = y x exp(-j theta)                                        V2, V3
-    x     = u - (sum_k b_k d[n-1-k]) >>> 11  saturated to 12 bits     V3
+A decision-directed carrier-phase loop per carrier turns the FFE output back
+by its phase theta before the feedback of the four-tap DFE is subtracted, so
+the DFE and the slicer see no residual carrier offset. During the preamble
+(n < 64) the decision is the known S[psel] symbol::
+
+    y     = (sum_k c'_k z_k) >>> 11         saturated to 12 bits     V0, V1
+    u     = (y x conj(w)) >>> 8                                      V2, V3
+    f_b   = (sum_k b_k d[n-1-k]) >>> 11     saturated to 14 bits     V2
+    x     = u - f_b                         saturated to 12 bits     V3
     d     = slice(x), or S[psel] x 256 while n < 64                  V4
     e     = d - x                                                    V5
 
-The phase detector takes the sign s of Im(x conj(l)), where l is the level
-pair of the decision. The loop has a proportional step of 64 phase units
-(about 0.35 degrees) and an integral step of one unit per symbol::
+Here w = cos(theta) + j sin(theta) at 1.0 = 256, each part being the lane
+table value (1.0 = 512) shifted right by one bit. The decision d is the level
+times A in q units, with A = 256 in the preamble, and d[n-1-k] is 0 before
+symbol 0.
 
-    theta = theta + f + 64 s                                         V6
-    f     = f + s                           limited to -127..127
+The FFE output keeps 12 bits because it lies ahead of the derotation. A
+64-QAM corner (392 + 392j) that the phase loop has not yet turned back
+reaches 554 q on one component at 45 degrees, and 610 q with a 0.1 echo of
+another corner, which a 10-bit output would clip. The derotated value u is
+not limited (it needs 14 bits), and x is the first value saturated after y.
 
-Both start from 0 at a burst's first symbol, so symbols 0 and 1 are
-derotated by phase 0. The phase applied to symbol n holds the detector
-outputs up to symbol n-2. The FFE adapts by sign-data LMS and the DFE by
-complex LMS::
+The phase detector takes the sign s of Im(x conj(l)) = x_q l_i - x_i l_q,
+where l is the level pair of the decision, and s is 0 when this is 0. The
+loop has a proportional step of 64 phase units (about 0.35 degrees) and an
+integral step of one unit per symbol. With P[n] and F[n] the phase and
+frequency after symbol n, and P[-1] = F[-1] = 0 at a burst's first symbol::
+
+    P[n]     = P[n-1] + F[n-1] + 64 s[n]    mod 2^16               V6
+    F[n]     = F[n-1] + s[n]                limited to -127..127
+    theta[n] = P[n-2], and 0 for n = 0 and 1
+
+The phase applied to symbol n therefore holds the detector outputs up to
+symbol n-2. The FFE adapts by sign-data LMS and the DFE by complex LMS::
 
     c_k = c_k + round(e' x conj(csgn(z_k)) / 2^mu_ffe)     e' = e x exp(j theta45)
     b_k = b_k - (e x conj(d[n-1-k])) >>> mu_dfe
 
 The FFE sits ahead of the derotator, so its error is turned back by the
-symbol's phase rounded to 45 degrees (theta45). At an odd multiple of
-45 degrees the factor sqrt(2) that appears in the error sums is taken as
-1.375. The FFE step is rounded and the DFE step is floored. The update of
-symbol n applies from symbol n+2 (delayed LMS). The step shifts are the three
-fields of ``MU_VICTIM`` (FFE preamble, FFE data, DFE), taken at the burst
-start. No tap moves while a victim sample flagged as clipped is in the delay
-line (four symbols), and the phase loop runs on every symbol.
+symbol's phase rounded to 45 degrees (theta45). With the sector
+q = ((theta[n] + 4096) >>> 13) mod 8 and t = e x j^(q >>> 1), an even q gives
+the error sums S = t_i + t_q and D = t_i - t_q. An odd q turns t by a further
+45 degrees, which gives S = sqrt(2) t_i and D = -sqrt(2) t_q, with sqrt(2) a
+formed as a + (a >>> 2) + (a >>> 3). A tap whose sample z_k has the sign pair
+(+, +) moves by (S, -D), (+, -) by (D, S), (-, +) by (-D, -S) and (-, -) by
+(-S, D). A component of 0 counts as positive. Each of the four terms is
+rounded on its own as (v + 2^(mu_ffe-1)) >>> mu_ffe, and a shift of 0 leaves
+it unchanged. The DFE step is floored for each component, and every tap
+saturates at 16 bits.
+
+The update of symbol n applies from symbol n+2 (delayed LMS), so symbol n
+uses the starting taps plus the updates of symbols 0 to n-2. The step shifts
+are the three fields of ``MU_VICTIM`` (FFE preamble, FFE data, DFE), taken at
+the burst start, and the preamble field applies to symbols 0 to 63. The update
+of symbol n is skipped when any of symbols n-2 to n+1, whose samples form its
+window, is flagged as clipped. The phase loop runs on every symbol.
+
+The tap updates land eight cycles and the phase seven cycles after their
+decision, so this timing holds while a carrier's reads fill consecutive read
+slots, which the word rules of the interface specification (section 2.2)
+guarantee. An idle input cycle, which those rules exclude, can leave a read
+slot empty inside a burst (section 9). The decision after that slot then
+already uses the update and the phase of the symbol just before it, and the
+reference model does not follow this case.
 
 Only data symbols (n >= 64) give LLRs. With x a component of the equalizer
 output and A the spacing, the demapper forms one distance per bit::
@@ -365,7 +497,8 @@ A positive LLR means that bit 0 is the likelier. Each component carries the
 Gray code of its level index m (0 for the most negative level), most
 significant bit first, so the first bit is 1 for positive levels. The packer
 takes the I bits of a symbol before its Q bits and fills one word per carrier
-with six LLRs.
+with six LLRs, LLR j in bits 5j+4 to 5j. The last word of a burst is padded
+with 0.
 
 8 Pipeline and loop timing
 ==========================
@@ -383,7 +516,8 @@ stages of the three adaptive units are listed in the following table.
 Unit                  Stages, one cycle each
 ====================  ==================================================================
 Aggressor demod.      N (NCO), T1, T2 (sine table), D1, D2 (rotation), L (delay line),
-                      F1, F2 (FFE), S (slicer, error), U (tap update)
+                      F1, F2 (FFE), S (slicer, error), U (tap update, detector
+                      products), R1 (phase detector), R2 (phase loop update)
 Reconstruction        P0 (victim NCO), P1 (reference), P2, P3 (sine tables), P4, P5
                       (rotations), X1 (estimate), X2 (error, step shift), X3 (sign-data
                       step terms), X4 (tap update), then two stages of output rotation
@@ -399,6 +533,7 @@ Every loop that feeds a carrier's own next symbols is listed below.
 Loop                               Stages              Length
 =================================  ==================  ==============================
 Aggressor taps                     F1, F2, S, U        4 cycles, no spare
+Aggressor carrier phase            N to R2             16 cycles, symbol n+4
 Reconstruction taps                X1 to X4            4 cycles, no spare
 Victim decision feedback           V1 to V4            4 cycles, no spare
 Victim carrier phase               V0 to V6            8 cycles, symbol n+2
@@ -410,8 +545,16 @@ four cycles of the carrier period and may never be lengthened, because the
 cross-sector estimate must converge within the preamble. The victim DFE
 closes in four cycles as well, because the feedback of symbol n uses the
 decision of symbol n-1. The aggressor NCO, the derotators and the rotations
-of the reconstruction lie outside every loop. The victim phase loop and the
-victim adaptation use delayed updates, so they take two carrier periods.
+of the reconstruction lie outside the four-cycle loops. The aggressor phase
+loop takes four carrier periods, and the victim phase loop and the victim
+adaptation use delayed updates over two.
+
+The victim equalizer decides symbol n of a burst in the carrier's slot that
+reads buffer word start + n + 1, and the packer writes a word in the slot of
+the decision that completes it. A 16-QAM burst whose last symbol closes a word
+with two LLRs over writes its last word in the carrier's next slot. An output
+block is ready with the word that fills its half or with the burst's last
+word, so the order of the blocks at the soft output follows from these slots.
 
 8.2 Stage budget
 ----------------
@@ -435,7 +578,8 @@ The kit has no full-adder cell, so a carry-save level costs about 0.8 ns and a
 products over two stages, as Booth rows reduced in carry-save form in F1 and
 finished in F2, and the aggressor tap loop has no spare cycle. The decision
 window that X1 multiplies is selected for its carrier in P5, one cycle ahead,
-with a decision of the same carrier written through, so X1 starts from flops.
+with a decision of the same carrier written through and the entries of
+another aggressor burst cleared, so X1 starts from flops.
 In the routed and repaired layout of the frozen RTL every path meets setup at
 the slow corner, with a worst slack of +0.144 ns in sign-off run S02.
 
@@ -491,6 +635,7 @@ the word itself. It keeps the top six bits of each of the four samples and
 writes ``8'h80`` into byte 0, a value that limiting keeps out of every plain
 word. After the read each sample of a clipped word is expanded to its six bits
 followed by ``2'b10``, and the symbol is excluded from every LMS update.
+Limiting comes first, so a clipped sample of -128 reads back as -126.
 
 The buffer writes each valid word at the carrier's word count. In carrier k's
 read slot it reads only when the write side is at least 128 words ahead,
@@ -802,39 +947,229 @@ workload run, stays within 3% on each rail from the feed points of section 15.
 15 Integration notes
 ====================
 
-The chip's TopMetal2 grid must cross the block's TopMetal1 straps and feed
-each of them through a via array at least every 100 um along the strap. The
-block's static IR analysis places its supply sources at these crossings, at
-most 100 um apart along every strap and at both ends of each strap piece. The
-3% limit per rail applies from the feed points to every cell and macro pin.
-The chip's own drop ahead of the feed points adds to it, so the chip's grid
-must keep its share within the chip's total limit less the block's 3%.
+The block is delivered as one hard macro for each outline, ``cci`` and
+``cci_strip``, with the same ports and the same netlist function. It is one
+level, so the flat timing of its own netlist and SPEF is the only flat timing
+there is, and no hierarchy lies below it. The figures of this section come
+from the reports that the make targets write, named with each table. The
+view figures are those of runs V03 and V03s, which were built from the RTL
+of 2026-12-23 and will be taken again from the final closed runs.
+
+15.1 Hand-off views
+-------------------
+
+``make views`` writes the following set into the build folder of an outline,
+and the set needs no other file of this repository and no sign-off helper.
+
+=============  ================================  ============================================
+View           File                              Content
+=============  ================================  ============================================
+Layout         ``cci_top.gds``                   merged GDS, identical to the file that
+                                                 sign-off reads
+Abstract       ``cci_top.lef``                   signal pins, supply pins on TopMetal1,
+                                                 Metal1 to TopMetal1 blocked over the die,
+                                                 Metal1 to Metal4 open over the keep-out
+Netlist        ``cci_top.v``                     gate level, with fill and tap cells
+Parasitics     ``cci_top_rc_CORNER.spef``        one SPEF for each RC corner (max, nom, min)
+Timing         ``cci_top_CORNER.lib``            one Liberty model for each corner (slow,
+                                                 typ, fast), each written in its own session
+Constraints    ``cci_top_MODE_CORNER.sdc``       ``func`` and ``shift`` at each corner, port
+                                                 delays as numbers, every exception with its
+                                                 reason
+=============  ================================  ============================================
+
+The corners pair the libraries and the extraction as listed below. The RC
+corners scale the capacitance of the kit's extraction rules and keep their
+resistance. This is an assumption of the views, because sign-off extracts
+its own corners, about 11% to 12% from nominal.
+
+=========  ==============================  ==================  ====================
+Corner     Cells and SRAMs                 Extraction          Capacitance factor
+=========  ==============================  ==================  ====================
+``slow``   1.08 V, 125 C                   max                 1.12
+``typ``    1.20 V, 25 C                    nom                 1.00
+``fast``   1.32 V, -40 C (SRAMs -55 C)     min                 0.88
+=========  ==============================  ==================  ====================
+
+The timing models are written from the functional constraints without
+``set_driving_cell``, so the chip's own driver on ``clk_core`` and ``clk_reg``
+is counted once, at the chip level. The model's setup and hold arcs include
+the block's 5% derates. Its clock-to-output arcs carry none, so the chip's
+own derates must apply to the block's instance as to any other cell.
+``make check-views`` times each model in a top that
+holds only the block, under the stand-alone ``func`` constraints of its
+corner, and compares the port slack with the flat timing of the netlist and
+SPEF under the project's constraints. The model may be at most 0.020 ns
+better and 0.200 ns worse than the flat timing at any port. In V03 it was
+within 0.006 ns on every input and up to 0.171 ns worse on the outputs. The
+output gap comes from the constraints and not from the model. The project's
+constraints credit the clock path that the launching register shares with the
+reference register of the output budget, and port delays given as numbers
+cannot. Against the flat block under the same stand-alone constraints the
+model is held to 0.020 ns either way and was within 0.010 ns (report
+``views_check/views_check.rpt``). The reset ports are bounded by a maximum
+delay that ignores the clock tree, which no model expresses, so they are
+reported there and not compared. The ``shift`` constraints are checked for
+the helper and for the reasons of their exceptions only.
+
+15.2 Pins
+---------
+
+The pin edges of both outlines are given in the following table, from the
+abstracts (report ``views_check/views_check.rpt``). Only the north edge
+moves, and its pins keep their order and spacing. The order along each edge
+is given in section 13.3.
+
+=====  ====  =======  ===========================  ===============  ===============
+Edge   Pins  Layer    Span (um)                    ``cci`` edge     ``cci_strip``
+                                                                    edge
+=====  ====  =======  ===========================  ===============  ===============
+West   70    Metal3   y 320.04..950.04             x 0              x 0
+East   34    Metal3   y 160.02..291.90             x 2,824          x 2,824
+North  77    Metal2   x 1,750.08..2,749.92         y 1,765          y 1,659
+South  38    Metal2   x 1,750.08..2,089.92         y 0              y 0
+=====  ====  =======  ===========================  ===============  ===============
+
+15.3 Keep-out
+-------------
 
 The chip's process monitor and fuse bank sit in the 300 x 300 um keep-out at
-the south-west corner. The block places no cell there and routes nothing below
-Metal5 over it, so Metal1 to Metal4 there belong to the chip.
+the south-west corner. The block places no cell there and routes nothing on
+Metal1 to Metal4 over it, so those layers belong to the chip there, and the
+abstract leaves them open over the keep-out while it blocks them over the
+rest of the die. Four ``VDD`` and four ``VSS`` straps on TopMetal1 cross the
+keep-out, and the abstract blocks Metal5 and TopMetal1 over the whole die
+(report ``views_check/views_check.rpt``).
+
+15.4 Supply
+-----------
+
+The block's supply pins are its TopMetal1 straps, 2.2 um wide at a pitch of
+75.6 um, 39 of ``VDD`` and 37 of ``VSS`` in both outlines. The chip's
+TopMetal2 grid must cross every strap and feed it through a via array at
+least every 100 um along the strap. The block's static IR analysis places its
+supply sources at these crossings, at most 100 um apart along every strap and
+at both ends of each strap piece. The block's share of the drop budget is 3%
+on each rail, from the feed points to every cell and macro pin. The chip's
+own drop ahead of the feed points adds to it, so the chip's grid must keep
+its share within the chip's total limit less the block's 3%.
+
+The drop and the power of the sign-off runs S05 (R14) and S06 (R14s) on the
+sustained workload are given below, from the figures ``ir_drop_pct`` and
+``power_mw`` of the sign-off report (``report.json`` of ``make signoff``). They
+are estimates, because the drop draws the SRAM current at the pins of the
+SRAM abstracts and the power takes the SRAMs from their typical tables only.
+
+================================  ==================  ==================
+Figure                            ``cci``             ``cci_strip``
+================================  ==================  ==================
+Static drop, ``VDD``              0.188%, estimate    0.178%, estimate
+Static drop, ``VSS``              0.139%, estimate    0.187%, estimate
+Power, sustained workload         254.2 mW, estimate  256.9 mW, estimate
+================================  ==================  ==================
+
+15.5 Clocks
+-----------
 
 ``clk_core`` and ``clk_reg`` come from independent sources and are treated as
-asynchronous, and neither is a divided copy of the other. Every port is
-registered at the edge, with no logic between pin and flop. The port budgets
-are given in the interface specification.
+asynchronous, and neither is a divided copy of the other. Both enter on the
+south edge on Metal2, ``clk_core`` at x = 1,750.08 um and ``clk_reg`` at
+x = 1,759.20 um in both outlines. Each clock has its own tree from its pin,
+and the SRAMs of ``clk_core`` are clocked about 0.5 ns ahead of its registers
+(section 8.3). The insertion delay from the pin to the earliest and the latest
+sink is given below, from the timing models at a sharp clock edge (report
+``views_check/views_check.rpt``).
 
-The macro BIST ports are tied inside the wrappers, so the chip has no memory
-test access through this block. The downstream modulator north of the block
-may take the north strip of the second outline, and both layouts keep the
-west, east and south pins in place.
+============  ======  ======================  ======================
+Clock         Corner  ``cci`` (ns)            ``cci_strip`` (ns)
+============  ======  ======================  ======================
+``clk_core``  slow    1.248 to 1.968          1.206 to 1.899
+``clk_core``  typ     0.787 to 1.239          0.773 to 1.223
+``clk_core``  fast    0.520 to 0.831          0.509 to 0.839
+``clk_reg``   slow    0.965 to 0.971          0.911 to 0.956
+``clk_reg``   typ     0.608 to 0.620          0.582 to 0.611
+``clk_reg``   fast    0.412 to 0.426          0.400 to 0.419
+============  ======  ======================  ======================
+
+Every port is registered at the edge, with no logic between pin and flop. The
+port budgets of the interface specification, section 1.3, count from the
+mean clock arrival at the registers, and the stand-alone constraints give
+them as numbers for each corner. The worst flat port slack of each interface
+is given below, for setup at the slow corner and for hold at the fast corner
+(report ``views_check/views_check.rpt``).
+
+====================  ============  ======  ===============  ===============  ===============  ===============
+Interface             Clock         Budget  Setup, ``cci``   Setup,           Hold, ``cci``    Hold,
+                                    (ns)    (ns)             ``cci_strip``    (ns)             ``cci_strip``
+                                                             (ns)                              (ns)
+====================  ============  ======  ===============  ===============  ===============  ===============
+Samples in            ``clk_core``  2.5     2.428            2.720            0.134            0.033
+Soft output           ``clk_core``  3.1     1.970            1.890            0.107            0.141
+MAC link in           ``clk_core``  3.4     1.558            1.792            0.120            0.057
+``mac_ready``         ``clk_core``  3.4     1.662            1.785            0.177            0.150
+Register in           ``clk_reg``   11.0    13.139           13.096           0.038            0.073
+Register out          ``clk_reg``   11.0    12.983           12.953           0.145            0.127
+``scan_in``, func     both          2.5     1.371            1.298            0.096            0.067
+``scan_out``, func    both          3.1     0.625            0.742            0.234            0.260
+====================  ============  ======  ===============  ===============  ===============  ===============
+
+15.6 Resets
+-----------
+
+Both resets are asserted asynchronously and released through the block's
+own synchronizers, so they may be released in either order and need no
+relation to either clock. ``rst_core_n`` must stay low for at least 25 ns and
+``rst_reg_n`` for at least 100 ns (section 11.2). A register request is
+performed once both are released. In ``func`` the path from each reset pin to
+its synchronizers is bounded to 6.25 ns, and in ``shift``, where the
+synchronizers are bypassed, to 20 ns to every flop. The flat slack on the
+``func`` bound at the slow corner is given below (report
+``views_check/views_check.rpt``).
+
+==============  ===========  =====  ===========  ===============
+Reset           Minimum low  Bound  ``cci``      ``cci_strip``
+==============  ===========  =====  ===========  ===============
+``rst_core_n``  25 ns        6.25   4.968 ns     5.015 ns
+``rst_reg_n``   100 ns       6.25   5.181 ns     5.279 ns
+==============  ===========  =====  ===========  ===============
+
+15.7 Scan
+---------
+
+The chains are listed below, from the chain report of the stitch stage
+(report ``stitch_chains.rpt`` of ``make stitch``). Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``, and the second outline keeps the chains
+of the first. In ``shift`` both clocks run at 25 MHz with ``scan_en`` and
+``test_mode`` at 1.
+
+==========  ===================================  ============  =====================
+Chains      Ports                                Clock         Flops each
+==========  ===================================  ============  =====================
+0 to 14     ``scan_in[0..14]``,                  ``clk_core``  988, and 989 in
+            ``scan_out[0..14]``                                chains 3 and 11
+15          ``scan_in[15]``, ``scan_out[15]``    ``clk_reg``   73
+==========  ===================================  ============  =====================
+
+15.8 Memory test and north strip
+--------------------------------
+
+The block gives no memory test access. The macro BIST, bit-mask and
+unused-port inputs are tied inside the wrappers, and the macros are outside
+the scan chains, so the chip has no path to test the SRAMs through this
+block. The downstream modulator north of the block may take the north strip
+of the second outline, and both layouts keep the west, east and south pins in
+place.
 
 16 Verification
 ===============
 
-A fixed-point Python model of one lane and the scheduler comes before the RTL.
-It gives the word lengths, the preamble length, the step sizes and the
-convergence and tracking figures, and it writes the test vectors and the error
-bound of every burst. The SystemVerilog testbench is written from this
-specification and the interface specification, not from the RTL, and runs in
-the simulator and in Verilator. It judges each burst by its sign errors
-against the model's bound, and the word count and burst end of every burst
-that must complete. Its runs are listed in the following table.
+A bit-exact Python model of one lane follows the arithmetic of sections 3
+to 7 and writes the test vectors with the expected soft word of every burst.
+The SystemVerilog testbench is written from this specification and the
+interface specification, not from the RTL, and runs in the simulator and in
+Verilator. It compares every soft word with the model's word and the order of
+the output blocks with the model's, and checks the word count and burst end of
+every burst that must complete. Its runs are listed in the following table.
 
 =============  ==============================================================
 Run            Content
@@ -856,7 +1191,7 @@ reset_reg      register reset in mid-traffic
 reset_both     both resets at their minimum length
 long           one 4,095-symbol burst with a residual offset on both sectors
 full_scale     clean bursts at full scale on every carrier, samples near and at
-               -128 inside the data, judged with a bound of one error a burst
+               -128 inside the data
 =============  ==============================================================
 
 The reset runs must start from a random state of every flop, apply each reset
