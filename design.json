@@ -84,7 +84,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/cci_model.py",
+  "model": "model/cci_exact.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist"

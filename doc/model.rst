@@ -5,79 +5,111 @@ Sassuolo-CCI reference model
 1 Model
 -------
 
-The reference model is a fixed-point Python model of one lane carrier. It
-follows the lane pipeline of the specification: the burst buffer word with its
-clip coding, preamble acquisition, the aggressor demodulator with its open-loop
-NCO and sign-data LMS, reconstruction with the preamble reference, the victim
-FFE and DFE with delayed LMS, the soft demapper and the LLR packer. Every value
-is an integer in the units of the specification. The word lengths, update
-rules and step values are those of an earlier form of the specification,
-which section 2 compares with the RTL.
-Carriers are independent, so the model runs one burst at a time on the samples
-that the testbench receives.
+The reference model is a bit-exact Python model of one lane. It follows the
+arithmetic of the Sassuolo-CCI design specification, sections 3 to 7: the
+burst buffer word with its clip coding, preamble acquisition with its CORDIC
+and divider, the aggressor demodulator, the reconstruction, the victim
+equalizer with its carrier-phase loop, the soft demapper and the LLR packer.
+Every value is an integer in the units of the specification, with the
+specification's word lengths, rounding and saturation. The model gives every
+soft word of every burst, and the testbench compares each word that it
+receives with the model's word.
 
-The model is in ``model/cci_model.py``, the transmitters and channels are in
-``model/channel.py``, and the vector generator that writes ``tests/cases/`` is
-``model/make_cases.py``. The figures of section 5 come from
-``python3 model/figures.py``, which writes them to ``model/figures/`` and
-prints the values quoted below. Both commands use fixed seeds and finish in
-under a minute.
+The model runs one carrier at a time through every buffer read of that
+carrier, so bursts that follow each other back to back share the delay lines
+and the decision stream as they do in the lane. A core reset restarts the
+carrier from the first frame after the release. Carriers are independent, so
+the lane's interleaving does not enter the arithmetic. It enters only the
+order in which output blocks become ready, which the model gives as the slot
+of the word that completes each block.
 
-2 Differences from the RTL
---------------------------
+The model files are listed in the following table.
 
-The model follows the arithmetic of the specification as it stood before the
-RTL settled. The RTL has since changed in the points listed in the following
-table, and the model has not followed. In particular the model has no victim
-phase loop, adapts the victim FFE by a proportional update and uses its own
-step values.
+=========================  =====================================================
+File                       Content
+=========================  =====================================================
+``model/exact_front.py``   buffer word, acquisition, aggressor demodulator and
+                           reconstruction, up to the cleaned samples
+``model/cci_exact.py``     victim equalizer, demapper, packer, block order and
+                           the run driver
+``model/channel.py``       transmitters, sector channels and front end
+``model/make_cases.py``    vector generator of ``tests/cases/``
+``model/figures.py``       figures of section 5
+=========================  =====================================================
 
-=========================  ===========================================  ===========================================
-Item                       Model                                        RTL
-=========================  ===========================================  ===========================================
-Victim FFE update          proportional, e x conj(z), rounded           sign-data, error turned by the loop phase
-                                                                        rounded to 45 degrees, rounded
-Victim carrier phase       none beyond the victim NCO                   decision-directed loop per carrier, steps
-                                                                        of 64 and 1 phase units
-Victim DFE update          rounded                                      rounded toward minus infinity
-FFE products               16-bit taps x 12-bit samples                 top 12 bits of the taps x samples rounded
-                                                                        to 10 bits in input steps
-Victim FFE output          12 bit                                       10 bit
-Reconstruction             estimate turned by +phi, proportional        loop in the aggressor's frame, sign-data
-                           update on decision values                    update on level steps, shift + 1 or 2 for
-                                                                        16-QAM or 64-QAM aggressors
-Reconstruction, symbol 63  updates                                      no update
-Sine tables                1.0 = 1024 at full phase resolution          1.0 = 512 from the top 9 phase bits in the
-                                                                        lane, 1.0 = 256 in the victim derotator
-Demapper shifts            7, 6, 5                                      5, 4, 3
-MU_AGGR                    0x0052                                       0x0086 at reset
-MU_RECON                   0x0F09                                       0x0C03 at reset
-MU_VICTIM                  0x0C66                                       0x0B33 at reset
-=========================  ===========================================  ===========================================
+``python3 model/make_cases.py`` writes every run in about 10 s, and
+``python3 model/figures.py`` writes ``model/figures/cancellation.png`` and
+prints the values of section 5 in about 10 s. Both use fixed seeds.
 
-The testbench's error bounds come from this model, run with its own
-arithmetic and its own step values on the samples that the testbench sends
-(3e plus 0.2% of the bits for e model errors). They are therefore not a
-prediction of the RTL. The bench runs in Verilator at one lane give the sign
-errors below against the model's.
+2 Exactness
+-----------
 
-============  ============  ============
-Run           Model         RTL
-============  ============  ============
-modulations   152           2
-convergence   6,024         2,268
-workload      16,431        8,574
-long          330           217
-============  ============  ============
+The model is written from the text of the specification. Where the text left
+a rule open, such as a rounding direction, the edge of a delay line at a burst
+boundary or the symbol from which an update applies, the rule was taken from
+the RTL and written into the specification first, and the model follows that
+sentence. The victim equalizer takes its input from the reconstruction's
+cleaned samples (12 bits, q units) and vinit, and gives the equalizer output
+x of every symbol, from which the demapper and the packer follow.
 
-The RTL's totals lie below the model's in every run. The two lose lock on
-different 64-QAM bursts at equal power, so a per-burst bound there fails by
-chance. Over seven draws of the workload's samples the RTL exceeded such a
-bound on one to two of 33 bursts in three draws, while its total stayed below
-0.55 of the model's in all seven. Every 64-QAM burst at equal power is
-therefore held only to its word count, and each run's total of sign errors to
-the model's total plus 0.2% of the bits. The figures of section 5 describe the
-model, not the RTL.
+The RTL with the aggressor phase loop of section 5, the 12-bit victim FFE
+output of section 7 and the descriptor prefetch of the interface
+specification, section 3.4, was checked against the model on the twelve bench
+runs in Verilator. The words compared and the sign errors of each run are
+listed in the following table. A run with a core reset compares the words that
+leave before and after the reset, and its sign errors are the model's total
+over every expected burst.
+
+============  ===========  ==========  ===========  =========
+Run           Words seen   Mismatches  Sign errors  Data bits
+============  ===========  ==========  ===========  =========
+workload      14,272       0           7,849        85,632
+modulations   4,292        0           1            25,728
+convergence   6,040        0           995          36,224
+clip          3,180        0           59           19,080
+single        93           0           0            556
+mac           2,577        0           1            15,360
+regs          1,936        0           0            11,592
+reset_core    3,459        0           0            25,440
+reset_reg     3,194        0           4            19,160
+reset_both    4,319        0           11           33,952
+long          8,639        0           3            51,834
+full_scale    1,738        0           1            10,384
+============  ===========  ==========  ===========  =========
+
+Every one of the 53,739 words equals the model's word, and the blocks of
+every run leave in the model's order. A form of the single run with three
+idle input cycles, which the word rules of the interface specification
+exclude, left a read slot of carrier 2 empty inside the burst. The RTL's
+equalizer then took its updates one symbol early (design specification,
+section 7), and 8 of the 93 words differed from the model, the first at
+symbol 158. The frozen RTL of commit 850455d matched the model of its
+own arithmetic (10-bit FFE output, open-loop aggressor NCO) in the same way on
+all twelve runs of that commit, 48,364 words. On traces of workload, modulations, convergence, clip, long,
+full_scale and regs, the equalizer output of every symbol, preamble included,
+also equals the model's, given the RTL's own cleaned samples.
+
+For the front half the traces held the acquisition results of every burst
+(fa, fv, the gains, ainit and vinit) and both cleaned samples of every symbol,
+including the read after each burst's last symbol. They were taken on the
+twelve runs and on the phase_drift and burst_change stimuli of the review
+testbench, for the frozen RTL with the model of its own arithmetic and for
+the RTL with the aggressor phase loop, with no difference in either. The rules
+that were read from the RTL into the specification for this half are the
+CORDIC and divider of acquisition, the centre-of-step sine tables, the
+rounding of the derotated samples, the read of a burst's first word in the
+aggressor demodulator, the delay line across a burst start and the rounding
+of each component of the reconstruction error.
+
+For the victim equalizer the traces held the FFE output and the equalizer
+output x of every symbol and every packer word. The rules that were read from
+the RTL into the specification for this half are the rounding of the cleaned
+samples on entry, the window of a burst's last symbol, which takes the next
+read of the carrier, the scale of the derotation phasor, the saturation of
+the feedback to 14 bits, the phase-loop recursion with phase 0 for symbols 0
+and 1, the error sums of the FFE update with their rounding for each sign
+pair, the clip window of symbols n-2 to n+1 and the slot in which each output
+block becomes ready.
 
 3 Signal and channel
 --------------------
@@ -106,89 +138,94 @@ Input peak at equal power, 64-QAM    about 75 LSB of 127
 4 Step sizes
 ------------
 
-The step sizes were chosen by a coordinate search over every field and then
-checked one field at a time on the modulations and regs runs. The aggressor
-sector carries no interference in the model, so the aggressor steps change no
-decision there and are set from the loop gain alone. The model's own values
-are listed in the table below. They are not the RTL's reset values (section
-2), which were set for the RTL's sign-data updates and phase loop.
+The model uses the reset values of the step-size registers, listed in the
+table below, except in two runs that write their own value before the stream:
+full_scale (``MU_VICTIM`` = 0x0CCC) and mac (``MU_AGGR`` = 0x0085).
 
 =========== ========= ===================================================
 Register    Value     Fields
 =========== ========= ===================================================
-MU_AGGR     0x0052    preamble shift 2, data shift 5
-MU_RECON    0x0F09    preamble shift 9, data shift 15
-MU_VICTIM   0x0C66    FFE preamble 6, FFE data 6, DFE 12
+MU_AGGR     0x0086    preamble shift 6, data shift 8
+MU_RECON    0x0C03    preamble shift 3, data shift 12
+MU_VICTIM   0x0B33    FFE preamble 3, FFE data 3, DFE 11
 =========== ========= ===================================================
-
-The reconstruction must almost stop after the preamble, because its error
-then holds the whole victim signal. A data shift of 14 instead of 15 raises the
-sign error rate of the reference runs from 0.74% to 1.99%. The FFE data shift
-of 6 trades 0.1% of error rate at a 20 dB signal-to-interference ratio for
-tracking range, because a shift of 8 loses lock at a residual offset of 15
-phase units per symbol.
-
-These values hold only with rounded tap updates. Every LMS update in the model
-adds half an LSB before its arithmetic shift. With a bare shift, the bias of
-half an LSB per update pulls the taps that adapt slowly, and the modulations
-run rises from 0.85% to 24% sign errors at the same step sizes.
 
 5 Results
 ---------
 
-The results of ``python3 model/figures.py`` are listed in the table below. The
-residual is the difference between the true interference and its estimate,
-over both sample phases, relative to the interference power.
+The figures below come from ``python3 model/figures.py`` on the exact model
+of the RTL of section 2. Each cell holds eight bursts of 600 symbols, with the
+victim offset at +-39.63 and the aggressor offset at +-399.39 phase units per
+symbol, the four sign pairs in turn. The residual is the cleaned sample less
+the victim sector's samples without the interference, turned by the same
+victim phasor, over the data symbols and both sample phases, relative to the
+interference power. It holds the cancellation error and the rounding of the
+cleaned sample, but not the noise. The sign errors count the data bits of the
+victim.
 
-============== ============================================================ ========================
-Case           Condition                                                    Result
-============== ============================================================ ========================
-DR2            residual at symbol 63, equal power, 64-QAM, preamble shift 9 -26.5 dB
-DR2            same, preamble shift 8 and 10                                -22.7 dB and -17.1 dB
-DR3            residual over the data, decisions rotated, offset 0/100/400  -22.1/-23.1/-22.1 dB
-DR3            same, phase-free decisions                                   -23.5/+0.5/+0.3 dB
-DR1            largest victim offset left by acquisition, SIR 0/10/20 dB    60.9/19.8/8.8 units
-DR1            largest aggressor offset left by acquisition                 2.5 units
-DR1            64-QAM over 4095 symbols, victim residual 0/5/10/20 units    1.9/2.2/2.1/3.1% errors
-DR1            same, victim residual 15 and 30 units                        lock lost (31%, 48%)
-Coincident     64-QAM victim, 64-QAM aggressor, SIR 0/10/20 dB              24%/2.1%/1.3% errors
-Coincident     16-QAM victim, same                                          1.1%/0.06%/0.01% errors
-Coincident     QPSK victim, same                                            0% at every ratio
-============== ============================================================ ========================
+The residual interference and the victim sign errors for each pair of victim
+and aggressor modulation are listed in the following table.
 
-The figures are ``dr2_preamble_convergence.png``, ``dr3_offset_cancellation.png``,
-``dr1_phase_tracking.png`` and ``coincident_starts.png``.
+========  =========  ===================  ===================  ===================
+Victim    Aggressor  SIR 0 dB             SIR 10 dB            SIR 20 dB
+========  =========  ===================  ===================  ===================
+QPSK      QPSK       -22.3 dB, 0%         -16.6 dB, 0%         -7.8 dB, 0%
+QPSK      16-QAM     -22.0 dB, 0%         -16.1 dB, 0%         -7.0 dB, 0%
+QPSK      64-QAM     -12.7 dB, 0%         -11.4 dB, 0%         -5.4 dB, 0%
+16-QAM    QPSK       -22.3 dB, 4.83%      -16.5 dB, 0%         -7.7 dB, 0%
+16-QAM    16-QAM     -22.1 dB, 5.24%      -16.1 dB, 0%         -7.0 dB, 0%
+16-QAM    64-QAM     -12.7 dB, 16.33%     -11.4 dB, 0%         -5.3 dB, 0%
+64-QAM    QPSK       -22.3 dB, 15.80%     -16.6 dB, 0.11%      -7.7 dB, 0.05%
+64-QAM    16-QAM     -22.1 dB, 15.87%     -16.1 dB, 0.10%      -7.0 dB, 0.05%
+64-QAM    64-QAM     -12.7 dB, 26.05%     -11.4 dB, 1.83%      -5.3 dB, 0.08%
+========  =========  ===================  ===================  ===================
 
-The reconstruction converges within the preamble at equal power and keeps the
-interference more than 20 dB down through the data at every aggressor offset,
-because the decisions are rotated by the aggressor NCO phase.
+The largest offsets that acquisition left in these bursts are listed below.
+
+=========  ====================  ======================
+SIR        Victim (units/sym)    Aggressor (units/sym)
+=========  ====================  ======================
+0 dB       102.6                 3.6
+10 dB      29.6                  3.6
+20 dB      8.6                   3.6
+=========  ====================  ======================
+
+The residual does not fall in proportion to the interference. With a QPSK
+victim and aggressor it is about 37 q2 per sample at equal power and 10 q2 at
+20 dB, about 28 dB below the victim. It is mostly the estimate error left at
+the end of the preamble. The data field of ``MU_RECON`` (shift 12) moves the
+taps by less than one step for almost every error, so the estimate is held
+through the data. The same QPSK scenes run with a data shift of 14 give
+identical results, and with a preamble shift of 4 instead of 3 the residual
+falls to -9.7 dB at 20 dB and rises to -16.2 dB at equal power. A 64-QAM aggressor leaves about
+9 dB more residual at equal power than a QPSK or 16-QAM one. The figure is
+``cancellation.png``.
 
 6 Limitations
 -------------
 
-Acquisition measures the victim frequency and gain on samples that still carry
-the aggressor. At equal power the cross-correlation of the two preamble
-sequences over 32 symbols leaves up to 61 phase units per symbol of victim
-offset and up to about 30% error on the victim gain. The victim FFE then has to track
-an offset that it holds only up to about 10 to 20 units, and a 64-QAM victim at
-equal power loses lock in about a quarter of the bursts of the workload and
-convergence runs. This limits DR1 and DR2 for 64-QAM at equal power. QPSK and
-16-QAM victims are hardly affected, and 64-QAM recovers from 10 dB on.
+Acquisition measures the victim frequency on samples that still carry the
+aggressor. At equal power it left up to 103 phase units per symbol of victim
+offset in section 5, and from 10 dB on less than 30 units. The 16-QAM and
+64-QAM victims make 5% to 26% sign errors at equal power. How these errors
+divide between the residual offset and the residual interference was not
+measured.
 
-The 8-tap FFE at half a symbol has no leakage, so taps drift along the null of
-the triangular pulse while they track a carrier offset. Over 4095 symbols this
-drift can end in lost lock even at a residual offset that shorter bursts
-tolerate.
+The model assumes the reset values of the step-size registers, or the one
+value that a run writes before its stream. A step-size write during a burst
+takes effect at each unit's next burst start in the RTL, and the model does not
+follow such a write. The model also does not follow traffic outside the rules
+of use of the interface specification, where the output FIFO can overflow.
 
-Acquisition has no clip exclusion, so one full-scale sample in the aggressor
-preamble moved the aggressor frequency estimate by 40 phase units in the model.
-The clip run therefore clips data symbols only.
+The model counts symbols, as the specification does. In the RTL an empty read
+slot inside a burst moves the victim equalizer's updates and the
+reconstruction's aggressor phase by one symbol for the symbols after it, and
+delays each later block by one slot, so a run with such a slot differs from
+the model. Only an idle input cycle, which the interface specification's word
+rules exclude, can empty a slot inside a burst.
 
-The demapper shifts toward minus infinity, so a distance between 0 and the
-shift unit gives an LLR of 0, which counts as a sign error. For 64-QAM this
-cuts the margin of every bit that is 0 from 56 to 24 decision units, and it
-causes most of the 2% error rate of a 64-QAM victim without interference.
-
-The model does not reproduce the pipeline timing, the clock gate or the output
-FIFO, and it applies an update that is excluded for a clipped symbol over the
-four symbols that the clipped samples stay in the delay line.
+A burst cut by a core reset is modelled whole, and the testbench compares the
+words that leave before the reset. The model gives no cycle timing beyond the
+slot in which each block becomes ready, so the latency of section 4.3 of the
+interface specification and the drain of the clock gate are checked by the
+testbench alone.

@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 # ============================================================================
-# figures.py : convergence, tracking and step-size figures
+# figures.py : cancellation and sign-error figures of the exact model
 # ============================================================================
 import argparse
+import math
 import os
 import sys
 
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import cci_model  # noqa: E402
+import cci_exact  # noqa: E402
 import channel  # noqa: E402
 import make_cases  # noqa: E402
 
@@ -18,231 +19,139 @@ import matplotlib  # noqa: E402
 matplotlib.use("Agg")
 import matplotlib.pyplot as plt  # noqa: E402
 
-QAM64 = 2
-TRIALS = 12
+NAMES = ("QPSK", "16-QAM", "64-QAM")
+SIR_DB = (0.0, 10.0, 20.0)
+TRIALS = 8
+LENGTH = 600
+START = 100
+VICTIM_OFFSET = 40.0
+AGGRESSOR_OFFSET = 400.0
+PREAMBLE_LEN = channel.PREAMBLE_LEN
 
 
-# ---- single-burst scenes ------------------------------------------------------------
-def scene(seed, length, vmod=QAM64, amod=QAM64, sir_db=0.0, fv=None, fa=None):
-    run = make_cases.Run("figure", seed, 4 * (length + 400))
-    burst = run.burst(0, 0, 100, length, vmod, amod, sir_db=sir_db, fv=fv, fa=fa)
+# ---- one burst --------------------------------------------------------------------------
+# Every trial puts both carrier offsets at the edge of the operating range, with
+# the four sign pairs in turn, and the fractional part keeps them off the grid
+# of the phase units.
+def scene(seed, vmod, amod, sir_db):
+    run = make_cases.Run("figure", seed, 4 * (START + LENGTH + 300))
+    victim_sign = 1 if seed % 2 == 0 else -1
+    aggressor_sign = 1 if (seed // 2) % 2 == 0 else -1
+    burst = run.burst(0, 0, START, LENGTH, vmod, amod, sir_db=sir_db,
+                      fv=victim_sign * (VICTIM_OFFSET - 0.37), fa=aggressor_sign * (AGGRESSOR_OFFSET - 0.61))
     samples, clips = make_cases.synthesize(run)
     return burst, samples, clips
 
 
 def true_interference(burst):
-    """Aggressor part of the victim sector in q units, [phase][symbol]."""
+    """Aggressor part of the victim sector before quantization, q units, [phase][symbol]."""
     alen = burst["alen"]
     amplitude = channel.burst_amplitudes(burst["alevels"], burst["amod"])[:alen]
     extended = np.concatenate([[0], amplitude, [0, 0]])
     cross = channel.apply_cross(burst["hx"], extended)
-    rot0, _ = channel.rotation(burst["fa"], 0.0, alen + 3)
-    return 4 * cross[:, 1:alen + 1] * rot0[1:alen + 1]
+    rotation, _ = channel.rotation(burst["fa"], 0.0, alen + 3)
+    return 4 * cross[:, 1:alen + 1] * rotation[1:alen + 1]
 
 
-def residual_db(burst, trace):
+# The cleaned sample is compared with the victim sector's own samples less
+# the true interference, turned by the same lane-table phasor as the
+# reconstruction uses, so the residual holds the cancellation error and the
+# rounding of the cleaned sample, but not the noise.
+def residual_power(burst, samples, front):
+    symbols = np.arange(PREAMBLE_LEN, burst["vlen"])
     truth = true_interference(burst)
-    estimate = np.zeros_like(truth)
-    for n, phase, re, im in trace:
-        estimate[phase, n] = re + 1j * im
-    error = np.mean(np.abs(truth - estimate) ** 2, axis=0)
-    return error, np.mean(np.abs(truth[0]) ** 2)
+    phasor = np.array([complex(*cci_exact.lane_sincos((front["fv"] * n) & 0xFFFF)) / 512 for n in symbols])
+    error = power = 0.0
+    for phase in (0, 1):
+        received = samples[0, 0, 0, phase, START + symbols, :]
+        victim = 4 * (received[:, 0] + 1j * received[:, 1]) - truth[phase, symbols]
+        cleaned = np.array([complex(front["clean"][n][2 * phase], front["clean"][n][2 * phase + 1])
+                            for n in symbols])
+        error += np.sum(np.abs(cleaned - np.conj(phasor) * victim) ** 2)
+        power += np.sum(np.abs(truth[phase, symbols]) ** 2)
+    return error, power
 
 
-def victim_error(burst, trace):
-    levels = burst["vlevels"]
-    scale = np.where(np.arange(len(levels)) < channel.PREAMBLE_LEN, 256, channel.SPACING[burst["vmod"]])
-    error = np.zeros(len(levels))
-    for n, y_re, y_im, *_ in trace:
-        error[n] = (y_re - levels[n, 0] * scale[n]) ** 2 + (y_im - levels[n, 1] * scale[n]) ** 2
-    return error / (2 * 256 ** 2)
+def sign_errors(llrs, bits):
+    return sum(1 for llr, bit in zip(llrs, bits) if llr == 0 or (llr < 0) != bool(bit))
 
 
-def smooth(values, width):
-    kernel = np.ones(width) / width
-    return np.convolve(values, kernel, mode="same")
+# ---- grid of modulations and ratios -------------------------------------------------------
+def measure():
+    cells = {}
+    offsets = {sir_db: [0.0, 0.0] for sir_db in SIR_DB}
+    for vmod in range(3):
+        for amod in range(3):
+            for sir_db in SIR_DB:
+                error = power = 0.0
+                errors = bits_total = 0
+                for trial in range(TRIALS):
+                    burst, samples, clips = scene(1000 + trial, vmod, amod, sir_db)
+                    result = cci_exact.run_words([burst], samples, clips)[id(burst)]
+                    front = result["front"]
+                    burst_error, burst_power = residual_power(burst, samples, front)
+                    error += burst_error
+                    power += burst_power
+                    bits = channel.data_bits(burst["vlevels"], vmod)
+                    errors += sign_errors(result["llrs"], bits)
+                    bits_total += len(bits)
+                    offsets[sir_db][0] = max(offsets[sir_db][0], abs(signed16(front["fv"]) - burst["fv"]))
+                    offsets[sir_db][1] = max(offsets[sir_db][1], abs(signed16(front["fa"]) - burst["fa"]))
+                cells[vmod, amod, sir_db] = (10 * math.log10(error / power), errors, bits_total)
+    return cells, offsets
 
 
-def db(value):
-    return 10 * np.log10(np.maximum(value, 1e-12))
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
 
 
-# ---- DR2: convergence within the preamble ----------------------------------------------
-def figure_preamble(folder, results):
-    length = 320
-    fig, axis = plt.subplots(figsize=(7, 4))
-    for preamble_shift in (8, 9, 10):
-        mu = cci_model.fields(mu_recon=(cci_model.MU_RECON & 0xF00) | preamble_shift)
-        total = np.zeros(length)
-        for trial in range(TRIALS):
-            burst, samples, clips = scene(200 + trial, length)
-            traces = {"recon": []}
-            cci_model.run_burst(burst, samples, clips, mu, traces)
-            error, power = residual_db(burst, traces["recon"])
-            total += error / power
-        curve = db(total / TRIALS)
-        end = db(np.mean(total[56:64]) / TRIALS)
-        results.append(("DR2", f"residual interference at symbol 63, recon preamble shift {preamble_shift}",
-                        f"{end:.1f} dB"))
-        axis.plot(np.arange(length), curve, label=f"preamble shift {preamble_shift}")
-    axis.axvline(channel.PREAMBLE_LEN, color="grey", linestyle=":")
-    axis.set_xlabel("victim symbol")
-    axis.set_ylabel("residual / interference (dB)")
-    axis.set_title("Reconstruction at equal power, 64-QAM")
-    axis.grid(True)
-    axis.legend()
+# ---- output -------------------------------------------------------------------------------
+def draw(folder, cells):
+    fig, (left, right) = plt.subplots(1, 2, figsize=(10, 4))
+    for vmod in range(3):
+        for amod in range(3):
+            label = f"{NAMES[vmod]} / {NAMES[amod]}"
+            style = ("-", "--", ":")[amod]
+            color = f"C{vmod}"
+            left.plot(SIR_DB, [cells[vmod, amod, s][0] for s in SIR_DB], style, color=color, marker="o",
+                      label=label)
+            rates = [max(cells[vmod, amod, s][1] / cells[vmod, amod, s][2], 1e-5) for s in SIR_DB]
+            right.semilogy(SIR_DB, rates, style, color=color, marker="o", label=label)
+    left.set_xlabel("victim to aggressor power (dB)")
+    left.set_ylabel("residual / interference (dB)")
+    left.set_title("Residual interference over the data")
+    left.grid(True)
+    right.set_xlabel("victim to aggressor power (dB)")
+    right.set_ylabel("sign error rate on data (0 drawn at 1e-5)")
+    right.set_title("Victim sign errors")
+    right.grid(True, which="both")
+    right.legend(title="victim / aggressor", fontsize=7)
     fig.tight_layout()
-    fig.savefig(os.path.join(folder, "dr2_preamble_convergence.png"), dpi=110)
+    fig.savefig(os.path.join(folder, "cancellation.png"), dpi=110)
     plt.close(fig)
 
 
-# ---- DR3: aggressor carrier offset -----------------------------------------------------
-def figure_offset(folder, results):
-    length = 1000
-    offsets = [-400, -200, -100, -30, 0, 30, 100, 200, 400]
-    fig, axis = plt.subplots(figsize=(7, 4))
-    for rotate, label in ((True, "decisions rotated"), (False, "phase-free decisions")):
-        curve = []
-        for offset in offsets:
-            total = 0.0
-            for trial in range(TRIALS // 2):
-                burst, samples, clips = scene(300 + trial, length, fa=offset + 0.37, sir_db=0.0)
-                traces = {"recon": []}
-                cci_model.run_burst(burst, samples, clips, None, traces, rotate_decisions=rotate)
-                error, power = residual_db(burst, traces["recon"])
-                total += np.mean(error[channel.PREAMBLE_LEN:]) / power
-            curve.append(db(total / (TRIALS // 2)))
-        axis.plot(offsets, curve, marker="o", label=label)
-        results.append(("DR3", f"mean residual over data, {label}, offset 0 / 100 / 400",
-                        f"{curve[4]:.1f} / {curve[6]:.1f} / {curve[8]:.1f} dB"))
-    axis.set_xlabel("aggressor carrier offset (phase units per symbol)")
-    axis.set_ylabel("residual / interference (dB)")
-    axis.set_title("Cancellation over a 1000-symbol burst, equal power")
-    axis.grid(True)
-    axis.legend()
-    fig.tight_layout()
-    fig.savefig(os.path.join(folder, "dr3_offset_cancellation.png"), dpi=110)
-    plt.close(fig)
-
-
-# ---- DR1: tracking over the longest burst ---------------------------------------------------
-def acquisition_spread(sir_db, trials):
-    errors = []
-    for trial in range(trials):
-        burst, samples, clips = scene(400 + trial, 200, sir_db=sir_db)
-        traces = {}
-        cci_model.run_burst(burst, samples, clips, None, traces)
-        errors.append(abs(traces["acq"]["fv"] - burst["fv"]))
-        errors.append(abs(traces["acq"]["fa"] - burst["fa"]))
-    return max(errors[0::2]), max(errors[1::2])
-
-
-def figure_tracking(folder, results):
-    for sir_db in (0.0, 10.0, 20.0):
-        victim_worst, aggressor_worst = acquisition_spread(sir_db, 2 * TRIALS)
-        results.append(("DR1", f"largest offset left by acquisition at SIR {sir_db:.0f} dB, victim / aggressor",
-                        f"{victim_worst:.1f} / {aggressor_worst:.1f} units"))
-
-    length = 4095
-    fig, axis = plt.subplots(figsize=(7, 4))
-    for residual in (0, 5, 10, 15, 20, 30):
-        burst, samples, clips = scene(500, length, sir_db=20.0, fv=23.5, fa=-117.5)
-
-        def adjust(acq, residual=residual, burst=burst):
-            acq["fv"] = int(round(burst["fv"])) + residual
-
-        traces = {"victim": []}
-        llrs = cci_model.run_burst(burst, samples, clips, None, traces, adjust=adjust)
-        error = victim_error(burst, traces["victim"])
-        bits = channel.data_bits(burst["vlevels"], burst["vmod"])
-        rate = cci_model.sign_errors(llrs, bits) / len(bits)
-        axis.plot(np.arange(length), db(smooth(error, 64)), label=f"{residual} units")
-        results.append(("DR1", f"64-QAM over 4095 symbols, victim residual offset {residual} units",
-                        f"MSE {db(np.mean(error[-512:])):.1f} dB at the end, sign errors {100 * rate:.2f}%"))
-    axis.set_xlabel("victim symbol")
-    axis.set_ylabel("equalizer error (dB)")
-    axis.set_title("Victim FFE tracking a residual carrier offset")
-    axis.grid(True)
-    axis.legend(title="residual offset")
-    fig.tight_layout()
-    fig.savefig(os.path.join(folder, "dr1_phase_tracking.png"), dpi=110)
-    plt.close(fig)
-
-
-# ---- coincident starts -------------------------------------------------------------------
-def figure_coincident(folder, results):
-    levels = [0, 5, 10, 15, 20, 30]
-    fig, axis = plt.subplots(figsize=(7, 4))
-    for vmod, name in ((0, "QPSK"), (1, "16-QAM"), (2, "64-QAM")):
-        curve = []
-        for sir_db in levels:
-            errors = bits_total = 0
-            for trial in range(TRIALS // 2):
-                burst, samples, clips = scene(600 + trial, 640, vmod=vmod, amod=QAM64, sir_db=sir_db)
-                errors += cci_model.burst_errors(burst, samples, clips)
-                bits_total += len(channel.data_bits(burst["vlevels"], vmod))
-            curve.append(max(errors / bits_total, 1e-5))
-        axis.semilogy(levels, curve, marker="o", label=name)
-        results.append(("coincident", f"{name} victim, 64-QAM aggressor, SIR 0 / 10 / 20 dB",
-                        " / ".join(f"{100 * curve[levels.index(s)]:.2f}%" for s in (0, 10, 20))))
-    axis.set_xlabel("victim to aggressor power (dB)")
-    axis.set_ylabel("sign error rate on data")
-    axis.set_title("Coincident starts, 640-symbol bursts")
-    axis.grid(True, which="both")
-    axis.legend()
-    fig.tight_layout()
-    fig.savefig(os.path.join(folder, "coincident_starts.png"), dpi=110)
-    plt.close(fig)
-
-
-# ---- step sizes ---------------------------------------------------------------------------
-def step_table(results):
-    runs = []
-    for name in ("modulations", "regs"):
-        run = make_cases.RUNS[name]()
-        runs.append((run, *make_cases.synthesize(run)))
-
-    def rate(mu):
-        errors = bits_total = 0
-        for run, samples, clips in runs:
-            for burst in run.bursts:
-                if burst["expected"] and burst["on_air"]:
-                    errors += cci_model.burst_errors(burst, samples, clips, mu)
-                    bits_total += len(channel.data_bits(burst["vlevels"], burst["vmod"]))
-        return errors / bits_total
-
-    registers = {"MU_AGGR": cci_model.MU_AGGR, "MU_RECON": cci_model.MU_RECON, "MU_VICTIM": cci_model.MU_VICTIM}
-    nibbles = {"MU_AGGR": (0, 4), "MU_RECON": (0, 8), "MU_VICTIM": (0, 4, 8)}
-    results.append(("steps", "reset values", f"{100 * rate(cci_model.fields()):.2f}%"))
-    for register, positions in nibbles.items():
-        for position in positions:
-            for delta in (-1, 1):
-                value = registers[register]
-                field = (value >> position) & 15
-                if not 0 <= field + delta <= 15:
-                    continue
-                changed = (value & ~(15 << position)) | ((field + delta) << position)
-                arguments = {"mu_aggr": None, "mu_recon": None, "mu_victim": None}
-                arguments[register.lower()] = changed
-                results.append(("steps", f"{register} = 0x{changed:04X}",
-                                f"{100 * rate(cci_model.fields(**arguments)):.2f}%"))
-
-
-# ---- main -----------------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description="Draw the model figures and print their figures.")
+    parser = argparse.ArgumentParser(description="Draw the cancellation figure and print its values.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "figures"))
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
-    results = []
-    figure_preamble(args.out, results)
-    figure_offset(args.out, results)
-    figure_tracking(args.out, results)
-    figure_coincident(args.out, results)
-    step_table(results)
-    for topic, item, value in results:
-        print(f"{topic:11s} {item:75s} {value}")
+    cells, offsets = measure()
+    draw(args.out, cells)
+    print(f"{'victim':8s} {'aggressor':10s}" + "".join(f"  SIR {s:2.0f} dB: residual, errors" for s in SIR_DB))
+    for vmod in range(3):
+        for amod in range(3):
+            row = f"{NAMES[vmod]:8s} {NAMES[amod]:10s}"
+            for sir_db in SIR_DB:
+                residual, errors, bits_total = cells[vmod, amod, sir_db]
+                row += f"  {residual:6.1f} dB {100 * errors / bits_total:6.2f}%{'':9s}"
+            print(row)
+    for sir_db in SIR_DB:
+        print(f"largest offset left by acquisition at SIR {sir_db:.0f} dB: victim {offsets[sir_db][0]:.1f}, "
+              f"aggressor {offsets[sir_db][1]:.1f} phase units per symbol")
+    print(f"{TRIALS} bursts of {LENGTH} symbols per cell, {(LENGTH - PREAMBLE_LEN) * TRIALS} data symbols")
 
 
 if __name__ == "__main__":

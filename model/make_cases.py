@@ -10,12 +10,8 @@ import sys
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import cci_exact  # noqa: E402
 import channel  # noqa: E402
-
-try:
-    import cci_model  # noqa: E402
-except ImportError:
-    cci_model = None
 
 FRAME_LEN = 512
 CARRIERS = 4
@@ -43,6 +39,7 @@ class Run:
         self.reg_reset = (0, 0)
         self.epochs = [0]
         self.mu_victim = None
+        self.mu_aggr = None
 
     # -- frame numbering --
     def set_core_reset(self, cycle, length):
@@ -182,25 +179,19 @@ def burst_words(burst):
     return words, len(bits)
 
 
-# A 64-QAM victim at equal power loses lock on some bursts in the model and
-# in the RTL, but not on the same ones, so such a burst is held only to its
-# words and the run's total to the model's total.
-LOCK_LOSS_SIR_DB = 10.0
+def sign_errors(llrs, bits):
+    return sum(1 for llr, bit in zip(llrs, bits) if llr == 0 or (llr < 0) != bool(bit))
 
 
-def error_bound(burst, bit_count, model_errors):
-    if burst["vmod"] == QAM64 and burst["sir_db"] < LOCK_LOSS_SIR_DB:
-        return bit_count
-    if model_errors is None:
-        return math.ceil(0.01 * bit_count)
-    return min(3 * model_errors + math.ceil(0.002 * bit_count), bit_count)
+# The model is exact, so a burst is held to the model's own count of sign
+# errors. A case can set a burst's "max_errors" instead, where the count is a
+# requirement of its own that the model must meet too.
+def error_bound(burst, model_errors):
+    return model_errors if burst.get("max_errors") is None else burst["max_errors"]
 
 
 def total_bound(summary):
-    bits = sum(entry[3] for entry in summary)
-    if any(entry[4] is None for entry in summary):
-        return math.ceil(0.01 * bits)
-    return sum(entry[4] for entry in summary) + math.ceil(0.002 * bits)
+    return sum(entry[5] for entry in summary)
 
 
 # ---- writers ------------------------------------------------------------------------
@@ -244,23 +235,29 @@ def write_run(run, folder):
         for cycle, _, word in entries:
             handle.write(f"{cycle:08x}{word:08x}\n")
 
-    # expected bursts and words, in descriptor order
+    # expected bursts and the model's words, in descriptor order
     expected = sorted((b for b in run.bursts if b["expected"]), key=lambda b: (b["offer"], run.bursts.index(b)))
+    mu_victim = cci_exact.MU_VICTIM if run.mu_victim is None else run.mu_victim
+    mu_aggr = cci_exact.MU_AGGR if run.mu_aggr is None else run.mu_aggr
+    model = cci_exact.run_words(expected, samples, clip_flags, mu_aggr=mu_aggr, mu_victim=mu_victim,
+                                restarts=run.epochs[1:])
     summary = []
     with open(os.path.join(folder, "bursts.hex"), "w") as burst_file, \
             open(os.path.join(folder, "expect.hex"), "w") as expect_file:
         for burst_id, burst in enumerate(expected):
             words, bit_count = burst_words(burst)
-            model_errors = None
-            if cci_model is not None:
-                mu = None if run.mu_victim is None else cci_model.fields(mu_victim=run.mu_victim)
-                model_errors = cci_model.burst_errors(burst, samples, clip_flags, mu)
-            bound = error_bound(burst, bit_count, model_errors)
+            llrs, model_data = model[id(burst)]["llrs"], model[id(burst)]["words"]
+            if len(model_data) != len(words):
+                raise ValueError(f"{run.name}: model gives {len(model_data)} words for {len(words)}")
+            model_errors = sign_errors(llrs, channel.data_bits(burst["vlevels"], burst["vmod"]))
+            bound = error_bound(burst, model_errors)
             burst_file.write(f"{burst['lane']:01x}{burst['carrier']:01x}{burst_id:02x}"
-                             f"{len(words):04x}{bound:04x}{int(burst['must_complete']):01x}{burst['vmod']:01x}\n")
-            for index, (care, bits) in enumerate(words):
+                             f"{len(words):04x}{bound:04x}{int(burst['must_complete']):01x}"
+                             f"{burst['vmod']:01x}\n")
+            ready = cci_exact.word_ready(burst, len(words))
+            for index, ((care, bits), data) in enumerate(zip(words, model_data)):
                 last = int(index == len(words) - 1)
-                expect_file.write(f"{burst_id:02x}{last:01x}{care:02x}{bits:02x}\n")
+                expect_file.write(f"{burst_id:02x}{last:01x}{care:02x}{bits:02x}{ready[index]:08x}{data:08x}\n")
             summary.append((burst_id, burst, len(words), bit_count, model_errors, bound))
 
     with open(os.path.join(folder, "run.hex"), "w") as handle:
@@ -269,12 +266,13 @@ def write_run(run, folder):
 
     with open(os.path.join(folder, "summary.txt"), "w") as handle:
         handle.write(f"# {HEADER}\n")
-        handle.write("# id lane carrier start vlen vmod amod alen words bits model_errors max_errors must_complete\n")
+        handle.write("# id lane carrier start vlen vmod amod alen words bits sign_errors max_errors must_complete\n")
         for burst_id, burst, word_count, bit_count, model_errors, bound in summary:
             handle.write(f"{burst_id:3d} {burst['lane']} {burst['carrier']} {burst['start']:5d} {burst['vlen']:4d} "
                          f"{burst['vmod']} {burst['amod']} {burst['alen']:4d} {word_count:5d} {bit_count:6d} "
-                         f"{'-' if model_errors is None else model_errors:>4} {bound:4d} {int(burst['must_complete'])}\n")
-        handle.write(f"# total max_errors {total_bound(summary)}\n")
+                         f"{model_errors:6d} {bound:6d} {int(burst['must_complete'])}\n")
+        handle.write(f"# total sign_errors {sum(entry[4] for entry in summary)} "
+                     f"in {sum(entry[3] for entry in summary)} bits, max_errors {total_bound(summary)}\n")
     check_run(run, expected)
     return summary
 
@@ -393,7 +391,7 @@ def run_full_scale():
     # and gain 125 puts level -1 next to the limit, where unflagged -128
     # samples replace some of them. The victim equalizer steps are slowed
     # down, because the loop gain grows with the signal power.
-    run = Run("full_scale", 112, 5800)
+    run = Run("full_scale", 112, 7000)
     run.mu_victim = 0x0CCC
     qam16_outer = 256.0 / (3 * 114)
     for index, (lane, carrier) in enumerate(lane_carriers()):
@@ -406,7 +404,28 @@ def run_full_scale():
         negative = [n for n in range(64, full["vlen"]) if full["vlevels"][n, 0] < 0]
         for n in run.rng.choice(negative, 24, replace=False):
             run.clip(lane, carrier, full["start"] + int(n), 0, 0, -128, flagged=False)
+    saturating_bursts(run, 1150)
     return run
+
+
+# Data symbols sent louder than their preamble, as after a gain step in the
+# front end, put the equalizer output beyond the outer level until the slow
+# victim steps catch up. QPSK then saturates its only LLR and 16-QAM its
+# second one. The expected burst carries the descriptor and the bits, and a
+# burst without descriptor carries the scaled levels on the air.
+SATURATING_STEPS = {QPSK: 2.4, QAM16: 1.42}
+
+
+def saturating_bursts(run, start):
+    for index, (lane, carrier) in enumerate(lane_carriers()):
+        vmod = (QPSK, QAM16)[index % 2]
+        options = {"alen": 0, "fv": 0.0, "phase": 0.0, "gain": 40.0, "psel": index % 2}
+        burst = run.burst(lane, carrier, start + 8 * index, 300, vmod, on_air=False, **options)
+        air = run.burst(lane, carrier, start + 8 * index, 300, vmod, expected=False, **options)
+        air["word_override"] = []
+        levels = burst["vlevels"].astype(float)
+        levels[channel.PREAMBLE_LEN:] *= SATURATING_STEPS[vmod]
+        air["vlevels"] = levels
 
 
 def run_single():
@@ -417,10 +436,12 @@ def run_single():
 
 def run_mac():
     run = Run("mac", 106, 12400)
+    run.mu_aggr = 0x0085
 
-    # full queue: 18 minimum-length bursts offered at once on carrier 1
+    # full queue: 20 minimum-length bursts offered at once on carrier 1, two
+    # more than the table and the two pending descriptors hold
     symbol = 160
-    for _ in range(18):
+    for _ in range(20):
         run.burst(0, 1, symbol, 128, QPSK, QAM16, offer=0)
         symbol += 128
 
@@ -471,6 +492,20 @@ def run_mac():
 
     # aggressor modulation code 3 is legal without an aggressor
     run.burst(0, 3, 2450, 300, QAM64, 3, alen=0, offer=cycle + 10)
+
+    # A start past the end of frame 0 is late at count 0 of frame 1, and the
+    # descriptor behind it starts a burst on that same word.
+    beyond = run.burst(0, 3, 600, 200, QPSK, QPSK, offer=late_offer - 100, expected=False, on_air=False)
+    beyond["word_override"] = [(3 << 28) | (600 << 12) | 200, run.descriptor(beyond)[1]]
+    run.burst(0, 3, FRAME_LEN, 300, QAM16, QPSK, offer=late_offer - 98)
+
+    # Three starts past the end of frame 3 are all late at count 0 of frame 4,
+    # ahead of a start at count 2.
+    for index, start in enumerate((520, 530, 540)):
+        stale = run.burst(0, 2, 3 * FRAME_LEN + start, 200, QPSK, QPSK, offer=late_offer + 8 + 2 * index,
+                          expected=False, on_air=False)
+        stale["word_override"] = [(2 << 28) | (3 << 24) | (start << 12) | 200, run.descriptor(stale)[1]]
+    run.burst(0, 2, 4 * FRAME_LEN + 2, 200, QAM16, QAM16, offer=late_offer + 14)
     return run
 
 
@@ -520,11 +555,46 @@ def run_reset_both():
     return run
 
 
+# A 0.1 echo one symbol late, in phase with the symbol, that the DFE removes.
+SWEEP_ECHO = 0.1
+
+
+def sweep_burst(run, carrier, start, vlen, residual):
+    # The data carry a residual carrier offset that the preamble does not
+    # show, as an acquisition error would leave it, so the victim FFE output
+    # turns through 45 degrees while the phase loop follows. The signal comes
+    # from a burst without descriptor, and the expected burst carries the
+    # descriptor and the levels.
+    options = {"alen": 0, "fv": 11.0 * (carrier + 1), "phase": 0.3 * carrier, "gain": 40.0}
+    burst = run.burst(0, carrier, start, vlen, QAM64, on_air=False, **options)
+    burst["max_errors"] = 0
+    air = run.burst(0, carrier, start, vlen, QAM64, expected=False, **options)
+    air["word_override"] = []
+
+    # turned data symbols with the echo, as levels of the air burst
+    amplitude = channel.burst_amplitudes(burst["vlevels"], QAM64)
+    turn = np.maximum(np.arange(vlen) - channel.PREAMBLE_LEN, 0)
+    amplitude = amplitude * np.exp(2j * np.pi * residual * turn / 65536.0)
+    amplitude = amplitude + SWEEP_ECHO * np.concatenate([[0], amplitude[:-1]])
+    scale = channel.burst_amplitudes(np.ones((vlen, 2), dtype=np.int64), QAM64) / (1 + 1j)
+    levels = amplitude / scale
+    air["vlevels"] = np.stack([levels.real, levels.imag], axis=1)
+    return burst
+
+
 def run_long():
     # Both offsets sit half a phase unit off the grid. Acquisition leaves
     # 3.5 units on the victim and 0.5 on the aggressor with this seed.
     run = Run("long", 111, 17800)
     run.burst(0, 1, 100, 4095, QAM64, QAM16, fv=23.5, fa=-117.5, lead=400)
+
+    # The other carriers sweep the victim phase, and none of their bursts may
+    # have a sign error. They draw from a generator of their own, so the long
+    # burst keeps its noise and its acquisition result.
+    long_rng, run.rng = run.rng, np.random.default_rng(113)
+    for carrier, residual in ((0, 61), (2, -61), (3, 30)):
+        sweep_burst(run, carrier, 100 + 8 * carrier, 1600, residual)
+    run.rng = long_rng
     return run
 
 

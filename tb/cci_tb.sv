@@ -68,19 +68,22 @@ module cci_tb;
   );
 
   // The register clock keeps an odd offset to the core clock, so transfers
-  // meet the core edges at a phase that no run fixes by construction.
+  // meet the core edges at a phase that no run fixes by construction. A held
+  // clock finishes its high phase and stays low until it is let go.
+  bit clocks_held = 1'b0;
+
   initial begin : core_clock
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 6.25;
     forever begin
       #(period_ns / 2.0);
-      clk_core = ~clk_core;
+      if (!clocks_held || clk_core) clk_core = ~clk_core;
     end
   end
 
   initial begin : reg_clock
     #(CLK_REG_OFFSET);
     forever begin
-      clk_reg = ~clk_reg;
+      if (!clocks_held || clk_reg) clk_reg = ~clk_reg;
       #(CLK_REG_PERIOD / 2.0);
     end
   end
@@ -120,7 +123,7 @@ module cci_tb;
   logic [STIM_BITS+3:0] stim_memory [STIM_DEPTH];
   logic [67:0]  mac_memory    [MAC_DEPTH];
   logic [59:0]  burst_memory  [BURST_DEPTH];
-  logic [31:0]  expect_memory [EXPECT_DEPTH];
+  logic [95:0]  expect_memory [EXPECT_DEPTH];
   logic [195:0] run_memory    [1];
 
   int total_cycles     = 0;
@@ -195,7 +198,7 @@ module cci_tb;
     while (stim_lines < STIM_DEPTH && stim_memory[stim_lines][STIM_BITS +: 4] == 4'h0) stim_lines++;
     while (mac_count < MAC_DEPTH && mac_memory[mac_count][67:64] == 4'h0) mac_count++;
     while (burst_count < BURST_DEPTH && burst_memory[burst_count][59:56] == 4'h0) burst_count++;
-    while (expect_count < EXPECT_DEPTH && expect_memory[expect_count][31:28] == 4'h0) expect_count++;
+    while (expect_count < EXPECT_DEPTH && expect_memory[expect_count][95:92] == 4'h0) expect_count++;
     if (total_cycles == 0 || total_cycles > STIM_DEPTH || stim_lines < total_cycles) begin
       fail($sformatf("stim.hex holds %0d lines for %0d cycles", stim_lines, total_cycles));
       finish_run();
@@ -212,7 +215,7 @@ module cci_tb;
       burst_must[index]    = burst_memory[index][7:4] != 4'h0;
       burst_vmod[index]    = burst_memory[index][1:0];
       burst_first[index]   = line;
-      while (line < expect_count && expect_memory[line][27:20] == burst_id[index]
+      while (line < expect_count && expect_memory[line][91:84] == burst_id[index]
              && line - burst_first[index] < burst_words[index]) line++;
       if (line - burst_first[index] != burst_words[index]
           || burst_lane[index] >= LANES || burst_carrier[index] >= CARRIERS) begin
@@ -387,6 +390,8 @@ module cci_tb;
   // ==========================================================================
   // Soft output checking
   // ==========================================================================
+  localparam int PREAMBLE_SYMBOLS = 64;
+
   bit          checker_armed   = 1'b0;
   bit          cut_block       = 1'b0;
   int          quiet_until     = -1;
@@ -398,8 +403,11 @@ module cci_tb;
   int          component_fill  [STREAMS];
   int          block_length    [LANES];
   int          block_carrier   [LANES];
+  longint      block_ready     [LANES];
   int          bursts_judged   = 0;
   int          words_seen      = 0;
+  int          words_compared  = 0;
+  int          word_mismatches = 0;
   int          components_seen = 0;
   longint      errors_seen     = 0;
   longint      care_bits_seen  = 0;
@@ -415,6 +423,7 @@ module cci_tb;
     foreach (block_length[l]) begin
       block_length[l]  = 0;
       block_carrier[l] = 0;
+      block_ready[l]   = -1;
     end
   end
 
@@ -483,7 +492,7 @@ module cci_tb;
     int          burst;
     int          word;
     bit          expect_last;
-    logic [31:0] entry;
+    logic [95:0] entry;
     logic [29:0] data;
 
     carrier = int'(soft_carrier[2*lane +: 2]);
@@ -510,15 +519,33 @@ module cci_tb;
       if (block_length[lane] == 0 && word % BLOCK_WORDS != 0) begin
         fail($sformatf("lane %0d block starts at word %0d of burst %0d", lane, word, burst));
       end
-      check_components(stream, burst, data, entry[15:8]);
-      burst_errors[stream] += sign_errors(data, entry[15:8], entry[7:0]);
-      errors_seen          += sign_errors(data, entry[15:8], entry[7:0]);
-      care_bits_seen       += $countones(entry[15:8]);
+
+      // Blocks leave in the order in which the model's packer completes them.
+      if (block_length[lane] == 0) begin
+        if (longint'(entry[63:32]) <= block_ready[lane]) begin
+          fail($sformatf("lane %0d block at word %0d of burst %0d out of order (slot %0d, the one before %0d)",
+                         lane, word, burst, entry[63:32], block_ready[lane]));
+        end
+        block_ready[lane] = longint'(entry[63:32]);
+      end
+      check_components(stream, burst, data, entry[79:72]);
+      burst_errors[stream] += sign_errors(data, entry[79:72], entry[71:64]);
+      errors_seen          += sign_errors(data, entry[79:72], entry[71:64]);
+      care_bits_seen       += $countones(entry[79:72]);
+
+      // exact word of the reference model
+      words_compared++;
+      if (data !== entry[29:0]) begin
+        word_mismatches++;
+        fail($sformatf("burst %0d carrier %0d symbol %0d (word %0d): soft_data 0x%08h, model 0x%08h", burst,
+                       carrier, PREAMBLE_SYMBOLS + 3 * word / (int'(burst_vmod[burst]) + 1), word, data,
+                       entry[29:0]));
+      end
       if (soft_last[lane] != expect_last) begin
         fail($sformatf("soft_last %0b on word %0d of %0d of burst %0d", soft_last[lane], word,
                        burst_words[burst], burst));
       end
-      if (expect_last && !padding_clear(data, entry[15:8])) begin
+      if (expect_last && !padding_clear(data, entry[79:72])) begin
         fail($sformatf("padding of burst %0d is not zero", burst));
       end
       burst_word[stream]++;
@@ -748,6 +775,8 @@ module cci_tb;
     end
     @(posedge clk_core);
     #(RESET_SKEW);
+    if (test_name == "reset_core") held_core_reset();
+    if (test_name == "reset_reg") held_reg_reset();
     fork
       if (core_reset_len > 0) begin
         rst_core_n = 1'b0;
@@ -771,6 +800,153 @@ module cci_tb;
       end
     join
   endtask
+
+  // ==========================================================================
+  // Resets with the clocks stopped
+  // ==========================================================================
+  localparam real HELD_RESET_NS    = 30.0;
+  localparam int  TEST_MODE_CYCLES = 8;
+
+  bit clocks_stopped = 1'b0;
+  int stopped_edges  = 0;
+
+  always @(posedge clk_core or posedge clk_reg) begin
+    if (clocks_stopped) stopped_edges++;
+  end
+
+  task automatic stop_clocks();
+    clocks_held = 1'b1;
+    wait (!clk_core && !clk_reg);
+    clocks_stopped = 1'b1;
+    stopped_edges  = 0;
+  endtask
+
+  task automatic start_clocks(input string what);
+    if (stopped_edges != 0) fail($sformatf("%0d clock edges during %s with the clocks stopped", stopped_edges, what));
+    clocks_stopped = 1'b0;
+    clocks_held    = 1'b0;
+  endtask
+
+  function automatic logic [35:0] core_outputs();
+    return {soft_data, soft_carrier, soft_last, soft_valid, mac_ready};
+  endfunction
+
+  function automatic logic [16:0] reg_outputs();
+    return {reg_rdata, reg_ack};
+  endfunction
+
+  function automatic void expect_reset_outputs(input string what, input bit core, input bit register);
+    if (core && core_outputs() !== '0) begin
+      fail($sformatf("%s: soft_data 0x%08h, soft_carrier %0d, soft_last %b, soft_valid %b, mac_ready %b before a clock edge",
+                     what, soft_data, soft_carrier, soft_last, soft_valid, mac_ready));
+    end
+    if (register && reg_outputs() !== '0) begin
+      fail($sformatf("%s: reg_rdata 0x%04h, reg_ack %b before a clock edge", what, reg_rdata, reg_ack));
+    end
+  endfunction
+
+  // The core reset is asserted and released with both clocks stopped, in test
+  // mode so that the release skips the synchronizer and no edge falls inside
+  // the reset. A control flop without its reset then keeps its old value.
+  task automatic held_core_reset();
+    logic [16:0] register_side;
+    stop_clocks();
+    test_mode = 1'b1;
+    #(RESET_SKEW);
+    register_side = reg_outputs();
+    rst_core_n = 1'b0;
+    #(RESET_SKEW);
+    expect_reset_outputs("core reset", 1'b1, 1'b0);
+    if (reg_outputs() !== register_side) fail("register port changed by a core reset");
+    if (stream_request) resync_streams();
+    #(HELD_RESET_NS);
+    rst_core_n = 1'b1;
+    #(RESET_SKEW);
+    start_clocks("a core reset");
+    quiet_until = stream_cycle + RESET_QUIET;
+    repeat (TEST_MODE_CYCLES) @(posedge clk_core);
+    #(RESET_SKEW);
+
+    // back to functional mode, with the synchronizer already released
+    stop_clocks();
+    test_mode = 1'b0;
+    #(RESET_SKEW);
+    start_clocks("the change of test_mode");
+  endtask
+
+  // The register reset is asserted with both clocks stopped while a read
+  // holds reg_ack high, and the clocks restart with the reset still asserted.
+  task automatic held_reg_reset();
+    logic [35:0] core_side;
+    int waited;
+    @(negedge clk_reg);
+    reg_addr = REG_ID;
+    reg_we   = 1'b0;
+    reg_req  = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < ACK_TIMEOUT) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    if (reg_ack !== 1'b1 || reg_rdata !== ID_VALUE) begin
+      fail($sformatf("read of ID before the register reset: reg_ack %b, reg_rdata 0x%04h", reg_ack, reg_rdata));
+    end
+    stop_clocks();
+    core_side = core_outputs();
+    rst_reg_n = 1'b0;
+    #(RESET_SKEW);
+    expect_reset_outputs("register reset", 1'b0, 1'b1);
+    if (core_outputs() !== core_side) fail("core ports changed by a register reset");
+    reg_req = 1'b0;
+    start_clocks("a register reset");
+  endtask
+
+  // Every read-write register away from its reset value, then a core reset
+  // with the clocks stopped, then every register read back. STATUS, the two
+  // counts and ACTIVE are already 0 here, so for them the read-back shows only
+  // that the reset leaves them there.
+  task automatic held_core_defaults();
+    reg_write(REG_SCRATCH, 16'hC3A5);
+    reg_write(REG_MU_AGGR, ~MU_AGGR_RESET & MU_AGGR_FIELDS);
+    reg_write(REG_MU_RECON, ~MU_RECON_RESET & MU_RECON_FIELDS);
+    reg_write(REG_MU_VICTIM, ~MU_VICTIM_RESET & MU_VICTIM_FIELDS);
+    reg_expect(REG_FRAME0, frame_register(0), "FRAME0 before the held-clock reset");
+    held_core_reset();
+    reg_expect(REG_ID, ID_VALUE, "ID after the held-clock reset");
+    reg_expect(REG_SCRATCH, 16'h0000, "SCRATCH after the held-clock reset");
+    reg_expect(REG_STATUS, 16'h0000, "STATUS after the held-clock reset");
+    reg_expect(REG_LATE_COUNT, 16'h0000, "LATE_COUNT after the held-clock reset");
+    reg_expect(REG_INVALID_COUNT, 16'h0000, "INVALID_COUNT after the held-clock reset");
+    reg_expect(REG_MU_AGGR, MU_AGGR_RESET, "MU_AGGR after the held-clock reset");
+    reg_expect(REG_MU_RECON, MU_RECON_RESET, "MU_RECON after the held-clock reset");
+    reg_expect(REG_MU_VICTIM, MU_VICTIM_RESET, "MU_VICTIM after the held-clock reset");
+    reg_expect(REG_FRAME0, 16'h0000, "FRAME0 after the held-clock reset");
+    reg_expect(REG_FRAME1, 16'h0000, "FRAME1 after the held-clock reset");
+    reg_expect(REG_ACTIVE, 16'h0000, "ACTIVE after the held-clock reset");
+  endtask
+
+  // Between words soft_data and soft_carrier hold and soft_last is low. They
+  // are 0 from a core reset until the first word after it.
+  logic [31:0] soft_held  [LANES];
+  bit          idle_armed = 1'b0;
+
+  always @(negedge rst_core_n) begin
+    idle_armed = 1'b1;
+    foreach (soft_held[l]) soft_held[l] = '0;
+  end
+
+  always @(posedge clk_core) begin : idle_output_checker
+    for (int l = 0; l < LANES; l++) begin
+      if (!idle_armed) break;
+      if (soft_valid[l] === 1'b1) begin
+        soft_held[l] = {soft_carrier[2*l +: 2], soft_data[30*l +: 30]};
+      end else if ({soft_carrier[2*l +: 2], soft_data[30*l +: 30]} !== soft_held[l] || soft_last[l] !== 1'b0) begin
+        fail($sformatf("lane %0d soft_data 0x%08h, soft_carrier %0d, soft_last %b between words, held 0x%08h",
+                       l, soft_data[30*l +: 30], soft_carrier[2*l +: 2], soft_last[l], soft_held[l]));
+        soft_held[l] = {soft_carrier[2*l +: 2], soft_data[30*l +: 30]};
+      end
+    end
+  end
 
   // ==========================================================================
   // Register sequences
@@ -1019,6 +1195,10 @@ module cci_tb;
   // ==========================================================================
   realtime watchdog_ns = 0.0;
 
+  // The mac run uses an aggressor preamble shift of 5, so that one run
+  // adapts with a step size other than the reset value.
+  localparam logic [15:0] MU_AGGR_MAC = 16'h0085;
+
   initial begin : watchdog
     wait (watchdog_ns > 0.0);
     #(watchdog_ns);
@@ -1049,6 +1229,10 @@ module cci_tb;
     if (test_name == "full_scale") begin
       reg_write(REG_MU_VICTIM, MU_VICTIM_SLOW);
       reg_expect(REG_MU_VICTIM, MU_VICTIM_SLOW, "MU_VICTIM before the stream");
+    end
+    if (test_name == "mac") begin
+      reg_write(REG_MU_AGGR, MU_AGGR_MAC);
+      reg_expect(REG_MU_AGGR, MU_AGGR_MAC, "MU_AGGR before the stream");
     end
     if (test_name == "reset_core" || test_name == "reset_reg") begin
       scratch_value = 16'h3C5A;
@@ -1104,6 +1288,7 @@ module cci_tb;
       if (!cut_block) fail("no output block was leaving on every lane for the core reset");
       core_reset_sweep();
       core_reset_defaults();
+      held_core_defaults();
     end
     if (test_name == "reset_both") both_reset_sweep();
     if (test_name == "mac" && !mac_stalled) $display("note: the MAC link never held a word");
@@ -1115,6 +1300,8 @@ module cci_tb;
     end
     $display("%0d bursts judged, %0d words, %0d sign errors in %0d bits, limit %0d, %0d components checked",
              bursts_judged, words_seen, errors_seen, care_bits_seen, run_error_limit, components_seen);
+    $display("%0d words compared with the model, %0d mismatches", words_compared, word_mismatches);
+    if (burst_count > 0 && words_compared == 0) fail("no word compared with the model");
     if (errors_seen > longint'(run_error_limit)) begin
       fail($sformatf("%0d sign errors in the run, limit %0d", errors_seen, run_error_limit));
     end
