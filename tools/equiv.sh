@@ -32,7 +32,8 @@ done
 for port in $EQUIV_HIDDEN_PORTS; do
   reference_options+=(--remove-port "$port")
 done
-gatesyn ref --top "$TOP" "${reference_options[@]}" \
+# The reference names array bits as synthesis does (read_rtl -arrays registers).
+gatesyn ref --top "$TOP" --names flat "${reference_options[@]}" \
   --findings "$work/reference/ref.findings" -o "$work/reference/ref.v" $RTL_FILES
 
 # ----------------------------------------------------------------------------

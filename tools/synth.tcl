@@ -23,7 +23,9 @@ set_dont_use $::env(DONT_USE)
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
+# Bits of unpacked arrays are counted over the whole array, as the sign-off
+# reading of the RTL names them, so that its rtl check pairs every flop by name.
+read_rtl -top $::env(TOP) -arrays registers {*}$::env(RTL_FILES)
 
 # Registers keep their names and are never merged or inverted, so the
 # register-level comparison with the RTL can pair every flop.
@@ -49,3 +51,8 @@ report_cell_usage -flat  >> $::env(SYNTH_REPORT)
 report_checks -path_count 20 > $::env(SYNTH_PATHS)
 
 write_netlist $::env(SYNTH_NETLIST)
+
+# Each flop is named after its register bit with a cell tag behind it
+# ($_DFF_PP0_), which gatesyn always adds. The record pairs every bit of the
+# RTL with its flop, or tells why it has none.
+write_register_record -flat [file rootname $::env(SYNTH_NETLIST)]_registers.tsv
