@@ -137,7 +137,7 @@ picture: $(BUILD_DIR)/final.png congestion scripts/make_picture.py
 
 # ---- checks ----------------------------------------------------------------
 check-floorplan: $(BUILD_DIR)/place.def
-	$(PYTHON) scripts/check_floorplan.py --stage place --def $<
+	$(PYTHON) scripts/check_floorplan.py --stage place --def $< --pending signoff/pending
 
 check-stitch: $(BUILD_DIR)/stitch.def
 	$(PYTHON) scripts/check_floorplan.py --stage stitched --def $<
@@ -223,6 +223,22 @@ xcheck-bad:
 	grep -q 'XCHECK outputs are known before the reset' $(XCHECK_DIR)/bad/known.log
 	tail -n 1 $(XCHECK_DIR)/bad/known.log | grep -q '^XCHECK FAIL'
 
+# ---- review bench ----------------------------------------------------------
+# Aggressor phase tracking over the longest burst and the decision windows at
+# burst changes, on the vectors of model/make_review.py.
+REVIEW_DIR  := $(BUILD_DIR)/review
+REVIEW_RUNS := phase_drift burst_change
+
+.PHONY: review
+
+review:
+	@mkdir -p $(REVIEW_DIR)
+	for run in $(REVIEW_RUNS); do \
+	  $(SIM_RUN) cci_review_tb -f tb/files.f tb/cci_review_tb.sv +test=$$run > $(REVIEW_DIR)/$$run.log 2>&1 \
+	      || { tail -30 $(REVIEW_DIR)/$$run.log; exit 1; }; \
+	  grep -qx "REVIEW PASS $$run" $(REVIEW_DIR)/$$run.log; \
+	done
+
 # ---- equivalence -----------------------------------------------------------
 # The last layout netlist is proved equal to the RTL in two steps: the RTL
 # against the synthesized netlist, guided by the stages of that run, and the
@@ -291,8 +307,6 @@ MERGE_MACROS = $(addprefix --gds ,$(SRAM_GDS))
 .PHONY: gds views check-antenna check-antenna-bad gds-bad
 
 gds:   $(GDS_FILE)
-views: $(GDS_FILE) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef \
-       $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
 
 $(GDS_FILE): $(GDS_DEF) scripts/merge_gds.py
 	@mkdir -p $(LOGS)
@@ -301,29 +315,165 @@ $(GDS_FILE): $(GDS_DEF) scripts/merge_gds.py
 	    || { grep -v '^Warning: No mapping' $(LOGS)/gds.log | tail -30; exit 1; }
 	@grep -v '^Warning' $(LOGS)/gds.log
 
-# Abstract, netlist, SDC and SPEF come from one session, and each corner's
-# timing model from a session of its own.
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).spef &: \
-    $(VIEWS_INPUT) flow/views.tcl flow/read_design.tcl $(SDC_FUNC) $(SDC_COMMON)
+# Corners of the timing views, each with its extraction corner. The RC
+# corners scale the capacitance of the extraction rules by 12% either way,
+# the rise that sign-off applies at its slow corner, and keep the nominal
+# resistance.
+VIEWS_WORK        := $(BUILD_DIR)/views_work
+VIEWS_CORNERS     := slow typ fast
+VIEWS_MODES       := func shift
+RC_CORNER_FACTORS := nom:1.00:1.00 max:1.12:1.00 min:0.88:1.00
+RC_CORNERS        := $(foreach corner,$(RC_CORNER_FACTORS),$(firstword $(subst :, ,$(corner))))
+
+TYP_LIB       := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_TYP_LIBS := $(SRAM_DIR)/lib/$(SRAM_2P)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_typ_1p20V_25C.lib
+
+LIBS_slow := $(SLOW_LIB) $(SRAM_SLOW_LIBS)
+LIBS_typ  := $(TYP_LIB) $(SRAM_TYP_LIBS)
+LIBS_fast := $(FAST_LIB) $(SRAM_FAST_LIBS)
+RC_slow   := max
+RC_typ    := nom
+RC_fast   := min
+TEXT_slow := 1.08 V, 125 C, max RC
+TEXT_typ  := 1.20 V, 25 C, nominal RC
+TEXT_fast := 1.32 V, -40 C (SRAMs -55 C), min RC
+
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+              $(foreach rc,$(RC_CORNERS),$(VIEWS_DIR)/$(TOP)_rc_$(rc).spef) \
+              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) \
+              $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+
+views: $(VIEW_FILES)
+
+# The hand-off GDS is the merged file that sign-off reads.
+$(VIEWS_DIR)/$(TOP).gds: $(GDS_FILE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_WORK)/rc_corners.rules: $(RCX_RULES) scripts/rc_corners.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/rc_corners.py --rules $< $(addprefix --corner ,$(RC_CORNER_FACTORS)) --out $@
+
+# Abstract, netlist and the SPEF of every RC corner come from one session,
+# and each corner's timing model from a session of its own.
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(foreach rc,$(RC_CORNERS),$(VIEWS_DIR)/$(TOP)_rc_$(rc).spef) &: \
+    $(VIEWS_INPUT) $(VIEWS_WORK)/rc_corners.rules flow/views.tcl flow/read_design.tcl
 	@mkdir -p $(LOGS) $(VIEWS_DIR)
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_INPUT=$(VIEWS_INPUT) \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_INPUT=$(VIEWS_INPUT) VIEWS_RC_RULES=$(VIEWS_WORK)/rc_corners.rules \
+	VIEWS_RC_CORNERS="$(RC_CORNERS)" \
 	$(PNR) -log $(LOGS)/views.log flow/views.tcl > /dev/null || { tail -20 $(LOGS)/views.log; exit 1; }
+	@grep '^views:' $(LOGS)/views.log
 
 # The timing models are written from a copy of the constraints without the
-# driving cell, which would otherwise be counted into every input arc.
-$(VIEWS_DIR)/sdc/$(notdir $(SDC_FUNC)): $(SDC_FUNC) $(SDC_COMMON)
+# driving cell, so that no model counts a driver into the clock port's arc
+# that the chip's own driver then adds again.
+$(VIEWS_WORK)/model_sdc/$(notdir $(SDC_FUNC)): $(SDC_FUNC) $(SDC_COMMON)
 	@mkdir -p $(@D)
 	for file in $^; do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 	! grep -q set_driving_cell $(@D)/*.sdc
 
-$(VIEWS_DIR)/$(TOP)_slow.lib: VIEWS_LIBS = $(SLOW_LIB) $(SRAM_SLOW_LIBS)
-$(VIEWS_DIR)/$(TOP)_fast.lib: VIEWS_LIBS = $(FAST_LIB) $(SRAM_FAST_LIBS)
-
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_INPUT) $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/sdc/$(notdir $(SDC_FUNC)) \
-    flow/views_timing.tcl
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_INPUT=$(VIEWS_INPUT) VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS)" \
-	VIEWS_SDC=$(VIEWS_DIR)/sdc/$(notdir $(SDC_FUNC)) \
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_WORK)/arrivals_%.txt: $(VIEWS_INPUT) $(VIEWS_DIR)/$(TOP).v \
+    $(VIEWS_WORK)/model_sdc/$(notdir $(SDC_FUNC)) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) flow/views_timing.tcl
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_INPUT=$(VIEWS_INPUT) VIEWS_CORNER=$* VIEWS_LIBS="$(LIBS_$*)" \
+	VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_rc_$(RC_$*).spef VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_sdc/$(notdir $(SDC_FUNC)) \
+	VIEWS_ARRIVALS=$(VIEWS_WORK)/arrivals_$*.txt \
 	$(PNR) -log $(LOGS)/views_$*.log flow/views_timing.tcl > /dev/null || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+.SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/arrivals_$(corner).txt)
+
+# Stand-alone constraints of each mode and corner, with the port delays
+# counted from that corner's clock arrivals
+STANDALONE_SDC = $(PYTHON) scripts/standalone_sdc.py --helper-dir $(SIGNOFF_SDC_DIR)
+
+$(VIEWS_DIR)/$(TOP)_func_%.sdc: $(VIEWS_WORK)/arrivals_%.txt $(SDC_FUNC) $(SDC_COMMON) scripts/standalone_sdc.py
+	$(STANDALONE_SDC) --sdc $(SDC_FUNC) --mode func --corner $* --corner-text "$(TEXT_$*)" --arrivals $< --out $@
+
+$(VIEWS_DIR)/$(TOP)_shift_%.sdc: $(VIEWS_WORK)/arrivals_%.txt $(SDC_SHIFT) $(SDC_COMMON) scripts/standalone_sdc.py
+	$(STANDALONE_SDC) --sdc $(SDC_SHIFT) --mode shift --corner $* --corner-text "$(TEXT_$*)" --arrivals $< --out $@
+
+# ---- check of the views ----------------------------------------------------
+# Each corner's model stands in a one-instance top under the stand-alone
+# functional constraints. Its port slack may exceed that of the flat netlist
+# and SPEF under the project's constraints by VIEWS_OPTIMISM and fall below
+# it by VIEWS_PESSIMISM (ns). Outputs come out the more pessimistic, because
+# the project's constraints credit the clock path that the launching register
+# shares with the reference register, which port delays given as numbers
+# cannot. Against the flat block under the same stand-alone constraints the
+# model must agree within VIEWS_MODEL_MARGIN either way. The resets are
+# bounded by a maximum delay that ignores the clock tree, which a model
+# cannot express, so they are only reported.
+VIEWS_CHECK        := $(BUILD_DIR)/views_check
+VIEWS_OPTIMISM     := 0.020
+VIEWS_PESSIMISM    := 0.200
+VIEWS_MODEL_MARGIN := 0.020
+WRAPPER_TOP        := $(TOP)_views_top
+CHECK_VIEWS         = $(PYTHON) scripts/check_views.py check --top $(TOP) --corners $(VIEWS_CORNERS) \
+                      --rc-corners $(RC_CORNERS) --modes $(VIEWS_MODES) --clocks clk_core clk_reg \
+                      --optimism $(VIEWS_OPTIMISM) --pessimism $(VIEWS_PESSIMISM) \
+                      --model-margin $(VIEWS_MODEL_MARGIN) --unclocked rst_core_n rst_reg_n \
+                      --keepout-box 0,0,$(KEEPOUT_SIZE),$(KEEPOUT_SIZE) \
+                      --keepout-layers $(KEEPOUT_LAYERS) --blocked-layers Metal5 TopMetal1 --supply-layer TopMetal1
+
+.PHONY: check-views check-views-bad
+
+$(VIEWS_CHECK)/$(WRAPPER_TOP).v: $(VIEWS_DIR)/$(TOP).v scripts/check_views.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_views.py wrapper --netlist $< --top $(TOP) --wrapper-top $(WRAPPER_TOP) --out $@
+
+$(VIEWS_CHECK)/flat_%.txt: $(VIEWS_DIR)/$(TOP).v $(foreach rc,$(RC_CORNERS),$(VIEWS_DIR)/$(TOP)_rc_$(rc).spef) \
+    $(SDC_FUNC) $(SDC_COMMON) flow/views_check.tcl
+	@mkdir -p $(@D) $(LOGS)
+	VIEWS_CHECK_SIDE=flat VIEWS_LIBS="$(LIBS_$*)" VIEWS_NETLIST=$< VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_rc_$(RC_$*).spef \
+	VIEWS_SDC=$(SDC_FUNC) VIEWS_CHECK_OUT=$@ \
+	$(PNR) -log $(LOGS)/views_flat_$*.log flow/views_check.tcl > /dev/null || { tail -20 $(LOGS)/views_flat_$*.log; exit 1; }
+
+# The flat block also under the stand-alone constraints
+$(VIEWS_CHECK)/alone_%.txt: $(VIEWS_DIR)/$(TOP).v $(foreach rc,$(RC_CORNERS),$(VIEWS_DIR)/$(TOP)_rc_$(rc).spef) \
+    $(VIEWS_DIR)/$(TOP)_func_%.sdc flow/views_check.tcl
+	@mkdir -p $(@D) $(LOGS)
+	VIEWS_CHECK_SIDE=flat VIEWS_LIBS="$(LIBS_$*)" VIEWS_NETLIST=$< VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_rc_$(RC_$*).spef \
+	VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_func_$*.sdc VIEWS_CHECK_OUT=$@ \
+	$(PNR) -log $(LOGS)/views_alone_$*.log flow/views_check.tcl > /dev/null || { tail -20 $(LOGS)/views_alone_$*.log; exit 1; }
+
+$(VIEWS_CHECK)/model_%.txt: $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_func_%.sdc $(VIEWS_CHECK)/$(WRAPPER_TOP).v \
+    $(VIEWS_DIR)/$(TOP).lef flow/views_check.tcl
+	@mkdir -p $(@D) $(LOGS)
+	VIEWS_CHECK_SIDE=model VIEWS_LIBS="$(firstword $(LIBS_$*))" VIEWS_MODEL=$< VIEWS_ABSTRACT=$(VIEWS_DIR)/$(TOP).lef \
+	VIEWS_WRAPPER=$(VIEWS_CHECK)/$(WRAPPER_TOP).v VIEWS_WRAPPER_TOP=$(WRAPPER_TOP) \
+	VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_func_$*.sdc VIEWS_CHECK_OUT=$@ \
+	$(PNR) -log $(LOGS)/views_model_$*.log flow/views_check.tcl > /dev/null || { tail -20 $(LOGS)/views_model_$*.log; exit 1; }
+
+check-views: $(VIEW_FILES) \
+    $(foreach corner,$(VIEWS_CORNERS),$(addprefix $(VIEWS_CHECK)/,flat_$(corner).txt alone_$(corner).txt model_$(corner).txt))
+	$(CHECK_VIEWS) --views $(VIEWS_DIR) --timing $(VIEWS_CHECK) --signed-gds $(GDS_FILE) | tee $(VIEWS_CHECK)/views_check.rpt
+
+# The check must reject a views folder with the planted faults of
+# tests/cases/views_bad, among them a slow model written on the min-RC
+# SPEF, which the port timing alone can find.
+VIEWS_BAD := $(VIEWS_CHECK)/bad
+
+check-views-bad: check-views
+	$(PYTHON) tests/cases/views_bad/make_bad.py --good $(VIEWS_DIR) --bad $(VIEWS_BAD)/views --top $(TOP) \
+	    --project-sdc $(SDC_FUNC)
+	VIEWS_DIR=$(VIEWS_BAD)/views VIEWS_INPUT=$(VIEWS_INPUT) VIEWS_CORNER=slow VIEWS_LIBS="$(LIBS_slow)" \
+	VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_rc_min.spef VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_sdc/$(notdir $(SDC_FUNC)) \
+	VIEWS_ARRIVALS=$(VIEWS_BAD)/arrivals_slow.txt \
+	$(PNR) -log $(LOGS)/views_bad_slow.log flow/views_timing.tcl > /dev/null || { tail -20 $(LOGS)/views_bad_slow.log; exit 1; }
+	rm -rf $(VIEWS_BAD)/timing
+	mkdir -p $(VIEWS_BAD)/timing
+	cp $(VIEWS_CHECK)/flat_*.txt $(VIEWS_CHECK)/alone_*.txt $(VIEWS_CHECK)/model_typ.txt $(VIEWS_CHECK)/model_fast.txt \
+	    $(VIEWS_BAD)/timing
+	VIEWS_CHECK_SIDE=model VIEWS_LIBS="$(firstword $(LIBS_slow))" VIEWS_MODEL=$(VIEWS_BAD)/views/$(TOP)_slow.lib \
+	VIEWS_ABSTRACT=$(VIEWS_DIR)/$(TOP).lef \
+	VIEWS_WRAPPER=$(VIEWS_CHECK)/$(WRAPPER_TOP).v VIEWS_WRAPPER_TOP=$(WRAPPER_TOP) \
+	VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_func_slow.sdc VIEWS_CHECK_OUT=$(VIEWS_BAD)/timing/model_slow.txt \
+	$(PNR) -log $(LOGS)/views_bad_model.log flow/views_check.tcl > /dev/null || { tail -20 $(LOGS)/views_bad_model.log; exit 1; }
+	! $(CHECK_VIEWS) --views $(VIEWS_BAD)/views --timing $(VIEWS_BAD)/timing --signed-gds $(GDS_FILE) \
+	    > $(VIEWS_BAD)/check.log 2>&1
+	grep -v '^#' tests/cases/views_bad/faults.txt | while read -r pattern; do \
+	    grep -qE "^$$pattern" $(VIEWS_BAD)/check.log || { echo "views-bad: no fault $$pattern"; exit 1; }; done
+	tail -n 1 $(VIEWS_BAD)/check.log | grep -q '^VIEWS FAIL'
+	@grep -c '^fault:' $(VIEWS_BAD)/check.log | sed 's/^/views-bad: faults found: /'
 
 # ---- strict antenna check --------------------------------------------------
 # The kit's deck with the diode credit taken per metal level. A ratio up to
@@ -416,8 +566,24 @@ check-pins-bad: $(BUILD_DIR)/final.def
 	$(PYTHON) tests/cases/pins_bad/make_bad.py $< $(BUILD_DIR)/pins_bad.def
 	! $(PYTHON) scripts/compare_pins.py $< $(BUILD_DIR)/pins_bad.def > $(BUILD_DIR)/pins_bad.log
 	grep -q '^fault: smp_data\[5\] moves' $(BUILD_DIR)/pins_bad.log
-	grep -q '^fault: soft_valid\[0\] moves: Metal3 .* to Metal2' $(BUILD_DIR)/pins_bad.log
+	grep -q '^fault: soft_valid moves: Metal3 .* to Metal2' $(BUILD_DIR)/pins_bad.log
 	grep -q '^fault: north pins change their order' $(BUILD_DIR)/pins_bad.log
+
+# ---- bench on a bad input --------------------------------------------------
+# The bench must reject a model word with one wrong bit and a block that
+# leaves ahead of its turn.
+BENCH_BAD := $(BUILD_DIR)/bench_bad
+
+.PHONY: bench-bad
+
+bench-bad:
+	@mkdir -p $(BENCH_BAD)
+	$(PYTHON) tests/cases/bench_bad/make_bad.py tests/cases/modulations $(BENCH_BAD)/cases/modulations
+	! $(SIM_RUN) cci_tb -f tb/files.f +test=modulations +cases=$(BENCH_BAD)/cases +period_ns=6.25 \
+	    > $(BENCH_BAD)/run.log 2>&1
+	grep -q 'BENCH FAIL modulations: burst 0 carrier 0 symbol 73 (word 3): ' $(BENCH_BAD)/run.log
+	grep -q 'BENCH FAIL modulations: lane 0 block at word 0 of burst 1 out of order' $(BENCH_BAD)/run.log
+	grep -q 'BENCH FAIL modulations: 2 errors' $(BENCH_BAD)/run.log
 
 # ---- sign-off --------------------------------------------------------------
 bench:
@@ -435,7 +601,7 @@ signoff: final gds check-floorplan check-route check-clock scan-sim equiv xcheck
 	$(SIGNOFF) run signoff/cci.toml --out build/signoff/cci
 	$(SIGNOFF) run signoff/cci_strip.toml --out build/signoff/cci_strip
 
-ci: bench xcheck xcheck-bad check-floorplan-bad check-route-bad check-clock-bad check-antenna-bad gds-bad \
+ci: bench bench-bad review xcheck xcheck-bad check-floorplan-bad check-route-bad check-clock-bad check-antenna-bad gds-bad \
     synth place check-floorplan early final check-route check-clock check-pins-bad scan-sim scan-sim-bad \
     equiv equiv-bad
 

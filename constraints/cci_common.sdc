@@ -18,8 +18,8 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # clk_core interfaces
 # ----------------------------------------------------------------------------
-set sample_in [get_ports {smp_data[*] smp_carrier[*] smp_valid[*] smp_frame[*] smp_clip[*]}]
-set soft_out  [get_ports {soft_data[*] soft_carrier[*] soft_last[*] soft_valid[*]}]
+set sample_in [get_ports {smp_data[*] smp_carrier[*] smp_valid* smp_frame* smp_clip[*]}]
+set soft_out  [get_ports {soft_data[*] soft_carrier[*] soft_last* soft_valid*}]
 set mac_in    [get_ports {mac_data[*] mac_valid}]
 set mac_out   [get_ports {mac_ready}]
 

@@ -237,12 +237,20 @@ proc spread {names side layer from to} {
   }
 }
 
+# Synthesis names a one-bit port of a one-lane build without an index.
+proc lane_pin {base lane} {
+  if {[[ord::get_db_block] findBTerm $base] ne "NULL"} {
+    return $base
+  }
+  return "$base\[$lane\]"
+}
+
 # West: samples
 set west {}
 foreach lane $lanes {
   lappend west {*}[bits smp_data [expr {64 * $lane}] [expr {64 * $lane + 63}]]
   lappend west {*}[bits smp_carrier [expr {2 * $lane}] [expr {2 * $lane + 1}]]
-  lappend west "smp_valid\[$lane\]" "smp_frame\[$lane\]"
+  lappend west [lane_pin smp_valid $lane] [lane_pin smp_frame $lane]
   lappend west {*}[bits smp_clip [expr {2 * $lane}] [expr {2 * $lane + 1}]]
 }
 spread $west west $::env(SIDE_LAYER) $::env(WEST_PIN_LOW) $::env(WEST_PIN_HIGH)
@@ -251,7 +259,7 @@ spread $west west $::env(SIDE_LAYER) $::env(WEST_PIN_LOW) $::env(WEST_PIN_HIGH)
 proc soft_bits {lane} {
   set names [bits soft_data [expr {30 * $lane}] [expr {30 * $lane + 29}]]
   lappend names {*}[bits soft_carrier [expr {2 * $lane}] [expr {2 * $lane + 1}]]
-  lappend names "soft_last\[$lane\]" "soft_valid\[$lane\]"
+  lappend names [lane_pin soft_last $lane] [lane_pin soft_valid $lane]
   return $names
 }
 

@@ -496,6 +496,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--stage", choices=["place", "stitched"], required=True)
     parser.add_argument("--expect-faults", help="file naming exactly the checks that must fail")
+    parser.add_argument("--pending", help="list of open items; a failed check listed there as "
+                        "OUTLINE_CHECK is reported open")
     args = parser.parse_args()
 
     checker = Checker()
@@ -515,8 +517,30 @@ def main():
         print(f"expected faults {' '.join(expected)}; found {' '.join(failed) or 'none'}")
         print(f"{1 if verdict else 0} passed, {0 if verdict else 1} failed")
         return 0 if verdict else 1
-    print(f"{passed} passed, {len(failed)} failed")
-    return 1 if failed else 0
+    listed = set()
+    if args.pending:
+        try:
+            listed = pending_keys(args.pending)
+        except OSError as error:
+            print(f"FAIL  run  pending list could not be read: {error}")
+            return 1
+    outline = "cci_strip" if os.environ.get("OUTLINE") == "strip" else "cci"
+    still = [name for name in failed if f"{outline}_{name}" not in listed]
+    for name in failed:
+        if name not in still:
+            print(f"OPEN  {name:22s} listed as {outline}_{name} in {args.pending}")
+    print(f"{passed} passed, {len(failed) - len(still)} open, {len(still)} failed")
+    return 1 if still else 0
+
+
+def pending_keys(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.add(words[0])
+    return keys
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@
 # make_bad.py : second-outline DEF with moved and reordered pins
 # ============================================================================
 """Copies a DEF with three planted pin faults: smp_data[5] 10 um higher on
-the west edge, soft_valid[0] on Metal2 in place of Metal3, and mac_data[0]
+the west edge, soft_valid on Metal2 in place of Metal3, and mac_data[0]
 and mac_data[1] swapped on the north edge."""
 
 import re
@@ -30,7 +30,7 @@ def main(source, target):
         if name and PLACED.search(line):
             places[name] = index
             name = None
-    for pin in ("smp_data[5]", "soft_valid[0]", "mac_data[0]", "mac_data[1]"):
+    for pin in ("smp_data[5]", "soft_valid", "mac_data[0]", "mac_data[1]"):
         if pin not in places:
             raise SystemExit(f"make_bad: {pin} not found in {source}")
 
@@ -44,7 +44,7 @@ def main(source, target):
     place_second = PLACED.search(lines[second]).group(0)
     lines[first] = lines[first].replace(place_first, place_second)
     lines[second] = lines[second].replace(place_second, place_first)
-    for index in range(places["soft_valid[0]"] - 3, places["soft_valid[0]"] + 1):
+    for index in range(places["soft_valid"] - 3, places["soft_valid"] + 1):
         lines[index] = lines[index].replace("LAYER Metal3", "LAYER Metal2")
     open(target, "w").write("\n".join(lines))
 
