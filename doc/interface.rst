@@ -280,6 +280,8 @@ after the burst's last bit in its last word are 0.
 A burst of length ``vlen`` and b bits per symbol (2, 4 or 6) gives
 ``ceil((vlen - 64) x b / 6)`` words. ``soft_last`` is high on the last of them
 and on no other word, and ``soft_carrier`` gives the carrier on every word.
+While ``soft_valid`` is low, ``soft_data`` and ``soft_carrier`` hold their
+last values and ``soft_last`` is low. A core reset sets all three to 0.
 
 4.2 Blocks
 ----------

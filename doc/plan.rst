@@ -1183,21 +1183,30 @@ convergence    64-QAM at equal power, aggressor offsets from -300 to +300
                phase units per symbol and a victim offset on every burst
 clip           saturated data symbols, unflagged -128 samples between bursts
 single         one isolated burst that must drain completely
-mac            a full queue, future frames, late and invalid descriptors
+mac            a full queue, future frames, late and invalid descriptors,
+               late heads ahead of valid starts, and an aggressor preamble
+               step shift of 5
 regs           register accesses during traffic
-reset_core     core reset in mid-traffic, cutting an output block, then
-               every writable register read back at its reset value
-reset_reg      register reset in mid-traffic
+reset_core     core reset in mid-traffic, then a core reset asserted and
+               released with both clocks stopped in test mode, cutting an
+               output block, and every register read back after it
+reset_reg      register reset in mid-traffic, and one asserted with both
+               clocks stopped while ``reg_ack`` is high
 reset_both     both resets at their minimum length
-long           one 4,095-symbol burst with a residual offset on both sectors
+long           one 4,095-symbol burst with a residual offset on both sectors,
+               and three 64-QAM bursts without interference whose residual
+               offset sweeps the phase through 45 degrees (0.1 echo, held to
+               0 sign errors)
 full_scale     clean bursts at full scale on every carrier, samples near and at
-               -128 inside the data
+               -128 inside the data, and one burst a carrier whose data is
+               louder than its preamble, which saturates the LLRs
 =============  ==============================================================
 
 The reset runs must start from a random state of every flop, apply each reset
 at its minimum length alone and together, in mid-traffic and in each cycle of
 a register transfer, and make an access in the first cycle after each reset
-ends. Further checks are a four-state simulation in which no control output is
+ends. Each reset is also asserted with both clocks stopped, and every output
+must show its reset value before the next clock edge. Further checks are a four-state simulation in which no control output is
 unknown after reset, a scan shift simulation through every chain, equivalence
 of every netlist with the RTL, and a floorplan check of utilization, keep-out,
 pin edges, macro orientation, scan chains and routing layers on both layouts.
