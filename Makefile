@@ -131,9 +131,11 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def flow/image.tcl
 
 # The README's pictures, the routed layout and the congestion at global
 # route, are generated and committed.
+PICTURE_NAME = $(if $(filter strip,$(OUTLINE)),cci_strip,cci)
+
 picture: $(BUILD_DIR)/final.png congestion scripts/make_picture.py
-	$(PYTHON) scripts/make_picture.py $< doc/images/cci_final.png
-	$(PYTHON) scripts/make_picture.py $(BUILD_DIR)/grt_congestion.png doc/images/cci_congestion.png
+	$(PYTHON) scripts/make_picture.py $< doc/images/$(PICTURE_NAME)_final.png
+	$(PYTHON) scripts/make_picture.py $(BUILD_DIR)/grt_congestion.png doc/images/$(PICTURE_NAME)_congestion.png
 
 # ---- checks ----------------------------------------------------------------
 check-floorplan: $(BUILD_DIR)/place.def
@@ -475,6 +477,26 @@ check-views-bad: check-views
 	tail -n 1 $(VIEWS_BAD)/check.log | grep -q '^VIEWS FAIL'
 	@grep -c '^fault:' $(VIEWS_BAD)/check.log | sed 's/^/views-bad: faults found: /'
 
+# ---- whole DRC deck ---------------------------------------------------------
+# Release check: every rule table of the kit's deck, the extra rules among
+# them, without density, which the chip's fill settles.
+DRC_SCRIPT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DRC_BAD    := $(BUILD_DIR)/drc_bad
+
+.PHONY: check-drc-extra check-drc-extra-bad
+
+check-drc-extra: $(GDS_FILE)
+	$(PYTHON) scripts/check_drc.py --gds $< --top $(TOP) --kit-script $(DRC_SCRIPT) \
+	    --python $(LAYOUT_PYTHON) --work $(BUILD_DIR)/drc_extra --parts $(THREADS)
+
+check-drc-extra-bad:
+	@mkdir -p $(DRC_BAD)
+	$(LAYOUT_PYTHON) tests/cases/drc_bad/make_bad.py $(DRC_BAD)/bad.gds
+	! $(PYTHON) scripts/check_drc.py --gds $(DRC_BAD)/bad.gds --top drc_bad --kit-script $(DRC_SCRIPT) \
+	    --python $(LAYOUT_PYTHON) --work $(DRC_BAD)/run --parts 2 > $(DRC_BAD)/check.log
+	grep -qE '^M1.b +1$$' $(DRC_BAD)/check.log
+	grep -qx 'DRC FAIL' $(DRC_BAD)/check.log
+
 # ---- strict antenna check --------------------------------------------------
 # The kit's deck with the diode credit taken per metal level. A ratio up to
 # ANTENNA_RATIO against the rule's 200 is accepted.
@@ -601,9 +623,9 @@ signoff: final gds check-floorplan check-route check-clock scan-sim equiv xcheck
 	$(SIGNOFF) run signoff/cci.toml --out build/signoff/cci
 	$(SIGNOFF) run signoff/cci_strip.toml --out build/signoff/cci_strip
 
-ci: bench bench-bad review xcheck xcheck-bad check-floorplan-bad check-route-bad check-clock-bad check-antenna-bad gds-bad \
+ci: bench bench-bad check-drc-extra-bad review xcheck xcheck-bad check-floorplan-bad check-route-bad check-clock-bad check-antenna-bad gds-bad \
     synth place check-floorplan early final check-route check-clock check-pins-bad scan-sim scan-sim-bad \
-    equiv equiv-bad
+    equiv equiv-bad gds check-views check-views-bad
 
 clean:
 	rm -rf $(BUILD_DIR)
