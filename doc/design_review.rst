@@ -205,3 +205,24 @@ C12    An idle input cycle can leave a read slot     minor      None in the RTL.
        updates, which count carrier periods, then               the interface specification now says so and       not in the bench, since its stimulus breaks the
        reach one symbol early.                                  that such a burst's results are not defined.      interface rules.
 =====  ============================================  =========  ================================================  ================================================
+
+After these fixes both outlines were routed again (R15 and R15s, commit
+efc67e7) and passed whole sign-off runs S10 and S11. Every bench run is now
+judged word by word against the bit-exact model, which includes the victim
+phase loop, so the word-count judgement of C3 and the missing phase loop of
+C7 in the table at RTL freeze no longer apply. The results of the cases whose
+runs moved on are listed in the following table.
+
+=====  ============================================================================================
+Case   Test or run and result after the review fixes
+=====  ============================================================================================
+DR1    Bench run long passes word for word. S10: setup +0.230 ns at the slow corner.
+C3     Bench run convergence passes word for word, 6,040 words.
+C5     Closed by R1 (review run phase_drift, at least 20.7 dB of cancellation in every block).
+C7     Bench runs modulations, convergence and workload pass word for word against the model's
+       phase loop.
+C8     ``LANES`` = 1. S10 and S11 pass every check; throughput 160 Msym/s against the goal of
+       159.5.
+C9     R15: 14 congested gcell edges, router clean. R15s: 368, router clean.
+C10    S10: setup +0.230 ns, S11: +0.208 ns at the slow corner.
+=====  ============================================================================================

@@ -113,8 +113,9 @@ lane for the tap banks of the three adaptive units alone.
 The requirements' figure of about 105,000 placed cells for two lanes was an
 estimate made before the RTL, and synthesis replaced it. The measured figures
 are compared with the estimate in the following table. The one-lane figures
-are those of the frozen RTL, placed and routed on the outline of section 13.1.
-A dash marks a figure that was not recorded.
+are those of the RTL at freeze (850455d) and after the fixes of review cases
+R1 to R5 (runs R15), placed and routed on the outline of section 13.1. A dash
+marks a figure that was not recorded.
 
 =========================  =====  =========  =========  ===============  ================
 Stage                      Lanes  Cells      Registers  Std cells (mm2)  Source
@@ -124,6 +125,9 @@ Synthesis                  2      294,647    29,365     -                commit 
 Synthesis                  1      147,279    14,895     2.001            commit 850455d
 Placement                  1      159,084    14,895     2.289            run R13
 Routed and repaired        1      164,267    14,895     2.346            run R13
+Synthesis                  1      153,031    15,309     2.077            run R15
+Placement                  1      166,449    15,309     2.359            run R15
+Routed and repaired        1      171,573    15,309     2.425            run R15
 =========================  =====  =========  =========  ===============  ================
 
 The sign-off command fits up to about 150,000 synthesized cells at 130 nm on
@@ -816,16 +820,21 @@ Core area in rows (mm2)         4.836                   4.541
 Macros (mm2)                    0.916                   0.916
 Keep-out in core (mm2)          0.081                   0.081
 Free area (mm2)                 3.839                   3.544
-Utilization, placed             59.62%                  64.27%
-Utilization, routed             61.11%                  67.13%
+Utilization at freeze, placed   59.62%                  64.27%
+Utilization at freeze, routed   61.11%                  67.13%
+Utilization, placed             61.43%                  66.75%
+Utilization, routed             63.16%                  68.96%
 ==============================  ======================  ======================
 
-The placed figures are those of placement in each outline (2.289 mm2 of
-cells in the first), and the routed figures those of the routed and
-repaired layouts R14 and R14s (2.346 and 2.379 mm2), which include the
-clock trees, hold buffers and the repair after routing. The second outline
-ends above 66% because its strip is fixed and the repair adds more area in
-its denser rows.
+The figures at freeze are those of the frozen RTL (placement, and the routed
+and repaired layouts R14 and R14s, 2.346 and 2.379 mm2 of cells). The last
+two rows are those of runs R15 and R15s, after the fixes of review cases R1
+to R5 added 3.9% of cells (2.359 mm2 placed and 2.425 mm2 routed in the
+first outline). The outline stays as frozen, because the die area at freeze
+is a locked goal, so the first outline now runs 1.4 points above the 60%
+that set it and the second 0.8 points above about 66%. Both route without a
+violation and meet timing. The routed figures include the clock trees, hold
+buffers and the repair after routing.
 
 The second outline removes a full-width strip of 6% of the die height
 (106 um) from the north edge, so its die ends at y = 1,659 um and its core at
@@ -952,8 +961,8 @@ The block is delivered as one hard macro for each outline, ``cci`` and
 level, so the flat timing of its own netlist and SPEF is the only flat timing
 there is, and no hierarchy lies below it. The figures of this section come
 from the reports that the make targets write, named with each table. The
-view figures are those of runs V03 and V03s, which were built from the RTL
-of 2026-12-23 and will be taken again from the final closed runs.
+view figures are those of runs V04 and V04s, on the routed layouts R15 and
+R15s.
 
 15.1 Hand-off views
 -------------------
@@ -1000,13 +1009,14 @@ own derates must apply to the block's instance as to any other cell.
 holds only the block, under the stand-alone ``func`` constraints of its
 corner, and compares the port slack with the flat timing of the netlist and
 SPEF under the project's constraints. The model may be at most 0.020 ns
-better and 0.200 ns worse than the flat timing at any port. In V03 it was
-within 0.006 ns on every input and up to 0.171 ns worse on the outputs. The
+better and 0.200 ns worse than the flat timing at any port. In V04 and V04s
+it was within 0.008 ns on every input and up to 0.166 ns worse on the
+outputs. The
 output gap comes from the constraints and not from the model. The project's
 constraints credit the clock path that the launching register shares with the
 reference register of the output budget, and port delays given as numbers
 cannot. Against the flat block under the same stand-alone constraints the
-model is held to 0.020 ns either way and was within 0.010 ns (report
+model is held to 0.020 ns either way and was within 0.011 ns (report
 ``views_check/views_check.rpt``). The reset ports are bounded by a maximum
 delay that ignores the clock tree, which no model expresses, so they are
 reported there and not compared. The ``shift`` constraints are checked for
@@ -1054,7 +1064,7 @@ on each rail, from the feed points to every cell and macro pin. The chip's
 own drop ahead of the feed points adds to it, so the chip's grid must keep
 its share within the chip's total limit less the block's 3%.
 
-The drop and the power of the sign-off runs S05 (R14) and S06 (R14s) on the
+The drop and the power of the sign-off runs S10 (R15) and S11 (R15s) on the
 sustained workload are given below, from the figures ``ir_drop_pct`` and
 ``power_mw`` of the sign-off report (``report.json`` of ``make signoff``). They
 are estimates, because the drop draws the SRAM current at the pins of the
@@ -1063,9 +1073,9 @@ SRAM abstracts and the power takes the SRAMs from their typical tables only.
 ================================  ==================  ==================
 Figure                            ``cci``             ``cci_strip``
 ================================  ==================  ==================
-Static drop, ``VDD``              0.188%, estimate    0.178%, estimate
-Static drop, ``VSS``              0.139%, estimate    0.187%, estimate
-Power, sustained workload         254.2 mW, estimate  256.9 mW, estimate
+Static drop, ``VDD``              0.181%, estimate    0.188%, estimate
+Static drop, ``VSS``              0.166%, estimate    0.139%, estimate
+Power, sustained workload         263.0 mW, estimate  269.7 mW, estimate
 ================================  ==================  ==================
 
 15.5 Clocks
@@ -1083,12 +1093,12 @@ sink is given below, from the timing models at a sharp clock edge (report
 ============  ======  ======================  ======================
 Clock         Corner  ``cci`` (ns)            ``cci_strip`` (ns)
 ============  ======  ======================  ======================
-``clk_core``  slow    1.248 to 1.968          1.206 to 1.899
-``clk_core``  typ     0.787 to 1.239          0.773 to 1.223
-``clk_core``  fast    0.520 to 0.831          0.509 to 0.839
-``clk_reg``   slow    0.965 to 0.971          0.911 to 0.956
-``clk_reg``   typ     0.608 to 0.620          0.582 to 0.611
-``clk_reg``   fast    0.412 to 0.426          0.400 to 0.419
+``clk_core``  slow    1.170 to 1.863          1.402 to 2.160
+``clk_core``  typ     0.735 to 1.155          0.883 to 1.345
+``clk_core``  fast    0.492 to 0.763          0.588 to 0.890
+``clk_reg``   slow    0.978 to 1.013          1.022 to 1.085
+``clk_reg``   typ     0.619 to 0.644          0.652 to 0.694
+``clk_reg``   fast    0.423 to 0.440          0.448 to 0.477
 ============  ======  ======================  ======================
 
 Every port is registered at the edge, with no logic between pin and flop. The
@@ -1103,14 +1113,14 @@ Interface             Clock         Budget  Setup, ``cci``   Setup,           Ho
                                     (ns)    (ns)             ``cci_strip``    (ns)             ``cci_strip``
                                                              (ns)                              (ns)
 ====================  ============  ======  ===============  ===============  ===============  ===============
-Samples in            ``clk_core``  2.5     2.428            2.720            0.134            0.033
-Soft output           ``clk_core``  3.1     1.970            1.890            0.107            0.141
-MAC link in           ``clk_core``  3.4     1.558            1.792            0.120            0.057
-``mac_ready``         ``clk_core``  3.4     1.662            1.785            0.177            0.150
-Register in           ``clk_reg``   11.0    13.139           13.096           0.038            0.073
-Register out          ``clk_reg``   11.0    12.983           12.953           0.145            0.127
-``scan_in``, func     both          2.5     1.371            1.298            0.096            0.067
-``scan_out``, func    both          3.1     0.625            0.742            0.234            0.260
+Samples in            ``clk_core``  2.5     2.475            2.306            0.139            0.159
+Soft output           ``clk_core``  3.1     2.111            1.959            0.112            0.155
+MAC link in           ``clk_core``  3.4     1.730            1.446            0.106            0.151
+``mac_ready``         ``clk_core``  3.4     1.768            1.753            0.163            0.133
+Register in           ``clk_reg``   11.0    13.025           12.992           0.076            0.069
+Register out          ``clk_reg``   11.0    12.979           12.903           0.136            0.118
+``scan_in``, func     both          2.5     1.589            1.362            0.096            0.094
+``scan_out``, func    both          3.1     0.613            0.848            0.202            0.288
 ====================  ============  ======  ===============  ===============  ===============  ===============
 
 15.6 Resets
@@ -1129,8 +1139,8 @@ synchronizers are bypassed, to 20 ns to every flop. The flat slack on the
 ==============  ===========  =====  ===========  ===============
 Reset           Minimum low  Bound  ``cci``      ``cci_strip``
 ==============  ===========  =====  ===========  ===============
-``rst_core_n``  25 ns        6.25   4.968 ns     5.015 ns
-``rst_reg_n``   100 ns       6.25   5.181 ns     5.279 ns
+``rst_core_n``  25 ns        6.25   4.977 ns     5.185 ns
+``rst_reg_n``   100 ns       6.25   5.659 ns     5.485 ns
 ==============  ===========  =====  ===========  ===============
 
 15.7 Scan
@@ -1145,8 +1155,8 @@ of the first. In ``shift`` both clocks run at 25 MHz with ``scan_en`` and
 ==========  ===================================  ============  =====================
 Chains      Ports                                Clock         Flops each
 ==========  ===================================  ============  =====================
-0 to 14     ``scan_in[0..14]``,                  ``clk_core``  988, and 989 in
-            ``scan_out[0..14]``                                chains 3 and 11
+0 to 14     ``scan_in[0..14]``,                  ``clk_core``  1,016, and 1,015 in
+            ``scan_out[0..14]``                                chains 1, 5, 9 and 13
 15          ``scan_in[15]``, ``scan_out[15]``    ``clk_reg``   73
 ==========  ===================================  ============  =====================
 

@@ -52,6 +52,18 @@ R14    5e1590d      routed and          164,267    +0.344      0.000     +0.037 
                     aimed 0.3 ns high
 R14s   5e1590d      second outline,     166,412    +0.363      0.000     +0.069    103    0            2.38 mm2
                     as R14
+R14k   4bfd589      trial on 850455d    -          +0.328      0.000     +0.057    -      0            -
+       (trial       RTL: no logic
+       flow)        rebuilding, hold
+                    margin 60 ps
+R14ks  4bfd589      second outline,     -          +0.329      0.000     +0.071    -      0            -
+       (trial       as R14k, chains of
+       flow)        the first
+R15    efc67e7      routed and          171,573    +0.378      0.000     +0.075    14     0            2.43 mm2
+                    repaired, review
+                    fixes
+R15s   efc67e7      second outline,     173,154    +0.351      0.000     +0.067    368    0            2.44 mm2
+                    as R15
 =====  ===========  ==================  =========  ==========  ========  ========  =====  ===========  ===========
 
 The verification runs are listed below.
@@ -98,6 +110,30 @@ S06    5e1590d      whole sign-off, second outline R14s,        as S05 (1,265 re
 S07    5e1590d      rtl check alone on R14, nothing else        fail, the same 1,259 registers and 46
                     running                                     macro inputs as in S05, so the result
                                                                 does not follow the machine's load
+S08    d274b5b      rtl check alone, element names of array     fail, 1,259 registers and 46 macro inputs;
+                    bits                                        5,940 RTL bits and 5,896 flops unpaired
+S09    d274b5b      rtl check alone, flat names of array bits   pass, 7 of 7 items (717 s)
+                    (synthesis change of 489f302)
+B03    efc67e7      sign-off lock, design, bench, coverage      pass; every soft word of 12 runs equal to
+                                                                the bit-exact model (53,739 words)
+M03    efc67e7      sign-off mutants                            26 of 30 caught (bar 26), control 17 of 20
+E05    efc67e7      equivalence, R15 final netlist to RTL       equivalent (exit 0): 39 s and 2 s
+V04    efc67e7      views and view check, R15                   pass; inputs within 0.008 ns of flat
+                                                                timing, outputs up to 0.166 ns lower
+V04s   efc67e7      views and view check, R15s                  pass; inputs within 0.003 ns, outputs up
+                                                                to 0.148 ns lower
+V05    efc67e7      scan shift simulation, R15 final netlist    pass, 16 chains (15 x 1,015 or 1,016
+                                                                flops, 1 x 73)
+F01    efc67e7      frozen check alone, R15s against R15        pass, 3 of 3 items (ports, pin order,
+                                                                logic)
+S10    efc67e7      whole sign-off, R15, --record               SIGNOFF PASS, 29 checks; setup +0.230 ns,
+                                                                hold +0.068 ns, IR 0.181% (263.0 mW)
+S11    efc67e7      whole sign-off, second outline R15s,        SIGNOFF PASS, 30 checks (frozen included);
+                                                                setup +0.208 ns, hold +0.066 ns, IR
+                                                                0.188% (269.7 mW)
+                    --record
+V06    efc67e7      strict antenna deck on the R15 GDS          pass, no gate over a ratio of 200
+                                                                (35.1 min)
 C01    5cdb9f2      CI on a clean checkout                      pass, 10.5 minutes
 =====  ===========  ==========================================  ===========================================
 
@@ -114,3 +150,6 @@ The runs that decided something have a short record each:
 * ``r08_tree_and_route_repair.rst``: R08, SRAM clock leads and repair at global route.
 * ``r10_one_lane_route.rst``: R10 to R13, one lane, the one-column bank, routing and the frozen outline.
 * ``s01_whole_signoff.rst``: S01 to S06, the whole sign-off runs.
+* ``r15_review_closure.rst``: R14k to R15s and S08 to S11, the flow changes
+  for the late outline, the rtl check, the review fixes and the re-closed
+  outlines.
