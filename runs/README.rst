@@ -132,9 +132,19 @@ S11    efc67e7      whole sign-off, second outline R15s,        SIGNOFF PASS, 30
                                                                 setup +0.208 ns, hold +0.066 ns, IR
                                                                 0.188% (269.7 mW)
                     --record
+S12    bfe2f8c      make signoff from a clean checkout:         SIGNOFF PASS, figures equal to S10 but for
+                    both outlines built, own checks, whole      the bench's simulation time; own checks
+                    sign-off of the first outline               pass (utilization open)
+S13    bfe2f8c      the same run's second-outline sign-off,     killed for memory beside the release
+                    then its command again alone                checks; again alone: SIGNOFF PASS, figures
+                                                                equal to S11 but for simulation time
 V06    efc67e7      strict antenna deck on the R15 GDS          pass, no gate over a ratio of 200
                                                                 (35.1 min)
+V06s   efc67e7      strict antenna deck on the R15s GDS         pass, no gate over a ratio of 200
+                                                                (37.3 min)
 C01    5cdb9f2      CI on a clean checkout                      pass, 10.5 minutes
+C02    bfe2f8c      CI on a clean checkout (make ci, with the   pass, 13.3 minutes
+                    views and the review bench)
 =====  ===========  ==========================================  ===========================================
 
 2. Records
