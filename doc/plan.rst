@@ -267,6 +267,13 @@ section 6 is the exception, because it reads the gains in every victim symbol
 below 64. The next burst's gains arrive more than eight symbols after that,
 because no burst is shorter than ``MIN_BURST``.
 
+The block is specified for carrier offsets of up to 40 phase units per
+symbol on the victim and 400 on the aggressor, and for a signal-to-
+interference ratio of 0 to 20 dB. The figures of the Sassuolo-CCI reference
+model, section 5, are taken with both offsets at these edges. Acquisition
+left at most 103 units per symbol of victim offset at 0 dB and 3.6 units of
+aggressor offset, which the phase loops of sections 5 and 7 follow.
+
 5 Aggressor demodulator
 =======================
 
