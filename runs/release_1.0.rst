@@ -44,14 +44,15 @@ Mutants, control        26/30, 17/20      26/30, 17/20
 
 The strict antenna deck of ``make check-antenna`` passed on both layouts,
 with no gate over a ratio of 200 (V06, 35.1 minutes, and V06s, 37.3
-minutes). The kit's whole DRC deck with its extra rules (``make
-check-drc-extra``) was started on both layouts; its result stands in the run
-table (D rows) once the runs end, and until then the extra rules are
-unchecked on these layouts. They last passed on R12 (S01).
+minutes). The kit's whole DRC deck with its extra rules (``make check-drc-extra``,
+runs D01 and D01s) failed on both layouts with the same markers: 512 of
+``metal1_pin_Offgrid`` (Metal1 pin shapes off the grid) and 6 of ``M2.c1``.
+Neither cause has been analysed or fixed; the main rules pass in S10 to S13.
 
 3 Open
 ------
 
 * Utilization above the figures that set the outline: 61.3% placed against
   60% and 66.6% against about 66%, listed in ``signoff/pending``.
+* The kit's extra DRC rules fail on both layouts (D01, D01s), not analysed.
 * The other weaknesses are listed in section 5 of the README.
