@@ -142,8 +142,8 @@ V06    efc67e7      strict antenna deck on the R15 GDS          pass, no gate ov
                                                                 (35.1 min)
 V06s   efc67e7      strict antenna deck on the R15s GDS         pass, no gate over a ratio of 200
                                                                 (37.3 min)
-D01    efc67e7      kit's whole DRC deck with extra rules, R15   fail: 512 metal1_pin_Offgrid (off-grid
-                    GDS (make check-drc-extra)                  Metal1 pin shapes), 6 M2.c1; 137 min
+D01    efc67e7      kit's whole DRC deck with extra rules on    fail: 512 metal1_pin_Offgrid (off-grid
+                    the R15 GDS (make check-drc-extra)          Metal1 pin shapes), 6 M2.c1; 137 min
 D01s   efc67e7      the same on R15s                            fail, the same 512 and 6; 118 min
 C01    5cdb9f2      CI on a clean checkout                      pass, 10.5 minutes
 C02    bfe2f8c      CI on a clean checkout (make ci, with the   pass, 13.3 minutes
