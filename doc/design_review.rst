@@ -7,16 +7,16 @@ working concrete cases through it and recomputing its budgets, and only faults
 with a failing case were kept (DR1 to DR11). Cases C1 to C6 were found after
 that review, and since their fixes change the architecture they were treated
 in the same way. Cases C7 to C10 were found by the bench and the flow after
-the RTL was written. They change the architecture or the floorplan as well
-and have not yet had that review. Every fix is part of the design and
-interface specifications.
+the RTL was written. The reading of the design at RTL freeze, which gave
+cases R1 to R5, covered their fixes as built. A second reading of the
+architecture after the fixes of R1 to R5, C11 and C12 gave cases F1 to F3.
+Every fix is part of the design and interface specifications.
 
-The results in the last column of the first table refer to commit dc65b2c: the eleven bench runs
-in the simulator and in the sign-off command's bench check (run B02), the
-synthesis, placement run R04 and the floorplan check on R04. The clock tree,
-routing, scan stitching, the scan shift simulation, the second layout and the
-pin comparison of the two layouts have not been run. The findings are listed
-in the following table.
+The last column of the first table gives the results at commit dc65b2c, when
+the eleven bench runs of that time, synthesis, placement run R04 and the
+floorplan check on R04 had been run, and the clock tree and routing had not.
+The results on later layouts are given in the tables that follow it. The
+findings are listed in the following table.
 
 =====  ============================================  =========  ================================================  ================================================
 Case   Failing case                                  Severity   Fix, or reason for none                           Run and result

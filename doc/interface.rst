@@ -251,11 +251,32 @@ cycle. The queue then moves up and refills from the table. A start beyond the
 frame's last symbol is therefore discarded at the next frame, and a descriptor
 behind it for count 0 of that frame still starts.
 
-The table refills one descriptor every two cycles, shared by all queues. A
-queue that loses both pending descriptors on one word has them back two words
-of its carrier later, when no other queue refills at the same time. When k
-descriptors in a row are late from word w on, a start behind them is
-therefore kept if it lies at word w + 2 floor(k/2) or later.
+The table refills one descriptor every two cycles, shared by all queues of
+the lane. A queue that holds no pending descriptor and has none on its way is
+refilled ahead of every queue that waits only for the descriptor behind its
+head. Within each of these two kinds the queue that asked first is refilled
+first, and queues that ask in the same cycle take turns after the queue
+refilled last. The order in which the carriers of a lane reach a frame start
+is free, so the bounds below hold for every order.
+
+When k descriptors in a row of one carrier are late from word w on, a start
+behind them is kept if it lies at the word given in the following table or
+later. The first column holds when no other queue of the lane refills at the
+same time, and the second when all four queues of the lane refill together
+from the words of one rotation, each having lost up to two descriptors.
+
+=====  ====================  ================================
+k      Queue refills alone   All four queues refill together
+=====  ====================  ================================
+1      w                     w
+2      w + 2                 w + 3
+3      w + 2                 w + 5
+4      w + 4                 w + 6
+=====  ====================  ================================
+
+A start behind two late descriptors is kept at word w + 2 also when each of
+the other three queues refills at the same time after starting a burst on
+its word, as at a frame start with a burst on every carrier.
 
 Descriptors of one carrier must be sent in order of their start. A burst
 lasts ``vlen`` symbols, and a descriptor whose start falls inside the previous
@@ -480,6 +501,10 @@ result.
 +------------------------------------------+--------------------------------------------------------------+
 | Two descriptors of one carrier for the   | The first starts and the second is late.                     |
 | same or an overlapping start             |                                                              |
++------------------------------------------+--------------------------------------------------------------+
+| Refills of several queues of one lane    | A queue without a pending descriptor is refilled first, then |
+|                                          | the oldest request, as in section 3.4, whatever the order of |
+|                                          | the carriers' frame starts.                                  |
 +------------------------------------------+--------------------------------------------------------------+
 | Access in the first cycle after a reset  | As in section 6.1.                                           |
 +------------------------------------------+--------------------------------------------------------------+

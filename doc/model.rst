@@ -15,6 +15,11 @@ specification's word lengths, rounding and saturation. The model gives every
 soft word of every burst, and the testbench compares each word that it
 receives with the model's word.
 
+Which descriptors start a burst is decided by a cycle model of one lane's
+MAC link, descriptor table, prefetch and burst start, which follows the
+interface specification, section 3.4, and the RTL's refill order flop for
+flop. It is driven with the bench's stimulus and MAC words cycle by cycle.
+
 The model runs one carrier at a time through every buffer read of that
 carrier, so bursts that follow each other back to back share the delay lines
 and the decision stream as they do in the lane. A core reset restarts the
@@ -32,6 +37,8 @@ File                       Content
                            reconstruction, up to the cleaned samples
 ``model/cci_exact.py``     victim equalizer, demapper, packer, block order and
                            the run driver
+``model/exact_sched.py``   MAC link, descriptor queues, table refill and burst
+                           start, cycle by cycle
 ``model/channel.py``       transmitters, sector channels and front end
 ``model/make_cases.py``    vector generator of ``tests/cases/``
 ``model/figures.py``       figures of section 5
@@ -65,10 +72,10 @@ Run           Words seen   Mismatches  Sign errors  Data bits
 ============  ===========  ==========  ===========  =========
 workload      14,272       0           7,849        85,632
 modulations   4,292        0           1            25,728
-convergence   6,040        0           995          36,224
+convergence   8,344        0           5,603        50,048
 clip          3,180        0           59           19,080
 single        93           0           0            556
-mac           2,577        0           1            15,360
+mac           3,265        0           1            19,456
 regs          1,936        0           0            11,592
 reset_core    3,459        0           0            25,440
 reset_reg     3,194        0           4            19,160
@@ -77,7 +84,7 @@ long          8,639        0           3            51,834
 full_scale    1,738        0           1            10,384
 ============  ===========  ==========  ===========  =========
 
-Every one of the 53,739 words equals the model's word, and the blocks of
+Every one of the 56,731 words equals the model's word, and the blocks of
 every run leave in the model's order. A form of the single run with three
 idle input cycles, which the word rules of the interface specification
 exclude, left a read slot of carrier 2 empty inside the burst. The RTL's

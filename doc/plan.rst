@@ -25,9 +25,10 @@ gives each carrier 40 Msym/s. The number of lanes is the parameter ``LANES``
 (accepted 1 to 2), and the throughput is ``LANES`` x 4 x 40 Msym/s.
 
 The block is built with ``LANES`` = 1 for the reason given in section 2.1, so
-its throughput is 160 Msym/s. The locked throughput goal of 319 Msym/s
-presumes two lanes. It is missed and listed as pending. The RTL is frozen at
-commit 850455d.
+its throughput is 160 Msym/s against the locked goal of 159.5 Msym/s. The RTL
+was frozen at commit 850455d and has since changed only for the review cases
+R1 to R5, C11 and F1 of the Sassuolo-CCI design review. The layouts of
+release 1.1 are built from commit @RELEASE@.
 
 The names below are fixed, because the sign-off limits and scripts use them.
 
@@ -667,7 +668,15 @@ the FIFO has no overflow detection of its own.
 
 The descriptor table holds 16 descriptors of two words for each lane and
 carrier. The table has one access per cycle, and a prefetch read of a queue
-head takes the port ahead of a MAC write.
+head takes the port ahead of a MAC write. A prefetch reads the two words of
+one descriptor in consecutive cycles, so a new fetch can start every second
+cycle. A queue that holds no pending descriptor and has none in flight
+(``head_need``) is fetched before every queue that waits only for its second
+descriptor. Within each kind the oldest request goes first, as recorded in
+the request flags ``waiting`` and the age matrix ``older``, and requests of
+one cycle take turns after ``last_pick``. The bounds that follow for a start
+behind late descriptors are given in the interface specification, section
+3.4.
 
 10 Clocks and clock gating
 ==========================
@@ -782,9 +791,9 @@ Reset            Slowest clock reached   Minimum
 =======
 
 Every flop is a scan flop, including the synchronizers and the flops without
-reset. There are 16 chains, 15 in ``clk_core`` of 988 or 989 flops and one in
-``clk_reg`` of 73 flops, 14,895 flops in all, with ``scan_in`` and
-``scan_out`` on the south edge. In ``shift`` both clocks run at 25 MHz,
+reset. There are 16 chains, 15 in ``clk_core`` and one in ``clk_reg``, with
+``scan_in`` and ``scan_out`` on the south edge. Section 15.7 gives their
+lengths. In ``shift`` both clocks run at 25 MHz,
 ``scan_en`` opens every clock gate and ``test_mode`` bypasses the reset
 synchronizers. The chains are stitched by placement after a first global
 placement, each inside one clock domain, and no chain ends on a synchronizer's

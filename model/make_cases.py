@@ -12,6 +12,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cci_exact  # noqa: E402
 import channel  # noqa: E402
+import exact_sched  # noqa: E402
 
 FRAME_LEN = 512
 CARRIERS = 4
@@ -40,6 +41,8 @@ class Run:
         self.epochs = [0]
         self.mu_victim = None
         self.mu_aggr = None
+        symbols = total_cycles // CARRIERS
+        self.frame_marks = [list(range(0, symbols, FRAME_LEN)) for _ in range(CARRIERS)]
 
     # -- frame numbering --
     def set_core_reset(self, cycle, length):
@@ -48,10 +51,16 @@ class Run:
         first = math.ceil((release + 16) / 4 / FRAME_LEN) * FRAME_LEN
         self.epochs.append(first)
 
-    def frame_of(self, symbol):
+    # A carrier's frame mark can move by a few symbols, which makes the frame
+    # before it longer and the one after it shorter.
+    def move_frame_mark(self, carrier, mark, shift):
+        marks = self.frame_marks[carrier]
+        marks[marks.index(mark)] = mark + shift
+
+    def frame_of(self, symbol, carrier=0):
         epoch = max(e for e in self.epochs if e <= symbol)
-        offset = symbol - epoch
-        return (offset // FRAME_LEN) % 16, offset % FRAME_LEN
+        marks = [m for m in self.frame_marks[carrier] if epoch <= m <= symbol]
+        return (len(marks) - 1) % 16, symbol - marks[-1]
 
     # -- bursts --
     def burst(self, lane, carrier, start, vlen, vmod, amod=None, alen=None, offer=None,
@@ -109,7 +118,7 @@ class Run:
     def descriptor(self, burst):
         if burst["word_override"] is not None:
             return burst["word_override"]
-        frame, start = self.frame_of(burst["start"])
+        frame, start = self.frame_of(burst["start"], burst["carrier"])
         word0 = (burst["lane"] << 30) | (burst["carrier"] << 28) | (frame << 24) | (start << 12) | burst["vlen"]
         word1 = (1 << 31) | (burst["psel"] << 30) | (burst["vmod"] << 28) | (burst["amod"] << 26) | (burst["alen"] << 14)
         return [word0, word1]
@@ -205,10 +214,13 @@ def write_run(run, folder):
 
     # stimulus
     lines = []
+    stream = []
+    marks = [set(m) for m in run.frame_marks]
     for cycle in range(run.total_cycles):
         carrier = cycle % CARRIERS
         symbol = cycle // CARRIERS
-        frame = int(symbol % FRAME_LEN == 0)
+        frame = int(symbol in marks[carrier])
+        stream.append((True, carrier, bool(frame)))
         value = 0
         for lane in reversed(range(LANES)):
             data = 0
@@ -234,6 +246,8 @@ def write_run(run, folder):
     with open(os.path.join(folder, "mac.hex"), "w") as handle:
         for cycle, _, word in entries:
             handle.write(f"{cycle:08x}{word:08x}\n")
+    offers = [(cycle, word, order if order >= 0 else None) for cycle, order, word in entries]
+    check_starts(run, stream, offers)
 
     # expected bursts and the model's words, in descriptor order
     expected = sorted((b for b in run.bursts if b["expected"]), key=lambda b: (b["offer"], run.bursts.index(b)))
@@ -278,6 +292,28 @@ def write_run(run, folder):
 
 
 # ---- plan checks ------------------------------------------------------------------
+# The queue model decides which descriptors start, and a case only states its
+# intent. Where a core reset cuts the run, the bench may hold the reset back
+# by up to RESET_HOLD cycles, so both ends of that range are run, and a burst
+# that the reset may cut is left open.
+RESET_HOLD = 400
+
+
+def check_starts(run, stream, offers):
+    delays = (0, RESET_HOLD) if run.core_reset[1] else (0,)
+    outcomes = [set(exact_sched.run_starts(stream, offers, run.core_reset, delay)) for delay in delays]
+    for order, burst in enumerate(run.bursts):
+        if not run.descriptor(burst):
+            continue
+        starts = [order in started for started in outcomes]
+        if burst["expected"] and burst["must_complete"] and not all(starts):
+            raise ValueError(f"{run.name}: burst at {burst['start']} on carrier {burst['carrier']} "
+                             f"is expected but does not start")
+        if not burst["expected"] and any(starts):
+            raise ValueError(f"{run.name}: burst at {burst['start']} on carrier {burst['carrier']} "
+                             f"starts but is not expected")
+
+
 def check_run(run, expected):
     if run.total_cycles > 20000:
         raise ValueError(f"{run.name}: {run.total_cycles} cycles")
@@ -349,13 +385,18 @@ LATE_ECHO = (0.1, 1.0, 0.3, 0.5, 0.8)
 
 def run_convergence():
     # The 16-QAM bursts keep lock at equal power, so they are judged one by one.
-    run = Run("convergence", 103, 9600)
+    run = Run("convergence", 103, 12800)
     run.sir_db = 0.0
     offsets = [-300, -180, -90, -30, 30, 90, 180, 300]
     for index, (lane, carrier) in enumerate(lane_carriers()):
         run.burst(lane, carrier, 128, 640, QAM64, QAM64, fa=offsets[index] + 0.37, aggressor_gain=16.0)
         run.burst(lane, carrier, 800, 640, QAM64, QAM64, fa=offsets[index + 4] + 0.61, aggressor_gain=16.0)
         run.burst(lane, carrier, 1500 + 8 * carrier, 600, QAM16, QAM64, aggressor_gain=16.0, echo=LATE_ECHO)
+
+    # the largest aggressor offsets of the specification, both signs
+    edge_offsets = [400.37, -400.61, 400.61, -400.37]
+    for index, (lane, carrier) in enumerate(lane_carriers()):
+        run.burst(lane, carrier, 2200 + 8 * carrier, 640, QAM64, QAM64, fa=edge_offsets[index], aggressor_gain=16.0)
     return run
 
 
@@ -435,7 +476,7 @@ def run_single():
 
 
 def run_mac():
-    run = Run("mac", 106, 12400)
+    run = Run("mac", 106, 20000)
     run.mu_aggr = 0x0085
 
     # full queue: 20 minimum-length bursts offered at once on carrier 1, two
@@ -506,7 +547,40 @@ def run_mac():
                           expected=False, on_air=False)
         stale["word_override"] = [(2 << 28) | (3 << 24) | (start << 12) | 200, run.descriptor(stale)[1]]
     run.burst(0, 2, 4 * FRAME_LEN + 2, 200, QAM16, QAM16, offer=late_offer + 14)
+    shared_refill(run)
     return run
+
+
+# Frames 6 to 9 each open with all four queues refilling together. Carriers 0
+# to 2 start a burst at count 0 and fetch their next descriptor, and carrier
+# 3 finds two stale descriptors ahead of a start at count 2. Moving frame
+# marks of carriers 0 to 2 by one symbol writes word 0 of the four carriers in
+# the orders 0123, 1230, 2301 and 3012.
+REFILL_FRAMES = (6, 7, 8, 9)
+
+
+def shared_refill(run):
+    offer = 4 * (REFILL_FRAMES[0] * FRAME_LEN - 70)
+    for order, frame in enumerate(REFILL_FRAMES):
+        mark = frame * FRAME_LEN
+        for carrier in range(order):
+            run.move_frame_mark(carrier, mark, 1)
+        for carrier in range(3):
+            run.burst(0, carrier, mark + int(carrier < order), 128, (QPSK, QAM16, QAM64)[carrier], QPSK,
+                      offer=offer)
+        for stale_start in (520, 530):
+            stale = run.burst(0, 3, mark - FRAME_LEN + stale_start, 128, QPSK, QPSK, offer=offer,
+                              expected=False, on_air=False)
+            stale["word_override"] = [(3 << 28) | ((frame - 1) % 16 << 24) | (stale_start << 12) | 128,
+                                      run.descriptor(stale)[1]]
+        run.burst(0, 3, mark + 2, 128, QAM16, QAM16, offer=offer)
+
+    # Two descriptors inside the last bursts of carriers 0 to 2 keep those
+    # queues refilling at the last frame, and both are late.
+    for carrier in range(3):
+        for inside in (10, 20):
+            mark = REFILL_FRAMES[-1] * FRAME_LEN + int(carrier < len(REFILL_FRAMES) - 1)
+            run.burst(0, carrier, mark + inside, 128, QPSK, QPSK, offer=offer, expected=False, on_air=False)
 
 
 def run_regs():

@@ -70,6 +70,11 @@ module cci_sched
   logic                  fetch_start;
   logic [1:0]            in_flight [QUEUES];
   logic [QUEUES-1:0]     eligible;
+  logic [QUEUES-1:0]     head_need;
+  logic [QUEUES-1:0]     waiting;
+  logic [QUEUES-1:0]     older [QUEUES];
+  logic [QUEUES-1:0]     ahead [QUEUES];
+  logic [QUEUES-1:0]     beaten;
   logic                  pick_found;
   logic [QUEUE_BITS-1:0] pick;
   logic [QUEUE_BITS-1:0] candidate;
@@ -214,20 +219,64 @@ module cci_sched
       pop_head[q]  = pend_valid[q] & (take[q] | late[q]);
       pop_next[q]  = pend_valid[q] & next_valid[q] & ((take[q] & late[q]) | late_next[q]);
       kept_head[q] = pend_valid[q] & (!pop_head[q] | (next_valid[q] & !pop_next[q]));
+      head_need[q] = ((3'(pend_valid[q]) + 3'(next_valid[q]) + 3'(in_flight[q])
+                       - 3'(pop_head[q]) - 3'(pop_next[q])) == 3'd0);
       eligible[q]  = !queue_empty[q]
                    & ((3'(pend_valid[q]) + 3'(next_valid[q]) + 3'(in_flight[q])
                        - 3'(pop_head[q]) - 3'(pop_next[q])) < 3'd2);
     end
   end
 
+  // A queue without a head is fetched ahead of every second descriptor, and
+  // within each kind the oldest request goes first. Requests that appear in
+  // the same cycle follow the rotation after the last pick.
+  always_comb begin
+    for (int a = 0; a < QUEUES; a++) begin
+      for (int b = 0; b < QUEUES; b++) begin
+        if (a == b) begin
+          ahead[a][b] = 1'b0;
+        end else if (waiting[a] && waiting[b]) begin
+          ahead[a][b] = older[a][b];
+        end else if (waiting[a] != waiting[b]) begin
+          ahead[a][b] = waiting[a];
+        end else begin
+          ahead[a][b] = (QUEUE_BITS'(a - int'(last_pick) - 1) < QUEUE_BITS'(b - int'(last_pick) - 1));
+        end
+      end
+    end
+  end
+
   always_comb begin
     pick_found = 1'b0;
     pick       = '0;
-    for (int i = QUEUES; i >= 1; i--) begin
-      candidate = last_pick + QUEUE_BITS'(i);
-      if (eligible[candidate]) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      beaten[q] = 1'b0;
+      for (int r = 0; r < QUEUES; r++) begin
+        if (eligible[r] && (r != q)
+            && ((head_need[r] && !head_need[q]) || ((head_need[r] == head_need[q]) && ahead[r][q]))) begin
+          beaten[q] = 1'b1;
+        end
+      end
+    end
+    for (int q = QUEUES - 1; q >= 0; q--) begin
+      candidate = QUEUE_BITS'(q);
+      if (eligible[candidate] && !beaten[candidate]) begin
         pick_found = 1'b1;
         pick       = candidate;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        older[q] <= '0;
+      end
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        waiting[q] <= eligible[q] & !(fetch_start && (pick == QUEUE_BITS'(q)));
+        older[q]   <= ahead[q];
       end
     end
   end
