@@ -59,10 +59,10 @@ sentence. The victim equalizer takes its input from the reconstruction's
 cleaned samples (12 bits, q units) and vinit, and gives the equalizer output
 x of every symbol, from which the demapper and the packer follow.
 
-The RTL with the aggressor phase loop of section 5, the 12-bit victim FFE
-output of section 7 and the descriptor prefetch of the interface
-specification, section 3.4, was checked against the model on the twelve bench
-runs in Verilator. The words compared and the sign errors of each run are
+The RTL with the aggressor phase loop of section 5, the aggressor dividend
+table of section 4.2, the 12-bit victim FFE output of section 7 and the
+descriptor prefetch of the interface specification, section 3.4, was checked
+against the model on the twelve bench runs in Verilator. The words compared and the sign errors of each run are
 listed in the following table. A run with a core reset compares the words that
 leave before and after the reset, and its sign errors are the model's total
 over every expected burst.
@@ -70,17 +70,17 @@ over every expected burst.
 ============  ===========  ==========  ===========  =========
 Run           Words seen   Mismatches  Sign errors  Data bits
 ============  ===========  ==========  ===========  =========
-workload      14,272       0           7,849        85,632
-modulations   4,292        0           1            25,728
-convergence   8,344        0           5,603        50,048
-clip          3,180        0           59           19,080
+workload      14,272       0           7,085        85,632
+modulations   4,292        0           3            25,728
+convergence   8,344        0           3,162        50,048
+clip          3,180        0           61           19,080
 single        93           0           0            556
-mac           3,265        0           1            19,456
+mac           3,265        0           2            19,456
 regs          1,936        0           0            11,592
 reset_core    3,459        0           0            25,440
-reset_reg     3,194        0           4            19,160
-reset_both    4,319        0           11           33,952
-long          8,639        0           3            51,834
+reset_reg     3,194        0           5            19,160
+reset_both    4,319        0           12           33,952
+long          8,639        0           1            51,834
 full_scale    1,738        0           1            10,384
 ============  ===========  ==========  ===========  =========
 
@@ -176,15 +176,15 @@ and aggressor modulation are listed in the following table.
 ========  =========  ===================  ===================  ===================
 Victim    Aggressor  SIR 0 dB             SIR 10 dB            SIR 20 dB
 ========  =========  ===================  ===================  ===================
-QPSK      QPSK       -22.3 dB, 0%         -16.6 dB, 0%         -7.8 dB, 0%
-QPSK      16-QAM     -22.0 dB, 0%         -16.1 dB, 0%         -7.0 dB, 0%
-QPSK      64-QAM     -12.7 dB, 0%         -11.4 dB, 0%         -5.4 dB, 0%
-16-QAM    QPSK       -22.3 dB, 4.83%      -16.5 dB, 0%         -7.7 dB, 0%
-16-QAM    16-QAM     -22.1 dB, 5.24%      -16.1 dB, 0%         -7.0 dB, 0%
-16-QAM    64-QAM     -12.7 dB, 16.33%     -11.4 dB, 0%         -5.3 dB, 0%
-64-QAM    QPSK       -22.3 dB, 15.80%     -16.6 dB, 0.11%      -7.7 dB, 0.05%
-64-QAM    16-QAM     -22.1 dB, 15.87%     -16.1 dB, 0.10%      -7.0 dB, 0.05%
-64-QAM    64-QAM     -12.7 dB, 26.05%     -11.4 dB, 1.83%      -5.3 dB, 0.08%
+QPSK      QPSK       -22.5 dB, 0%         -16.7 dB, 0%         -7.9 dB, 0%
+QPSK      16-QAM     -22.1 dB, 0%         -16.2 dB, 0%         -7.2 dB, 0%
+QPSK      64-QAM     -22.3 dB, 0%         -16.1 dB, 0%         -6.8 dB, 0%
+16-QAM    QPSK       -22.5 dB, 5.90%      -16.6 dB, 0%         -7.8 dB, 0%
+16-QAM    16-QAM     -22.2 dB, 5.23%      -16.2 dB, 0%         -7.1 dB, 0%
+16-QAM    64-QAM     -22.3 dB, 5.42%      -16.0 dB, 0%         -6.8 dB, 0%
+64-QAM    QPSK       -22.5 dB, 17.04%     -16.6 dB, 0.11%      -7.7 dB, 0.03%
+64-QAM    16-QAM     -22.2 dB, 15.55%     -16.2 dB, 0.11%      -7.1 dB, 0.06%
+64-QAM    64-QAM     -22.3 dB, 15.11%     -16.0 dB, 0.14%      -6.8 dB, 0.05%
 ========  =========  ===================  ===================  ===================
 
 The largest offsets that acquisition left in these bursts are listed below.
@@ -197,16 +197,22 @@ SIR        Victim (units/sym)    Aggressor (units/sym)
 20 dB      8.6                   3.6
 =========  ====================  ======================
 
+The aggressor offset of these bursts lies near the edge of its range. Over
+560 preamble bursts with the aggressor offset spread across +-400 units, with
+16 seeds at 0 and at 20 dB, the largest aggressor offset left by acquisition
+was 5.37 units per symbol, at an offset of 25.37 units.
+
 The residual does not fall in proportion to the interference. With a QPSK
-victim and aggressor it is about 37 q2 per sample at equal power and 10 q2 at
+victim and aggressor it is about 36 q2 per sample at equal power and 10 q2 at
 20 dB, about 28 dB below the victim. It is mostly the estimate error left at
 the end of the preamble. The data field of ``MU_RECON`` (shift 12) moves the
 taps by less than one step for almost every error, so the estimate is held
 through the data. The same QPSK scenes run with a data shift of 14 give
 identical results, and with a preamble shift of 4 instead of 3 the residual
-falls to -9.7 dB at 20 dB and rises to -16.2 dB at equal power. A 64-QAM aggressor leaves about
-9 dB more residual at equal power than a QPSK or 16-QAM one. The figure is
-``cancellation.png``.
+falls to -9.7 dB at 20 dB and rises to -16.2 dB at equal power. Because
+acquisition takes the loss of its unrotated correlation out of the aggressor's
+initial tap, a 64-QAM aggressor at 399 units per symbol leaves about the same
+residual as a QPSK or 16-QAM one. The figure is ``cancellation.png``.
 
 6 Limitations
 -------------
@@ -214,7 +220,7 @@ falls to -9.7 dB at 20 dB and rises to -16.2 dB at equal power. A 64-QAM aggress
 Acquisition measures the victim frequency on samples that still carry the
 aggressor. At equal power it left up to 103 phase units per symbol of victim
 offset in section 5, and from 10 dB on less than 30 units. The 16-QAM and
-64-QAM victims make 5% to 26% sign errors at equal power. How these errors
+64-QAM victims make 5% to 17% sign errors at equal power. How these errors
 divide between the residual offset and the residual interference was not
 measured.
 

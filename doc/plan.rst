@@ -246,22 +246,37 @@ the final x of C_0,0 (CA2, CA1 and CA for the aggressor), the results are::
     f     = (delta + 16) >>> 5                          fv, fa
     rho   = (delta >>> 6) - delta                       about -31.5 f
     g     = round(C exp(j rho) / 2^15)                  gv_p,l, ga, q units
-    q     = floor(110512206 / x_t)                      32767 if x_t <= 3372
+    q     = floor(K / x_t)                              32767 if x_t <= K >>> 15
     phi   = -(angle(C_0,0) + rho)                       angle(CA) for ainit
     init  = round(q exp(j phi) / 2^10)                  vinit, ainit
 
 The phasors come from the acquisition table (1.0 = 1024), and each component
 of a product is rounded. The victim's four gains use the victim rho, and ga
-uses the aggressor rho. The dividend is 1.646760 x 2^26, so q is 2^24 over the
-magnitude of C, and init is 2^19 / g within rounding. The ranges of the sums
-keep g within 12 bits and init within 16 bits without saturation.
+uses the aggressor rho. The ranges of the sums keep g within 12 bits and init
+within 16 bits without saturation.
+
+The victim's dividend K is 110512206, which is 1.646760 x 2^26, so q is 2^24
+over the magnitude of C and vinit is 2^19 / g within rounding. Because the
+sums are formed without derotation, an offset of w radians per symbol
+shortens the magnitude of C by the factor D(w) = sin(32 w) / (64 sin(w / 2)),
+which is 0.767 at 400 units per symbol. The aggressor's dividend therefore
+comes from a table of 106 entries, indexed by k = |delta| >>> 7 limited to
+105. Entry k is round(110512206 D(w_k)), where w_k = 2 pi (128 k + 64) / 2^21
+is the offset at the centre of the step, and the entries fall from 110511513
+at k = 0 to 82131051 at k = 105. Up to 420 units per symbol the aggressor's q
+is then 2^24 over the magnitude that CA would have without offset, to within
+0.3%, so that ainit is 2^19 over the aggressor's gain whatever its offset. The
+gains g keep the loss of the sum. The victim's loss is at most 0.24% at 40
+units per symbol, and ga has no consumer in the lane.
 
 The gains are referred to symbol 0 of the burst. The angles and the two
 reciprocals come from two iterative CORDIC engines and two dividers per lane,
-one of each for either sector, which the four carriers share. They must finish
-within 256 cycles of the preamble's last word, because the read side reaches
-the burst's first symbol 128 symbols (512 cycles) after it was written, which
-is 64 symbols after the preamble ends. A burst's results replace those of the
+one of each for either sector, which the four carriers share. Both divisions
+of a carrier start when its angles are complete, because the aggressor's
+dividend depends on delta, and they run beside the gain products. The results
+must be complete within 256 cycles of the preamble's last word, because the
+read side reaches the burst's first symbol 128 symbols (512 cycles) after it
+was written, which is 64 symbols after the preamble ends. A burst's results replace those of the
 carrier's previous burst as they are computed, and every consumer loads them
 when its stream reaches the burst's first symbol. The preamble reference of
 section 6 is the exception, because it reads the gains in every victim symbol
@@ -272,8 +287,10 @@ The block is specified for carrier offsets of up to 40 phase units per
 symbol on the victim and 400 on the aggressor, and for a signal-to-
 interference ratio of 0 to 20 dB. The figures of the Sassuolo-CCI reference
 model, section 5, are taken with both offsets at these edges. Acquisition
-left at most 103 units per symbol of victim offset at 0 dB and 3.6 units of
-aggressor offset, which the phase loops of sections 5 and 7 follow.
+left at most 103 units per symbol of victim offset at 0 dB. Over 560 bursts
+with aggressor offsets spread across +-400 units, at 0 and at 20 dB, it left
+at most 5.4 units per symbol of aggressor offset, the largest at an offset of
+25.37 units. The phase loops of sections 5 and 7 follow these residuals.
 
 5 Aggressor demodulator
 =======================

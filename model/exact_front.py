@@ -73,7 +73,18 @@ def buffer_words(samples, flags):
 CORDIC_STEPS = 12
 CORDIC_ANGLES = [round(math.atan(2.0 ** -step) * 65536 / (2 * math.pi)) for step in range(CORDIC_STEPS)]
 DIVIDEND = 110512206
-DIVISOR_LIMIT = 3372
+DIVIDEND_STEP = 7
+DIVIDEND_LAST = 105
+
+
+def correlation_loss(delta):
+    """|C| over its value without offset, for 64 terms advancing delta / 32 units each."""
+    return math.sin(2 * math.pi * delta / 2 ** 16) / (64 * math.sin(2 * math.pi * delta / 2 ** 22))
+
+
+# aggressor dividend per step of 128 in |delta|, at the centre of the step
+DIVIDENDS = [round(DIVIDEND * correlation_loss(((index << 1) + 1) << (DIVIDEND_STEP - 1)))
+             for index in range(DIVIDEND_LAST + 1)]
 
 
 def cordic(re, im):
@@ -92,10 +103,15 @@ def cordic(re, im):
     return x, z & 0xFFFF
 
 
-def reciprocal(magnitude):
-    if magnitude <= DIVISOR_LIMIT:
+def aggressor_dividend(delta):
+    """Dividend that takes the loss of |C| at the measured frequency out of q."""
+    return DIVIDENDS[min(abs(signed16(delta)) >> DIVIDEND_STEP, DIVIDEND_LAST)]
+
+
+def reciprocal(magnitude, dividend):
+    if magnitude <= dividend >> 15:
         return 32767
-    return DIVIDEND // magnitude
+    return dividend // magnitude
 
 
 def times_conj(sample_i, sample_q, symbol):
@@ -136,7 +152,8 @@ def acquire(victim, aggressor, start, psel):
         delta = signed16(second_angle - first_angle)
         rho = ((delta >> 6) - delta) & 0xFFFF
         phi = (delta - (delta >> 6) - total_angle) & 0xFFFF
-        results[name] = (frequency_word(delta), rho, phi, reciprocal(magnitude))
+        dividend = DIVIDEND if name == "v" else aggressor_dividend(delta)
+        results[name] = (frequency_word(delta), rho, phi, reciprocal(magnitude, dividend))
 
     def gain(total, rho):
         cosine, sine = acquisition_phasor(rho)

@@ -361,9 +361,11 @@ module cci_acquire
   logic [1:0][15:0] total_angle;
   logic [1:0][15:0] first_angle;
   logic [1:0][15:0] delta;
+  logic             divisor_load;
   logic             divide_start;
 
-  assign divide_start = engine_load && (engine_round == 2'd1);
+  assign divisor_load = engine_load && (engine_round == 2'd1);
+  assign divide_start = hand_over;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -384,14 +386,143 @@ module cci_acquire
     end
   end
 
+  // Without derotation the magnitude of the aggressor's 64-term sum falls
+  // with its frequency, and its dividend falls with it, so that the quotient
+  // follows the signal and not the sum. Steps of 128 in |delta| keep the
+  // quotient within 0.3% up to 420 units per symbol, and wider offsets take
+  // the last step. The victim keeps the fixed dividend, because its loss is
+  // at most 0.24% over its 40 units.
+  function automatic logic [26:0] aggressor_dividend(input logic [15:0] value);
+    logic [15:0] magnitude;
+    magnitude = value[15] ? -value : value;
+    case (magnitude[15:7])
+      9'd0:   return 27'd110511513;
+      9'd1:   return 27'd110505967;
+      9'd2:   return 27'd110494875;
+      9'd3:   return 27'd110478238;
+      9'd4:   return 27'd110456058;
+      9'd5:   return 27'd110428337;
+      9'd6:   return 27'd110395078;
+      9'd7:   return 27'd110356283;
+      9'd8:   return 27'd110311955;
+      9'd9:   return 27'd110262099;
+      9'd10:  return 27'd110206720;
+      9'd11:  return 27'd110145822;
+      9'd12:  return 27'd110079411;
+      9'd13:  return 27'd110007493;
+      9'd14:  return 27'd109930074;
+      9'd15:  return 27'd109847161;
+      9'd16:  return 27'd109758762;
+      9'd17:  return 27'd109664885;
+      9'd18:  return 27'd109565538;
+      9'd19:  return 27'd109460731;
+      9'd20:  return 27'd109350472;
+      9'd21:  return 27'd109234771;
+      9'd22:  return 27'd109113640;
+      9'd23:  return 27'd108987088;
+      9'd24:  return 27'd108855128;
+      9'd25:  return 27'd108717771;
+      9'd26:  return 27'd108575030;
+      9'd27:  return 27'd108426918;
+      9'd28:  return 27'd108273447;
+      9'd29:  return 27'd108114632;
+      9'd30:  return 27'd107950487;
+      9'd31:  return 27'd107781026;
+      9'd32:  return 27'd107606266;
+      9'd33:  return 27'd107426221;
+      9'd34:  return 27'd107240909;
+      9'd35:  return 27'd107050345;
+      9'd36:  return 27'd106854547;
+      9'd37:  return 27'd106653532;
+      9'd38:  return 27'd106447319;
+      9'd39:  return 27'd106235926;
+      9'd40:  return 27'd106019372;
+      9'd41:  return 27'd105797677;
+      9'd42:  return 27'd105570860;
+      9'd43:  return 27'd105338942;
+      9'd44:  return 27'd105101943;
+      9'd45:  return 27'd104859885;
+      9'd46:  return 27'd104612791;
+      9'd47:  return 27'd104360680;
+      9'd48:  return 27'd104103578;
+      9'd49:  return 27'd103841506;
+      9'd50:  return 27'd103574488;
+      9'd51:  return 27'd103302548;
+      9'd52:  return 27'd103025710;
+      9'd53:  return 27'd102744000;
+      9'd54:  return 27'd102457441;
+      9'd55:  return 27'd102166061;
+      9'd56:  return 27'd101869885;
+      9'd57:  return 27'd101568940;
+      9'd58:  return 27'd101263252;
+      9'd59:  return 27'd100952849;
+      9'd60:  return 27'd100637759;
+      9'd61:  return 27'd100318009;
+      9'd62:  return 27'd99993629;
+      9'd63:  return 27'd99664647;
+      9'd64:  return 27'd99331093;
+      9'd65:  return 27'd98992996;
+      9'd66:  return 27'd98650387;
+      9'd67:  return 27'd98303295;
+      9'd68:  return 27'd97951753;
+      9'd69:  return 27'd97595792;
+      9'd70:  return 27'd97235442;
+      9'd71:  return 27'd96870736;
+      9'd72:  return 27'd96501707;
+      9'd73:  return 27'd96128388;
+      9'd74:  return 27'd95750810;
+      9'd75:  return 27'd95369009;
+      9'd76:  return 27'd94983018;
+      9'd77:  return 27'd94592872;
+      9'd78:  return 27'd94198604;
+      9'd79:  return 27'd93800250;
+      9'd80:  return 27'd93397845;
+      9'd81:  return 27'd92991425;
+      9'd82:  return 27'd92581026;
+      9'd83:  return 27'd92166683;
+      9'd84:  return 27'd91748435;
+      9'd85:  return 27'd91326317;
+      9'd86:  return 27'd90900367;
+      9'd87:  return 27'd90470623;
+      9'd88:  return 27'd90037122;
+      9'd89:  return 27'd89599903;
+      9'd90:  return 27'd89159004;
+      9'd91:  return 27'd88714465;
+      9'd92:  return 27'd88266323;
+      9'd93:  return 27'd87814620;
+      9'd94:  return 27'd87359393;
+      9'd95:  return 27'd86900684;
+      9'd96:  return 27'd86438533;
+      9'd97:  return 27'd85972981;
+      9'd98:  return 27'd85504067;
+      9'd99:  return 27'd85031833;
+      9'd100: return 27'd84556321;
+      9'd101: return 27'd84077573;
+      9'd102: return 27'd83595629;
+      9'd103: return 27'd83110532;
+      9'd104: return 27'd82622325;
+      default: return 27'd82131051;
+    endcase
+  endfunction
+
+  // The division starts with the hand-over, once delta is known, and runs
+  // beside the gain products. Its 15 steps end before the next job loads a
+  // magnitude, 17 cycles after the hand-over, and the quotient holds until
+  // the tap products have read it.
+  logic [1:0][26:0] dividend;
   logic [1:0][15:0] quotient;
+
+  assign dividend[0] = 27'd110512206;
+  assign dividend[1] = aggressor_dividend(delta[1]);
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_divider
     cci_acq_divider u_divider (
       .clk      (clk),
       .rst_n    (rst_n),
-      .start    (divide_start),
+      .load     (divisor_load),
       .divisor  (engine_x[lane]),
+      .start    (divide_start),
+      .dividend (dividend[lane]),
       .quotient (quotient[lane])
     );
   end
@@ -426,7 +557,6 @@ module cci_acquire
   logic [1:0]       multiply_carrier;
   logic [5:0]       multiply_cycle;
   logic [3:0][15:0] rotation;
-  logic [1:0][15:0] held_quotient;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -434,14 +564,12 @@ module cci_acquire
       multiply_carrier <= '0;
       multiply_cycle   <= '0;
       rotation         <= '0;
-      held_quotient    <= '0;
     end else begin
       if (hand_over) begin
         multiply_busy    <= 1'b1;
         multiply_carrier <= job_carrier;
         multiply_cycle   <= '0;
         rotation         <= {phi[1], phi[0], rho[1], rho[0]};
-        held_quotient    <= quotient;
       end else if (multiply_busy) begin
         multiply_cycle <= multiply_cycle + 6'd1;
         if (multiply_cycle == LAST_CYCLE) begin
@@ -534,7 +662,7 @@ module cci_acquire
       factor_valid     <= operation_on;
       factor_operation <= operation;
       if (operation[4:2] >= 3'd5) begin
-        factor_a <= signed'(held_quotient[operation_part[1]]);
+        factor_a <= signed'(quotient[operation_part[1]]);
       end else begin
         factor_a <= 16'(signed'(gain_component));
       end
