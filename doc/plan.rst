@@ -578,6 +578,42 @@ of the reconstruction lie outside the four-cycle loops. The aggressor phase
 loop takes four carrier periods, and the victim phase loop and the victim
 adaptation use delayed updates over two.
 
+The requirement that the aggressor's decision feedback closes within four
+cycles is read as binding the aggressor tap loop, because its stated reason
+is the convergence of the estimate within the preamble. The aggressor phase
+loop lies outside it, and the figures below show that its longer delay costs
+neither the preamble nor the decisions. They were measured on the reference
+model with ``python3 model/phase_loop.py`` (fixed seeds, about 40 s), on
+4,095-symbol 64-QAM aggressor bursts at 0 and 20 dB, with both signs and four
+seeds. Acquisition runs on each burst and its phase and gain are kept, while
+the NCO starts from a step of 0 against the residual offset, and the steady
+state is taken from symbol 1,024. Over 560 bursts with the aggressor offset
+spread across +-400 units per symbol, acquisition left at most 5.4 units. Up
+to that residual the phase error in the preamble stays within the excursions
+of the steady state, so the loop has settled within the 64-symbol preamble,
+and it follows a residual of up to 96 units from symbol 0 without a decision
+error. The hunting is four to five times the 255 units that the proportional
+step alone would give, and it costs no 64-QAM decision, because its largest
+excursion moves a corner by about 34 q against a half spacing of 56 q. An
+update at symbol n+3 would lower the rms hunting by about 10%. The figures
+are listed in the following table.
+
+=================================================  ======================  ======================
+Figure                                             Update at n+4 (built)   Update at n+3
+=================================================  ======================  ======================
+Largest residual left by acquisition               5.4 units per symbol    5.4 units per symbol
+Phase error in the preamble, residual up to 5.4    522 units (2.9 deg)     466 units (2.6 deg)
+Hunting, peak to peak, largest of the runs         1,255 units (6.9 deg)   1,051 units (5.8 deg)
+Hunting, rms                                       140 to 167 units        118 to 157 units
+64-QAM decision errors, residual 0 to 96 units     0                       0
+Hold range, slowly rising offset                   195 units per symbol    195 units per symbol
+=================================================  ======================  ======================
+
+The hold range is the offset at which the first decision fails on a ramp of
+200 units per symbol over the burst. It is set by the integral limit of 127
+units and the proportional step of 64. The model's aggressor sector carries
+no victim signal, so both interference ratios give the same figures.
+
 The victim equalizer decides symbol n of a burst in the carrier's slot that
 reads buffer word start + n + 1, and the packer writes a word in the slot of
 the decision that completes it. A 16-QAM burst whose last symbol closes a word
