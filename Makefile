@@ -483,11 +483,21 @@ check-views-bad: check-views
 DRC_SCRIPT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 DRC_BAD    := $(BUILD_DIR)/drc_bad
 
-.PHONY: check-drc-extra check-drc-extra-bad
+.PHONY: check-drc-extra check-drc-extra-bad check-drc-macros
 
 check-drc-extra: $(GDS_FILE)
 	$(PYTHON) scripts/check_drc.py --gds $< --top $(TOP) --kit-script $(DRC_SCRIPT) \
 	    --python $(LAYOUT_PYTHON) --work $(BUILD_DIR)/drc_extra --parts $(THREADS)
+
+# The same deck on the block's kit macros alone, as placed, to tell the
+# macros' own markers from the block's.
+check-drc-macros: $(GDS_DEF)
+	@mkdir -p $(BUILD_DIR)/drc_macros
+	$(LAYOUT_PYTHON) scripts/macro_layout.py --def $< $(addprefix --lef ,$(SRAM_LEFS)) \
+	    $(addprefix --gds ,$(SRAM_GDS)) --out $(BUILD_DIR)/drc_macros/macros.gds
+	$(PYTHON) scripts/check_drc.py --gds $(BUILD_DIR)/drc_macros/macros.gds --top macros_top \
+	    --kit-script $(DRC_SCRIPT) --python $(LAYOUT_PYTHON) --work $(BUILD_DIR)/drc_macros/run \
+	    --parts $(THREADS)
 
 check-drc-extra-bad:
 	@mkdir -p $(DRC_BAD)

@@ -226,3 +226,50 @@ C8     ``LANES`` = 1. S10 and S11 pass every check; throughput 160 Msym/s agains
 C9     R15: 14 congested gcell edges, router clean. R15s: 368, router clean.
 C10    S10: setup +0.230 ns, S11: +0.208 ns at the slow corner.
 =====  ============================================================================================
+
+Cases F1 to F3 were found by the second reading of the architecture, and
+case C13 while the figures for F2 were made. F1 and C13 change the RTL, and
+both outlines were built again from the changed RTL (section 16 of the design
+specification). The cases are listed in the following table.
+
+=====  ============================================  =========  ================================================  ================================================
+Case   Failing case                                  Severity   Fix, or reason for none                           Run and result
+=====  ============================================  =========  ================================================  ================================================
+F1     The shared table refill served queues in      moderate   A queue without a pending descriptor is refilled  Bench run mac holds the case in all four write
+       rotation, so when carriers 0 to 3 reached a              ahead of every queue that waits only for its      orders (frames 6 to 9). The former scheduler
+       frame start in that order and carrier 3 had              second descriptor, and within each kind the       loses carrier 3's start in frame 6 (burst 34);
+       lost two stale descriptors, its start at                 oldest request goes first. The interface          the fixed one starts all four, and every run
+       count 2 was found late and discarded.                    specification, section 3.4, gives the bound for   passes word for word. The case generator stops
+                                                                queues that refill alone and together.            when an expected start is missing.
+F2     The aggressor phase loop closes in 16         moderate   None. Section 8.1 of the design specification     Model run ``phase_loop``: largest residual after
+       cycles, against the four cycles that the                 reads the four-cycle rule as binding the tap      acquisition 5.4 units a symbol, phase error in
+       requirements ask of the aggressor's                      loop, whose reason is convergence within the      the preamble within 522 units, hunting 140 to
+       decision feedback.                                       preamble, and now gives the phase loop's          167 units rms, no 64-QAM decision error up to a
+                                                                figures, which show neither cost.                 residual of 96 units, hold range 195 units.
+F3     Stale figures: section 12 gave the chains of  minor      Each figure is given once (chains in section      Read against the release 1.1 layouts.
+       the frozen RTL, section 1 named 850455d as               15.7, registers in section 2.1), and section 1
+       the frozen RTL, and this document's opening              names the commit of the released layouts. The
+       said that C7 to C10 had no review and that               opening above is brought up to date.
+       routing had not been run.
+C13    Acquisition sums the preamble without         serious    The divider's dividend comes from a table of      Model, four 4,095-symbol 64-QAM bursts per
+       derotation, so at large aggressor offsets                106 entries indexed by the measured phase step,   offset: aggressor decision errors 364, 1,883,
+       the sum is short (0.77 of its size at 400                which scales the reciprocal by the sum's loss     4,527 and 4,625 at +300, +350, +400 and -400
+       units a symbol) and the initial aggressor                (within 0.30% over +-420 units, section 4.2).     before, 0 after. Bench run convergence holds
+       tap up to 1.30 times too large. 64-QAM                                                                     four 64-QAM bursts at +-400 at equal power,
+       decisions then fail from about 300 units.                                                                  judged word for word.
+=====  ============================================  =========  ================================================  ================================================
+
+Case C14 was found while the poorest bursts of the convergence run were
+traced in the model. It is open.
+
+=====  ============================================  =========  ================================================  ================================================
+Case   Failing case                                  Severity   Fix, or reason for none                           Run and result
+=====  ============================================  =========  ================================================  ================================================
+C14    At 0 dB the aggressor's preamble leaks into   serious    Open. The victim frequency should be measured     Convergence run bursts 6 and 12 (64-QAM on
+       the victim's half sums, so acquisition can               without the aggressor, on the cleaned preamble    64-QAM at equal power): acquisition errors -24.8
+       leave 90 units a symbol of victim offset,                once the reconstruction has trained, or jointly   and -92.0 units, 1,194 and 1,696 of 3,456 sign
+       and the victim phase loop pulls in only                  with the cross-sector taps over the known         errors. With the true frequency given to the
+       about 27 units with a 64-QAM victim. Such                preamble. Neither is built.                       model, 67 and 3. Over eight reseeded runs, 38
+       bursts are lost, systematically above                                                                      of 96 64-QAM bursts were lost, none with an
+       about 45 units of error.                                                                                   error below 10 units and all above 70.
+=====  ============================================  =========  ================================================  ================================================

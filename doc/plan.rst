@@ -290,7 +290,13 @@ model, section 5, are taken with both offsets at these edges. Acquisition
 left at most 103 units per symbol of victim offset at 0 dB. Over 560 bursts
 with aggressor offsets spread across +-400 units, at 0 and at 20 dB, it left
 at most 5.4 units per symbol of aggressor offset, the largest at an offset of
-25.37 units. The phase loops of sections 5 and 7 follow these residuals.
+25.37 units. The aggressor phase loop of section 5 follows its residual in
+every case. The victim residual at 0 dB comes from the aggressor's preamble
+leaking into the victim's half sums, and the victim phase loop of section 7
+pulls in only about 27 units per symbol with a 64-QAM victim. A 64-QAM
+victim at 0 dB is therefore lost when acquisition leaves more than about 30
+units, which is an open weakness of this range (design review, case C14).
+QPSK and 16-QAM victims are not affected.
 
 5 Aggressor demodulator
 =======================
