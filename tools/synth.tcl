@@ -35,15 +35,16 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FUNC)
 
-# Synthesis margin: the estimate read 0.7 ns better than placed timing with
-# scan flops and derates in, so the core clock is built with that much more
-# setup uncertainty. Reports below still time against it.
+# Synthesis margin on the core clock, on top of the constraints' own
+# uncertainty. Reports below still time against it.
 set_clock_uncertainty -setup [expr {0.20 + $::env(SYNTH_MARGIN)}] [get_clocks clk_core]
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synthesize -stages $::env(SYNTH_STAGES)
+# High effort builds the block twice and keeps the better netlist. It takes
+# four times as long and gave 3% less cell area at the same estimated slack.
+synthesize -effort high -stages $::env(SYNTH_STAGES)
 
 report_results
 report_results            > $::env(SYNTH_REPORT)
