@@ -47,8 +47,12 @@ export DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
                   sg13g2_sdf* sg13g2_dl* sg13g2_antennanp sg13g2_fill_* \
                   sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*
 
-# Extra setup uncertainty on clk_core during synthesis only (ns)
-export SYNTH_MARGIN = 0.7
+# Extra setup uncertainty on clk_core during synthesis only (ns). The
+# estimate of synthesis already counts wires, the clock tree and the port
+# buffers. At 0.7 ns it missed the clock by 0.2 to 0.3 ns and sized logic up
+# across the lane to no gain after placement. At 0.2 ns it just meets, and
+# the repair after placement closes the rest on real wires.
+export SYNTH_MARGIN = 0.2
 
 # ----------------------------------------------------------------------------
 # Floorplan

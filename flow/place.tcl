@@ -6,7 +6,9 @@ read_db $::env(BUILD_DIR)/pdn.odb
 
 # Repairs size, buffer and clone but never rebuild logic, so that both
 # outlines hold the synthesized logic and can be compared cell for cell.
-set_opt_config -keep_logic 1
+# Slack beyond the placement aim goes for area, which the utilization target
+# of the outline needs.
+set_opt_config -keep_logic 1 -spend_slack 1
 read_sdc $::env(SDC_FUNC)
 source $::env(RC_TCL)
 
@@ -178,6 +180,64 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_tie_fanout $::env(TIE_HIGH)
 repair_tie_fanout $::env(TIE_LOW)
+
+# Tied SRAM pins of one bus share a tie cell, up to the kit's fanout limit of
+# 8 pins, since a tie for each of the 2,400 BIST, mask and spare data pins took
+# 0.4% of the core. The middle tie of each run of adjacent pins is kept, and
+# its net is kept whole, since repair_design otherwise splits it up again.
+set tie_group 8
+set tied_runs [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net   NULL
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set load [lindex $loads 0]
+  set bus  [regsub {\[[0-9]+\]$} [[$load getMTerm] getName] {}]
+  set box  [$load getBBox]
+  dict lappend tied_runs [list [[$load getInst] getName] $bus [[$inst getMaster] getName]] \
+    [list [expr {[$box xMin] + [$box yMin]}] $inst $net $load]
+}
+
+set shared_ties 0
+dict for {key ties} $tied_runs {
+  set ties [lsort -integer -index 0 $ties]
+  for {set first 0} {$first < [llength $ties]} {incr first $tie_group} {
+    set run  [lrange $ties $first [expr {$first + $tie_group - 1}]]
+    set kept [lindex $run [expr {[llength $run] / 2}]]
+    lassign $kept position kept_inst kept_net
+    foreach tie $run {
+      lassign $tie position inst net load
+      if {$inst eq $kept_inst} {
+        continue
+      }
+      $load disconnect
+      $load connect $kept_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr shared_ties
+    }
+    $kept_net setDoNotTouch 1
+  }
+}
+puts "place: $shared_ties SRAM tie cells shared"
 # No wire length limit is given: a limit under the buffers' critical length
 # strung repeaters along the reset tree, whose recovery paths then failed.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -195,6 +255,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement
 
+# The database keeps the setting, and under it the later repairs spent the
+# slack of the final aim on area, so it ends here.
+set_opt_config -spend_slack 0
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
