@@ -28,7 +28,7 @@ The block is built with ``LANES`` = 1 for the reason given in section 2.1, so
 its throughput is 160 Msym/s against the locked goal of 159.5 Msym/s. The RTL
 was frozen at commit 850455d and has since changed only for the review cases
 R1 to R5, C11 and F1 of the Sassuolo-CCI design review. The layouts of
-release 1.1 are built from commit @RELEASE@.
+release 1.1 are built from commit b14b970.
 
 The names below are fixed, because the sign-off limits and scripts use them.
 
@@ -114,8 +114,9 @@ lane for the tap banks of the three adaptive units alone.
 The requirements' figure of about 105,000 placed cells for two lanes was an
 estimate made before the RTL, and synthesis replaced it. The measured figures
 are compared with the estimate in the following table. The one-lane figures
-are those of the RTL at freeze (850455d) and after the fixes of review cases
-R1 to R5 (runs R15), placed and routed on the outline of section 13.1. A dash
+are those of the RTL at freeze (850455d), after the fixes of review cases
+R1 to R5 (runs R15), and after those of F1 and C13 with the area recovery of
+section 13.1 (runs R16), placed and routed on the outline of section 13.1. A dash
 marks a figure that was not recorded.
 
 =========================  =====  =========  =========  ===============  ================
@@ -129,15 +130,18 @@ Routed and repaired        1      164,267    14,895     2.346            run R13
 Synthesis                  1      153,031    15,309     2.077            run R15
 Placement                  1      166,449    15,309     2.359            run R15
 Routed and repaired        1      171,573    15,309     2.425            run R15
+Synthesis                  1      144,989    15,321     1.979            run R16
+Placement                  1      156,065    15,321     2.277            run R16
+Routed and repaired        1      161,601    15,321     2.356            run R16
 =========================  =====  =========  =========  ===============  ================
 
 The sign-off command fits up to about 150,000 synthesized cells at 130 nm on
 the build machine, and the requirements allow the sizing parameter to go down
 when trial synthesis gives more. Two lanes gave twice that, and the block is
-therefore built with one lane. Placement adds 0.216 mm2 for the scan swap
-(14.5 um2 on each flop) and 0.072 mm2 for setup and electrical repair, and the
-clock trees and the repair after routing add 5,183 cells. The macros add
-0.916 mm2 at one lane (section 9).
+therefore built with one lane. In run R16 placement adds 0.298 mm2 to the
+synthesized cells, mostly for the scan swap (14.5 um2 on each flop), and the
+clock trees, hold buffers and the repair after routing add 5,536 cells. The
+macros add 0.916 mm2 at one lane (section 9).
 
 3 Number formats
 ================
@@ -897,19 +901,24 @@ Keep-out in core (mm2)          0.081                   0.081
 Free area (mm2)                 3.839                   3.544
 Utilization at freeze, placed   59.62%                  64.27%
 Utilization at freeze, routed   61.11%                  67.13%
-Utilization, placed             61.43%                  66.75%
-Utilization, routed             63.16%                  68.96%
+Utilization after R1 to R5      61.43% / 63.16%         66.75% / 68.96%
+(placed / routed)
+Utilization, placed             59.31%                  64.28%
+Utilization, routed             61.36%                  66.88%
 ==============================  ======================  ======================
 
 The figures at freeze are those of the frozen RTL (placement, and the routed
-and repaired layouts R14 and R14s, 2.346 and 2.379 mm2 of cells). The last
-two rows are those of runs R15 and R15s, after the fixes of review cases R1
-to R5 added 3.9% of cells (2.359 mm2 placed and 2.425 mm2 routed in the
-first outline). The outline stays as frozen, because the die area at freeze
-is a locked goal, so the first outline now runs 1.4 points above the 60%
-that set it and the second 0.8 points above about 66%. Both route without a
-violation and meet timing. The routed figures include the clock trees, hold
-buffers and the repair after routing.
+and repaired layouts R14 and R14s, 2.346 and 2.379 mm2 of cells). The row
+after them gives runs R15 and R15s, after the fixes of review cases R1 to R5
+had added 3.9% of cells, which put the first outline 1.4 points above the 60%
+that set it. The outline stays as frozen, because the die area at freeze is
+a locked goal, and the last two rows give runs R16 and R16s, in which the
+flow recovers area: a synthesis margin of 0.2 ns in place of 0.7 ns, synthesis
+at high effort, SRAM tie pins of one bus sharing a tie cell, and placement
+repair that spends slack beyond its aim on area. The floorplan check, which
+counts the keep-out as it lies in the rows, reads 59.1% and 64.1% placed. Both
+outlines route without a violation and meet timing. The routed figures
+include the clock trees, hold buffers and the repair after routing.
 
 The second outline removes a full-width strip of 6% of the die height
 (106 um) from the north edge, so its die ends at y = 1,659 um and its core at
@@ -1036,8 +1045,8 @@ The block is delivered as one hard macro for each outline, ``cci`` and
 level, so the flat timing of its own netlist and SPEF is the only flat timing
 there is, and no hierarchy lies below it. The figures of this section come
 from the reports that the make targets write, named with each table. The
-view figures are those of runs V04 and V04s, on the routed layouts R15 and
-R15s.
+view figures are those of runs V07 and V07s, on the routed layouts R16 and
+R16s.
 
 15.1 Hand-off views
 -------------------
@@ -1084,14 +1093,14 @@ own derates must apply to the block's instance as to any other cell.
 holds only the block, under the stand-alone ``func`` constraints of its
 corner, and compares the port slack with the flat timing of the netlist and
 SPEF under the project's constraints. The model may be at most 0.020 ns
-better and 0.200 ns worse than the flat timing at any port. In V04 and V04s
-it was within 0.008 ns on every input and up to 0.166 ns worse on the
+better and 0.200 ns worse than the flat timing at any port. In V07 and V07s
+it was within 0.003 ns on every input and up to 0.143 ns worse on the
 outputs. The
 output gap comes from the constraints and not from the model. The project's
 constraints credit the clock path that the launching register shares with the
 reference register of the output budget, and port delays given as numbers
 cannot. Against the flat block under the same stand-alone constraints the
-model is held to 0.020 ns either way and was within 0.011 ns (report
+model is held to 0.020 ns either way and was within 0.004 ns (report
 ``views_check/views_check.rpt``). The reset ports are bounded by a maximum
 delay that ignores the clock tree, which no model expresses, so they are
 reported there and not compared. The ``shift`` constraints are checked for
@@ -1139,7 +1148,7 @@ on each rail, from the feed points to every cell and macro pin. The chip's
 own drop ahead of the feed points adds to it, so the chip's grid must keep
 its share within the chip's total limit less the block's 3%.
 
-The drop and the power of the sign-off runs S10 (R15) and S11 (R15s) on the
+The drop and the power of the sign-off runs S14 (R16) and S15 (R16s) on the
 sustained workload are given below, from the figures ``ir_drop_pct`` and
 ``power_mw`` of the sign-off report (``report.json`` of ``make signoff``). They
 are estimates, because the drop draws the SRAM current at the pins of the
@@ -1148,9 +1157,9 @@ SRAM abstracts and the power takes the SRAMs from their typical tables only.
 ================================  ==================  ==================
 Figure                            ``cci``             ``cci_strip``
 ================================  ==================  ==================
-Static drop, ``VDD``              0.181%, estimate    0.188%, estimate
-Static drop, ``VSS``              0.166%, estimate    0.139%, estimate
-Power, sustained workload         263.0 mW, estimate  269.7 mW, estimate
+Static drop, ``VDD``              0.239%, estimate    0.232%, estimate
+Static drop, ``VSS``              0.201%, estimate    0.162%, estimate
+Power, sustained workload         258.8 mW, estimate  267.1 mW, estimate
 ================================  ==================  ==================
 
 15.5 Clocks
@@ -1168,12 +1177,12 @@ sink is given below, from the timing models at a sharp clock edge (report
 ============  ======  ======================  ======================
 Clock         Corner  ``cci`` (ns)            ``cci_strip`` (ns)
 ============  ======  ======================  ======================
-``clk_core``  slow    1.170 to 1.863          1.402 to 2.160
-``clk_core``  typ     0.735 to 1.155          0.883 to 1.345
-``clk_core``  fast    0.492 to 0.763          0.588 to 0.890
-``clk_reg``   slow    0.978 to 1.013          1.022 to 1.085
-``clk_reg``   typ     0.619 to 0.644          0.652 to 0.694
-``clk_reg``   fast    0.423 to 0.440          0.448 to 0.477
+``clk_core``  slow    1.043 to 1.772          1.242 to 1.994
+``clk_core``  typ     0.658 to 1.120          0.784 to 1.252
+``clk_core``  fast    0.440 to 0.747          0.517 to 0.827
+``clk_reg``   slow    0.854 to 0.857          0.862 to 0.873
+``clk_reg``   typ     0.552 to 0.554          0.555 to 0.561
+``clk_reg``   fast    0.385 to 0.387          0.386 to 0.388
 ============  ======  ======================  ======================
 
 Every port is registered at the edge, with no logic between pin and flop. The
@@ -1188,14 +1197,14 @@ Interface             Clock         Budget  Setup, ``cci``   Setup,           Ho
                                     (ns)    (ns)             ``cci_strip``    (ns)             ``cci_strip``
                                                              (ns)                              (ns)
 ====================  ============  ======  ===============  ===============  ===============  ===============
-Samples in            ``clk_core``  2.5     2.475            2.306            0.139            0.159
-Soft output           ``clk_core``  3.1     2.111            1.959            0.112            0.155
-MAC link in           ``clk_core``  3.4     1.730            1.446            0.106            0.151
-``mac_ready``         ``clk_core``  3.4     1.768            1.753            0.163            0.133
-Register in           ``clk_reg``   11.0    13.025           12.992           0.076            0.069
-Register out          ``clk_reg``   11.0    12.979           12.903           0.136            0.118
-``scan_in``, func     both          2.5     1.589            1.362            0.096            0.094
-``scan_out``, func    both          3.1     0.613            0.848            0.202            0.288
+Samples in            ``clk_core``  2.5     2.459            2.405            0.140            0.188
+Soft output           ``clk_core``  3.1     2.046            2.023            0.132            0.101
+MAC link in           ``clk_core``  3.4     1.621            1.509            0.146            0.173
+``mac_ready``         ``clk_core``  3.4     1.811            1.898            0.129            0.099
+Register in           ``clk_reg``   11.0    13.146           13.125           0.079            0.080
+Register out          ``clk_reg``   11.0    12.931           12.879           0.134            0.134
+``scan_in``, func     both          2.5     1.136            0.795            0.113            0.144
+``scan_out``, func    both          3.1     0.935            0.756            0.155            0.210
 ====================  ============  ======  ===============  ===============  ===============  ===============
 
 15.6 Resets
@@ -1214,8 +1223,8 @@ synchronizers are bypassed, to 20 ns to every flop. The flat slack on the
 ==============  ===========  =====  ===========  ===============
 Reset           Minimum low  Bound  ``cci``      ``cci_strip``
 ==============  ===========  =====  ===========  ===============
-``rst_core_n``  25 ns        6.25   4.977 ns     5.185 ns
-``rst_reg_n``   100 ns       6.25   5.659 ns     5.485 ns
+``rst_core_n``  25 ns        6.25   4.722 ns     4.216 ns
+``rst_reg_n``   100 ns       6.25   3.652 ns     3.550 ns
 ==============  ===========  =====  ===========  ===============
 
 15.7 Scan
@@ -1230,8 +1239,8 @@ of the first. In ``shift`` both clocks run at 25 MHz with ``scan_en`` and
 ==========  ===================================  ============  =====================
 Chains      Ports                                Clock         Flops each
 ==========  ===================================  ============  =====================
-0 to 14     ``scan_in[0..14]``,                  ``clk_core``  1,016, and 1,015 in
-            ``scan_out[0..14]``                                chains 1, 5, 9 and 13
+0 to 14     ``scan_in[0..14]``,                  ``clk_core``  1,017, and 1,016 in
+            ``scan_out[0..14]``                                the odd chains
 15          ``scan_in[15]``, ``scan_out[15]``    ``clk_reg``   73
 ==========  ===================================  ============  =====================
 
@@ -1265,12 +1274,14 @@ workload       all four carriers with back-to-back 64-QAM bursts against
 modulations    every pair of victim and aggressor modulation, a burst without
                aggressor and one with a shorter aggressor
 convergence    64-QAM at equal power, aggressor offsets from -300 to +300
-               phase units per symbol and a victim offset on every burst
+               and at +-400 phase units per symbol, and a victim offset on
+               every burst
 clip           saturated data symbols, unflagged -128 samples between bursts
 single         one isolated burst that must drain completely
 mac            a full queue, future frames, late and invalid descriptors,
-               late heads ahead of valid starts, and an aggressor preamble
-               step shift of 5
+               late heads ahead of valid starts, a frame start that needs a
+               refill of every queue in all four carrier orders, and an
+               aggressor preamble step shift of 5
 regs           register accesses during traffic
 reset_core     core reset in mid-traffic, then a core reset asserted and
                released with both clocks stopped in test mode, cutting an

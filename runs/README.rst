@@ -64,6 +64,11 @@ R15    efc67e7      routed and          171,573    +0.378      0.000     +0.075 
                     fixes
 R15s   efc67e7      second outline,     173,154    +0.351      0.000     +0.067    368    0            2.44 mm2
                     as R15
+R16    b14b970      routed and          161,601    +0.305      0.000     +0.078    4      0            2.36 mm2
+                    repaired, F1, C13,
+                    area recovery
+R16s   b14b970      second outline,     162,329    +0.290      0.000     +0.078    236    0            2.37 mm2
+                    as R16
 =====  ===========  ==================  =========  ==========  ========  ========  =====  ===========  ===========
 
 The verification runs are listed below.
@@ -148,6 +153,33 @@ D01s   efc67e7      the same on R15s                            fail, the same 5
 C01    5cdb9f2      CI on a clean checkout                      pass, 10.5 minutes
 C02    bfe2f8c      CI on a clean checkout (make ci, with the   pass, 13.3 minutes
                     views and the review bench)
+C03    b14b970      CI on a clean checkout (make ci)            pass, 17.6 minutes, beside S15
+B04    b14b970      bench, twelve runs in Verilator, with the   pass, 56,730 words equal to the model; mac
+                    refill case F1 and the +-400 bursts         with the former scheduler fails (burst 34)
+M04    b14b970      the seven survivors of M03, each applied    none caught by the twelve runs; 7, 10, 19,
+                    by hand to a copy of the RTL                93 not visible at a port, 101, 111
+                                                                equivalent, 30 needs a bench change
+D02    87f20fd      kit's whole DRC deck on the R15 macros      fail: 512 metal1_pin_Offgrid, 4 M2.c1,
+                    alone, as placed (make check-drc-macros)    all in the kit's SRAM cells; 6.5 min
+E06    b14b970      equivalence, R16 final netlist to RTL       equivalent (exit 0): 97 s and 16 s
+V07    b14b970      views and view check, R16                   pass; inputs within 0.002 ns of flat
+                                                                timing, outputs up to 0.103 ns lower
+V07s   b14b970      views and view check, R16s                  pass; inputs within 0.003 ns, outputs up
+                                                                to 0.143 ns lower
+V08    b14b970      scan shift simulation and four-state reset  pass, 16 chains (15 x 1,016 or 1,017
+                    check, R16 final netlist                    flops, 1 x 73); reset check pass
+S14    b14b970      whole sign-off, R16, --record               SIGNOFF PASS, 29 checks; setup +0.215 ns,
+                                                                hold +0.072 ns, IR 0.239% (258.8 mW)
+S15    b14b970      whole sign-off, second outline R16s,        SIGNOFF PASS, 30 checks (frozen included);
+                                                                setup +0.153 ns, hold +0.073 ns, IR
+                                                                0.232% (267.1 mW); a first attempt was
+                                                                killed for memory beside D03 and D03s
+                    --record
+D03    b14b970      kit's whole DRC deck with extra rules on    started after S15; not finished at this commit
+                    the R16 GDS (make check-drc-extra)
+D03s   b14b970      the same on R16s                            started after S15; not finished at this commit
+V09    b14b970      strict antenna deck on the R16 GDS          started after S15; not finished at this commit
+V09s   b14b970      strict antenna deck on the R16s GDS         started after S15; not finished at this commit
 =====  ===========  ==========================================  ===========================================
 
 2. Records
@@ -166,3 +198,6 @@ The runs that decided something have a short record each:
 * ``r15_review_closure.rst``: R14k to R15s and S08 to S11, the flow changes
   for the late outline, the rtl check, the review fixes and the re-closed
   outlines.
+* ``r16_release_1_1.rst``: R16 and R16s, the area recovery and the layouts of
+  release 1.1.
+* ``release_1.1.rst``: release 1.1, its sign-off and release checks.

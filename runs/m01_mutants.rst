@@ -111,3 +111,10 @@ A bench change is needed for 30: one run should carry traffic with a DFE
 shift of 6 or less, with the same ``MU_VICTIM`` in the model. The bench is
 locked, so this was not done. The sign-off mutants check was not repeated,
 because no test was added.
+
+The whole sign-off run S14, on the RTL with the refill fix F1 and the
+acquisition fix C13, drew the same four survivors of the whole-design draw
+(26 of 30 caught). The control draw moved with the scheduler's new
+expressions: its two new scheduler mutants are caught, 111 is no longer
+drawn, and 93 and 101 survive (18 of 20 caught, one other proved
+equivalent).
