@@ -92,8 +92,11 @@ Setup, slow, func (flow)                +0.378 ns      +0.305 ns      +0.290 ns
 Hold, fast (flow)                       +0.075 ns      +0.078 ns      +0.078 ns
 Congested gcell edges at global route   14             4              236
 Router violations                       0              0              0
+Power, workload (sign-off, estimate)    263.0 mW       258.8 mW       267.1 mW
 ======================================  =============  =============  =============
 
+The power of R15s was 269.7 mW (S11). The figures of R15 come from S10 and
+the flow, those of R16 and R16s from the flow and S14 and S15.
 The floorplan, route and clock checks pass on both outlines, the pin
 comparison passes, equivalence of the final netlist to the RTL passes in
 both steps (97 s and 16 s), the scan shift simulation passes on all 16
