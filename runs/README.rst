@@ -178,8 +178,10 @@ S15    b14b970      whole sign-off, second outline R16s,        SIGNOFF PASS, 30
 D03    b14b970      kit's whole DRC deck with extra rules on    started after S15; not finished at this commit
                     the R16 GDS (make check-drc-extra)
 D03s   b14b970      the same on R16s                            started after S15; not finished at this commit
-V09    b14b970      strict antenna deck on the R16 GDS          started after S15; not finished at this commit
-V09s   b14b970      strict antenna deck on the R16s GDS         started after S15; not finished at this commit
+V09    b14b970      strict antenna deck on the R16 GDS          pass, no gate over a ratio of 200
+                                                                (44.2 min, beside three other checks)
+V09s   b14b970      strict antenna deck on the R16s GDS         pass, no gate over a ratio of 200
+                                                                (44.8 min)
 =====  ===========  ==========================================  ===========================================
 
 2. Records

@@ -57,7 +57,21 @@ From the reports:
 2 Release checks
 ----------------
 
-The strict antenna deck and the kit's whole DRC deck were started after S15; not finished at this commit.
+The strict antenna deck and the kit's whole DRC deck ran on both final GDS
+after S15, four runs side by side with no sign-off run beside them. A first
+attempt of the whole DRC deck beside S15 was killed for memory, together
+with S15 itself, which was then run again alone.
+
+The two runs on the second outline started at once in its build folder, and
+their make calls raced on the stage stamps, so both rebuilt the second
+outline from the floorplan on. The rebuilt ``final.def`` and ``synth.v``
+have the same SHA-256 as the inputs that S15 recorded, and a third merge of
+the GDS differs from the checked one only in the time stamps of its records,
+so the checks saw the signed-off geometry. The DRC deck's extra-rule run
+began to read the GDS while the second merge was still writing it; its load
+completed with the same memory as an earlier load of the same layout.
+
+@RELEASEFIGS@
 
 3 Open
 ------
