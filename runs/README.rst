@@ -175,9 +175,9 @@ S15    b14b970      whole sign-off, second outline R16s,        SIGNOFF PASS, 30
                                                                 0.232% (267.1 mW); a first attempt was
                                                                 killed for memory beside D03 and D03s
                     --record
-D03    b14b970      kit's whole DRC deck with extra rules on    started after S15; not finished at this commit
+D03    b14b970      kit's whole DRC deck with extra rules on    not finished when this record was written
                     the R16 GDS (make check-drc-extra)
-D03s   b14b970      the same on R16s                            started after S15; not finished at this commit
+D03s   b14b970      the same on R16s                            not finished when this record was written
 V09    b14b970      strict antenna deck on the R16 GDS          pass, no gate over a ratio of 200
                                                                 (44.2 min, beside three other checks)
 V09s   b14b970      strict antenna deck on the R16s GDS         pass, no gate over a ratio of 200

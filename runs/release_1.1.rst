@@ -71,7 +71,20 @@ so the checks saw the signed-off geometry. The DRC deck's extra-rule run
 began to read the GDS while the second merge was still writing it; its load
 completed with the same memory as an earlier load of the same layout.
 
-@RELEASEFIGS@
+The strict antenna deck of ``make check-antenna`` passed on both layouts,
+with no gate over a ratio of 200 (V09, 44.2 minutes, and V09s, 44.8
+minutes).
+
+The kit's whole DRC deck with its extra rules (``make check-drc-extra``)
+had not finished on the release 1.1 layouts when this record was written
+(D03, D03s, each over two hours). On the R15 layouts (D01, D01s) it gave 512
+``metal1_pin_Offgrid`` and 6 ``M2.c1`` markers, every one inside the kit's
+SRAM layouts: a Metal1 pin shape 1 nm off the manufacturing grid in the 1P
+macro's bit-line driver cell (placed 128 times), and two Via1 cuts in the 2P
+macro's row decoder that the deck's deep mode flags depending on how many 2P
+macros the layout holds. The macros are the same and placed alike in
+release 1.1, and ``make check-drc-macros`` on them alone gives 512 and 4
+(D02). The items stay open in ``signoff/pending`` without a waiver.
 
 3 Open
 ------
