@@ -260,16 +260,63 @@ C13    Acquisition sums the preamble without         serious    The divider's di
 =====  ============================================  =========  ================================================  ================================================
 
 Case C14 was found while the poorest bursts of the convergence run were
-traced in the model. It is open.
+traced in the model, and release 1.2 fixes it as a functional ECO on both
+layouts (section 6.1 of the design specification). Case C15 is the trace of
+one burst of the model's figure grid that changed with C13. The cases are
+listed in the following table.
 
 =====  ============================================  =========  ================================================  ================================================
 Case   Failing case                                  Severity   Fix, or reason for none                           Run and result
 =====  ============================================  =========  ================================================  ================================================
-C14    At 0 dB the aggressor's preamble leaks into   serious    Open. The victim frequency should be measured     Convergence run bursts 6 and 12 (64-QAM on
-       the victim's half sums, so acquisition can               without the aggressor, on the cleaned preamble    64-QAM at equal power): acquisition errors -24.8
-       leave 90 units a symbol of victim offset,                once the reconstruction has trained, or jointly   and -92.0 units, 1,194 and 1,696 of 3,456 sign
-       and the victim phase loop pulls in only                  with the cross-sector taps over the known         errors. With the true frequency given to the
-       about 27 units with a 64-QAM victim. Such                preamble. Neither is built.                       model, 67 and 3. Over eight reseeded runs, 38
-       bursts are lost, systematically above                                                                      of 96 64-QAM bursts were lost, none with an
-       about 45 units of error.                                                                                   error below 10 units and all above 70.
+C14    At 0 dB the aggressor's preamble leaks into   serious    Acquisition is kept. During the victim preamble   Model, 64-QAM victim at 0 dB: eight reseeded
+       the victim's acquisition sums. The victim                the reconstruction fits the phase-0 reference     convergence runs 38 of 96 bursts lost before,
+       frequency is then up to 101 units a symbol               gains to the cleaned samples and steers the       0 after; 1,600 bursts with both offsets uniform
+       off and the gains are wrong, so the                      victim NCO by the reference's phase error, with   (64-QAM aggressor) 584 lost before, 1 after
+       reference trains the cross-sector taps on a              updates four symbols late (section 6.1 of the     (seed 6043, open); every modulation pair and
+       remainder of the victim preamble and the                 design specification).                            ratio, 1,512 bursts, 69 lost before, 0 after.
+       victim phase loop, which pulls in about 27                                                                 Convergence run bursts 6 and 12: 1,194 and
+       units, loses 64-QAM bursts. A frequency                                                                    1,696 of 3,456 sign errors before, 0 and 6
+       given exactly leaves 8 of 96 lost, so the                                                                  after. Bench on the patched RTL: see the
+       gains matter as much.                                                                                      release 1.2 record.
+C15    One burst of the figure grid (64-QAM          minor      None, not a fault. Acquisition leaves -34.4       Model trace: one LSB of ainit decides the
+       victim, QPSK aggressor, 10 dB, seed 1017)                units a symbol of victim offset there, at the     outcome (-4784 gives 10 sign errors, -4785
+       rose from 40 to 1,190 sign errors with the               edge of the victim phase loop's pull-in, so the   gives 1,190), and over 232 ainit values both
+       C13 fix.                                                 outcome flips on the smallest change (case C14).  models lose 20 to 50% of runs. Over seeds 1000
+                                                                                                                  to 1063 the old model lost five 64-QAM/64-QAM
+                                                                                                                  bursts at 10 dB and the new one none. With the
+                                                                                                                  C14 fix the burst has no sign error.
+=====  ============================================  =========  ================================================  ================================================
+
+Before the RTL change of release 1.2, the changed sections of the design and
+interface specifications were read against the requirements alone, with
+concrete cases worked through the fix, the refill order of F1 and the
+dividend table of C13, as for the first review. Cases E1 to E7 are its
+findings.
+
+=====  ============================================  =========  ================================================  ================================================
+Case   Failing case                                  Severity   Fix, or reason for none                           Run and result
+=====  ============================================  =========  ================================================  ================================================
+E1     The victim's division waits for the           serious    None, not a fault. The aggressor burst starts on  Read against interface section 3.2.
+       aggressor's angles, so an aggressor that                 the victim burst's first symbol (interface
+       starts 70 symbols after its victim leaves                section 3.2), so both preambles end in the same
+       vinit late.                                              word.
+E2     Section 7 gave the FFE output as (sum c'_k    serious    Text fixed: the shift is 9, and c'_k and z_k are  Bench, 12 runs on the patched RTL: every soft
+       z_k) >>> 11 with z_k in input steps, which               defined in section 7. The model and the RTL       word equal to the model.
+       makes vinit four times too small.                        already computed this.
+E3     The updates of symbols 60 to 62 land at       minor      Text fixed: they are applied.                     Bench runs with preambles: every soft word
+       symbols 64 to 66, and the text did not say                                                                 equal to the model, which applies them.
+       whether they apply.
+E4     The stages of the new loop were not named.    minor      Stages G1 and G2 added to section 8.1.            Read.
+E5     Interface section 2.2 did not list the new    minor      Listed there.                                     Read.
+       delayed updates among those that count
+       carrier periods.
+E6     The victim's sum loss at 40 units a symbol    minor      Text fixed (0.25%), and section 6.1 states how    Model: 0 of 96 and 0 of 1,280 lost with the
+       is 0.2507%, not at most 0.24%. The NCO                   the victim phase loop, which runs through the     residuals of section 6.1.
+       leaves up to 36 units at symbol 64, above                preamble too, holds the residuals.
+       the phase loop's 27-unit pull-in.
+E7     Interface: the outcome is not stated for      minor      Open. The outcomes were not yet read from the     Not tested.
+       many late events in one frame start, a                   RTL nor written in the interface
+       STATUS clear that meets a new late event,                specification.
+       and a register write in the cycle of a
+       burst start.
 =====  ============================================  =========  ================================================  ================================================

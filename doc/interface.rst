@@ -133,8 +133,9 @@ by ``smp_carrier``. The front end must keep to these rules:
 The order of carriers within the lane is free, but together the first two
 rules leave one order only: once the stream runs, ``smp_valid`` is high in
 every cycle and each carrier's words come exactly four cycles apart. The
-lane's delayed updates (the victim equalizer's taps and phase, and the
-reconstruction's aggressor phase) count carrier periods, so an idle cycle in
+lane's delayed updates (the victim equalizer's taps and phase, the
+reconstruction's aggressor phase, and since release 1.2 its preamble
+reference gains and victim NCO) count carrier periods, so an idle cycle in
 the stream would move a later update by one symbol. The results of a burst
 that such a cycle falls into are therefore not defined.
 

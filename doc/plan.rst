@@ -28,7 +28,10 @@ The block is built with ``LANES`` = 1 for the reason given in section 2.1, so
 its throughput is 160 Msym/s against the locked goal of 159.5 Msym/s. The RTL
 was frozen at commit 850455d and has since changed only for the review cases
 R1 to R5, C11 and F1 of the Sassuolo-CCI design review. The layouts of
-release 1.1 are built from commit b14b970.
+release 1.1 are built from commit b14b970. Release 1.2 adds the preamble-
+directed reference and victim NCO of section 6.1 for case C14 as a
+functional ECO on both routed layouts, with levels ``cci_eco1`` and
+``cci_strip_eco1``, while the RTL of release 1.1 stays as it is.
 
 The names below are fixed, because the sign-off limits and scripts use them.
 
@@ -270,7 +273,7 @@ is the offset at the centre of the step, and the entries fall from 110511513
 at k = 0 to 82131051 at k = 105. Up to 420 units per symbol the aggressor's q
 is then 2^24 over the magnitude that CA would have without offset, to within
 0.3%, so that ainit is 2^19 over the aggressor's gain whatever its offset. The
-gains g keep the loss of the sum. The victim's loss is at most 0.24% at 40
+gains g keep the loss of the sum. The victim's loss is at most 0.25% at 40
 units per symbol, and ga has no consumer in the lane.
 
 The gains are referred to symbol 0 of the burst. The angles and the two
@@ -289,18 +292,25 @@ because no burst is shorter than ``MIN_BURST``.
 
 The block is specified for carrier offsets of up to 40 phase units per
 symbol on the victim and 400 on the aggressor, and for a signal-to-
-interference ratio of 0 to 20 dB. The figures of the Sassuolo-CCI reference
-model, section 5, are taken with both offsets at these edges. Acquisition
-left at most 103 units per symbol of victim offset at 0 dB. Over 560 bursts
-with aggressor offsets spread across +-400 units, at 0 and at 20 dB, it left
-at most 5.4 units per symbol of aggressor offset, the largest at an offset of
-25.37 units. The aggressor phase loop of section 5 follows its residual in
-every case. The victim residual at 0 dB comes from the aggressor's preamble
-leaking into the victim's half sums, and the victim phase loop of section 7
-pulls in only about 27 units per symbol with a 64-QAM victim. A 64-QAM
-victim at 0 dB is therefore lost when acquisition leaves more than about 30
-units, which is an open weakness of this range (design review, case C14).
-QPSK and 16-QAM victims are not affected.
+interference ratio of 0 to 20 dB. Over 560 bursts with aggressor offsets
+spread across +-400 units, at 0 and at 20 dB, acquisition left at most 5.4
+units per symbol of aggressor offset, the largest at an offset of 25.37
+units. The aggressor phase loop of section 5 follows its residual in every
+case.
+
+The victim estimates are weaker at low ratios, because the aggressor's
+preamble leaks into the victim sector and its correlation with the victim
+preamble over 32 or 64 symbols is not small once the aggressor turns by its
+own offset. At 0 dB the leak moves the victim frequency by up to 101 units
+per symbol (47 rms over 160 bursts), at 10 dB by up to 31 and at 20 dB by up
+to 13, and it moves the gains gv by a comparable share. Both errors reach the
+reconstruction. The preamble reference then removes the victim preamble with
+the wrong gain and turns it with the wrong frequency, so the cross-sector taps
+train on a remainder of the victim preamble, and the cleaned samples reach
+the equalizer with the frequency error, which the victim phase loop of
+section 7 pulls in only up to about 27 units per symbol with a 64-QAM victim.
+Acquisition is therefore kept as it is, and the reconstruction corrects the
+phase-0 gains and the victim frequency on the cleaned preamble (section 6.1).
 
 5 Aggressor demodulator
 =======================
@@ -446,6 +456,75 @@ burst. At the reset data shift of 12 a tap moves in data only when the
 magnitude of e_I or e_Q reaches about 256 x 2^m q, which the victim signal
 seldom gives, so the taps keep their preamble values.
 
+6.1 Preamble-directed reference and victim NCO
+----------------------------------------------
+
+During the victim preamble the phase-0 reference and the victim NCO follow
+the cleaned samples. The reconstruction keeps two gains a_0 and a_1 per
+carrier in 14 bits with two fraction bits, loaded at the victim burst start
+as 4 gv_0,0 and 4 gv_0,1. The phase-0 reference becomes::
+
+    ref_0[n] = ((a_0 pv[n] + a_1 pv[n+1]) >>> 2)       saturated to 11 bits
+
+and the phase-1 reference keeps the acquisition gains. A symbol whose
+reference is in use (n below 64, victim burst active), other than symbol 63
+and without its victim clip flag, forms the error of its phase-0 cleaned
+sample c_0 (12 bits) against its own reference, and updates both gains and
+the NCO::
+
+    d    = c_0 - ref_0[n]
+    a_l  = a_l + ((d x conj(pv[n+l]) + 4 + 4j) >>> 3)     l = 0, 1, saturated to 14 bits
+    s    = sign(d_q sg(ref_0,i) - d_i sg(ref_0,q))         sg(v) = +1 for v >= 0, else -1
+    step = step + 4 s                                      mod 2^16
+    psi  = psi + 64 s                                      mod 2^16
+
+The rounding applies to each component of the product. The updates made with
+symbol n apply from symbol n+4: the reference of symbol n+4 uses the new
+gains, its phase psi holds the 64 s, and the step added after it holds the
+4 s. The updates of symbols 60 to 62 therefore land at symbols 64 to 66 and
+are applied like the others. A burst start restarts the NCO at phase 0 with
+the step fv and reloads the gains. After symbol 66 the NCO runs at the step
+it has reached.
+
+The gains are a joint estimate with the cross-sector taps, since both are
+fitted to the same error, and the phase detector on the sign of the
+reference needs no multiplier. Only the phase-0 gains adapt, which served as
+well as all four on the reference model, and the loop constants were chosen
+there. At symbol 64 the NCO is within 36 units per symbol of the victim offset at
+0 dB (12 rms), 26 at 10 dB and 22 at 20 dB, over 160 64-QAM bursts each with
+both offsets spread across their ranges, against 101, 31 and 13 for
+acquisition alone. At 20 dB the loop's own hunting exceeds the acquisition
+error. The largest of these residuals lies above the 27 units that the victim
+phase loop of section 7 pulls in from data alone, but that loop also runs
+through the preamble on the known symbols, and no burst of the table below
+is lost to it.
+
+A burst is taken as lost when more than 5% of its data bits leave the
+equalizer with the wrong LLR sign (an LLR of 0 counts as wrong), which is
+far beyond the decoder's reach. The targets of the preamble-directed loops
+and their figures on the bit-exact model are given in the following table.
+
+==============================================  ==============  ==============
+Case (64-QAM victim unless named)               Release 1.1     Release 1.2
+==============================================  ==============  ==============
+Eight reseeded convergence runs (seeds 103 to   38 of 96 lost   0 of 96 lost
+110), 64-QAM bursts, 0 dB
+Convergence run burst 6 / burst 12, sign        1,194 / 1,696   0 / 6
+errors of 3,456
+64-QAM aggressor, 0 dB, both offsets uniform    472 of 1,280    0 of 1,280
+over their ranges (seeds 7000, 8000, 9000 and   lost            lost
+10000, 320 bursts each)
+Same, seeds 6000 to 6319                        112 of 320      1 of 320 lost
+                                                lost
+Every modulation pair at 0, 10 and 20 dB, 40    51 of 1,080     0 of 1,080
+uniform bursts each (seeds 5000 to 5039)        lost            lost
+Every pair and ratio, both offsets at their     18 of 432 lost  0 of 432 lost
+edges, 16 bursts each (seeds 1000 to 1015)
+==============================================  ==============  ==============
+
+The one burst that is still lost (seed 6043: victim offset -6.8, aggressor
+-163.1 units per symbol) is an open weakness (design review, case C14).
+
 7 Victim equalizer and soft demapper
 ====================================
 
@@ -462,14 +541,15 @@ by its phase theta before the feedback of the four-tap DFE is subtracted, so
 the DFE and the slicer see no residual carrier offset. During the preamble
 (n < 64) the decision is the known S[psel] symbol::
 
-    y     = (sum_k c'_k z_k) >>> 11         saturated to 12 bits     V0, V1
+    y     = (sum_k c'_k z_k) >>> 9          saturated to 12 bits     V0, V1
     u     = (y x conj(w)) >>> 8                                      V2, V3
     f_b   = (sum_k b_k d[n-1-k]) >>> 11     saturated to 14 bits     V2
     x     = u - f_b                         saturated to 12 bits     V3
     d     = slice(x), or S[psel] x 256 while n < 64                  V4
     e     = d - x                                                    V5
 
-Here w = cos(theta) + j sin(theta) at 1.0 = 256, each part being the lane
+Here c'_k is the tap c_k with its four low bits cleared and z_k the sample
+in input steps, w = cos(theta) + j sin(theta) at 1.0 = 256, each part being the lane
 table value (1.0 = 512) shifted right by one bit. The decision d is the level
 times A in q units, with A = 256 in the preamble, and d[n-1-k] is 0 before
 symbol 0.
@@ -491,7 +571,10 @@ frequency after symbol n, and P[-1] = F[-1] = 0 at a burst's first symbol::
     theta[n] = P[n-2], and 0 for n = 0 and 1
 
 The phase applied to symbol n therefore holds the detector outputs up to
-symbol n-2. The FFE adapts by sign-data LMS and the DFE by complex LMS::
+symbol n-2. With a 64-QAM victim at 0 dB this loop pulls in about 27 units
+per symbol of residual offset, so the frequency error that acquisition
+leaves at low ratios is taken out ahead of it by the victim NCO of section
+6.1 during the preamble. The FFE adapts by sign-data LMS and the DFE by complex LMS::
 
     c_k = c_k + round(e' x conj(csgn(z_k)) / 2^mu_ffe)     e' = e x exp(j theta45)
     b_k = b_k - (e x conj(d[n-1-k])) >>> mu_dfe
@@ -559,7 +642,9 @@ Aggressor demod.      N (NCO), T1, T2 (sine table), D1, D2 (rotation), L (delay 
                       products), R1 (phase detector), R2 (phase loop update)
 Reconstruction        P0 (victim NCO), P1 (reference), P2, P3 (sine tables), P4, P5
                       (rotations), X1 (estimate), X2 (error, step shift), X3 (sign-data
-                      step terms), X4 (tap update), then two stages of output rotation
+                      step terms), X4 (tap update), then two stages of output rotation,
+                      G1 (preamble error d, reference signs) and G2 (gain steps,
+                      detector), whose updates are written at the end of G2
 Victim equalizer      V0 (FFE products, sine table), V1 (FFE sum, DFE products), V2
                       (derotation products, DFE sum), V3 (feedback subtraction), V4
                       (slicer, decision history), V5 (error, phase detector, demapper),
@@ -574,6 +659,7 @@ Loop                               Stages              Length
 Aggressor taps                     F1, F2, S, U        4 cycles, no spare
 Aggressor carrier phase            N to R2             16 cycles, symbol n+4
 Reconstruction taps                X1 to X4            4 cycles, no spare
+Victim reference and NCO (6.1)     P0 to G2            16 cycles, symbol n+4
 Victim decision feedback           V1 to V4            4 cycles, no spare
 Victim carrier phase               V0 to V6            8 cycles, symbol n+2
 Victim FFE and DFE adaptation      V0 to V7            8 cycles, symbol n+2
@@ -585,8 +671,9 @@ cross-sector estimate must converge within the preamble. The victim DFE
 closes in four cycles as well, because the feedback of symbol n uses the
 decision of symbol n-1. The aggressor NCO, the derotators and the rotations
 of the reconstruction lie outside the four-cycle loops. The aggressor phase
-loop takes four carrier periods, and the victim phase loop and the victim
-adaptation use delayed updates over two.
+loop and the preamble-directed reference and NCO of section 6.1 take four
+carrier periods, and the victim phase loop and the victim adaptation use
+delayed updates over two.
 
 The requirement that the aggressor's decision feedback closes within four
 cycles is read as binding the aggressor tap loop, because its stated reason

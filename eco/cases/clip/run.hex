@@ -1,0 +1,1 @@
+00001f40000000000000000000000000000000000000003a

@@ -1,0 +1,1 @@
+000032000000000000000000000000000000000000000015

@@ -1,0 +1,1738 @@
+0003f1c000004100f8be0e8
+0003f3e00000410318be308
+0003f0b00000410107c1f18
+0003f24000004102e83dd07
+0003f02000004100e739ee7
+0003f36000004102f83dee7
+0003f2100000410308420f8
+0003f01000004100e83a118
+0003f1b000004100f7ba2f8
+0003f160000041011846308
+0003f250000041030846118
+0003f15000004100f83e0f8
+0003f2c00000410308be108
+0003f1a00000410117c1f07
+0003f10000004100f839d07
+0003f1e000004100f8bdee8
+0003f370000041031845f18
+0003f0900000410108c2118
+0003f3d000004102f8be0f7
+0003f2e00000410307c5f08
+0003f3a00000410317c1f07
+0003f1e00000410117c5f07
+0003f160000041011845f08
+0003f04000004100e83e0e8
+0003f0d00000410108be0f8
+0003f08000004100e7c20e8
+0003f27000004103073def8
+0003f1a000004100f7c1f07
+0003f250000041030845d17
+0003f1c000004100f8c60e8
+0003f3e00000410317c5ee7
+0003f210000041030842118
+0003f11000005900f83a118
+0003f1f00000590118c62f8
+0003f01000005900e842118
+0003f24000005902e83e0e8
+0003f35000005902f83e0f7
+0003f0b00000590108c2318
+0003f20000005902e739d07
+0003f17000005901183def7
+0003f1a00000590118c2307
+0003f33000005903173a317
+0003f14000005900f83e108
+0003f01000005900e83a0f8
+0003f0c000005900e7be0e8
+0003f39000005902f8ba0f7
+0003f2c00000590307c6107
+0003f2900000590307c1d17
+0003f270000059030745f17
+0003f1a00000590117c1f07
+0003f05000005900e846117
+0003f21000005902e83a0f8
+0003f0a000005900e7b9ee7
+0003f3f00000590318c5ef7
+0003f370000059031845f18
+0003f1b00000590117ca318
+0003f33000005902f841f18
+0003f00000005900e741d08
+0003f38000005902f8ba0e7
+0003f00000005900e739ce7
+0003f10000005900f73a0e7
+0003f37000005902f83e2f8
+0003f20000005902e842108
+0003f01000005900e83a117
+0003f02000006400e73a2e7
+0003f25000006402e83e0f7
+0003f0700000640108462f8
+0003f13000006400f842317
+0003f24000006402e83e0e8
+0003f08000006400e7ba0e8
+0003f02000006400e739ee7
+0003f30000006402f839ce7
+0003f30000006402f839ce7
+0003f33000006402f841ef8
+0003f01000006400e842118
+0003f15000006400f83e0f8
+0003f14000006400f83e0e8
+0003f15000006400f83e0f8
+0010f0800000640000c2108
+0103f1d00000431118c6118
+0103f170000043111846318
+0103f36000004313183e308
+0103f2a00000431307c1f08
+0103f2900000431307c1d17
+0103f24000004312e73dd07
+0103f1d00000431118be0f7
+0103f270000043130846318
+0103f1e00000431117c5f08
+0103f20000004312e841d07
+0103f0a000004310e7b9ee7
+0103f20000004312e739ce7
+0103f2f00000431307c5ef7
+0103f20000004312e741d07
+0103f05000004310e83e0f7
+0103f2a000004312e7ba2e8
+0103f10000004310f739ce7
+0103f19000004310f8ba0f8
+0103f14000004310f83e0e8
+0103f21000004312e83a0f8
+0103f26000004313073dee8
+0103f18000004310f7b9ce7
+0103f1e00000431117c5ee7
+0103f150000043111846118
+0103f27000004313083e2f9
+0103f2e00000431307c6308
+0103f1a00000431117c1f07
+0103f20000004312e839d07
+0103f0c000004310e7be0e7
+0103f08000004310e7b9ce8
+0103f07000004310e83def7
+0103f3700000431318462f8
+0103f36000005b131846308
+0103f00000005b10e839d08
+0103f31000005b12f83a0f8
+0103f13000005b1118422f8
+0103f00000005b10e83a108
+0103f13000005b10f739ef8
+0103f13000005b10f8422f8
+0103f01000005b10e83a0f8
+0103f15000005b10f83e0f8
+0103f3e000005b1318c62e8
+0103f31000005b131841d18
+0103f29000005b12e7c2118
+0103f25000005b13073e117
+0103f32000005b12f741f08
+0103f33000005b131841f17
+0103f1a000005b1117c1f07
+0103f0f000005b1108c5f17
+0103f22000005b12e739f08
+0103f06000005b10e73dee7
+0103f10000005b10f83a0e7
+0103f14000005b10f83e0e8
+0103f12000005b10f83a2e8
+0103f0b000005b10e7c22f8
+0103f36000005b12f73df07
+0103f22000005b130741ee7
+0103f0f000005b1107c5f17
+0103f03000005b10e842317
+0103f15000005b10f83e0f8
+0103f00000005b10e83a0e8
+0103f36000005b12f83dee8
+0103f2f000005b1308c62f8
+0103f1b000005b1117c1f17
+0103f2b00000661307c2317
+0103f32000006612f741f07
+0103f10000006610f739ce7
+0103f1f00000661118be2f8
+0103f260000066130846308
+0103f270000066130846317
+0103f30000006612f73a107
+0103f03000006610e839ef7
+0103f32000006612f739f08
+0103f22000006612e739ee7
+0103f28000006612e7b9ce7
+0103f3b00000661317c1ef7
+0103f11000006610f841d17
+0103f29000006612e8ba0f8
+0110f0900000661000b9cf8
+0203f0900000452107c20f7
+0203f35000004522f83dcf8
+0203f0300000452108422f8
+0203f2a000004522e7b9f08
+0203f19000004520f7c1cf7
+0203f29000004522e7c20f7
+0203f1f00000452117c5f17
+0203f14000004520f83dd07
+0203f02000004521083a308
+0203f38000004522f8b9ce7
+0203f2e00000452307bdf08
+0203f1d00000452117be117
+0203f130000045211842318
+0203f19000004520f8c20f8
+0203f21000004522e8420f8
+0203f01000004520e73a0f8
+0203f1a000004520f7ba2e8
+0203f04000004520e73dd07
+0203f2d00000452308be0f8
+0203f3f00000452317c5ef8
+0203f0c00000452107c5d07
+0203f10000004520f83a108
+0203f1d00000452118be0f8
+0203f0a000004520e8c2308
+0203f31000004522f739cf7
+0203f170000045211846318
+0203f370000045231846318
+0203f330000045231842318
+0203f22000004522e741f07
+0203f03000004520e739f17
+0203f26000004522e73e2e7
+0203f070000045210845ef7
+0203f36000005d22f845f08
+0203f3f000005d2318c5f18
+0203f1f000005d2118ce337
+0203f18000005d20f8c2108
+0203f32000005d22f739ee8
+0203f09000005d2107c20f8
+0203f08000005d20e7ba0e8
+0203f26000005d22e73dee8
+0203f07000005d210845ef7
+0203f29000005d22e8c2117
+0203f11000005d20f741cf7
+0203f0d000005d20e8c60f8
+0203f34000005d22f83e0e8
+0203f30000005d22f83a0e8
+0203f33000005d231841f18
+0203f03000005d20e842317
+0203f0e000005d20e7bdf07
+0203f03000005d20e841ef7
+0203f13000005d20f83a2f8
+0203f0b000005d2108c22f8
+0203f24000005d22e83dce8
+0203f1b000005d2117c22f7
+0203f11000005d20f842117
+0203f0b000005d2108ba2f8
+0203f14000005d20f83dce8
+0203f0b000005d2108ba2f8
+0203f11000005d20f83a118
+0203f23000005d22e83a2f8
+0203f2d000005d22e7c6118
+0203f36000005d231745f07
+0203f3c000005d2318c6107
+0203f1a000005d2117c1f07
+0203f3f00000682318c5f17
+0203f0a00000682107ca328
+0203f2d00000682307bdcf7
+0203f160000068211745f07
+0203f250000068230946118
+0203f30000006822f83a0e8
+0203f1e00000682117bdee7
+0203f00000006820e841d07
+0203f39000006822f8ba0f8
+0203f070000068210746318
+0203f32000006822f83a308
+0203f370000068231845ef7
+0203f030000068210842318
+0203f30000006822f839d07
+0210f04000006820003e0e7
+0303f010000047310842118
+0303f2e000004732e7be2e8
+0303f20000004732e741ce7
+0303f31000004732f73a0f7
+0303f2b00000473307c2318
+0303f150000047311845d17
+0303f14000004730f83e108
+0303f35000004732f93e0f8
+0303f3d00000473318c6118
+0303f3b00000473317c2318
+0303f2a00000473307c1f07
+0303f02000004730e739f07
+0303f28000004732e7b9ce7
+0303f17000004731173def7
+0303f250000047330846118
+0303f38000004732f8ba108
+0303f0b00000473107c1ef7
+0303f170000047311845f17
+0303f260000047330846308
+0303f0c000004730e7bdd07
+0303f00000004730e83a0e7
+0303f0e000004730e7bdee7
+0303f130000047311841ef7
+0303f29000004732e7ba0f8
+0303f1c00000473117bdce8
+0303f1d00000473118c60f7
+0303f2d00000473308c6118
+0303f1f00000473118c5f17
+0303f130000047311842317
+0303f1b00000473118c2318
+0303f330000047331742318
+0303f330000047331742318
+0303f15000005f30f846117
+0303f3b000005f3318c2318
+0303f07000005f310845f18
+0303f34000005f32f83e108
+0303f33000005f3318422f8
+0303f00000005f30e83a108
+0303f0e000005f30e7bdee7
+0303f20000005f32e739ce7
+0303f29000005f32e7b9cf8
+0303f01000005f30e73a117
+0303f13000005f30f83a2f8
+0303f0a000005f30e7c1ee8
+0303f2f000005f3307bdef7
+0303f05000005f310845d17
+0303f30000005f32f83a0e8
+0303f12000005f30f739ee8
+0303f32000005f32f839f08
+0303f2c000005f32e7bdce8
+0303f35000005f331845d17
+0303f32000005f331742308
+0303f29000005f3308ba117
+0303f31000005f32f741d17
+0303f09000005f3107c2118
+0303f27000005f330846317
+0303f07000005f310845f18
+0303f0c000005f30e8be108
+0303f3f000005f3317be2f7
+0303f04000005f310846108
+0303f2e000005f3308bdee8
+0303f1e000005f3117c5ee7
+0303f09000005f3108c2117
+0303f22000005f32e739ee8
+0303f04000006a30e73dce7
+0303f19000006a30f8ba0f8
+0303f2b000006a3307c22f8
+0303f0c000006a30e7c5d07
+0303f3c000006a3318bdce7
+0303f3e000006a3337c5ee7
+0303f1b000006a3117c9f17
+0303f07000006a310845f18
+0303f38000006a32f8ba108
+0303f09000006a3107c20f7
+0303f2c000006a32e7be107
+0303f15000006a3118460f7
+0303f00000006a30e83a0e8
+0303f1e000006a30f7bdee8
+0310f06000006a300045f08
+0403f2c00000988308be508
+0403f0b00000988107c1ef8
+0403f34000009882f83dce7
+0403f2c00000988308be0e8
+0403f070000098810745f17
+0403f30000009882f83a107
+0403f34000009882f83e0e8
+0403f06000009880e846307
+0403f0a000009880e7b9ee7
+0403f0b00000988107c1ef7
+0403f3e00000988317c5f07
+0403f040000098810845d07
+0403f3c000009882f8be0e8
+0403f14000009881183e107
+0403f2a00000988307c2308
+0403f2e00000988307c5ee7
+0403f32000009882f741f07
+0403f34000009882f83dd07
+0403f34000009883183e108
+0403f160000098811846308
+0403f0e00000988108be308
+0403f38000009882f7b9ce7
+0403f0e00000988107c5ee7
+0403f38000009882f7c1d07
+0403f2b00000988307c1ef8
+0403f33000009882f741f17
+0403f2d00000988308c6117
+0403f1f00000988117c6318
+0403f050000098810846117
+0403f18000009880f7ba108
+0403f37000009883183def8
+0403f0d00000988108c6118
+0403f2b00000b08307c2318
+0403f1b00000b08117c1f17
+0403f2000000b082e73a107
+0403f3a00000b082f7b9ee8
+0403f1c00000b08117bdd07
+0403f0a00000b08107c1f08
+0403f0600000b080e73dee7
+0403f1e00000b08118bdee8
+0403f3c00000b08318be107
+0403f1500000b0811846118
+0403f3a00000b08318c2308
+0403f0700000b0810745f17
+0403f0100000b080e83a118
+0403f1a00000b080f7c22e8
+0403f2300000b0830841ef8
+0403f0600000b080e745f08
+0403f3000000b082f83a0e7
+0403f1500000b080f83e0f8
+0403f0f00000b08108c6318
+0403f3200000b0831741f08
+0403f2c00000b08307bdce7
+0403f3f00000b08318c5f17
+0403f0400000b0810745d07
+0403f1200000b080f839f08
+0403f3c00000b082f8be0e7
+0403f0a00000b08107c1f08
+0403f3800000b082f7b9d07
+0403f0300000b0810741ef7
+0403f2c00000b082e7bdce7
+0403f0800000b08107b9ce7
+0403f2e00000b08307bdee7
+0403f0200000b0810741f07
+0403f1700000bb80f83def7
+0403f1d00000bb8118c60f8
+0403f2500000bb830846118
+0403f1200000bb80f841f08
+0403f3500000bb83183e0f8
+0403f3e00000bb8317c6308
+0403f3100000bb831842118
+0403f0100000bb80e83a118
+0403f0500000bb80e83e0f8
+0403f0200000bb80e73a2e8
+0403f2500000bb82e83dcf7
+0403f2700000bb83083e2f8
+0403f2f00000bb8308c6317
+0403f0d00000bb8107c6117
+0410f0d00000bb8000c60f8
+0503f3d000009a9318c6118
+0503f2a000009a9307c1f08
+0503f0f000009a9107c5f17
+0503f1e000009a9118c5f07
+0503f39000009a9318c20f7
+0503f1e000009a9118c5f07
+0503f20000009a92e83a108
+0503f38000009a92f7b9ce7
+0503f19000009a9118c20f7
+0503f1c000009a90f8be108
+0503f33000009a931842318
+0503f39000009a9318c2118
+0503f2d000009a9307c6117
+0503f3e000009a9317c5f08
+0503f19000009a9118c2117
+0503f03000009a90e741f18
+0503f2c000009a92e8be0e8
+0503f26000009a93073dee7
+0503f17000009a911845ef7
+0503f14000009a90f83e108
+0503f10000009a90f83a0e8
+0503f3e000009a9318be2e8
+0503f16000009a911745f08
+0503f18000009a90f8ba0e8
+0503f2a000009a9307b9ee8
+0503f31000009a92f739d17
+0503f01000009a90e83a118
+0503f33000009a92f83a2f8
+0503f05000009a90e846118
+0503f0f000009a9108be2f8
+0503f31000009a92f8420f7
+0503f3e000009a9317c62e8
+0503f2300000b2930741f17
+0503f2400000b292e73dd07
+0503f3800000b29317ba0e8
+0503f3600000b2931745f07
+0503f0100000b2910842118
+0503f2300000b292e83a2f8
+0503f1300000b290f741ef8
+0503f0100000b290e83a0f7
+0503f1200000b290f73a2e8
+0503f0600000b290e83dee8
+0503f3d00000b292f8be0f8
+0503f0700000b2910846318
+0503f2b00000b29308c2318
+0503f0e00000b29107c5f07
+0503f3700000b2931845f17
+0503f1f00000b29118c6318
+0503f2c00000b29308c6108
+0503f1400000b290f83dd08
+0503f3c00000b29318be0e8
+0503f0200000b2910739f08
+0503f1500000b290f83e0f7
+0503f1e00000b29118c62e8
+0503f0300000b2910842318
+0503f1500000b290f83e0f8
+0503f2400000b292e83e0e8
+0503f3a00000b29317b9ee8
+0503f1000000b290f741d07
+0503f2100000b292e83a0f8
+0503f0800000b290e7b9ce8
+0503f2800000b292e7b9ce7
+0503f2600000b293073dee7
+0503f2a00000b29307c1f07
+0503f1900000bd90f7c1cf7
+0503f0d00000bd9108c60f8
+0503f2e00000bd9307c5f08
+0503f0d00000bd9107c6117
+0503f1400000bd90f83e0e7
+0503f3400000bd92f83e0e8
+0503f0100000bd9108420f8
+0503f1b00000bd90f7c22f8
+0503f2d00000bd9308c60f8
+0503f2100000bd930742118
+0503f1f00000bd90f7c62f7
+0503f0100000bd910842118
+0503f2d00000bd92e8be0f8
+0503f2000000bd92e73a107
+0510f0f00000bd9000bdef7
+0603f1d000009ca0f8c60f8
+0603f30000009ca2f841d08
+0603f29000009ca308c20f8
+0603f15000009ca0f846117
+0603f30000009ca2f83a0e8
+0603f3f000009ca318c62f8
+0603f32000009ca31741f07
+0603f0a000009ca0e7c1f07
+0603f28000009ca2e7b9ce7
+0603f15000009ca0f83e0f7
+0603f38000009ca318ba0e8
+0603f31000009ca31839d18
+0603f25000009ca30846118
+0603f3d000009ca318c6118
+0603f0e000009ca107c6307
+0603f0f000009ca107c5f17
+0603f04000009ca0e83e0e7
+0603f14000009ca0f83e0e8
+0603f00000009ca0e83a0e8
+0603f20000009ca2e839ce8
+0603f0b000009ca107c22f8
+0603f3e000009ca317c5f07
+0603f30000009ca2f841d07
+0603f21000009ca2e83a0f7
+0603f11000009ca0f83a0f7
+0603f0f000009ca108c62f8
+0603f34000009ca2f83e108
+0603f06000009ca1083e2e8
+0603f25000009ca2e83e0f8
+0603f29000009ca307c20f8
+0603f0e000009ca107c5f07
+0603f23000009ca30741f17
+0603f3c00000b4a2f7bdce7
+0603f0d00000b4a108c6117
+0603f1700000b4a11846318
+0603f3a00000b4a317c22e8
+0603f3a00000b4a317c1f07
+0603f0e00000b4a107c5f07
+0603f0800000b4a0e7b9d07
+0603f0400000b4a0e73dce7
+0603f2b00000b4a308ba2f8
+0603f1a00000b4a0f7c1f07
+0603f3f00000b4a318c5f17
+0603f1800000b4a117c2108
+0603f3f00000b4a318c6318
+0603f3d00000b4a318c6118
+0603f3500000b4a31846118
+0603f0000000b4a10742107
+0603f1400000b4a0f83e0e7
+0603f1b00000b4a118c22f8
+0603f1f00000b4a118c6318
+0603f3700000b4a31846318
+0603f3600000b4a31845f08
+0603f1200000b4a0f841f08
+0603f0900000b4a0e8ba118
+0603f0a00000b4a0e7b9f08
+0603f2300000b4a2e739ef7
+0603f0900000b4a0e7c1cf8
+0603f2400000b4a2e83e0e7
+0603f0800000b4a0e7b9ce8
+0603f1500000b4a0f83e0f7
+0603f3300000b4a31842318
+0603f3300000b4a31842318
+0603f1000000b4a0f83a108
+0603f1300000bfa0f83a318
+0603f1400000bfa0f83e0e8
+0603f1000000bfa0f83a0e8
+0603f0500000bfa0e83e0f8
+0603f0900000bfa0e8ba0f8
+0603f3c00000bfa2f8be0e7
+0603f3700000bfa318462f8
+0603f3e00000bfa318c6308
+0603f1400000bfa11845d07
+0603f1700000bfa1183e318
+0603f0a00000bfa0e8c2308
+0603f0c00000bfa0e7bdce7
+0603f2f00000bfa308c62f8
+0603f3300000bfa31741f17
+0610f0b00000bfa000c1f17
+0703f3c000009eb2f8be0e8
+0703f19000009eb117c20f8
+0703f38000009eb2f7c2107
+0703f05000009eb1083e118
+0703f04000009eb0e83e0e8
+0703f14000009eb0f83e0e7
+0703f02000009eb0e839ee8
+0703f1c000009eb0f7be0e7
+0703f13000009eb11841ef8
+0703f21000009eb2e83a0f8
+0703f26000009eb2e73df08
+0703f17000009eb0f845ef7
+0703f0c000009eb108be108
+0703f2b000009eb307c22f8
+0703f2c000009eb307c5ce7
+0703f0d000009eb107be0f7
+0703f24000009eb2e73e0e7
+0703f18000009eb0f7b9ce8
+0703f24000009eb2e83e0e7
+0703f02000009eb0e739f08
+0703f20000009eb2e839ce7
+0703f1f000009eb117be2f8
+0703f39000009eb318c2118
+0703f2a000009eb307c1f08
+0703f0c000009eb107bdd07
+0703f34000009eb2f83dce7
+0703f1a000009eb118b9ee8
+0703f27000009eb30846317
+0703f26000009eb30845f08
+0703f20000009eb2e739ce7
+0703f0b000009eb0e7b9ef7
+0703f1c000009eb0f8c5ce7
+0703f1100000b6b1183a0f8
+0703f2c00000b6b308be0e8
+0703f3100000b6b31739cf8
+0703f1b00000b6b118c2318
+0703f1d00000b6b118c6118
+0703f2c00000b6b308be108
+0703f0300000b6b10741ef8
+0703f0d00000b6b0e8be0f7
+0703f2300000b6b2e73a318
+0703f3100000b6b2f73a0f7
+0703f0b00000b6b107c2318
+0703f2200000b6b2e739f07
+0703f3900000b6b317b9cf7
+0703f1300000b6b11842317
+0703f1e00000b6b118c5f08
+0703f0800000b6b107c2108
+0703f0700000b6b0e83def8
+0703f2f00000b6b308c62f8
+0703f3800000b6b317c1d07
+0703f0700000b6b10845f17
+0703f1100000b6b0f83a118
+0703f2300000b6b308422f8
+0703f1200000b6b0f741f08
+0703f0800000b6b0e8b9ce7
+0703f1300000b6b0f739ef8
+0703f2b00000b6b307c22f8
+0703f1000000b6b0f739d07
+0703f1200000b6b0f8322e7
+0703f1b00000b6b118b9f18
+0703f3f00000b6b318c5f18
+0703f0b00000b6b107ca318
+0703f1c00000b6b0f7bdd07
+0703f0600000c1b108462e8
+0703f2600000c1b2e83dee8
+0703f2b00000c1b307c1ef7
+0703f0600000c1b10745f07
+0703f2e00000c1b308bdee7
+0703f3300000c1b31741f17
+0703f2c00000c1b308c6107
+0703f0200000c1b0e739f07
+0703f2c00000c1b2e7bdce7
+0703f1f00000c1b117c5ef7
+0703f3d00000c1b318c6118
+0703f1400000c1b11846108
+0703f2400000c1b3083e0e8
+0703f2600000c1b3083df08
+0710f0800000c1b000b9d07
+0803f2600000e4030734727
+0803f3100000e402fa3bcd1
+0803f1600000e4011134706
+0803f1000000e400b13bccf
+0803f1900000e400d1c18f1
+0803f2900000e40327c1cd1
+0803f1a00000e400d1c9f06
+0803f0300000e400ef3bf19
+0803f3d00000e40319ce0d1
+0803f1600000e400d134727
+0803f3d00000e40319c64d1
+0803f0000000e400ef3bd0f
+0803f1c00000e400d1c64ef
+0803f0300000e400cf3bf38
+0803f2900000e40307c18d1
+0803f3000000e403383bccf
+0803f3500000e403193c4d1
+0803f3d00000e40319c60d1
+0803f3a00000e40319c9f06
+0803f0b00000e400efc1f19
+0803f0100000e4010f33cf1
+0803f1d00000e400f1c64d1
+0803f2a00000e40306c9f07
+0803f1300000e400d133f19
+0803f2a00000e40306c9f06
+0803f0300000e400cf2bf18
+0803f1a00000e400f1c1ae6
+0803f1b00000e400f1c9f37
+0803f0100000e400ef33cd1
+0803f0900000e400efc1cd1
+0803f1500000e400d1344f1
+0803f1300000e400d133efa
+0803f2700000f0030634738
+0803f1800000f000d1c190f
+0803f2200000f003073bee6
+0803f2300000f002e633f18
+0803f2f00000f00306ce338
+0803f3100000f0031933cf1
+0803f2500000f003063c4f1
+0803f3a00000f002f9c1b28
+0803f2900000f00307c9cf1
+0803f1800000f000f1c9cef
+0803f3400000f00338344ef
+0803f3000000f0033833ccf
+0803f1e00000f000f1ce2e5
+0803f0c00000f000cfc64cf
+0803f3c00000f00319c60ef
+0803f3d00000f00318c64f1
+0803f0500000f000af344f1
+0803f0100000f0010f33cd1
+0803f0c00000f000cfc60cf
+0803f3400000f00337444cf
+0803f2100000f0032733cd1
+0803f3f00000f00318c6738
+0803f2a00000f00327c9f28
+0803f1b00000f000f1b9738
+0803f0a00000f000afc1f06
+0803f0500000f000ef3c4f1
+0803f0a00000f000cfc1f06
+0803f3500000f003193c4f1
+0803f0200000f000cf3bf27
+0803f0900000f000cfb98f1
+0803f2500000f00306344f1
+0803f3300000f0031933f18
+0803f1100000fc00f133cf1
+0803f3c00000fc0319c64ef
+0803f1a00000fc00b1c1f48
+0803f1e00000fc00d1beb07
+0803f0800000fc00efc9cef
+0803f0900000fc00cfc18d1
+0803f3e00000fc0357ce2e5
+0803f1d00000fc00d1d5cf1
+0803f1a00000fc00f1c9f06
+0803f0700000fc012f346fa
+0803f2300000fc034843ef9
+0803f2600000fc03062c707
+0803f1f00000fc00b1ce2fa
+0803f2f00000fc0327c6738
+0803f2700000fc03272c6fa
+0803f1b00000fc00b1c9efa
+0803f2600000fc02e534706
+0803f2b00000fc0327b96fa
+0803f1d00000fc00f1c64f1
+0803f0600000fc00ef34727
+0803f2c00000fc0328be50f
+0803f2200000fc03063bf27
+0803f0200000fc00cf33f06
+0803f1700000fc011134738
+0803f0000000fc00af3bcaf
+0803f0400000fc00af3c4ef
+0803f3400000fc03383c50f
+0803f2800000fc02e6c9caf
+0803f2600000fc03063c727
+0803f2200000fc032733f06
+0803f1100000fc00d133cf1
+0803f2a00000fc0306ca306
+0803f3800001080319c190f
+0803f370000108031934738
+0803f26000010803063c706
+0803f3d000010802f9cdcd1
+0803f3b00001080338d2338
+0803f33000010802fa33f19
+0803f00000010800cf3bccf
+0803f2f000010802e5cdf38
+0803f09000010800efb94f1
+0803f3f00001080338c6338
+0803f2b00001080307c1f18
+0803f0c000010800cfce0ef
+0803f010000108010f33cd1
+0803f34000010803572c4cf
+0803f0e000010800efce348
+0803f06000010800cf3c707
+0803f21000010803273bcd1
+0803f0f000010800cfbe738
+0803f26000010803273c749
+0803f04000010800cf344cf
+0803f06000010800ef3c727
+0803f3d00001080318c60d1
+0803f25000010802e5344f1
+0803f13000010800d133efa
+0803f1a000010800f1c9ee6
+0803f2f00001080327ce319
+0803f270000108032734719
+0803f0a000010800efc9f27
+0803f18000010800f1b98ef
+0803f0c000010800cfbe8cf
+0803f16000010800d144727
+0803f200000108030643ccf
+0803f34000011343183c4ef
+0803f10000011340f13bccf
+0803f34000011343573c4af
+0803f36000011343383c706
+0803f2a00001134306c9f06
+0803f3500001134319344d1
+0803f0b000011340efca318
+0803f3a00001134319c1b27
+0803f220000113430733f07
+0803f120000113411133ee5
+0803f0b000011340cfc1b38
+0803f06000011340cf3c706
+0803f3b000011342fac1b19
+0803f1c000011340f1be8cf
+0803f24000011343063450f
+0803f1f000011340d1cdf19
+0803f0d000011340cfbe911
+0803f300000113431933cef
+0803f3a00001134338c1f06
+0803f1b00001134111b9738
+0803f19000011340f1ca0f1
+0803f33000011343193befa
+0803f09000011340efca0d1
+0803f03000011340cf3bf19
+0803f06000011340cf446e6
+0803f1d000011340f1d5d11
+0803f3f00001134357c6357
+0803f0c000011340efce0ef
+0803f260000113432734727
+081030000001134000000ef
+0903f3300000e6131933f18
+0903f1d00000e610d1be4d1
+0903f1800000e610d1c9cef
+0903f3500000e613193c4d1
+0903f1000000e610f13bccf
+0903f2d00000e61327c64d1
+0903f0d00000e610cfc64d1
+0903f3800000e61319c9cef
+0903f0c00000e610cfc64cf
+0903f1f00000e610f1d5f18
+0903f1300000e610f133f57
+0903f3200000e613183bf06
+0903f3a00000e61319c1f27
+0903f2200000e613063bf06
+0903f1d00000e610d1ce0f1
+0903f2200000e613073bf07
+0903f0300000e610ef33f19
+0903f0200000e610af3bf07
+0903f1700000e610d144719
+0903f3b00000e61318c1f57
+0903f1700000e610d134718
+0903f2500000e613283c4d1
+0903f3200000e6131943f06
+0903f2100000e613483bcd1
+0903f0000000e610cf33ccf
+0903f2a00000e612e5c1ae6
+0903f3200000e613192bf06
+0903f2e00000e612e5c66e5
+0903f1700000e610d13c719
+0903f2900000e61327c9cf1
+0903f1400000e610f1344cf
+0903f2000000e613273bcef
+0903f1600000f210f13c706
+0903f1b00000f210d1c1f18
+0903f3400000f21357344cf
+0903f1a00000f210d1c1b27
+0903f0800000f210cfc9ccf
+0903f3a00000f21338c1b06
+0903f2200000f2130633f06
+0903f2400000f212e5344af
+0903f2700000f213273c719
+0903f1e00000f210d1c6306
+0903f2700000f2130634719
+0903f2400000f21307344ef
+0903f2800000f21327c9cef
+0903f3600000f2133834706
+0903f3800000f21319c18ef
+0903f1800000f210f1c9ccf
+0903f1100000f210d133cd1
+0903f3600000f213192c706
+0903f0100000f2112f3bcd1
+0903f2800000f21307d20ef
+0903f3000000f2131933d0f
+0903f2600000f212e5346e5
+0903f1d00000f210d1ce0d1
+0903f2b00000f21327ca319
+0903f0a00000f210efc9f28
+0903f3f00000f21319c6719
+0903f0800000f210cfc18cf
+0903f2900000f21306b98f1
+0903f0200000f210cf33f06
+0903f0f00000f210cfce338
+0903f2e00000f21307ce327
+0903f1600000f210f13c706
+0903f1700000fe10f134719
+0903f1a00000fe10b1c1f27
+0903f0800000fe10cfd20ef
+0903f1800000fe10f1c18ef
+0903f0b00000fe10cfc1b38
+0903f2100000fe12e633cf1
+0903f1100000fe10d13bcf1
+0903f2600000fe130734706
+0903f2d00000fe1348c64b1
+0903f1300000fe10d13bf19
+0903f1800000fe10f1c9cef
+0903f1d00000fe10d1d5cb1
+0903f0000000fe10cf33ccf
+0903f0300000fe10cf3bf38
+0903f3900000fe1318c18f1
+0903f1300000fe10f133f37
+0903f3e00000fe1338ce306
+0903f1200000fe10d133f27
+0903f2400000fe12e5344af
+0903f2300000fe13272bf19
+0903f1700000fe10f13c757
+0903f2900000fe1327c18d1
+0903f0000000fe10ef3bccf
+0903f3500000fe13383c4d1
+0903f0a00000fe10cfc1b06
+0903f2100000fe13272bcf1
+0903f2200000fe130633f06
+0903f2700000fe13063c738
+0903f1c00000fe10d1ce0cf
+0903f1400000fe10d1344cf
+0903f3800000fe1319c9cef
+0903f3f00000fe1319c6719
+0903f1c000010a10f1c64cf
+0903f0c000010a10efc64cf
+0903f2f000010a1327ce319
+0903f34000010a13382c4cf
+0903f21000010a13283bcd1
+0903f1d000010a10d1c64d1
+0903f32000010a131943f27
+0903f14000010a10d13c4ef
+0903f11000010a10b13bcd1
+0903f19000010a10b1ca0d1
+0903f1c000010a10f1be8ef
+0903f03000010a10ef33ef9
+0903f10000010a10d133ccf
+0903f26000010a130634706
+0903f0d000010a10efce0d1
+0903f0f000010a10efbeb38
+0903f24000010a13063c4ef
+0903f3d000010a1318d5cd1
+0903f21000010a13063bcf1
+0903f1b000010a10d1c1af9
+0903f05000010a10cf2c4f1
+0903f11000010a10d12bcd1
+0903f2c000010a12e5c64af
+0903f20000010a13062bcef
+0903f3d000010a1318c6511
+0903f10000010a111133ccf
+0903f10000010a10d133cef
+0903f06000010a10cf34707
+0903f18000010a10d1c18ef
+0903f39000010a1319c9cf1
+0903f2d000010a1306c64f1
+0903f3e000010a12f9c6727
+0903f14000011550f1344cf
+0903f0f000011550efce319
+0903f30000011553193bcef
+0903f3e00001155338c6706
+0903f2800001155306b94ef
+0903f17000011550f13c757
+0903f11000011550d13bcf1
+0903f36000011552fa2c727
+0903f090000115510fca0b1
+0903f16000011550f12c728
+0903f270000115530634719
+0903f2a00001155327c1b27
+0903f0b000011550cfc9f19
+0903f3a00001155337c1f07
+0903f1d000011550f1ce0f1
+0903f3800001155319c9ccf
+0903f370000115531934719
+0903f3f00001155319c6719
+0903f37000011553382c738
+0903f2800001155328c9d0f
+0903f260000115530734727
+0903f2800001155306c9ccf
+0903f1b000011550d1c1b19
+0903f3a00001155338c9f06
+0903f0b0000115510fc1b19
+0903f04000011550cf2c4cf
+0903f31000011552fa33cb1
+0903f37000011553382c738
+0903f2d00001155328c64b1
+09103020000115500000328
+0a03f0d00000e8210fc60b1
+0a03f1700000e820f12c6fa
+0a03f1600000e820f134727
+0a03f0700000e820ef3c719
+0a03f0e00000e820cfbe727
+0a03f3a00000e82319c9f48
+0a03f2400000e823063c4cf
+0a03f2200000e8232733f06
+0a03f0200000e820cf33f06
+0a03f2800000e822e5c1ccf
+0a03f1800000e820d1b98cf
+0a03f3b00000e82318c9f37
+0a03f0b00000e820cfc1b38
+0a03f0400000e820cf344ef
+0a03f2000000e8232733cef
+0a03f0a00000e820afc9f06
+0a03f0500000e820ef444b1
+0a03f1900000e820d1c9cf1
+0a03f1f00000e820f1c6738
+0a03f0300000e820ef33f19
+0a03f2a00000e82306c9f07
+0a03f1600000e820f134727
+0a03f3e00000e82318c6307
+0a03f0700000e820ef3c719
+0a03f1b00000e820d1c9f19
+0a03f2d00000e82327c64f1
+0a03f2800000e82307c9cef
+0a03f0300000e820ef33f19
+0a03f2200000e8230733f06
+0a03f3700000e823373c757
+0a03f3200000e8231933f27
+0a03f3400000e82338344cf
+0a03f1600000f420d134748
+0a03f3800000f42319c9ccf
+0a03f2900000f42327c9cd1
+0a03f1f00000f420d1c6719
+0a03f3d00000f42319c64f1
+0a03f1400000f420d1344ef
+0a03f2900000f42328d20d1
+0a03f2e00000f42327c6728
+0a03f3300000f423193bf19
+0a03f2c00000f422e6c64cf
+0a03f1c00000f420d1c650f
+0a03f3300000f423193bf38
+0a03f3100000f4233833cf1
+0a03f0800000f420efc9ccf
+0a03f0800000f420efc18ef
+0a03f1b00000f420f1c9f38
+0a03f0200000f420af33ee5
+0a03f1800000f420f1c18cf
+0a03f2500000f423273c4f1
+0a03f2900000f42327c18d1
+0a03f2c00000f42306be4cf
+0a03f0b00000f420cfc1b19
+0a03f0900000f420efc18f1
+0a03f2600000f4230634706
+0a03f1900000f420b1c1cd1
+0a03f1800000f420f1d20ef
+0a03f2400000f42307344ef
+0a03f3300000f4233833f19
+0a03f1500000f4211134511
+0a03f1800000f420d1c18ef
+0a03f2200000f423273bf07
+0a03f3e00000f42318c6706
+0a03f090000100210fc1cf1
+0a03f22000010023063bf06
+0a03f3f00001002318ce319
+0a03f19000010020f1c18f1
+0a03f13000010020f13bf38
+0a03f260000100234834727
+0a03f360000100231934728
+0a03f3c00001002319c64ef
+0a03f260000100230634727
+0a03f2f00001002327ce319
+0a03f05000010020cf344f1
+0a03f210000100232733cd1
+0a03f1c00001002111c64cf
+0a03f3b00001002319b9b19
+0a03f3800001002338c18cf
+0a03f35000010023193c4f1
+0a03f0e000010020cfc6707
+0a03f2800001002327c18ef
+0a03f2d00001002307ce0f1
+0a03f30000010023383bccf
+0a03f12000010020d133f06
+0a03f310000100233833cf1
+0a03f2b00001002307c1b38
+0a03f06000010020cf3c707
+0a03f15000010020b13c4d1
+0a03f2e00001002328beb27
+0a03f26000010023272c748
+0a03f360000100231934748
+0a03f13000010020d13bf19
+0a03f08000010020cfd20ef
+0a03f1e000010020b1ce348
+0a03f2900001002327c9cf1
+0a03f3e000010c2338c6307
+0a03f2c000010c2327c64ef
+0a03f1e000010c20d1ce327
+0a03f13000010c20d143f18
+0a03f35000010c2338344f1
+0a03f28000010c2328c9d0f
+0a03f2e000010c2327c6706
+0a03f21000010c230733cd1
+0a03f21000010c232733cf1
+0a03f2e000010c2306c6706
+0a03f37000010c23193c719
+0a03f23000010c23063bf19
+0a03f13000010c20d13bf19
+0a03f1c000010c20f1c64ef
+0a03f20000010c234833cef
+0a03f3e000010c2338c6706
+0a03f35000010c23193c4f1
+0a03f2e000010c2327c6727
+0a03f1b000010c20d1ca319
+0a03f0e000010c20efbeb27
+0a03f1c000010c20d1c650f
+0a03f12000010c20d143ee6
+0a03f38000010c2357c18cf
+0a03f2a000010c2306c1b06
+0a03f3c000010c2338ce0cf
+0a03f0a000010c20cfc1ae6
+0a03f16000010c20f13c727
+0a03f2b000010c2307c9f38
+0a03f03000010c20ef33f19
+0a03f05000010c20cf3c4d1
+0a03f18000010c20d1c18ef
+0a03f20000010c23063bccf
+0a03f23000011763282befa
+0a03f2b00001176306c9f57
+0a03f3f000011762f9d5f19
+0a03f0d000011760efce0f1
+0a03f10000011760d13bcef
+0a03f04000011760cf2c4cf
+0a03f35000011762fa444b1
+0a03f210000117632843cf1
+0a03f37000011763382c718
+0a03f1a000011760d1c1b48
+0a03f2f00001176306c6738
+0a03f300000117631833cef
+0a03f02000011760cf33f06
+0a03f0b000011760afc1b57
+0a03f3c00001176338d5ccf
+0a03f36000011763383c6e5
+0a03f0f000011760efc6719
+0a03f06000011760ef34727
+0a03f23000011763273bef9
+0a03f01000011760cf3bcf1
+0a03f10000011760d12bd0f
+0a03f2f00001176306ce357
+0a03f27000011763273c718
+0a03f1e000011760d1c6327
+0a03f210000117632743cd1
+0a03f3f00001176319c6719
+0a03f32000011763193bf27
+0a03f1d000011760d1c60f1
+0a03f01000011760ef43cf1
+0a1030100001176000000d1
+0b03f0400000ea310f3450f
+0b03f2700000ea33063c6f9
+0b03f3000000ea33183bccf
+0b03f2b00000ea3306c1b38
+0b03f2000000ea33273bccf
+0b03f2500000ea33063c4f1
+0b03f0500000ea30ef3c4d1
+0b03f0900000ea30efc18d1
+0b03f0200000ea30ef3bf07
+0b03f3c00000ea3337ce0cf
+0b03f3b00000ea3319b9b19
+0b03f3200000ea333833f06
+0b03f1200000ea30d133f27
+0b03f3000000ea33383bccf
+0b03f0900000ea30efc18f1
+0b03f2500000ea3307344f1
+0b03f3500000ea3319344f1
+0b03f0b00000ea30efc1ef9
+0b03f1200000ea30d13bf27
+0b03f1a00000ea30f1ca327
+0b03f1f00000ea30f1ce319
+0b03f1800000ea30d1c9ccf
+0b03f0700000ea30ef34719
+0b03f2c00000ea3306c64ef
+0b03f3e00000ea3318c6706
+0b03f3000000ea33383bccf
+0b03f1000000ea30f133cef
+0b03f0700000ea30cf34757
+0b03f3a00000ea3319c1b27
+0b03f1700000ea30d12c738
+0b03f0900000ea30efc9cd1
+0b03f0700000ea30ef34719
+0b03f2b00000f63328c9ef9
+0b03f1200000f630f13bf06
+0b03f3700000f633383c719
+0b03f2a00000f63327c1b27
+0b03f3f00000f63338c6738
+0b03f3500000f63319344d1
+0b03f2a00000f63307c9f07
+0b03f0800000f630efc9cef
+0b03f1f00000f630d1ce319
+0b03f3e00000f63338be6e5
+0b03f3200000f633193bf27
+0b03f1300000f630d13bf19
+0b03f2600000f632e634706
+0b03f3b00000f63319b9718
+0b03f2100000f633073bd11
+0b03f2000000f632e63bcef
+0b03f1c00000f630d1d5cef
+0b03f1f00000f630f1ce337
+0b03f0600000f630cf34706
+0b03f2b00000f63328b9b19
+0b03f1300000f630f13bf38
+0b03f2600000f6330634706
+0b03f2000000f6332833d2f
+0b03f3500000f63319344f1
+0b03f0500000f630cf344d1
+0b03f2d00000f63348cdcf1
+0b03f1c00000f630f1be8ef
+0b03f2600000f633073c727
+0b03f1300000f630d13bef9
+0b03f2100000f6332743cf1
+0b03f0c00000f630cfce0ef
+0b03f3a00000f63338b9b06
+0b03f26000010232e53c6e5
+0b03f3a00001023338c1b06
+0b03f26000010232e6346e6
+0b03f3d00001023318ce0d1
+0b03f270000102330734738
+0b03f2d00001023327d5cb1
+0b03f3900001023318c18f1
+0b03f0a000010230efc1b27
+0b03f010000102312f2bcd1
+0b03f3900001023338c9cd1
+0b03f2a00001023307c1b07
+0b03f2a00001023306b9b07
+0b03f06000010230cf3c727
+0b03f2d00001023306d5cd1
+0b03f02000010230cf33ee5
+0b03f33000010233382bf38
+0b03f0c000010230cfcdccf
+0b03f2900001023306b10f1
+0b03f0c000010230afce0af
+0b03f08000010230afb94cf
+0b03f0b000010230cfb9738
+0b03f2f000010232e5c6737
+0b03f1b000010230d1c1b19
+0b03f10000010230f13bccf
+0b03f1f000010230d1c6719
+0b03f0c000010230efbe8ef
+0b03f1e000010230d1ce307
+0b03f0e000010230efbeb27
+0b03f1a000010230d1c1b28
+0b03f1d000010230d1be8f1
+0b03f20000010233063bcef
+0b03f15000010230d13c4d1
+0b03f00000010e30cf3bccf
+0b03f38000010e3338c18ef
+0b03f16000010e30f13c706
+0b03f2f000010e3327ce337
+0b03f2c000010e3306c64cf
+0b03f09000010e30efc18d1
+0b03f0d000010e30cfce0f1
+0b03f36000010e33383c706
+0b03f22000010e33273bf27
+0b03f0b000010e30cfc1f19
+0b03f1d000010e30d1ce0d1
+0b03f3a000010e3319ca306
+0b03f1a000010e30d1c9f27
+0b03f04000010e30ef2c4ef
+0b03f28000010e3328c18ef
+0b03f24000010e32e62c4cf
+0b03f1d000010e30d1cdcb1
+0b03f3a000010e3319d2306
+0b03f06000010e30cf34727
+0b03f35000010e32f9444d1
+0b03f20000010e33063bccf
+0b03f17000010e30d144719
+0b03f37000010e333834738
+0b03f18000010e30d1c1cef
+0b03f37000010e33572c738
+0b03f21000010e332833cb1
+0b03f1b000010e30f1ca338
+0b03f2d000010e3327ce0d1
+0b03f05000010e30cf344d1
+0b03f1c000010e30d1c650f
+0b03f20000010e33073bccf
+0b03f30000010e33573bccf
+0b03f26000011972e63c706
+0b03f18000011970f1c1caf
+0b03f0a000011970cfc1ae5
+0b03f06000011970af3c727
+0b03f3f00001197319ce338
+0b03f13000011970f13bf18
+0b03f3c00001197338c64cf
+0b03f24000011973273c4ef
+0b03f33000011973193bf19
+0b03f3b00001197318d2318
+0b03f34000011973383c4cf
+0b03f1f000011970d1d5f19
+0b03f3a00001197357c9ee6
+0b03f2d00001197348ce0d1
+0b03f3a00001197319c9f07
+0b03f19000011970d1c18d1
+0b03f2d00001197306be8f1
+0b03f1a000011970b1c1b48
+0b03f3400001197338344cf
+0b03f3800001197338c18ef
+0b03f31000011973193bcf1
+0b03f3b00001197318c9f19
+0b03f22000011973283bf27
+0b03f03000011970cf3bf38
+0b03f09000011970efc18d1
+0b03f21000011972e633cf1
+0b03f3f00001197338cdf38
+0b03f05000011970ef3c4d1
+0b03f04000011970ef3c4cf
+0b1030000001197000000ef
+0c03f260000147822f7c62f
+0c03f1d000014781f18c5f1
+0c03f07000014781ef7c631
+0c03f05000014781ef7c5f1
+0c03f2f0000147822f8c631
+0c03f30000014782317bdef
+0c03f0a000014781ef8be2f
+0c03f02000014781ef7be2f
+0c03f06000014781ef7c62f
+0c03f35000014782317c5f1
+0c03f01000014781ef7bdf1
+0c03f08000014781ef8bdef
+0c03f3b000014782318be31
+0c03f11000014781f17bdf1
+0c03f06000014781ef7c62f
+0c03f38000014782318bdef
+0c03f09000014781ef8bdf1
+0c03f0c000014781ef8c5ef
+0c03f11000014781f17bdf1
+0c03f250000147822f7c5f1
+0c03f04000014781ef7c5ef
+0c03f1e000014781f18c62f
+0c03f2f0000147822f8c631
+0c03f2f0000147822f8c631
+0c03f35000014782317c5f1
+0c03f11000014781f17bdf1
+0c03f06000014781ef7c62f
+0c03f230000147822f7be31
+0c03f260000147822f7c62f
+0c03f230000147822f7be31
+0c03f39000014782318b9f1
+0c03f280000147822f93def
+0c03f24000015f822f7c5ef
+0c03f2e000015f822f8c62f
+0c03f3a000015f82318be2f
+0c03f00000015f81ef7bdef
+0c03f04000015f81af7c5ef
+0c03f24000015f822f745ef
+0c03f22000015f822f73e2f
+0c03f18000015f81f18adef
+0c03f2a000015f822e8be2b
+0c03f04000015f81ef7c5ef
+0c03f36000015f82317462f
+0c03f1e000015f81f18c62f
+0c03f3c000015f82318c5ef
+0c03f1e000015f81f18c62f
+0c03f25000015f822f7c5f1
+0c03f2e000015f822f8c62f
+0c03f31000015f82317bdf1
+0c03f0e000015f81ef8c62f
+0c03f19000015f81f18bdf1
+0c03f25000015f822f7c5f1
+0c03f32000015f82317be2f
+0c03f07000015f81ef7c631
+0c03f37000015f82317c631
+0c03f0e000015f81ef8c62f
+0c03f3c000015f82318c5ef
+0c03f18000015f81f18bdef
+0c03f00000015f81ef7bdef
+0c03f37000015f82317c631
+0c03f16000015f81f17c62f
+0c03f06000015f81ef7c62f
+0c03f0c000015f81ef8c5ef
+0c03f35000015f82317c5f1
+0c03f1e000016a81f18c62f
+0c03f1e000016a81f18c62f
+0c03f04000016a81ef7c5ef
+0c03f27000016a822f7c631
+0c03f0c000016a81ef8c5ef
+0c03f32000016a82317be2f
+0c03f17000016a81f17c631
+0c03f29000016a822f8bdf1
+0c03f3a000016a82318be2f
+0c03f23000016a822f7be31
+0c03f1f000016a81f18c631
+0c03f18000016a81f18bdef
+0c03f36000016a82317c62f
+0c03f36000016a82317c62f
+0c10f01000016a80007bdf1
+0d03f0e000013d91efddb8a
+0d03f11000013d91f17bdf1
+0d03f18000013d91f1d21ef
+0d03f3b000013d9395d2394
+0d03f1d000013d91f1dd9f1
+0d03f09000013d91efe29d1
+0d03f2a000013d9369dab8a
+0d03f32000013d93957bf6a
+0d03f07000013d91ef7c795
+0d03f20000013d93697bdef
+0d03f39000013d9376da5f1
+0d03f1a000013d91f1e2f49
+0d03f2e000013d9348d5f8b
+0d03f21000013d938a73df1
+0d03f19000013d91f1da5f1
+0d03f3e000013d9376d5f69
+0d03f35000013d93b4745f1
+0d03f05000013d91ef7c5d1
+0d03f25000013d938a7c5f1
+0d03f09000013d91efe29d1
+0d03f27000013d93487c795
+0d03f09000013d91efd21f1
+0d03f0c000013d91cfdd9ef
+0d03f21000013d932773df1
+0d03f12000013d91f173f49
+0d03f18000013d91f1e29cf
+0d03f13000013d91b17bf95
+0d03f03000013d91ef7bf95
+0d03f3a000013d9376c9f8b
+0d03f31000013d93b473dd1
+0d03f0f000013d91efed395
+0d03f12000013d91f163f8a
+0d03f0a000014991cfd2748
+0d03f1b000014991f1c1bd3
+0d03f12000014991d173f48
+0d03f1c000014991d1dd5ef
+0d03f120000149919173f6a
+0d03f37000014992da7c794
+0d03f20000014993ed73def
+0d03f02000014991ef7bf69
+0d03f29000014993acc9df1
+0d03f2900001499348d21f1
+0d03f2c00001499307ed1ef
+0d03f2900001499348d21f1
+0d03f1f000014991f1e57b4
+0d03f290000149938ad21d1
+0d03f36000014993947c78a
+0d03f2d0000149936af4dd1
+0d03f230000149938a7bf76
+0d03f0b000014991efda757
+0d03f3a00001499395ca3ab
+0d03f3f00001499395e5776
+0d03f34000014993767c5ef
+0d03f0c000014991efcddef
+0d03f16000014991f174748
+0d03f12000014991f17bf48
+0d03f0f000014991efcdfd3
+0d03f0d000014991effc9f1
+0d03f0c000014991cfe55ef
+0d03f17000014991f17c795
+0d03f1f000014991f1d5bd3
+0d03f14000014991b1745ef
+0d03f04000014991ef7c5cf
+0d03f30000014993577bdef
+0d03f0b000015591efd23f2
+0d03f2400001559348745cf
+0d03f290000155938ad25d1
+0d03f1a000015591f1fb78a
+0d03f200000155938a7bdef
+0d03f01000015591ef7bdf1
+0d03f10000015591b163def
+0d03f03000015591af7bf95
+0d03f29000015593edda5b1
+0d03f31000015593b46bdd1
+0d03f03000015591cf7bf57
+0d03f3e000015593f2dd7cc
+0d03f2d00001559348ecdd1
+0d03f10000015591f17bdef
+0d03f3c00001559395e55ef
+0d03f240000155938b7c58f
+0d03f11000015591917bdf1
+0d03f07000015591ef74757
+0d03f19000015591d1fb5b1
+0d03f1e000015591d1c640e
+0d03f02000015591ef7bfab
+0d03f220000155936a7bfab
+0d03f24000015593487c5ef
+0d03f03000015591cf73fd3
+0d03f3a00001559376d2369
+0d03f2b00001559328da7d3
+0d03f06000015591ef7c78b
+0d03f27000015593487c757
+0d03f3b00001559376eaf95
+0d03f260000155936a6c769
+0d03f3900001559357eadd1
+0d03f14000015591f15c5ef
+0d03f03000016191ef7bf76
+0d03f15000016191f17c5f1
+0d03f3d000016193b4e55f1
+0d03f1b00001619191eaef9
+0d03f09000016191efeadf1
+0d03f2e0000161938aed3ab
+0d03f07000016191ef7c757
+0d03f3f00001619376dd776
+0d03f23000016193697bfd3
+0d03f19000016191f1eadf1
+0d03f00000016191af7bdef
+0d03f36000016193b47c7ab
+0d03f3b00001619394c9f76
+0d03f01000016191ef7bdf1
+0d03f19000016191d1d25f1
+0d03f08000016191efeb1ef
+0d03f10000016191917bdef
+0d03f3c000016193d2d5daf
+0d03f21000016193cc7bdf1
+0d03f16000016191f16c769
+0d03f1d000016191f1dd9b1
+0d03f1c00001619191d5def
+0d03f20000016193cc7bdef
+0d03f20000016193697bdef
+0d03f0c000016191cff4def
+0d03f17000016191f17c7d3
+0d03f0a000016191efeaf27
+0d03f07000016191ef7c757
+0d03f24000016193487c5ef
+0d03f1e000016191f1ddb8a
+0d03f2c00001619369ce1ef
+0d03f2e0000161938be538a
+0d03f0a000016cd1efdab49
+0d03f38000016cd394e29ef
+0d03f0f000016cd1cfed394
+0d03f14000016cd1f17c5cf
+0d03f26000016cd3497c769
+0d03f18000016cd1d1eadef
+0d03f18000016cd1f1e29cf
+0d03f13000016cd1f163fb4
+0d03f10000016cd1d16bdef
+0d03f35000016cd3387c591
+0d03f03000016cd1ef6bf76
+0d03f36000016cd357747ed
+0d03f20000016cd38a7bdef
+0d03f14000016cd1d1745af
+0d03f3d000016cd376ecdf1
+0d03f1d000016cd1b1e55f1
+0d03f3a000016cd375e2f8a
+0d03f1a000016cd1d1da7ab
+0d03f26000016cd36a7c749
+0d03f3f000016cd356ecf95
+0d03f1e000016cd1f1d5f48
+0d03f3f000016cd337ddb76
+0d03f18000016cd1b1e2def
+0d03f0d000016cd1efe55f1
+0d03f1f000016cd1f1ed395
+0d03f18000016cd1f1eadef
+0d03f29000016cd3abe29f1
+0d03f1b000016cd1d1da795
+0d03f00000016cd1ef73def
+0d10303000016cd00000376
+0e03f1e000014ba1f18c62f
+0e03f33000014ba2317be31
+0e03f0f000014ba1ef8c631
+0e03f15000014ba1f17c5f1
+0e03f17000014ba1f17c631
+0e03f3d000014ba2318c5f1
+0e03f03000014ba1ef7be31
+0e03f06000014ba1ef7c62f
+0e03f1b000014ba1f18be31
+0e03f3e000014ba2318c62f
+0e03f04000014ba1ef7c5ef
+0e03f0e000014ba1ef8c62f
+0e03f38000014ba2318bdef
+0e03f35000014ba2317c5f1
+0e03f1c000014ba1f18c5ef
+0e03f09000014ba1ef8bdf1
+0e03f13000014ba1f17be31
+0e03f20000014ba22f7bdef
+0e03f0e000014ba1ef8c62f
+0e03f1d000014ba1f18c5f1
+0e03f23000014ba22f7be31
+0e03f03000014ba1ef7be31
+0e03f15000014ba1f17c5f1
+0e03f3c000014ba2318c5ef
+0e03f11000014ba1f17bdf1
+0e03f22000014ba22f7be2f
+0e03f25000014ba22f7c5f1
+0e03f3a000014ba2318be2f
+0e03f10000014ba1f17bdef
+0e03f12000014ba1f17be2f
+0e03f05000014ba1ef7c5f1
+0e03f0b000014ba1ef8be31
+0e03f140000163a1f17c5ef
+0e03f030000163a1ef7be31
+0e03f240000163a22f7c5ef
+0e03f180000163a1f18bdef
+0e03f240000163a22f7c5ef
+0e03f220000163a22f7be2f
+0e03f070000163a1ef7c631
+0e03f2f0000163a22f8c631
+0e03f3e0000163a2318c62e
+0e03f3e0000163a2318c62f
+0e03f150000163a1f17c5f1
+0e03f190000163a1f18bdf1
+0e03f020000163a1ef7be2f
+0e03f200000163a22f7bdef
+0e03f3f0000163a2318c631
+0e03f070000163a1ef7c631
+0e03f390000163a2318bdd1
+0e03f1c0000163a1f18c5ef
+0e03f370000163a2317c631
+0e03f310000163a2317bdd1
+0e03f270000163a22f7c631
+0e03f360000163a2317c62f
+0e03f160000163a1f17c62f
+0e03f2b0000163a22f8be31
+0e03f310000163a2317bdf1
+0e03f220000163a22f7be2f
+0e03f070000163a1ef7c631
+0e03f1a0000163a1f18be2f
+0e03f200000163a22f7bdef
+0e03f180000163a1f18bdef
+0e03f1f0000163a1f18c631
+0e03f090000163a1ef8bdd1
+0e03f32000016ea2317be2f
+0e03f3a000016ea2318be2f
+0e03f21000016ea22f7bdf1
+0e03f27000016ea22f7c631
+0e03f24000016ea22f7c5ef
+0e03f17000016ea1917c631
+0e03f3c000016ea2318c5ee
+0e03f25000016ea22f74591
+0e03f3a000016ea2318be2f
+0e03f0c000016ea1ef8c5ef
+0e03f29000016ea22f8bdf1
+0e03f07000016ea1ef7c631
+0e03f20000016ea22f7bdec
+0e03f21000016ea22f7bdf1
+0e10f04000016ea0007c5ef
+0f03f330000141b3767bf75
+0f03f150000141b1f17c5f1
+0f03f0a0000141b1efe2b8a
+0f03f3f0000141b357dd795
+0f03f120000141b1f17bf6a
+0f03f3a0000141b357e2b48
+0f03f140000141b1f1745ef
+0f03f100000141b1f17bdef
+0f03f370000141b3957c795
+0f03f130000141b1d17bf94
+0f03f3e0000141b395d5f49
+0f03f070000141b1ef7c795
+0f03f070000141b1ef7c794
+0f03f3b0000141b376e2b76
+0f03f090000141b1efda5f1
+0f03f150000141b1d17c5f1
+0f03f0e0000141b1efe5749
+0f03f280000141b38ada5ef
+0f03f3c0000141b376e55ef
+0f03f3f0000141b3b4e5794
+0f03f0a0000141b1cfda749
+0f03f210000141b3497bdf1
+0f03f2b0000141b369da795
+0f03f360000141b3767c749
+0f03f060000141b1ef7c769
+0f03f110000141b1f173df1
+0f03f260000141b3277c727
+0f03f190000141b1f1c9df1
+0f03f230000141b3697bfd3
+0f03f270000141b38a7c776
+0f03f200000141b36a7bdef
+0f03f020000141b1ef7bf69
+0f03f26000014db3697c78a
+0f03f03000014db1ef73fb4
+0f03f25000014db38a7c5f1
+0f03f21000014db3ab73df1
+0f03f2d000014db369dd9f1
+0f03f1e000014db1f1e578a
+0f03f3f000014db3b4dd756
+0f03f0a000014db1efe2b8a
+0f03f2f000014db38ae5757
+0f03f12000014db1f17bf49
+0f03f11000014db1f17bdf1
+0f03f38000014db337e2dcf
+0f03f16000014db1d17c78a
+0f03f08000014db1efe29cf
+0f03f33000014db3577bf56
+0f03f04000014db1cf745ef
+0f03f3a000014db357d238b
+0f03f3d000014db3b4d5df1
+0f03f2b000014db36adab95
+0f03f37000014db3377c756
+0f03f1d000014db1f1e55f1
+0f03f2f000014db3abd5f76
+0f03f11000014db1917bdb1
+0f03f11000014db1d17bdf1
+0f03f11000014db1917bdf1
+0f03f14000014db1b1745ef
+0f03f12000014db1d17bf8a
+0f03f36000014db39554706
+0f03f28000014db38beadef
+0f03f20000014db3487bd8f
+0f03f22000014db3277bf6a
+0f03f1c000014db1f1ed1af
+0f03f1c0000159b1f1ed1af
+0f03f1e0000159b1f1ce327
+0f03f080000159b1eff31af
+0f03f1d0000159b1d1dd9f1
+0f03f040000159b18f7458f
+0f03f380000159b356d21ef
+0f03f200000159b3067bdaf
+0f03f2c0000159b327e55af
+0f03f060000159b1ef7c728
+0f03f300000159b3f27bd8f
+0f03f1b0000159b1f1e2b76
+0f03f140000159b1f17c5ef
+0f03f240000159b369745ef
+0f03f0a0000159b1effb748
+0f03f3e0000159b3b3d5f8a
+0f03f020000159b1cf7bf6a
+0f03f150000159b1f17c5f1
+0f03f2d0000159b3abfc9d1
+0f03f330000159b3197bf57
+0f03f070000159b1ef7c738
+0f03f3e0000159b376e57ac
+0f03f1d0000159b1f1e51f1
+0f03f140000159b1f17c5cf
+0f03f060000159b1ef747ab
+0f03f160000159b1f16476a
+0f03f3b0000159b395e2f57
+0f03f0d0000159b1efce1f1
+0f03f300000159b3767bdef
+0f03f1d0000159b1f1ecdd1
+0f03f2e0000159b3ace5369
+0f03f280000159b38beadef
+0f03f260000159b3697476a
+0f03f380000165b3b4e29ef
+0f03f3e0000165b3b4ce349
+0f03f040000165b1cf7c5cf
+0f03f240000165b3277c5cf
+0f03f150000165b1f16c5d1
+0f03f2c0000165b328d5def
+0f03f200000165b38b7bdef
+0f03f3e0000165b376ce348
+0f03f330000165b3767bf76
+0f03f2f0000165b3abd5f94
+0f03f210000165b3ac7bdd1
+0f03f210000165b38b7bdd1
+0f03f0e0000165b1eff4f8a
+0f03f1c0000165b1f1f4def
+0f03f3a0000165b3b4e2b8a
+0f03f370000165b3577c7b4
+0f03f190000165b1f1eadf1
+0f03f210000165b3ac7bdd1
+0f03f390000165b357d25f1
+0f03f050000165b1ef7c5b1
+0f03f240000165b3487c5ef
+0f03f010000165b1cf7bdf1
+0f03f090000165b1efe29f1
+0f03f3d0000165b3b4ecdf1
+0f03f2d0000165b348dd9f1
+0f03f270000165b38b7c757
+0f03f000000165b1ef7bdef
+0f03f030000165b1cf7bf75
+0f03f390000165b356da5f1
+0f03f080000165b1efeb1ef
+0f03f030000165b1ef7bf19
+0f03f000000165b1cf7bdef
+0f03f3d0000170f394ecdd1
+0f03f3a0000170f3b4e2f69
+0f03f0f0000170f1efe5757
+0f03f050000170f1ef7c5f1
+0f03f100000170f1f17bdef
+0f03f010000170f1cf7bdf1
+0f03f000000170f1ef7bdef
+0f03f070000170f1cf7c7b3
+0f03f3e0000170f395ed369
+0f03f290000170f349da5f1
+0f03f220000170f38a7bf49
+0f03f1a0000170f1f1e2b8a
+0f03f120000170f1f173f69
+0f03f110000170f1f17bdf1
+0f03f1f0000170f1f1e5795
+0f03f1d0000170f1d1f4df1
+0f03f100000170f1b17bdef
+0f03f3f0000170f338e5757
+0f03f1c0000170f1d1e55cf
+0f03f380000170f338eadcf
+0f03f170000170f1f17c775
+0f03f220000170f3cc7bf07
+0f03f280000170f3cce29ef
+0f03f110000170f1f17bdf1
+0f03f3c0000170f376fc9af
+0f03f1d0000170f1d1f4df1
+0f03f110000170f1d17bdf1
+0f03f360000170f3767c78b
+0f03f060000170f1ef7c76a
+0f103010000170f000001f1

@@ -1,0 +1,1 @@
+00001b580000000000000000000000000000000000000001

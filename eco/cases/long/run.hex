@@ -1,0 +1,1 @@
+000045880000000000000000000000000000000000000000

@@ -1,0 +1,1 @@
+00004e200000000000000000000000000000000000000000

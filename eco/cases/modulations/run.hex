@@ -1,0 +1,1 @@
+000025800000000000000000000000000000000000000000

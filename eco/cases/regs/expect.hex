@@ -1,0 +1,1936 @@
+0003f2900000480308c2118
+0003f04000004800e6460e8
+0003f27000004803083def7
+0003f1f000004800f7c62f8
+0003f30000004803173a127
+0003f0a000004800e7b9ee8
+0003f10000004800f739d08
+0003f2b00000480308c22f8
+0003f2c00000480307be108
+0003f20000004802c73a0e7
+0003f1800000480118c2108
+0003f0b000004800e8c1ef8
+0003f3a000004802f8b9ee7
+0003f04000004801073dd07
+0003f37000004802f846317
+0003f230000048030841ef8
+0003f28000004802e7ba107
+0003f250000048030745cf7
+0003f2b000004802e7c2317
+0003f1a00000480117c1f08
+0003f1f000004800f8ce317
+0003f2b00000480308c1ef8
+0003f3f00000480317bdef8
+0003f3800000480318ba107
+0003f34000004802f83dce7
+0003f11000004800f742118
+0003f1d00000480118c5d18
+0003f2a000004802e8c1f08
+0003f3b00000480317c22f7
+0003f34000004802f845d07
+0003f24000004803083e107
+0003f3f000004802f7be318
+0003f1a00000600118c1ee7
+0003f150000060011846118
+0003f24000006002e83e108
+0003f010000060010739d17
+0003f320000060031839f08
+0003f030000060010841f17
+0003f0e00000600108c5f08
+0003f110000060011841cf8
+0003f10000006000f73a0e8
+0003f33000006002f839ef8
+0003f370000060031846317
+0003f15000006000f846118
+0003f3800000600317c2107
+0003f1e00000600117bdf08
+0003f1e00000600118bdf07
+0003f06000006001073e2e7
+0003f3d000006002f8bdd18
+0003f0f00000600108c6318
+0003f23000006002e742317
+0003f3b000006002f8b9ef8
+0003f3c000006002f8bdd07
+0003f0e00000600107c5f08
+0003f3a00000600317c1ee8
+0003f1b00000600117c1f17
+0003f18000006000f8c1d08
+0003f0a000006000e7ba2e8
+0003f2d00000600308bdd17
+0003f3a000006002f7ba307
+0003f3c000006002f7bdd08
+0003f11000006001183a117
+0003f32000006002f8422e8
+0003f1d000006000f8c6118
+0003f1d000006b00f8c5d18
+0003f27000006b030845f18
+0003f13000006b00f741ef8
+0003f05000006b00e846117
+0003f17000006b00f8462f7
+0003f2e000006b0307bdf07
+0003f12000006b011841f08
+0003f08000006b00e8b9d08
+0003f2e000006b0307bdee8
+0003f1d000006b00f8c60f7
+0003f3d000006b0318c5cf8
+0003f07000006b010846318
+0003f03000006b00e742317
+0003f39000006b0318b9cf8
+0010f0a000006b0000c22e7
+0103f06000004210ef44728
+0103f320000042133843f06
+0103f02000004210cf3bf06
+0103f2a00000421306c9f06
+0103f260000042130644706
+0103f3c00000421338c64ef
+0103f37000004213383c6fa
+0103f31000004213382bcf1
+0103f17000004210d12c757
+0103f220000042132743f48
+0103f330000042131933f19
+0103f30000004213383bcef
+0103f330000042131933f19
+0103f2c00000421327c64ef
+0103f3a00000421319b9b07
+0103f17000004210f12c738
+0103f22000004213063bf06
+0103f32000004213193bf06
+0103f26000004213063c706
+0103f1b000004210d1c1f19
+0103f2d000004212e5ce0f1
+0103f13000004210d133f19
+0103f1a000004210f1c1f27
+0103f04000004210cf344cf
+0103f27000004213063c738
+0103f2a00000421306ca327
+0103f1e000004210f1ce306
+0103f2a00000421306c9f06
+0103f3b00000421338c9f19
+0103f09000004210cfc18f1
+0103f2d00000421327c64f1
+0103f0d000004210efd58d1
+0103f2c000004e1328c64ef
+0103f2e000004e1307beb27
+0103f0a000004e10efc1ae6
+0103f33000004e135733f19
+0103f1e000004e10f1d5ee5
+0103f0f000004e10cfce338
+0103f15000004e10f13c4f1
+0103f10000004e10d13bd2f
+0103f05000004e110f3c4f1
+0103f06000004e10ef3c707
+0103f00000004e10ef33ccf
+0103f10000004e111133cef
+0103f16000004e10f13c727
+0103f20000004e12e533ccf
+0103f3a000004e1319c1b06
+0103f1a000004e10f1ca2e6
+0103f2f000004e1327beb18
+0103f28000004e1327ca0ef
+0103f10000004e10f133ccf
+0103f0c000004e10cfc64cf
+0103f3d000004e12facdcd1
+0103f3f000004e1318c6719
+0103f0c000004e10efc64ef
+0103f18000004e10f1c190f
+0103f1e000004e10f1c6327
+0103f24000004e13272c4ef
+0103f0b000004e10efc1f38
+0103f1f000004e10d1ce338
+0103f31000004e131933cf1
+0103f39000004e1319c18f1
+0103f17000004e11112c719
+0103f19000004e10d1b98d1
+0103f3b000005a1338c9ef9
+0103f39000005a12fac9cd1
+0103f32000005a13193bf06
+0103f23000005a12e533f37
+0103f24000005a1327444cf
+0103f20000005a130633caf
+0103f15000005a10d13c4f1
+0103f32000005a133833f27
+0103f16000005a10f144727
+0103f2f000005a1327c6738
+0103f26000005a1306346e5
+0103f39000005a1338c9cf1
+0103f21000005a130633d11
+0103f09000005a10cfc18d1
+0103f3a000005a1337c9f07
+0103f0c000005a10cfcdccf
+0103f00000005a110f3bcef
+0103f0c000005a10cfce0cf
+0103f26000005a132744748
+0103f34000005a1338344af
+0103f39000005a1338c9cb1
+0103f1a000005a10d1da727
+0103f09000005a10efc18f1
+0103f3e000005a1338c6706
+0103f0a000005a10efc1b06
+0103f26000005a13073c6e6
+0103f2a000005a1306c1b27
+0103f35000005a13193c4f1
+0103f38000005a1318d20ef
+0103f24000005a13273c4ef
+0103f13000005a10d133f38
+0103f2d000005a1328c64d1
+0103f0c000006610cfc64ef
+0103f1c000006610b1c64ef
+0103f1d000006610f1ce0f1
+0103f10000006610f14bcef
+0103f11000006610d13bcb1
+0103f310000066133843cd1
+0103f1a000006610d1c9f07
+0103f210000066132733cf1
+0103f07000006610ef34719
+0103f35000006612fa3c4d1
+0103f09000006610efd20f1
+0103f12000006610d143f07
+0103f0f0000066110fc6719
+0103f2a00000661328b96e6
+0103f25000006613273c4f1
+0103f3800000661338c18ef
+0103f19000006610f1c1cd1
+0103f27000006613063c738
+0103f08000006610efc9ccf
+0103f1e000006610f1c6727
+0103f36000006613573c6e6
+0103f12000006610f13bf06
+0103f1d000006610f1ce131
+0103f26000006613283c748
+0103f3a00000661319c9ee5
+0103f100000066111143cef
+0103f3f00000661319d5f19
+0103f1a000006610d1c1f27
+0103f3b00000661338c9f18
+0103f16000006610f134706
+0103f0c000006610cfce0cf
+0103f1f000006610b1ce338
+0103f14000007150f13c4ef
+0103f1400000715111444ef
+0103f1b000007150f1d2338
+0103f1b00000715091d2719
+0103f05000007150cf3c4d1
+0103f210000071532733cb1
+0103f36000007153382c706
+0103f1f000007150d1ce319
+0103f2900000715306c9cf1
+0103f260000071534834748
+0103f16000007150d134748
+0103f04000007150ef344ef
+0103f18000007150d1ca0cf
+0103f24000007153063c50f
+0103f2f00000715306c66fa
+0103f13000007150d13bf38
+0103f37000007153383c738
+0103f1a000007150d1c9f27
+0103f25000007153282c511
+0103f3700000715338346fa
+0103f1d000007150d1ce111
+0103f2a00000715306c1b06
+0103f18000007150d1c18ef
+0103f0c000007150efc64ef
+0103f2900000715327ca0d1
+0103f010000071510f43cf1
+0103f27000007153073c6fa
+0103f15000007150f1344d1
+0103f3b00000715338c1efa
+01103020000071500000327
+0203f0e000004420cf8d78f
+0203f23000004423487a23a
+0203f11000004420d1421f1
+0203f000000044210f79def
+0203f05000004420af7dcb1
+0203f11000004420d1399f1
+0203f040000044210f7e90f
+0203f3800000442338899ef
+0203f1c000004420f1ce90f
+0203f21000004423277a1f1
+0203f2f000004423488df51
+0203f090000044212f89df1
+0203f29000004422e5895f1
+0203f37000004422db7f2d1
+0203f14000004420b14690f
+0203f05000004420ef7e911
+0203f28000004423278a1ef
+0203f380000044237789def
+0203f36000004422fa7eb0f
+0203f2e000004423278e32f
+0203f330000044231979637
+0203f3b0000044235789a38
+0203f1f000004420b1bdf51
+0203f1e000004420b1be70f
+0203f34000004423197ed2f
+0203f29000004423068a1f1
+0203f1f000004420f1ce331
+0203f12000004420b142226
+0203f280000044230689def
+0203f2100000442327799f1
+0203f17000004420f136711
+0203f37000004423387eaf1
+0203f33000004c22fa79637
+0203f07000004c20ef7df51
+0203f00000004c210f7a5ef
+0203f26000004c23277db6f
+0203f04000004c206f7f14f
+0203f25000004c22e57d891
+0203f0e000004c214f8e32f
+0203f1e000004c20d1c5f4f
+0203f27000004c23277e731
+0203f08000004c206f8a5ef
+0203f39000004c22bc89df1
+0203f04000004c214f7dcaf
+0203f38000004c2338899ef
+0203f05000004c20cf7f991
+0203f05000004c208f7e0d1
+0203f06000004c210f7e70f
+0203f38000004c237689def
+0203f2f000004c23278e711
+0203f13000004c20f13263b
+0203f3e000004c23388eeef
+0203f0c000004c20ef8e90f
+0203f04000004c20ef7e0cf
+0203f1a000004c20b1b9e26
+0203f01000004c20ef7a1f1
+0203f27000004c23067e711
+0203f19000004c20b1b9df1
+0203f29000004c236989df1
+0203f3b000004c22db8ae3d
+0203f21000004c2327799f1
+0203f01000004c216f791f1
+0203f25000004c23487e4f1
+0203f02000004c210f7a225
+0203f10000005420f13a1ef
+0203f21000005423067a9f1
+0203f24000005423067e0cf
+0203f1a000005420f1ca225
+0203f2c000005423278d88f
+0203f04000005420cf7e0cf
+0203f1d000005420f1cdcb1
+0203f3c000005423198e90f
+0203f1f000005420b1bdf51
+0203f1f000005420f1ce711
+0203f20000005423487a1ef
+0203f0c000005420ef8e0cf
+0203f18000005420b1ba1ef
+0203f1900000542071a9df1
+0203f0b000005420cf89e39
+0203f00000005420ef7a1ef
+0203f2f000005423278df51
+0203f1c000005420b1be90f
+0203f3b000005422fa8a23a
+0203f03000005420ef79a38
+0203f1b000005420f1c9a38
+0203f220000054232779e26
+0203f0a000005420ef89e26
+0203f320000054231a7a624
+0203f04000005420af7dcaf
+0203f17000005420f136331
+0203f07000005420cf7eed1
+0203f21000005422a3785f1
+0203f09000005420ef899f1
+0203f2100000542369799f1
+0203f3a000005422fa89a28
+0203f29000005422e5895f1
+0203f04000005c212f7e90f
+0203f34000005c23587ed2f
+0203f16000005c20d13df4f
+0203f1c000005c2111d60cf
+0203f0c000005c20ef8e0cf
+0203f2d000005c23488e4f1
+0203f1b000005c2111d1a38
+0203f02000005c20cf7aa23
+0203f03000005c20ef7a23a
+0203f02000005c210f79a28
+0203f3f000005c23578db71
+0203f0f000005c20af8eaf1
+0203f2a000005c232788e2a
+0203f0d000005c20af8e0d1
+0203f1a000005c2111d1a27
+0203f12000005c20b14a225
+0203f2f000005c22a38e331
+0203f16000005c20b14eaef
+0203f38000005c22fa88def
+0203f19000005c20d1c21f1
+0203f24000005c22a37d88f
+0203f19000005c2131d8df1
+0203f13000005c20f131a38
+0203f2a000005c234889e26
+0203f2b000005c234889e39
+0203f10000005c2091499ef
+0203f00000005c20cf7a1ef
+0203f24000005c22c47e4ef
+0203f11000005c2111299f1
+0203f1f000005c2091b6711
+0203f13000005c20f131a38
+0203f19000005c20f1c95f1
+0203f1b000006420f1ca23a
+0203f12000006420f131628
+0203f35000006422db7d891
+0203f3a0000064239589e26
+0203f14000006420f1360cf
+0203f2c0000064238a8dcaf
+0203f00000006420cf791ef
+0203f14000006420f1360cf
+0203f06000006420af7eaef
+0203f2c000006423488e4ef
+0203f1b000006420f1c9637
+0203f1800000642091b15ef
+0203f3c000006423198e0cf
+0203f08000006420ef89def
+0203f2f000006423068e711
+0203f04000006420cf7e0cf
+0203f1c000006420f1cdcaf
+0203f320000064233879e26
+0203f34000006422db7e0cf
+0203f15000006420d13e4f1
+0203f1d000006420b1bdcb1
+0203f34000006423197dcaf
+0203f11000006420f1319f1
+0203f100000064211129def
+0203f1b00000642111d1e39
+0203f26000006423487eaef
+0203f1b000006420f1c9a38
+0203f09000006420ef8a1f1
+0203f2f000006422e58eed1
+0203f2f000006422c48df51
+0203f3800000642357895ef
+0203f15000006420b146d31
+0203f14000006c20d13e90f
+0203f31000006c22fa79df1
+0203f35000006c23387e4f1
+0203f00000006c212f799ef
+0203f0f000006c20ef8eed1
+0203f09000006c20af89df1
+0203f07000006c214f7e711
+0203f0c000006c212f8d88f
+0203f37000006c23197e331
+0203f18000006c20d1c1def
+0203f32000006c233879628
+0203f09000006c20ef891f1
+0203f21000006c22c47a5f1
+0203f1c000006c20d1c64ef
+0203f2a000006c22e589e26
+0203f39000006c233889df1
+0203f2c000006c22a38e90f
+0203f3b000006c22fa8a23a
+0203f22000006c234879a28
+0203f18000006c2131d95ef
+0203f2d000006c23278e911
+0203f2a000006c234889e26
+0203f2c000006c22c48e0cf
+0203f1b000006c2111d1236
+0203f3b000006c231989637
+0203f0f000006c20af8e711
+0203f2c000006c22c48e4ef
+0203f01000006c20af7a1f1
+0203f03000006c212f79e39
+0203f0c000006c20cf8f56f
+0203f28000006c22c48a5ef
+0203f02000006c20af79e26
+0203f24000007422c47e4ef
+0203f0a000007420af89628
+0203f06000007420ef7eecf
+0203f2d000007423278e4f1
+0203f24000007422e57dcaf
+0203f1e000007420b1bdf4f
+0203f230000074232779a38
+0203f130000074209149637
+0203f02000007420af79e26
+0203f2a0000074230689e26
+0203f07000007420ef7eed1
+0203f04000007420ef7e0cf
+0203f2800000742369899ef
+0203f3e000007423388eaef
+0203f050000074208f7e911
+0203f03000007420cf79a38
+0203f0d000007420ef8e0d1
+0203f2d0000074238a8d891
+0203f28000007423488a9ef
+0203f16000007420b145f4f
+0203f30000007422dc795ef
+0203f16000007421112eaef
+0203f22000007422e579a28
+0203f290000074236989df1
+0203f0a000007420ef8a624
+0203f20000007422c479def
+0203f2e000007423278db8f
+0203f14000007420f1364ef
+0203f32000007423577a225
+0203f36000007423577e34f
+0203f02000007420cf79a27
+0203f24000007422e57ed2f
+0203f04000007720cf7ed2f
+0203f08000007720ef89def
+0203f1e000007720f1ce70f
+0203f2e000007723698e32f
+0203f3b0000077235889236
+0203f11000007720d1395f1
+0203f110000077211129df1
+0203f05000007720cf7e0d1
+0203f1b000007720f1ca23a
+0203f1000000772071521ef
+0203f31000007723777a1f1
+0213f10000007720b1419ef
+0303f38000005a3318c20e8
+0303f0a000005a30e7ba2e8
+0303f38000005a32f7ba107
+0303f07000005a30e83def7
+0303f17000005a311945ef8
+0303f3f000005a3318c5f18
+0303f2e000005a3308c6308
+0303f1e000005a3118be307
+0303f1a000005a3117b9f08
+0303f39000005a32f7ba0f8
+0303f0f000005a30e7c62f8
+0303f01000005a30e73a117
+0303f07000005a31073def8
+0303f0b000005a30e7ba2f7
+0303f20000005a32e73a0e7
+0303f19000005a3117c1cf7
+0303f32000005a32f83a2e7
+0303f3f000005a3318c5ef7
+0303f15000005a311746118
+0303f02000005a310742308
+0303f32000005a32f841f08
+0303f14000005a31183dd08
+0303f19000005a3118c2118
+0303f2e000005a32e7c5ee7
+0303f07000005a31073df18
+0303f27000005a32e8462f8
+0303f35000005a32f7460f7
+0303f1d000005a30f7c6118
+0303f0a000005a3108b9f08
+0303f37000005a32f73def8
+0303f36000005a331845f08
+0303f36000005a331746308
+0303f24000007232e845d07
+0303f0d000007230e7c5d17
+0303f2b00000723307b9f18
+0303f2b00000723308c1ef8
+0303f1900000723117b9d17
+0303f17000007230f846318
+0303f34000007233183e108
+0303f34000007232f83e4e7
+0303f060000072310745ee8
+0303f20000007232e7420e7
+0303f20000007232e73a108
+0303f15000007230f845d17
+0303f1e000007230f8c5ee7
+0303f3b000007232f8c22f7
+0303f2e00000723327c5f08
+0303f2d000007232e8c6118
+0303f0e00000723108c62e7
+0303f0e00000723107c5ee7
+0303f17000007231183df17
+0303f160000072311745f08
+0303f2a00000723308c2308
+0303f10000007230f741d07
+0303f37000007232f73df17
+0303f1a000007230f7c1f08
+0303f0a00000723107b9ee7
+0303f31000007232f73a0f8
+0303f36000007232f83dee8
+0303f1900000723117c2117
+0303f1a000007230f7ba308
+0303f24000007232e845ce8
+0303f3a000007232f7ba2e8
+0303f20000007233073a107
+0303f16000007d30f73dee8
+0303f3f000007d3339c5f17
+0303f1d000007d3118cdd38
+0303f0a000007d30e8c2307
+0303f26000007d33083e307
+0303f02000007d31083a307
+0303f05000007d30e83dcf8
+0303f2d000007d32e7c6118
+0303f2a000007d32e7c1f07
+0303f2b000007d3308c2317
+0303f1f000007d3118bdf18
+0303f07000007d31084e317
+0303f07000007d3107462f8
+0303f0c000007d3108c6107
+0310f05000007d300045d18
+0403f34000009302f745ce8
+0403f1e000009300f7c5ee8
+0403f3900000930318c2118
+0403f1a00000930117c1f08
+0403f07000009300e845f17
+0403f3f00000930318cdf17
+0403f35000009302f84e118
+0403f1e000009300f8be308
+0403f3d00000930317c5cf7
+0403f1b00000930118c2318
+0403f32000009302f742307
+0403f3b00000930317c22f7
+0403f05000009300e845cf7
+0403f09000009300e8b9cf8
+0403f0a00000930107c1ee7
+0403f35000009302f73dcf8
+0403f0e00000930108c5ee7
+0403f2f00000930307c5f17
+0403f20000009303083a108
+0403f04000009300e736108
+0403f23000009302e841f18
+0403f130000093011739f17
+0403f2600000930308462e7
+0403f330000093031742317
+0403f1a000009300f7c22e7
+0403f37000009303173e317
+0403f0900000930107c1d18
+0403f3e000009302f8c5ee7
+0403f330000093031841ef7
+0403f06000009300e745f07
+0403f37000009302f83df18
+0403f3c00000930317c6108
+0403f3200000ab02f741f07
+0403f2500000ab03083e0f7
+0403f0800000ab0106c20e8
+0403f1100000ab00f739cf7
+0403f1300000ab01183a6f8
+0403f0b00000ab00e7b9f17
+0403f1d00000ab00f8bdcf7
+0403f3600000ab03183e2e7
+0403f1600000ab011845f08
+0403f3400000ab02f845d07
+0403f2300000ab02e73a2f8
+0403f0600000ab01083df08
+0403f2900000ab02e7b9cf8
+0403f0f00000ab00e7bdef7
+0403f0a00000ab00e7b9f07
+0403f0d00000ab00e7bdcf7
+0403f1500000ab011845cf8
+0403f3700000ab0318462f7
+0403f0f00000ab0108c6318
+0403f3400000ab02f846108
+0403f3700000ab031746318
+0403f2b00000ab02e8c22f8
+0403f3800000ab0317b9d07
+0403f2a00000ab02e7b9f08
+0403f1e00000ab00f8bdee7
+0403f2c00000ab0307be0e7
+0403f0b00000ab0108ba317
+0403f3100000ab02f739d17
+0403f1400000ab00f846107
+0403f1900000ab00f7c20f7
+0403f2600000ab02e73df08
+0403f3200000ab02f83a307
+0403f0400000c301073dce7
+0403f2500000c303083e0f8
+0403f0900000c300e8ba117
+0403f3c00000c302f7c6107
+0403f0100000c300e939cf7
+0403f0300000c300e831f17
+0403f3800000c30317ba107
+0403f3400000c3031745ce8
+0403f0600000c301083dee8
+0403f1d00000c30118bdd18
+0403f2c00000c30308be108
+0403f2400000c303073dce7
+0403f2600000c303073e2e7
+0403f3900000c30317c20f7
+0403f2300000c3030741f17
+0403f2a00000c30307c1f08
+0403f2d00000c30307bdd18
+0403f0f00000c30108c5f17
+0403f2000000c3030841907
+0403f2e00000c302e7be2c7
+0403f1100000c300f841d17
+0403f3500000c302f83dcf7
+0403f3700000c30318462f8
+0403f0200000c3010842308
+0403f3e00000c30317c5f07
+0403f0700000c3010745ef7
+0403f2a00000c302e7c1f07
+0403f1900000c300f7b9d18
+0403f2000000c302e83a0e8
+0403f2000000c302e839d07
+0403f2600000c30308462e8
+0403f0e00000c30107be308
+0403f3b00000d40317c1ef7
+0403f3900000d402f8c20f8
+0403f1f00000d400f7c6318
+0403f2f00000d40308c6318
+0403f1c00000d40118c5d07
+0403f2900000d402e8b9d17
+0403f1500000d400f83dd18
+0403f2b00000d402e7ba2f8
+0403f2900000d40307c20f7
+0403f2e00000d402e7c5ee7
+0403f2000000d4030839d07
+0403f3100000d403173a0f8
+0403f1800000d40118c1ce8
+0403f3a00000d40318c1f08
+0403f2900000d402e7b9d17
+0403f1d00000d400f7be0f7
+0403f2d00000d40308be118
+0403f3500000d4031746118
+0403f3800000d40318c2107
+0403f2500000d4030846117
+0403f1200000d4011742308
+0403f0100000d400e73a0f8
+0410f0b00000d40000b9ef8
+0503f12000008d10b12bf28
+0503f05000008d10ef3c511
+0503f09000008d10efb9911
+0503f2e000008d1307be727
+0503f20000008d13063bcef
+0503f0f000008d10efce338
+0503f33000008d12db33f19
+0503f26000008d13273c748
+0503f05000008d10ef3c4d1
+0503f33000008d12f93bf19
+0503f08000008d10cfca0ef
+0503f19000008d10f1c1911
+0503f10000008d10b133ccf
+0503f1d000008d10f1c60f1
+0503f16000008d10d12c707
+0503f1c000008d1111ce0ef
+0503f03000008d10ef3bf38
+0503f3d000008d1319c64f1
+0503f0e000008d10efc6706
+0503f3a000008d1338c9f27
+0503f37000008d13193c719
+0503f23000008d130733f19
+0503f0a000008d110fc1b06
+0503f3a000008d1338c1f27
+0503f3a000008d1338c9ee5
+0503f15000008d10f13c511
+0503f34000008d12fa344cf
+0503f1a000008d10d1b9727
+0503f1c000008d10f1cdccf
+0503f3a000008d1319c9ee6
+0503f29000008d1327c9d11
+0503f08000008d10cfc9ccf
+0503f2800000991306c9ccf
+0503f2e000009912e5c6706
+0503f270000099132744719
+0503f010000099110f33cd1
+0503f1d000009910f1c64d1
+0503f16000009910d144727
+0503f13000009910f13bf19
+0503f23000009913493bf38
+0503f3d00000991338be8d1
+0503f3900000991319c18d1
+0503f3c00000991338c64ef
+0503f17000009910d13c719
+0503f22000009912e633f49
+0503f1e000009910f1beb07
+0503f07000009910ef34719
+0503f08000009910cfc1ccf
+0503f1e000009910f1c6327
+0503f21000009913283bd31
+0503f0b000009910cfc9f37
+0503f1f000009910f1c6719
+0503f2f00000991307ce338
+0503f23000009912e53bf38
+0503f06000009910cf3c707
+0503f33000009913383bf19
+0503f0b000009910efc1b38
+0503f34000009913193c4cf
+0503f1d000009910d1c64f1
+0503f06000009910cf34706
+0503f3900000991318c1cd1
+0503f0b000009910efc9f38
+0503f32000009913193bf27
+0503f3e00000991319ce348
+0503f1500000a510d13c4f1
+0503f0300000a510ef3bf18
+0503f2500000a51327344d1
+0503f0000000a510cf33d2f
+0503f2100000a5130633cf1
+0503f1f00000a51111c6738
+0503f2d00000a51327be4f1
+0503f3100000a5131933cf1
+0503f3300000a513193bf18
+0503f3700000a513193c719
+0503f3100000a5133833cd1
+0503f2300000a513483bf38
+0503f2700000a5130734719
+0503f2a00000a51327c9ee5
+0503f0c00000a510cfd5ccf
+0503f1f00000a51111ddb57
+0503f3500000a51338344f1
+0503f0b00000a510efc9f19
+0503f2f00000a51306c6718
+0503f3600000a513382c727
+0503f1e00000a510b1ce327
+0503f2400000a513272c4cf
+0503f0900000a510efc1cf1
+0503f2000000a5134843cef
+0503f3c00000a51338d5d0f
+0503f2e00000a51306ce2e5
+0503f3400000a51338344cf
+0503f2600000a513273c727
+0503f0d00000a510cfc60f1
+0503f3300000a513383bf18
+0503f1400000a51111344cf
+0503f0c00000a510afd5cef
+0503f1300000b110f133f38
+0503f2500000b11306344d1
+0503f1600000b1111144727
+0503f3900000b11319c9cd1
+0503f2a00000b11306c9f27
+0503f0000000b110ef33ccf
+0503f3200000b1131933f27
+0503f2100000b112e53bd11
+0503f2500000b113283c4d1
+0503f3800000b11319c18ef
+0503f0500000b110ef3c4f1
+0503f3200000b1135733f06
+0503f1b00000b110f1b96fa
+0503f0700000b110ef2c738
+0503f3900000b11338c9cf1
+0503f1c00000b110f1be8ef
+0503f3b00000b11319c1b19
+0503f2200000b113273bf27
+0503f1800000b11111c9cef
+0503f1600000b111113c706
+0503f3800000b112fab98ef
+0503f0000000b110ef43cef
+0503f2b00000b11306c1b19
+0503f3c00000b11337c60cf
+0503f1b00000b110d1c1af9
+0503f2200000b113272bf28
+0503f1d00000b110d1be4f1
+0503f0000000b110cf43cef
+0503f3a00000b11337b9727
+0503f1700000b110f13c738
+0503f1400000b110d13c50f
+0503f3d00000b11319c64f1
+0503f0700000bd10af2c737
+0503f3b00000bd1318c1ef9
+0503f2b00000bd1307c9f38
+0503f3e00000bd1338ce306
+0503f1600000bd10f134707
+0503f2c00000bd12e6c64ef
+0503f1600000bd10f13c706
+0503f2f00000bd1327ce337
+0503f1100000bd10f13bcd1
+0503f1400000bd10d13450f
+0503f3600000bd13193c727
+0503f2700000bd13272c719
+0503f2900000bd1327d20b1
+0503f2c00000bd1327ce10f
+0503f2600000bd130744727
+0503f1800000bd10f1c9ccf
+0503f2600000bd132734727
+0503f2800000bd1306c1ccf
+0503f2400000bd12e6444ef
+0503f0400000bd10af3c4ef
+0503f3b00000bd1338c9f19
+0503f0900000bd110fc1cf1
+0503f0a00000bd10cfca2e5
+0503f3000000bd13383bccf
+0503f3e00000bd1338d5f06
+0503f2900000bd1307c18f1
+0503f3000000bd133733ccf
+0503f3000000bd133843cef
+0503f0900000bd10efc18f1
+0503f2700000bd13073c757
+0503f0c00000bd10cfc64ef
+0503f2a00000bd1327c1ee6
+0503f0000000c910cf3bd0f
+0503f3300000c9131933f19
+0503f1300000c911113bf57
+0503f1e00000c910d1c66e6
+0503f2b00000c91328c1ef9
+0503f0e00000c9110fce307
+0503f2800000c91328c18ef
+0503f0600000c910ef2c706
+0503f2100000c9132733cd1
+0503f0a00000c9110fc1b27
+0503f1500000c910d13c4f1
+0503f0300000c9110f2bf38
+0503f0800000c910efc9cef
+0503f2c00000c91327c650f
+0503f0000000c910ef2bcef
+0503f3500000c913193c531
+0503f2600000c913272c728
+0503f1500000c911113c4f1
+0503f2e00000c91328c66e5
+0503f0600000c910ef34727
+0503f3600000c9131834727
+0503f0500000c910ef444f1
+0503f1c00000c910d1be4cf
+0503f2000000c913064bd0f
+0503f1c00000c91111ce0ef
+0503f0c00000c910cfc64ef
+0503f2700000c9132744738
+0503f0600000c910ef44727
+0503f0500000c910cf3c4f1
+0503f2b00000c912e6c9f38
+0503f3600000c9131934707
+0503f1000000c910f143cef
+0503f0600000d5110f3c706
+0503f3d00000d51319cdcd1
+0503f0500000d510cf344f1
+0503f2a00000d51348b9b06
+0503f1300000d510d133f57
+0503f0900000d510cfb98f1
+0503f0c00000d510efc64ef
+0503f1500000d510f1344d1
+0503f3400000d513373c4cf
+0503f2200000d5130633f06
+0503f0200000d510ef33f27
+0503f0400000d510ef3c4cf
+0503f1500000d510b14c4d1
+0503f0a00000d5110fd2327
+0503f3b00000d512faca2fa
+0503f1a00000d510f1ca327
+0503f3500000d512fa444f1
+0503f2000000d513073bccf
+0503f0100000d510ef3bcf1
+0503f0800000d510cfc9d0f
+0503f1b00000d510d1b9b38
+0503f1500000d510f1344d1
+0503f3800000d512fac1cef
+0503f1d00000d510d1c60f1
+0503f3c00000d51357c64af
+0503f1100000d510d133cd1
+0503f2900000d51306d20d1
+0503f0300000d510cf3bef9
+0503f3500000d513373c4f1
+0503f3600000d513383c706
+0503f2000000d5132733ccf
+0503f0000000d510ef43cef
+0503f0c00000da50cfcdccf
+0503f2e00000da52e6c6706
+0503f3900000da5319ca0f1
+0503f0400000da50af444ef
+0503f2400000da53493452f
+0503f0b00000da50afc1ef9
+0503f2600000da53273c706
+0503f1100000da50f133cb1
+0503f2900000da52e5c9cf1
+0503f2a00000da5328b9727
+0503f3000000da52f933cef
+0503f1300000da50f13bf38
+0503f0e00000da50efc6327
+051030200000da500000307
+0603f3e000008f23388d7af
+0603f1a000008f2111d1628
+0603f1f000008f20d1c6331
+0603f13000008f20d139e39
+0603f0f000008f20cf8df51
+0603f0c000008f20cf8d88f
+0603f0d000008f20ef8e0d1
+0603f0b000008f20cf8a23a
+0603f16000008f203166ecf
+0603f0f000008f20af8df51
+0603f2b000008f23068a23a
+0603f30000008f231979def
+0603f18000008f20d1c1def
+0603f2f000008f23068e711
+0603f1e000008f20f1ceb0f
+0603f27000008f23277e331
+0603f15000008f20d13e4f1
+0603f39000008f235789df1
+0603f0c000008f20af8e4ef
+0603f25000008f23067d891
+0603f1f000008f2111d5f51
+0603f39000008f235889df1
+0603f1c000008f20f1ce90f
+0603f16000008f20f13670f
+0603f3a000008f231989a27
+0603f3a000008f235789e27
+0603f25000008f23697e4f1
+0603f39000008f231989df1
+0603f28000008f230689def
+0603f1b000008f20f1ca23a
+0603f15000008f20f13dcb1
+0603f10000008f20f130def
+0603f2a000009723698a225
+0603f330000097233879637
+0603f080000097210f8a1ef
+0603f040000097208f7e0cf
+0603f12000009720f132625
+0603f24000009723487d88f
+0603f3b000009722fa89a38
+0603f3900000972338899f1
+0603f11000009720d1395f1
+0603f11000009720b1419f1
+0603f26000009723277db6f
+0603f2c000009722e58ed2f
+0603f36000009722fa7eaef
+0603f20000009722e57a5ef
+0603f24000009722827ed2f
+0603f39000009723198a1f1
+0603f11000009720f131df1
+0603f2e000009722e58e70f
+0603f38000009723958a1ef
+0603f020000097212f7a225
+0603f2a0000097234889a27
+0603f0f000009720cf8df51
+0603f3c000009723198dcaf
+0603f3800000972357899ef
+0603f11000009720f132df1
+0603f0d000009720cf8ed31
+0603f3e000009723198e70f
+0603f3000000972319799ef
+0603f37000009722bc7e711
+0603f120000097211129e26
+0603f02000009720ef79e27
+0603f050000097208f7e911
+0603f2b000009f232789a38
+0603f3f000009f22fa8e331
+0603f1e000009f20d1c632f
+0603f36000009f23197e34f
+0603f22000009f232779628
+0603f30000009f22fa791ef
+0603f12000009f21112a225
+0603f2b000009f23488a23a
+0603f29000009f23488a1f1
+0603f0d000009f20ef8dcb1
+0603f11000009f209149df1
+0603f14000009f20f13690f
+0603f28000009f23068a5ef
+0603f1f000009f20d1c6711
+0603f2a000009f232789a27
+0603f28000009f2348899ef
+0603f09000009f20cf8a5f1
+0603f20000009f22e5795ef
+0603f34000009f23957e0cf
+0603f33000009f23197a23a
+0603f0c000009f20af8f14f
+0603f21000009f23277a5f1
+0603f16000009f20f13670f
+0603f1e000009f20d1c632f
+0603f16000009f20d145f4f
+0603f0e000009f20cf8eeef
+0603f2c000009f23068dcaf
+0603f2d000009f23488e4f1
+0603f3e000009f23578eecf
+0603f3c000009f23388e0cf
+0603f32000009f23577a225
+0603f16000009f21112e32f
+0603f3000000a72357799ef
+0603f2400000a722c47e90f
+0603f0c00000a7212f8e0cf
+0603f3f00000a723388e331
+0603f1000000a720f130def
+0603f1500000a720f136911
+0603f2500000a723277e911
+0603f0700000a720cf7df51
+0603f1400000a720b1464ef
+0603f1700000a720f1372b1
+0603f0a00000a720af89229
+0603f0000000a720cf791ef
+0603f3100000a723197a5f1
+0603f2b00000a7230689a38
+0603f1b00000a720f1ca23a
+0603f3000000a723577a1ef
+0603f3300000a722fa79637
+0603f3300000a722fa7a23a
+0603f2500000a723067e4f1
+0603f2800000a7232789def
+0603f3500000a723387e4f1
+0603f1d00000a720f1ce0d1
+0603f1400000a720f13690f
+0603f2d00000a723488e4f1
+0603f2e00000a723068df4f
+0603f1c00000a72131de90f
+0603f1300000a720b141a38
+0603f0300000a720ef7a63b
+0603f0600000a720af7e32f
+0603f2600000a722c47e70f
+0603f3200000a7235779e26
+0603f0d00000a7210f8e0d1
+0603f3c00000af23198e0cf
+0603f0500000af20cf7e0d1
+0603f2800000af23488a5ef
+0603f1400000af20914ed2f
+0603f1c00000af20d1c60cf
+0603f2f00000af22e58df51
+0603f3800000af2338891ef
+0603f3600000af22fa7e70f
+0603f0900000af20ef89df1
+0603f0d00000af212f8e911
+0603f2b00000af232789a38
+0603f0400000af20cf7dcaf
+0603f3e00000af23958e70f
+0603f2100000af23067a1f1
+0603f2400000af23277ed2f
+0603f0e00000af210f8d78f
+0603f1400000af20914dcaf
+0603f2100000af22c4799f1
+0603f0d00000af210f8e911
+0603f0500000af20ef7e0d1
+0603f3b00000af23768a23a
+0603f3500000af22fa7e0d1
+0603f3b00000af23388a23a
+0603f3200000af231a79a27
+0603f0e00000af20ef8e70f
+0603f1800000af2091b1def
+0603f1500000af21112e0d1
+0603f3f00000af23198eef1
+0603f2700000af23067e711
+0603f2e00000af23488db6f
+0603f2a00000af22c489229
+0603f3400000af23197e4ef
+0603f0200000b7210f79e26
+0603f2e00000b723488eecf
+0603f0200000b720cf79628
+0603f3000000b723387a5ef
+0603f0f00000b720ef8e711
+0603f0e00000b720cf8eaef
+0603f1a00000b720b1ba225
+0603f0d00000b720af8e0d1
+0603f0600000b720ef7eaef
+0603f1100000b720f1325f1
+0603f3d00000b723768e0d1
+0603f3a00000b7235789a27
+0603f0f00000b720ef8eaf1
+0603f3d00000b723b58dcb1
+0603f0100000b7214f799f1
+0603f0200000b720ef79e26
+0603f1900000b720f1c91f1
+0603f0700000b720cf7eef1
+0603f3400000b723577e90f
+0603f0e00000b720ef8e34f
+0603f0900000b720ef899f1
+0603f2c00000b722c48dcaf
+0603f3900000b7235789df1
+0603f0900000b7208f89df1
+0603f2e00000b723068e70f
+0603f1900000b72131da1f1
+0603f2800000b722a3895ef
+0603f3600000b722fa7e70f
+0603f0c00000b720af8e0cf
+0603f2600000b723277df4f
+0603f0500000b720cf7e0d1
+0603f3100000b72338799f1
+0603f2d00000bf22e58e911
+0603f0600000bf20ef7db6f
+0603f0d00000bf20cf8e0d1
+0603f1e00000bf20f1ce32f
+0603f3400000bf22fa7e90f
+0603f2300000bf23277a23a
+0603f3b00000bf233989a38
+0603f0400000bf210f7d88f
+0603f3300000bf233879e39
+0603f1e00000bf20f1ce72f
+0603f3a00000bf237689e26
+0603f1400000bf20f13e90f
+0603f3c00000bf23198e0cf
+0603f3300000bf235879637
+0603f0e00000bf20af8eecf
+0603f0900000bf20af8a5f1
+0603f0700000bf20cf7e711
+0603f0a00000bf210f89a27
+0603f0100000bf20ef7a1f1
+0603f0f00000bf20cf8e331
+0603f3800000bf23198a1ef
+0603f2600000bf23ab7eaef
+0603f3600000bf22db7e32f
+0603f1200000bf20d139e26
+0603f1900000bf2111d25f1
+0603f0500000bf20cf7e0d1
+0603f2300000bf234879e39
+0603f3700000bf23197eaf1
+0603f2200000bf232778e2a
+0603f1a00000bf20f1c8e2a
+0603f0900000bf210f895f1
+0603f2300000bf23277a23a
+0603f0a00000c7208f89628
+0603f3f00000c723958e711
+0603f0800000c7208f899ef
+0603f1d00000c720b1be0d1
+0603f0600000c720cf7e32f
+0603f2b00000c7238a89e39
+0603f1600000c720b146aef
+0603f3300000c722fa79a38
+0603f3400000c723387e90f
+0603f3d00000c722fa8e0d1
+0603f1500000c720f1364f1
+0603f1100000c720f131df1
+0603f0000000c720ef79def
+0603f1600000c720f13632f
+0603f2600000c722e57e70f
+0603f2e00000c722c48e70f
+0603f3800000c72338899ef
+0603f1800000c72131da5ef
+0603f0b00000c7210f89236
+0603f1600000c721512632f
+0603f1b00000c720f1c9236
+0603f2600000c723487eaef
+0603f3c00000c722fa8e90f
+0603f2800000c723068a1ef
+0603f0100000c7208f799f1
+0603f2800000c7230689def
+0603f1900000c72111d11f1
+0603f0100000c720af799f1
+0603f2400000c723277e0cf
+0603f0000000c720cf79def
+0603f2c00000c723278e4ef
+0603f2c00000c723068e4ef
+0603f2d00000cf23488e911
+0603f0000000cf20af799ef
+0603f3000000cf2338799ef
+0603f1700000cf20914e331
+0603f0c00000cf210f8d88f
+0603f3800000cf23388a1ef
+0603f1200000cf20f132225
+0603f0f00000cf20ef8e711
+0603f1800000cf20f1c95ef
+0603f1d00000cf20f1ce4f1
+0603f1c00000cf20b1be4ef
+0603f1700000cf20914e331
+0603f3200000cf237679e26
+0603f3600000cf23387eaef
+0603f1e00000cf2111d632f
+0603f1000000cf20f1325ef
+0603f3900000cf22db89df1
+0603f3200000cf235779628
+0603f0c00000cf214f8e4ef
+0603f3900000cf22fa8a5f1
+0603f1200000cf209149628
+0603f1600000cf20f135f6f
+0603f0800000cf20af8a1ef
+0603f2600000cf23487eecf
+0603f3f00000cf23388e711
+0603f3a00000cf23578a624
+0603f2300000cf22e579e39
+0603f3500000cf23197e911
+0603f2200000cf232779a27
+0603f3d00000cf23588d891
+0603f3800000cf23388a5ef
+0603f0000000cf20cf7a9ef
+0603f0400000d720cf7e0cf
+0603f1a00000d72091b1e26
+0603f2200000d722e579628
+0603f0d00000d7214f8d471
+0603f2400000d723067e4ef
+0603f3c00000d723388e0cf
+0603f0c00000d7206f8e4ef
+0603f3800000d72338895ef
+0603f2800000d722c4899ef
+0603f3f00000d723578df51
+0603f1000000d720b1419ef
+0603f0800000d720cf895ef
+0603f0e00000d7208f8e34f
+0603f0f00000d720af8df51
+0603f3400000d723387d04f
+0603f1300000d720f131a38
+0603f2900000d72306895f1
+0603f0000000d720ef795ef
+0603f1e00000d720b1bdb6f
+0603f3700000d723197df51
+0603f2f00000d723068e331
+0603f0c00000d720af8e90f
+0603f2d00000d722e58f571
+0603f1800000d720d1c15ef
+0603f2e00000d722a38eaef
+0603f2f00000d723068df51
+0603f1e00000d720b1be34f
+0603f3700000d723577df51
+0603f2900000d7232789df1
+0603f0500000d720cf7e4f1
+0603f1d00000d720d1c60d1
+0603f1900000d720f1c95f1
+0603f0200000df20cf79e26
+0603f3b00000df231989a38
+0603f3700000df23197eed1
+0603f0b00000df20cf89e39
+0603f1200000df20f132624
+0603f1000000df20d1399ef
+0603f3200000df231979e26
+0603f1900000df20f1c95f1
+0603f3400000df23577e0cf
+0603f1c00000df20d1c690f
+0603f1800000df20d1c15ef
+0603f2b00000df232789637
+0603f2900000df23278a1f1
+0603f3d00000df22fa8e911
+0603f3300000df22db79e39
+0603f2e00000df22a38e32f
+0603f2900000df22e58a9f1
+0603f2800000df232789def
+0603f0e00000df20cf8eaef
+0603f3000000df2319795ef
+0603f1d00000df2111d6911
+0603f1600000df21511eaef
+0603f3100000df231a799f1
+0603f2600000df22e57df4f
+0603f3200000df231979e27
+0603f3a00000df233889a27
+0603f3400000df23767e0cf
+0603f0700000df208f7eaf1
+0603f3f00000df22fa8eaf1
+0603f0400000df210f7e4ef
+0603f3300000df233879637
+0603f2a00000df232789a27
+0603f1300000e0211129637
+0603f0900000e020cf8a1f1
+0603f1700000e020b146711
+0613f2d00000e022e58dcb1
+0703f0700000a531073e2f8
+0703f0c00000a530e8c5d08
+0703f0c00000a530e8be0e7
+0703f3d00000a53318bdd17
+0703f2500000a5330746117
+0703f1100000a530f73a0f8
+0703f1d00000a530f7be0f8
+0703f0200000a530e841f08
+0703f1700000a530f835f18
+0703f3300000a5331841ef8
+0703f3500000a532f7460f8
+0703f1200000a530f739ee7
+0703f2400000a532e83e0e8
+0703f2f00000a532e8be2f8
+0703f2f00000a532e7c5f18
+0703f3500000a532f846117
+0703f0000000a530e839d08
+0703f0300000a530e841f18
+0703f3b00000a53318c2317
+0703f0400000a531073dd27
+0703f3000000a532f839d08
+0703f1200000a530f739f07
+0703f3100000a532f839cf8
+0703f3e00000a53318c6308
+0703f0500000a5310846118
+0703f0800000a530e8ba0e8
+0703f3c00000a53318be0e7
+0703f0600000a53107462e7
+0703f1500000a530f83e0f7
+0703f3700000a532f83e2f8
+0703f2f00000a53308c62f7
+0703f3700000a533173e318
+0703f0000000bd310741ce8
+0703f3000000bd32f83a0e7
+0703f2a00000bd32e8c1f08
+0703f3300000bd331839f17
+0703f0b00000bd3107b9ef7
+0703f3f00000bd3317c5ef8
+0703f0600000bd310746308
+0703f0f00000bd3108be318
+0703f3c00000bd3317c60e8
+0703f3100000bd331841d18
+0703f1e00000bd3118be308
+0703f2f00000bd3308c6318
+0703f3c00000bd32f8c5ce8
+0703f2f00000bd3308c6318
+0703f3300000bd331742317
+0703f1300000bd311739ef8
+0703f2600000bd32e8462e7
+0703f2000000bd32e83a0e7
+0703f1500000bd30f73dcf7
+0703f0a00000bd3108c2308
+0703f0400000bd30e8460e8
+0703f0500000bd31083e118
+0703f0b00000bd3107c22f8
+0703f1100000bd311839cf7
+0703f2d00000bd3308be118
+0703f3900000bd3317ba118
+0703f0500000bd310745d17
+0703f1100000bd30f742118
+0703f1e00000bd3117be2e7
+0703f1200000bd311841f07
+0703f1100000bd30f83a118
+0703f0300000bd30e73a317
+0703f3100000d532f841cf8
+0703f0400000d531073e0e8
+0703f3f00000d53317c62f7
+0703f0600000d53107462e7
+0703f3d00000d53337c6117
+0703f1300000d531383a317
+0703f1200000d5311741ee8
+0703f0500000d530e83e0f8
+0703f3b00000d532f7c1f18
+0703f0500000d5310846118
+0703f2e00000d532e7be2e8
+0703f0300000d530e739f17
+0703f2700000d532e845ef7
+0703f2900000d532e7ba118
+0703f2000000d532e7420e7
+0703f0700000d530e83e2f8
+0703f2600000d532e7462e7
+0703f3300000d532f741ef8
+0703f3800000d532f8b9d07
+0703f1600000d531173dee8
+0703f1400000d53118460e8
+0703f1300000d531183a2f7
+0703f0500000d530e8460f8
+0703f1d00000d530f8be0f8
+0703f2100000d533083a117
+0703f0800000d53107c20e8
+0703f3300000d532f839ef7
+0703f0800000d530e8c20e8
+0703f3d00000d532f7bdd18
+0703f3500000d532f83dcf8
+0703f0500000d530e83e0f8
+0703f0c00000d530e7be0e7
+0703f3400000e632f846108
+0703f3100000e633183a118
+0703f2d00000e63308bdd17
+0703f0200000e630e83a307
+0703f1b00000e63117b9f17
+0703f1400000e630f8460e7
+0703f0c00000e63108c6108
+0703f3c00000e632f7bdce7
+0703f3600000e63317462e8
+0703f1600000e630f845ee8
+0703f2600000e6330845f08
+0703f2000000e632e73a0e7
+0703f2600000e632e73dee7
+0703f3d00000e63318c6118
+0703f2300000e6330742318
+0703f1c00000e63117c60e8
+0703f2700000e632e845f18
+0703f0300000e630e741f17
+0703f2300000e632e839f18
+0703f2a00000e632e7ba2e7
+0703f3e00000e63318bdf07
+0703f3700000e6331745ef8
+0710f0f00000e63000c5f17
+0803f1f00000fc0118c62f8
+0803f1000000fc00f8420e8
+0803f3000000fc02f83a108
+0803f1800000fc00f8b9ce8
+0803f1400000fc00f83dd08
+0803f3600000fc02f83e2e8
+0803f3a00000fc0317c2708
+0803f2f00000fc02e7c6318
+0803f1700000fc01173e317
+0803f0200000fc00e842308
+0803f2400000fc02e73dce8
+0803f2e00000fc02e7c5ee8
+0803f1300000fc011741f17
+0803f0400000fc010846107
+0803f1100000fc00f739cf7
+0803f0d00000fc0107be0f7
+0803f0b00000fc00e8c1f18
+0803f3300000fc02f83a318
+0803f3700000fc0318462f8
+0803f1200000fc01183a2e7
+0803f1000000fc00f83a0e7
+0803f2900000fc0308ba118
+0803f2e00000fc0307be2e7
+0803f2f00000fc0307bdef7
+0803f1f00000fc0118bdf18
+0803f2200000fc02e841f07
+0803f2b00000fc0308ba318
+0803f1a00000fc0117c1f08
+0803f0400000fc010845ce8
+0803f1500000fc00f83e117
+0803f1e00000fc00f7be2e8
+0803f1d00000fc0138c5d38
+0803f33000011402f742317
+0803f3e00001140317bdee7
+0803f1000001140117420e8
+0803f1c00001140118c5d08
+0803f3d00001140318c6118
+0803f33000011402f841f18
+0803f13000011400f739f18
+0803f00000011400e842108
+0803f11000011400f83a117
+0803f1b00001140117c1f18
+0803f39000011402f8b98f8
+0803f1800001140118ba107
+0803f0d000011400e7c6118
+0803f0800001140108b9ce8
+0803f0b00001140107b9f17
+0803f2d00001140307be0f8
+0803f15000011401173e0f7
+0803f0f00001140108c62f8
+0803f3a000011402f7c1f08
+0803f0900001140108c1cf7
+0803f15000011400f745d18
+0803f07000011400e845ef8
+0803f3800001140318c1ce8
+0803f06000011401073e2e7
+0803f3b00001140317b9f18
+0803f04000011400e73dd08
+0803f34000011402f73e0e8
+0803f2a000011402e7b9ee7
+0803f1a000011400f7c1f07
+0803f0c000011400e8bdce8
+0803f3f000011402f8be2f7
+0803f2d00001140307c6117
+0803f33000011f031739f18
+0803f35000011f02f83dcf7
+0803f25000011f02e73dd17
+0803f30000011f02f73a0e7
+0803f00000011f01083a107
+0803f0d000011f00e8be0f8
+0803f18000011f00f8c1ce8
+0803f1f000011f0117c5ef8
+0803f21000011f02e842137
+0803f36000011f03173e307
+0803f1a000011f0118b9ee8
+0803f23000011f02e83a2f7
+0803f18000011f00f7c20e7
+0803f04000011f00e73dce7
+0810f05000011f00003e117
+0903f3e00000f612f9ce306
+0903f1e00000f610d1ce348
+0903f2500000f613072c4f1
+0903f2f00000f61327c6738
+0903f0000000f6110f3bccf
+0903f0b00000f610efc9f57
+0903f1f00000f610f1ce318
+0903f0b00000f610efc1b57
+0903f3a00000f61338c1b48
+0903f2b00000f61306c9efa
+0903f0400000f610cf444ef
+0903f3f00000f61319c6719
+0903f3b00000f61338c1b57
+0903f3200000f613373bf06
+0903f2200000f613283bf27
+0903f0e00000f610efc66e5
+0903f3900000f612fac18f1
+0903f0d00000f610efbe4f1
+0903f1800000f610f1c9d0f
+0903f3500000f612fa3c4d1
+0903f1b00000f610f1c1b19
+0903f0700000f610ef34738
+0903f2c00000f612e6c650f
+0903f3100000f6131933cd1
+0903f0700000f610ef2c6f9
+0903f3000000f613382bcef
+0903f0f00000f610afc6337
+0903f2000000f6130633ccf
+0903f1c00000f610f1ce0cf
+0903f3900000f61338b98f1
+0903f0d00000f610efce0f1
+0903f1300000f610d13befa
+0903f1b000010210f1b9b38
+0903f2e00001021327cdf06
+0903f310000102133843cf1
+0903f2500001021327344d1
+0903f3b00001021338ca319
+0903f0a0000102110fc9f27
+0903f2500001021348444d1
+0903f3f00001021319ce319
+0903f25000010213273c4f1
+0903f2f00001021307c6718
+0903f10000010210f13bcef
+0903f330000102137633efa
+0903f08000010210cfc9cef
+0903f1c000010210f1d5caf
+0903f00000010210ef33ccf
+0903f04000010210cf3c4cf
+0903f3d00001021319ce0f1
+0903f27000010213273c738
+0903f2f00001021306beb38
+0903f08000010210cfc18cf
+0903f1b000010210d1c9f19
+0903f16000010211113c706
+0903f2a00001021306b9b06
+0903f1d000010210d1ce0f1
+0903f16000010210d134706
+0903f05000010210cf3c4f1
+0903f04000010210cf2c4ef
+0903f21000010213063bcf1
+0903f0a000010210efc1ae6
+0903f1d000010210f1d5cf1
+0903f3b00001021319ca337
+0903f3a00001021318b9b27
+0903f25000010e13073c511
+0903f28000010e1327b94ef
+0903f3b000010e12fac9f38
+0903f1b000010e10d1c9f18
+0903f3f000010e1338ce2f9
+0903f1c000010e10d1c60ef
+0903f3b000010e1319ca319
+0903f05000010e110f444f1
+0903f3d000010e1319be4d1
+0903f22000010e132743f06
+0903f1c000010e10b1ce10f
+0903f3a000010e1338c1b27
+0903f22000010e130633ee6
+0903f39000010e1319c1911
+0903f14000010e10f1344ef
+0903f36000010e12fa3c727
+0903f2c000010e1306c60ef
+0903f11000010e10d133cf1
+0903f29000010e12e6d20f1
+0903f1a000010e10d1c1b27
+0903f20000010e130733ccf
+0903f0b000010e10efc1b18
+0903f24000010e13273c4cf
+0903f0a000010e10efc1b06
+0903f11000010e10f133cf1
+0903f06000010e10ef3c706
+0903f31000010e12f933cb1
+0903f26000010e13063c748
+0903f32000010e13383bf27
+0903f0b000010e10efc1f38
+0903f1e000010e10d1d5f07
+0903f12000010e10f13bf06
+0903f1e000011a10d1c6728
+0903f1a000011a10f1c1f07
+0903f17000011a10d13c757
+0903f18000011a10f1c18ef
+0903f3b000011a12f9c9f38
+0903f21000011a132733cd1
+0903f3b000011a1338d2357
+0903f0e000011a10efc6706
+0903f36000011a131844727
+0903f3c000011a1319c64cf
+0903f11000011a10f13bcf1
+0903f22000011a132743f27
+0903f2e000011a1327beb06
+0903f3a000011a12fac1f27
+0903f09000011a10afca0f1
+0903f10000011a10f13bcef
+0903f3b000011a1338c1b19
+0903f00000011a10ef3bd0f
+0903f13000011a10b13bf19
+0903f00000011a10af43ccf
+0903f3b000011a1319b1719
+0903f0a000011a10efc9f07
+0903f0e000011a110fc6706
+0903f2a000011a12e6c1f27
+0903f2e000011a12e6cdf07
+0903f10000011a10f13bccf
+0903f1b000011a10d1c1b57
+0903f01000011a110f2bd11
+0903f0d000011a10efce0d1
+0903f36000011a13383c707
+0903f15000011a10d13c4f1
+0903f23000011a13273bf19
+0903f330000125533743f19
+0903f09000012550cfc9cf1
+0903f310000125533833cf1
+0903f3f00001255338c6738
+0903f080000125510fc9d0f
+0903f19000012550f1c9cd1
+0903f17000012550f13c757
+0903f230000125530633f38
+0903f3f00001255319be738
+0903f39000012552f9c18d1
+0903f12000012550f13bf06
+0903f32000012553383bf27
+0903f01000012550cf3bcf1
+0903f2900001255306b94f1
+0903f2d00001255328d5cf1
+0903f0b000012550cfc1b38
+0903f13000012550d133f19
+0903f04000012550cf444ef
+0903f2a00001255349c1b48
+0903f0e000012550efc66e6
+0903f28000012552e6c18ef
+0903f1c000012550f1ce0ef
+0903f2c00001255327d5ccf
+0903f0e000012550cfce327
+0903f1b000012550f1b9b18
+0903f0e000012550cfce2e5
+0903f22000012553693bf48
+0903f2c00001255306c64cf
+0903f33000012552fa33f38
+091030000001255000000ef
+0a03f2500000f823277d051
+0a03f0800000f8210f8a1ef
+0a03f3200000f8233979a27
+0a03f1b00000f820d1c1e39
+0a03f0100000f8212f795f1
+0a03f2a00000f823068a625
+0a03f0d00000f820cf8e911
+0a03f1a00000f82111d1628
+0a03f0600000f8210f7e72f
+0a03f0a00000f820ef8a624
+0a03f2b00000f8230689637
+0a03f1700000f820b146af1
+0a03f2f00000f823068e331
+0a03f2c00000f823278e0cf
+0a03f0200000f820cf79a27
+0a03f0f00000f820cf8eaf1
+0a03f0500000f820cf7e4f1
+0a03f1f00000f820d1c6af1
+0a03f0300000f820cf7aa3c
+0a03f1400000f820b1464ef
+0a03f2c00000f823488e4ef
+0a03f2100000f82369791f1
+0a03f0000000f8208f79def
+0a03f3200000f8231979a27
+0a03f0f00000f820cf8e711
+0a03f0500000f820af7e911
+0a03f2100000f82348795f1
+0a03f3400000f8231a7e90f
+0a03f1200000f820d13a625
+0a03f2900000f822e58a1f1
+0a03f1400000f820f1360cf
+0a03f2f00000f823488e351
+0a03f36000010023197e32f
+0a03f39000010023198a1f1
+0a03f1f000010020f1cdf71
+0a03f3d000010023388e911
+0a03f35000010023197d891
+0a03f05000010020ef7dcb1
+0a03f3e000010023578db6f
+0a03f1c00001002171ef14f
+0a03f1b000010020d1c1a38
+0a03f110000100211131df1
+0a03f1d000010020d1c60d1
+0a03f35000010023197dcb1
+0a03f36000010022db7df4f
+0a03f14000010020914ed2f
+0a03f0f000010020ef8e711
+0a03f2d000010023068e911
+0a03f34000010022fa7dcaf
+0a03f3b0000100233889e39
+0a03f3e000010023198eaef
+0a03f080000100212f895ef
+0a03f3c000010023388d88f
+0a03f19000010020f1c9df1
+0a03f07000010020cf7eaf1
+0a03f02000010020cf79e26
+0a03f06000010020cf7e32f
+0a03f27000010022a37eaf1
+0a03f090000100216f891f1
+0a03f35000010023777dcb1
+0a03f36000010023387e70f
+0a03f390000100233889df1
+0a03f24000010023067e90f
+0a03f1a00001002111d1629
+0a03f1f000010820f1ce331
+0a03f0f000010820af8e331
+0a03f34000010823197e90f
+0a03f11000010820f131df1
+0a03f07000010820cf7db71
+0a03f0a000010820cf89628
+0a03f36000010823197e32f
+0a03f3d000010823388d891
+0a03f1a00001082151e1a27
+0a03f30000010822fa795ef
+0a03f0f000010820ef8df51
+0a03f1f000010820b1be331
+0a03f12000010820b142225
+0a03f37000010823197e331
+0a03f35000010822fa7dcb1
+0a03f0d000010820cf8dcb1
+0a03f29000010822a38a5f1
+0a03f33000010822db7a23a
+0a03f040000108214f7e90f
+0a03f3c000010823578dcaf
+0a03f390000108239589df1
+0a03f330000108235779a38
+0a03f11000010820d13a1f1
+0a03f26000010823067e32f
+0a03f070000108210f7eed1
+0a03f320000108235779a27
+0a03f1a000010820f1c9e26
+0a03f2000001082306799ef
+0a03f17000010820f136731
+0a03f380000108233989def
+0a03f23000010823067a23a
+0a03f11000010820914a1f1
+0a03f2c000011023278e90f
+0a03f26000011023487eecf
+0a03f26000011023277df4f
+0a03f07000011020ef7eaf1
+0a03f3e0000110231a8eaef
+0a03f20000011022e579def
+0a03f3d000011022db8e0d1
+0a03f13000011021312223a
+0a03f2e000011023278e70f
+0a03f0c000011020cf8e4ef
+0a03f2900001102327895f1
+0a03f3a0000110239589e26
+0a03f00000011020cf799ef
+0a03f14000011021112dcaf
+0a03f34000011023387e0cf
+0a03f160000110215126b0f
+0a03f1a000011020d1c1628
+0a03f04000011020af7e0cf
+0a03f0a000011020cf89a27
+0a03f1800001102091b19ef
+0a03f3c000011023198e90f
+0a03f3f000011023578df51
+0a03f040000110212f7dcaf
+0a03f1f00001102091b5f51
+0a03f0e000011020ef8df6f
+0a03f36000011023197eecf
+0a03f0a0000110210f89e26
+0a03f39000011023388a1f1
+0a03f0a000011020af89e27
+0a03f210000110232779df1
+0a03f02000011020ef79628
+0a03f3d000011023578e0d1
+0a03f20000011823487a1ef
+0a03f1c000011820b1bf14f
+0a03f34000011823387e90f
+0a03f29000011822e589df1
+0a03f2e000011823278eaef
+0a03f320000118233979a27
+0a03f34000011822fa7dcaf
+0a03f2000001182369791ef
+0a03f10000011820d1395ef
+0a03f3d000011822fa8e4f1
+0a03f16000011820f135b6f
+0a03f300000118233879def
+0a03f2000001182348799ef
+0a03f090000118210f895f1
+0a03f25000011823067ed31
+0a03f0c0000118210f8e0cf
+0a03f0f0000118208f8e331
+0a03f19000011820f1ca5f1
+0a03f310000118231978df1
+0a03f0d000011820cf8e0d1
+0a03f30000011822db79def
+0a03f1d000011820f1ce911
+0a03f040000118212f7e0cf
+0a03f2e000011823488db6f
+0a03f330000118235779a38
+0a03f04000011820ef7dcaf
+0a03f3a0000118231989628
+0a03f0c0000118210f8e90f
+0a03f11000011821112a1f1
+0a03f330000118231a79a38
+0a03f2c000011822e58e0cf
+0a03f31000011822fb7a1f1
+0a03f1d00001202111d5891
+0a03f18000012020f1c9def
+0a03f3c000012023578e90f
+0a03f220000120232779628
+0a03f1000001202111299ef
+0a03f2800001202327899ef
+0a03f2d000012023068e4f1
+0a03f2d000012023698e911
+0a03f38000012022fa89def
+0a03f3d000012023388ed31
+0a03f1b00001202111d1637
+0a03f29000012023278a1f1
+0a03f16000012020d13df4f
+0a03f0d000012020cf8e4f1
+0a03f040000120212f7d88f
+0a03f19000012020f1c9df1
+0a03f37000012023957e711
+0a03f3f000012023388e331
+0a03f1b000012020d1c2a3c
+0a03f290000120234888df1
+0a03f2d000012023278d891
+0a03f1d000012020d1c64f1
+0a03f1d000012020f1cd891
+0a03f15000012020f1364f1
+0a03f020000120214f7a225
+0a03f000000120212f791ef
+0a03f10000012020d139def
+0a03f1d000012020b1be4f1
+0a03f1c000012020f1ce4ef
+0a03f380000120233889def
+0a03f1000001202111295ef
+0a03f24000012023067d46f
+0a03f3c000012822fa8e0cf
+0a03f17000012820d13d791
+0a03f16000012821512670f
+0a03f05000012820af7dcb1
+0a03f38000012822fa8a1ef
+0a03f230000128232779637
+0a03f2f000012823278eaf1
+0a03f28000012823698a1ef
+0a03f24000012822e57e4ef
+0a03f18000012820b1b95ef
+0a03f2c000012823488e0cf
+0a03f11000012820d1399f1
+0a03f10000012820f131def
+0a03f35000012823197e4f1
+0a03f330000128235779637
+0a03f1b00001282111d1e39
+0a03f02000012820ef79e26
+0a03f16000012820d13df4f
+0a03f03000012820ef79e39
+0a03f0c000012820af8e90f
+0a03f290000128232789df1
+0a03f2d000012823278e0d1
+0a03f060000128210f7f2af
+0a03f2900001282327899f1
+0a03f00000012820af795ef
+0a03f21000012823067a5f1
+0a03f2c000012823488ed2f
+0a03f29000012823698a5f1
+0a03f1100001282091521f1
+0a03f3900001282357895f1
+0a03f1800001282111d21ef
+0a03f1e000012820f1cdb8f
+0a03f2c000012b23488e4ef
+0a03f3a000012b23768aa23
+0a03f33000012b235779236
+0a03f3e000012b23578e70f
+0a03f02000012b20af79628
+0a03f2b000012b22e589637
+0a03f2f000012b23488e331
+0a03f39000012b23198a1f1
+0a03f20000012b230679def
+0a03f08000012b20cf899ef
+0a03f23000012b23cc79e39
+0a13f1a000012b20b1b9a27
+0b03f30000010e32f739d08
+0b03f0f000010e3108bdef7
+0b03f2d000010e3308c6118
+0b03f13000010e311742318
+0b03f1b000010e3117c1f17
+0b03f08000010e3108c1ce8
+0b03f10000010e30f739ce8
+0b03f1e000010e30f8be2e8
+0b03f20000010e32e841ce8
+0b03f32000010e33183a308
+0b03f2e000010e3307c5ee8
+0b03f06000010e31083db08
+0b03f15000010e31183e117
+0b03f2c000010e3308c5ce8
+0b03f34000010e33183dd07
+0b03f07000010e310845f18
+0b03f34000010e32f846108
+0b03f02000010e30e741ee8
+0b03f19000010e3117b9d18
+0b03f10000010e311741ce8
+0b03f03000010e30e842317
+0b03f20000010e32e741ce8
+0b03f14000010e30f73e0e7
+0b03f2c000010e32e8be108
+0b03f13000010e3118422f8
+0b03f24000010e32e73dd08
+0b03f0a000010e30e7c2307
+0b03f21000010e330841cf8
+0b03f13000010e30f741ef7
+0b03f16000010e30f845ee7
+0b03f3d000010e3318c6118
+0b03f3d000010e3317c5d18
+0b03f0b00001263107c2318
+0b03f37000012632f745f18
+0b03f3f00001263317c6318
+0b03f03000012630e842318
+0b03f0800001263107ba108
+0b03f27000012632e745ef7
+0b03f1d00001263117be0f8
+0b03f0b00001263107c2317
+0b03f0c000012630e7c5d07
+0b03f330000126331842317
+0b03f2d000012632e7be117
+0b03f11000012630f841d18
+0b03f1d00001263118bdd18
+0b03f2900001263308c2138
+0b03f0a000012630e7c1f08
+0b03f3a00001263317b9ee7
+0b03f30000012632f8420e8
+0b03f33000012632f741f18
+0b03f0b000012630e8c2317
+0b03f28000012632e8ba107
+0b03f3b00001263318c1ef7
+0b03f240000126330745d07
+0b03f31000012633173a0f7
+0b03f24000012632e745ce7
+0b03f3a000012632f8ba2e8
+0b03f270000126330846318
+0b03f1900001263117c2117
+0b03f17000012631173df18
+0b03f30000012632f842108
+0b03f04000012630e83e108
+0b03f2a00001263308ba308
+0b03f0d00001263108bdd17
+0b03f1a000013130f8ba2e8
+0b03f0e00001313107c62e8
+0b03f19000013130f8c1d17
+0b03f29000013132e7c20f8
+0b03f350000131331745d18
+0b03f210000131330839d18
+0b03f13000013130f741ef7
+0b03f35000013132f8460f8
+0b03f2f00001313308c5f18
+0b03f340000131331846108
+0b03f2800001313307b9ce8
+0b03f330000131331741ef7
+0b03f24000013133073e108
+0b03f1d00001313118c5d18
+0b10f000000131300042108

@@ -1,0 +1,1 @@
+00001c200000000000000000000000000000000000000000

@@ -1,0 +1,1 @@
+00002a300000113000000004000011300000001000000000

@@ -1,0 +1,1 @@
+00002bc0000011f800000010000000000000000000000000

@@ -1,0 +1,1 @@
+00001c20000000000000000000000af00000002800000000

@@ -1,0 +1,1 @@
+0200005d012811

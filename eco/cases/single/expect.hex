@@ -1,0 +1,93 @@
+0003f27000003021ef7bdef
+0003f28000003021f17c5ef
+0003f17000003021f17bdef
+0003f2f000003021f17c5ef
+0003f13000003021ef7bdf1
+0003f29000003021ef7c5ef
+0003f0a000003021f17c5ef
+0003f0d000003021f17c5f1
+0003f2e000003021ef7c5ef
+0003f3f000003021f17c5f1
+0003f32000003021f17c5f1
+0003f1e000003021f14c5ef
+0003f3f000003021ef7c5ef
+0003f0d000003021f17bdef
+0003f32000003021ef7bdf1
+0003f32000003021ef7c5f1
+0003f3a000003021ef7bdf1
+0003f31000003021ef7bdf1
+0003f1f000003021ef7bdf1
+0003f37000003020917c5ef
+0003f06000003021f17c5ef
+0003f18000003021ef7c5f1
+0003f3f000003021f17c5f1
+0003f0c000003021f17c5f1
+0003f0d000003021ef7bdf1
+0003f25000003021f17bdef
+0003f2a000003021ef7bdf1
+0003f3c000003021ef7bdf1
+0003f12000003021f17bdf1
+0003f3c000003021f17c5af
+0003f05000003021f17bdf1
+0003f12000003021ef7bdef
+0003f0d000003c21f17c5ef
+0003f2f000003c21f17bdef
+0003f28000003c21f17bdf1
+0003f2b000003c21f17bdf1
+0003f21000003c21ef7c5ef
+0003f12000003c21f143def
+0003f2c000003c21f17c5ef
+0003f27000003c21f17c5f1
+0003f0f000003c21ef7bfed
+0003f03000003c21ef7c5f1
+0003f12000003c21ef7bdef
+0003f33000003c21ef7c5ef
+0003f14000003c21f17c5f1
+0003f17000003c21ef7c7cc
+0003f0b000003c21f17bdf1
+0003f3e000003c21f17bdef
+0003f34000003c21f17c5ef
+0003f23000003c21f17bdef
+0003f1b000003c21f17bdf1
+0003f26000003c21ef7bdf1
+0003f0c000003c21f17c5ef
+0003f16000003c21f17bdf1
+0003f3e000003c21ef7c5ef
+0003f14000003c21efc19f1
+0003f16000003c21ef7bdf1
+0003f39000003c21ef7bdf1
+0003f13000003c21f18fdf1
+0003f3c000003c21ef13def
+0003f17000003c21ef7c5ef
+0003f15000003c21f17bdef
+0003f06000003c21ef7c5ef
+0003f19000003c21ef7bdef
+0003f090000046e1f17c5ef
+0003f0e0000046e1f17c5f1
+0003f320000046e1ef7bdf1
+0003f1b0000046e1ef7c5f1
+0003f3d0000046e1ef7c5ef
+0003f120000046e1ef7bdf1
+0003f380000046e1ef7bdf1
+0003f140000046e1ef7bdf1
+0003f3b0000046e1ef7c5ef
+0003f380000046e1ef7bdef
+0003f150000046e1f17bdf1
+0003f310000046e1f17bdf1
+0003f3a0000046e1f17c5f1
+0003f230000046e1f17c5f1
+0003f270000046e1ef7bdf1
+0003f2f0000046e1f17c58f
+0003f180000046e1f17bdf1
+0003f120000046e1f17bdef
+0003f250000046e1ef7bdef
+0003f370000046e1ef7c5f1
+0003f2d0000046e1ef7c5ef
+0003f0b0000046e1ef7c5ef
+0003f2d0000046e1f17c5f1
+0003f020000046e1f17c5f1
+0003f080000046e1f17c5f1
+0003f020000046e1ef7bf28
+0003f130000046e1f17c5ef
+0003f0e0000046e1ef7bdf1
+0010f040000046e0007c5f1

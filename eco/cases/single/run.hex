@@ -1,0 +1,1 @@
+000009600000000000000000000000000000000000000128

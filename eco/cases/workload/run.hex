@@ -1,0 +1,1 @@
+00004b000000000000000000000000000000000000000078

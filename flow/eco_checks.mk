@@ -1,0 +1,50 @@
+# ============================================================================
+# eco_checks.mk : bench checks of the release 1.2 sources
+# ============================================================================
+
+ECO_FILES := build/eco/files.f
+
+.PHONY: eco-files eco-divider-bad
+
+eco-files: $(ECO_FILES)
+
+$(ECO_FILES): $(ECO_SRC)/patched tb/files.f
+	sed -e 's#^rtl/#$(ECO_SRC)/rtl/#' -e 's#^tb/#$(ECO_SRC)/tb/#' tb/files.f > $@
+
+# ---- divider schedule ---------------------------------------------------------
+# A planted schedule fault, a divisor load in every engine round, must trip
+# the divider's assertion in the convergence run.
+DIVIDER_BAD := build/eco/divider_bad
+
+eco-divider-bad: $(ECO_SRC)/patched
+	rm -rf $(DIVIDER_BAD)
+	mkdir -p $(DIVIDER_BAD)
+	cp -r $(ECO_SRC)/rtl $(DIVIDER_BAD)/
+	patch -s -p1 -d $(DIVIDER_BAD) < eco/bad/divider_schedule.patch
+	sed -e 's#^rtl/#$(DIVIDER_BAD)/rtl/#' -e 's#^tb/#$(ECO_SRC)/tb/#' tb/files.f > $(DIVIDER_BAD)/files.f
+	! $(SIM_RUN) cci_tb -f $(DIVIDER_BAD)/files.f +test=convergence +cases=eco/cases +period_ns=6.25 \
+	    > $(DIVIDER_BAD)/run.log 2>&1
+	grep -q 'divider: divisor loaded during a division' $(DIVIDER_BAD)/run.log
+
+# ---- vectors ------------------------------------------------------------------
+# The committed vectors must be what the patched model writes.
+.PHONY: eco-cases-check
+
+eco-cases-check: $(ECO_SRC)/patched
+	rm -rf build/eco/cases_check
+	cd $(ECO_SRC) && $(PYTHON) model/make_cases.py --out $(abspath build/eco/cases_check) > /dev/null
+	diff -r -x README.rst build/eco/cases_check eco/cases
+
+# ---- test-mode equivalence ------------------------------------------------------
+# The regular proof holds test_mode at 0. This one holds it at 1 with scan
+# enable low, so the reset bypass and the clock gates' test pins of the final
+# netlist are compared with the RTL as well.
+EQUIV_TEST_DIR := $(BUILD_DIR)/equiv_test_mode
+
+.PHONY: equiv-test-mode
+
+equiv-test-mode: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
+	@mkdir -p $(LOGS)
+	EQUIV_CONSTANTS="$(SCAN_ENABLE)=0 test_mode=1" $(EQUIV_RUN) $< $(BUILD_DIR)/synth.v $(BUILD_DIR)/synth_stages \
+	    $(EQUIV_TEST_DIR) > $(LOGS)/equiv_test_mode.log 2>&1 || { tail -20 $(LOGS)/equiv_test_mode.log; exit 1; }
+	@cat $(EQUIV_TEST_DIR)/out/equiv.rpt
