@@ -290,6 +290,7 @@ equiv-bad: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
 # make gds GDS_DEF=build/cci/grt.def, but the views need routed wires because
 # extraction refuses open nets.
 VIEWS_INPUT   ?= $(BUILD_DIR)/final.odb
+VIEWS_DEF     ?= $(basename $(VIEWS_INPUT)).def
 GDS_DEF       ?= $(BUILD_DIR)/final.def
 VIEWS_DIR     := $(BUILD_DIR)/views
 GDS_FILE      := $(BUILD_DIR)/$(DESIGN).gds
@@ -352,19 +353,28 @@ $(VIEWS_DIR)/$(TOP).gds: $(GDS_FILE)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_WORK)/rc_corners.rules: $(RCX_RULES) scripts/rc_corners.py
+$(VIEWS_WORK)/rc_%.rules: $(RCX_RULES) scripts/rc_corners.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/rc_corners.py --rules $< $(addprefix --corner ,$(RC_CORNER_FACTORS)) --out $@
+	$(PYTHON) scripts/rc_corners.py --rules $< --corner $(filter $*:%,$(RC_CORNER_FACTORS)) --out $@
 
-# Abstract, netlist and the SPEF of every RC corner come from one session,
-# and each corner's timing model from a session of its own.
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(foreach rc,$(RC_CORNERS),$(VIEWS_DIR)/$(TOP)_rc_$(rc).spef) &: \
-    $(VIEWS_INPUT) $(VIEWS_WORK)/rc_corners.rules flow/views.tcl flow/read_design.tcl
+.SECONDARY: $(foreach rc,$(RC_CORNERS),$(VIEWS_WORK)/rc_$(rc).rules)
+
+# Abstract and netlist come from one session, the SPEF of each RC corner and
+# each corner's timing model from a session of their own.
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(VIEWS_INPUT) flow/views.tcl flow/read_design.tcl
 	@mkdir -p $(LOGS) $(VIEWS_DIR)
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_INPUT=$(VIEWS_INPUT) VIEWS_RC_RULES=$(VIEWS_WORK)/rc_corners.rules \
-	VIEWS_RC_CORNERS="$(RC_CORNERS)" \
+	VIEWS_STEP=layout VIEWS_DIR=$(VIEWS_DIR) VIEWS_INPUT=$(VIEWS_INPUT) \
 	$(PNR) -log $(LOGS)/views.log flow/views.tcl > /dev/null || { tail -20 $(LOGS)/views.log; exit 1; }
 	@grep '^views:' $(LOGS)/views.log
+
+# OpenROAD extracts the parasitics from the DEF, as sign-off does. The
+# router's own extraction gave 3.4% more capacitance on the same layout,
+# because it also counts the router's patches and models coupling its own way.
+$(VIEWS_DIR)/$(TOP)_rc_%.spef: $(VIEWS_DEF) $(VIEWS_WORK)/rc_%.rules flow/views.tcl flow/read_design.tcl
+	@mkdir -p $(LOGS) $(VIEWS_DIR)
+	VIEWS_STEP=parasitics VIEWS_DIR=$(VIEWS_DIR) VIEWS_INPUT=$(VIEWS_DEF) VIEWS_RC_CORNER=$* \
+	VIEWS_RC_RULES=$(VIEWS_WORK)/rc_$*.rules \
+	$(VIEWER) -log $(LOGS)/views_rc_$*.log flow/views.tcl > /dev/null || { tail -20 $(LOGS)/views_rc_$*.log; exit 1; }
 
 # The timing models are written from a copy of the constraints without the
 # driving cell, so that no model counts a driver into the clock port's arc
@@ -375,6 +385,7 @@ $(VIEWS_WORK)/model_sdc/$(notdir $(SDC_FUNC)): $(SDC_FUNC) $(SDC_COMMON)
 	! grep -q set_driving_cell $(@D)/*.sdc
 
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_WORK)/arrivals_%.txt: $(VIEWS_INPUT) $(VIEWS_DIR)/$(TOP).v \
+    $(foreach rc,$(RC_CORNERS),$(VIEWS_DIR)/$(TOP)_rc_$(rc).spef) \
     $(VIEWS_WORK)/model_sdc/$(notdir $(SDC_FUNC)) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) flow/views_timing.tcl
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_INPUT=$(VIEWS_INPUT) VIEWS_CORNER=$* VIEWS_LIBS="$(LIBS_$*)" \
 	VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_rc_$(RC_$*).spef VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_sdc/$(notdir $(SDC_FUNC)) \

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# rc_corners.py : extraction rules with one model per RC corner
+# rc_corners.py : extraction rules of one RC corner
 # ============================================================================
 import argparse
 import re
@@ -36,10 +36,9 @@ def scale_line(line, section, cap, res):
 
 
 def main():
-    parser = argparse.ArgumentParser(description='Write extraction rules with one model per RC corner.')
+    parser = argparse.ArgumentParser(description='Write the extraction rules of one RC corner.')
     parser.add_argument('--rules', required=True, help='kit rules with one model')
-    parser.add_argument('--corner', action='append', type=parse_corner, required=True,
-                        help='NAME:CAP:RES, once per model; model N is the Nth corner given')
+    parser.add_argument('--corner', required=True, type=parse_corner, help='NAME:CAP:RES')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
@@ -54,30 +53,21 @@ def main():
     if any(line.startswith('DensityModel') for line in lines[starts[0] + 1:ends[0]]):
         sys.exit(f'rc_corners: {args.rules} has a nested model')
 
-    head = lines[:starts[0]]
-    body = lines[starts[0] + 1:ends[0]]
-    tail = lines[ends[0] + 1:]
-    count = len(args.corner)
-    head[rates[0]] = f'DensityRate {count} ' + ' '.join(['0'] * count) + '\n'
-
-    output = list(head)
-    for index, (name, cap, res) in enumerate(args.corner):
-        output.append(f'DensityModel {index}\n')
-        section = None
-        scaled = 0
-        for line in body:
-            match = SECTION.match(line)
-            if match:
-                section = match.group(1)
-            new = scale_line(line, section, cap, res)
-            scaled += new is not line
-            output.append(new)
-        output.append(f'END DensityModel {index}\n')
-        if scaled == 0:
-            sys.exit('rc_corners: no table line was scaled')
-        print(f'rc_corners: model {index} {name:8s} capacitance x{cap:.3f} '
-              f'resistance x{res:.3f}, {scaled} table lines')
-    output.extend(tail)
+    # The output keeps the kit's single model, because OpenROAD's extraction
+    # misreads a file with several models and gives half the capacitance.
+    name, cap, res = args.corner
+    output = list(lines)
+    section = None
+    scaled = 0
+    for index in range(starts[0] + 1, ends[0]):
+        match = SECTION.match(lines[index])
+        if match:
+            section = match.group(1)
+        output[index] = scale_line(lines[index], section, cap, res)
+        scaled += output[index] is not lines[index]
+    if scaled == 0:
+        sys.exit('rc_corners: no table line was scaled')
+    print(f'rc_corners: {name} capacitance x{cap:.3f} resistance x{res:.3f}, {scaled} table lines')
 
     with open(args.out, 'w') as file:
         file.writelines(output)
