@@ -36,9 +36,9 @@ eco-cases-check: $(ECO_SRC)/patched
 	diff -r -x README.rst build/eco/cases_check eco/cases
 
 # ---- test-mode equivalence ------------------------------------------------------
-# The regular proof holds test_mode at 0. This one holds it at 1 with scan
+# The regular proof leaves test_mode free. This one holds it at 1 with scan
 # enable low, so the reset bypass and the clock gates' test pins of the final
-# netlist are compared with the RTL as well.
+# netlist are compared with the RTL in test mode alone.
 EQUIV_TEST_DIR := $(BUILD_DIR)/equiv_test_mode
 
 .PHONY: equiv-test-mode
@@ -48,3 +48,31 @@ equiv-test-mode: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
 	EQUIV_CONSTANTS="$(SCAN_ENABLE)=0 test_mode=1" $(EQUIV_RUN) $< $(BUILD_DIR)/synth.v $(BUILD_DIR)/synth_stages \
 	    $(EQUIV_TEST_DIR) > $(LOGS)/equiv_test_mode.log 2>&1 || { tail -20 $(LOGS)/equiv_test_mode.log; exit 1; }
 	@cat $(EQUIV_TEST_DIR)/out/equiv.rpt
+
+# ---- four-state reset ------------------------------------------------------------
+ECO_XCHECK := build/eco/xcheck
+
+.PHONY: eco-xcheck
+
+eco-xcheck: $(ECO_FILES)
+	@mkdir -p $(ECO_XCHECK)
+	$(XCHECK_RUN) -f $(ECO_FILES) $(ECO_SRC)/tb/cci_xcheck_tb.sv > $(ECO_XCHECK)/xcheck.log 2>&1 \
+	    || { tail -20 $(ECO_XCHECK)/xcheck.log; exit 1; }
+	@sed -n '/in reset   after reset/,$$p' $(ECO_XCHECK)/xcheck.log
+	@tail -n 1 $(ECO_XCHECK)/xcheck.log | grep -qx 'XCHECK PASS'
+
+# The test-mode proof must find the core reset bypass tied off: exit 1 in
+# the layout step.
+EQUIV_TEST_BAD := $(BUILD_DIR)/equiv_test_mode_bad
+
+.PHONY: equiv-test-mode-bad
+
+equiv-test-mode-bad: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
+	@mkdir -p $(EQUIV_TEST_BAD) $(LOGS)
+	$(PYTHON) scripts/plant_test_mode.py $< $(EQUIV_TEST_BAD)/netlist.v
+	status=0; \
+	EQUIV_CONSTANTS="$(SCAN_ENABLE)=0 test_mode=1" $(EQUIV_RUN) $(EQUIV_TEST_BAD)/netlist.v $(BUILD_DIR)/synth.v \
+	    $(BUILD_DIR)/synth_stages $(EQUIV_TEST_BAD)/run > $(LOGS)/equiv_test_mode_bad.log 2>&1 || status=$$?; \
+	tail -n 3 $(LOGS)/equiv_test_mode_bad.log; \
+	test $$status -eq 1
+	grep -qE '^layout +1 ' $(EQUIV_TEST_BAD)/run/out/equiv.rpt
