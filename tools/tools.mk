@@ -42,3 +42,6 @@ EQUIV_MUTANT    = $(PYTHON) tools/equiv_mutant.py
 # ---- scan shift -----------------------------------------------------------
 SCAN_SIM        = tools/scan_sim.sh
 export SCAN_SIM_THREADS := 3
+
+# ---- ECO --------------------------------------------------------------------
+export ECO_REPAIR_HOOK := tools/eco_repair.tcl
