@@ -637,16 +637,26 @@ early: $(BUILD_DIR)/place.def
 	rm -rf build/signoff_early
 	$(SIGNOFF) run signoff/cci.toml --early $< --out build/signoff_early
 
-# Both outlines to GDS, the project's own checks, and a whole sign-off run of
-# each outline. Run outside CI; its failures are the next work.
-signoff: final gds check-floorplan check-route check-clock scan-sim equiv xcheck check-pins
-	rm -rf build/signoff/cci build/signoff/cci_strip
+# Both outlines and both ECO levels to GDS, the project's own checks, and a
+# whole sign-off run of each level. Run outside CI; its failures are the next
+# work. The ECO levels' own equivalence proofs come last.
+signoff: final gds check-floorplan check-route check-clock scan-sim equiv xcheck check-pins \
+    eco1 strip-eco1 eco1-scan strip-eco1-scan eco-xcheck eco-divider-bad
+	rm -rf build/signoff/cci build/signoff/cci_strip build/signoff/cci_eco1 build/signoff/cci_strip_eco1
 	$(SIGNOFF) run signoff/cci.toml --out build/signoff/cci
 	$(SIGNOFF) run signoff/cci_strip.toml --out build/signoff/cci_strip
+	$(SIGNOFF) run signoff/cci_eco1.toml --out build/signoff/cci_eco1
+	$(SIGNOFF) run signoff/cci_strip_eco1.toml --out build/signoff/cci_strip_eco1
+	$(MAKE) -k eco1-clock strip-eco1-clock eco1-equiv strip-eco1-equiv
 
 ci: bench bench-bad check-drc-extra-bad review xcheck xcheck-bad check-floorplan-bad check-route-bad check-clock-bad check-antenna-bad gds-bad \
     synth place check-floorplan early final check-route check-clock check-pins-bad scan-sim scan-sim-bad \
-    equiv equiv-bad gds check-views check-views-bad
+    equiv equiv-bad gds check-views check-views-bad \
+    eco-bench eco-divider-bad eco-xcheck eco1 eco1-scan eco-early
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ---- release 1.2 ECO --------------------------------------------------------
+include flow/eco.mk
+include flow/eco_checks.mk

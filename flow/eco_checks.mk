@@ -76,3 +76,14 @@ equiv-test-mode-bad: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
 	tail -n 3 $(LOGS)/equiv_test_mode_bad.log; \
 	test $$status -eq 1
 	grep -qE '^layout +1 ' $(EQUIV_TEST_BAD)/run/out/equiv.rpt
+
+# ---- sign-off of the first ECO level in CI ------------------------------------
+.PHONY: eco-bench eco-early
+
+eco-bench: $(ECO_SRC)/patched
+	rm -rf build/signoff_eco_bench
+	$(SIGNOFF) run signoff/cci_eco1.toml --only lock,design,bench --out build/signoff_eco_bench
+
+eco-early: $(ECO_DIR)/final.def $(ECO_SRC)/patched
+	rm -rf build/signoff_eco_early
+	$(SIGNOFF) run signoff/cci_eco1.toml --early $< --out build/signoff_eco_early

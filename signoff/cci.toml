@@ -2,6 +2,7 @@
 # cci.toml : sign-off of the first outline
 # ============================================================================
 include = ["signoff/cci.limits.toml", "signoff/cci_common.toml", "signoff/cci_power.toml"]
+design  = "design.json"
 
 [files]
 synth = "build/cci/synth.v"

@@ -1,8 +1,6 @@
 # ============================================================================
 # cci_common.toml : sign-off settings shared by both outlines
 # ============================================================================
-design = "design.json"
-
 [decks]
 extra_rules = false
 

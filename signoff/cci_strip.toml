@@ -2,6 +2,7 @@
 # cci_strip.toml : sign-off of the second outline, north strip removed
 # ============================================================================
 include = ["signoff/cci.limits.toml", "signoff/cci_common.toml", "signoff/cci_strip_power.toml"]
+design  = "design.json"
 
 [files]
 synth = "build/cci_strip/synth.v"

@@ -1,0 +1,170 @@
+# ============================================================================
+# eco.mk : patched sources and layouts of release 1.2
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+# The frozen RTL, testbench and model stay as they are. The patches in eco/
+# apply to copies, which the ECO levels simulate, synthesize and sign off.
+ECO_SRC     := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BASE    := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) tb/files.f $(wildcard tb/models/*) $(wildcard model/*.py)
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/patched
+
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(ECO_BASE)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+# ----------------------------------------------------------------------------
+# ECO levels
+# ----------------------------------------------------------------------------
+# make eco1             first outline, from build/cci/final.odb to build/cci_eco1
+# make strip-eco1       second outline, from build/cci_strip/final.odb to
+#                       build/cci_strip_eco1
+# make eco1-equiv       two-step proof of the ECO netlist (strip-eco1-equiv alike)
+# make eco1-scan        shift through every chain of the ECO netlist (strip-eco1-scan)
+#
+# The patched RTL is synthesized whole, with the release's script and
+# settings, into build/cci_eco1. Each level then compares that netlist with
+# the netlist of its routed start, by random simulation of both on the same
+# register, macro and port values, and rebuilds only the cones of the
+# registers whose next state differs. A whole synthesis renames most gates
+# even where the logic is unchanged, so the cones are matched by function and
+# not by gate names. Cone nets that the layout already carries are taken from
+# it, and the rest of the cone is added under ECO_PREFIX. The old cone cells
+# that then drive nothing are removed. Routing, repair and the checks follow
+# in flow/eco.tcl, with every start cell locked in place.
+ECO_DIR      := build/cci_eco1
+ECO_STRIP    := build/cci_strip_eco1
+ECO_PREFIX   := eco1_
+ECO_RTL       = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_PATTERNS := 8192
+
+# Wall budget of each equivalence job (s). The layout job pairs the start
+# layout's unchanged cones with those of a new synthesis, which are built
+# otherwise, and left 80 points of the reconstruction multipliers undecided
+# after the release budget of 480 s.
+ECO_EQUIV_BUDGET := 1800
+
+# The kit's Liberty fanout limit, which loads that the patch adds to a
+# layout net must keep
+ECO_MAX_FANOUT := 8
+
+# Setup margin of the repair of the new cones before routing (ns), for the
+# first and the second outline. The second outline has less room around the
+# lane logic, and 0.8 placed its new cones 0.4 ns better than 0.4.
+ECO_PLACE_MARGIN       := 0.4
+ECO_STRIP_PLACE_MARGIN := 0.8
+
+# Distance from a new flop within which it joins a leaf of its siblings'
+# clock, reset or scan enable tree (um)
+export ECO_LEAF_REACH := 40
+
+# Start nets whose worst path has less slack than this give their new loads
+# a buffer of their own (ns)
+export ECO_ISOLATE_SLACK  := 0.6
+export ECO_ISOLATE_BUFFER := sg13g2_buf_2
+
+# Most flops by which a chain that takes new flops may outgrow the shortest
+# chain of its clock
+export ECO_CHAIN_SPREAD := 16
+
+# Lead over the clk_core register mean from which a new clock leaf gets a
+# delay cell (ns)
+export ECO_SKEW_BAND := 0.08
+
+# Hold margin of the last hold repair at the fast corner (ns)
+export ECO_HOLD_MARGIN := 0.1
+
+# Setup margin of the repair of the new cones on global routes (ns)
+export ECO_ROUTE_MARGIN := 0.3
+
+# Target density of the placer that spreads the new cells among the locked
+# start cells. At 0.95 the new cones of the release 1.2 patch routed with
+# detours that cost 0.3 ns more than at 0.8.
+export ECO_PLACE_DENSITY := 0.8
+
+.PHONY: eco-synth eco1 strip-eco1 eco1-equiv strip-eco1-equiv eco1-scan strip-eco1-scan eco1-clock strip-eco1-clock
+
+eco-synth: $(ECO_DIR)/synth.v
+
+$(ECO_DIR)/synth.v: $(ECO_SRC)/patched tools/synth.tcl $(SDC_FUNC) $(SDC_COMMON)
+	@mkdir -p $(ECO_DIR)/logs
+	RTL_FILES="$(ECO_RTL)" \
+	SYNTH_STAGES=$(ECO_DIR)/synth_stages \
+	SYNTH_REPORT=$(ECO_DIR)/synth.rpt \
+	SYNTH_PATHS=$(ECO_DIR)/synth_paths.rpt \
+	SYNTH_NETLIST=$@ \
+	$(SYNTH_RUN) > $(ECO_DIR)/logs/synth.log 2>&1 || { tail -20 $(ECO_DIR)/logs/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO_DIR)/synth.rpt
+
+# One level: target name, start folder, output folder, GDS name, placement
+# margin
+define eco_level
+$(3)/start.v: $(2)/final.odb flow/eco_start.tcl flow/read_design.tcl
+	@mkdir -p $(3)/logs
+	BUILD_DIR=$(3) ECO_START=$(2)/final.odb \
+	$$(PNR) -log $(3)/logs/start.log flow/eco_start.tcl > /dev/null || { tail -20 $(3)/logs/start.log; exit 1; }
+
+$(3)/eco_patch.tcl: $(3)/start.v $(ECO_DIR)/synth.v scripts/eco_cones.py
+	$$(PYTHON) scripts/eco_cones.py --layout $(3)/start.v --new $(ECO_DIR)/synth.v --top $$(TOP) \
+	    $$(addprefix --lef ,$$(CELL_LEF) $$(SRAM_LEFS)) --liberty $$(SLOW_LIB) \
+	    $$(addprefix --hide-port ,$$(EQUIV_HIDDEN_PORTS)) --patterns $$(ECO_PATTERNS) --max-fanout $$(ECO_MAX_FANOUT) \
+	    --prefix $$(ECO_PREFIX) --patch $$@ --report $(3)/eco_cones.rpt
+
+$(3)/final.def: $(3)/eco_patch.tcl $(2)/final.odb $(2)/scan_order.txt flow/eco.tcl flow/report.tcl \
+    flow/clock_report.tcl $$(ECO_REPAIR_HOOK) $$(SDC_FUNC) $$(SDC_SHIFT) $$(SDC_COMMON)
+	BUILD_DIR=$(3) ECO_START=$(2)/final.odb ECO_PATCH=$(3)/eco_patch.tcl \
+	ECO_SCAN_ORDER=$(2)/scan_order.txt ECO_PREFIX=$$(ECO_PREFIX) ECO_PLACE_MARGIN=$(5) \
+	$$(PNR) -log $(3)/logs/eco.log flow/eco.tcl > /dev/null || { tail -20 $(3)/logs/eco.log; exit 1; }
+	@head -6 $(3)/eco_changes.rpt
+	@cat $(3)/final_summary.rpt
+
+$(3)/final.v: $(3)/final.def flow/netlist.tcl flow/read_design.tcl
+	BUILD_DIR=$(3) NETLIST_STAGE=final \
+	$$(PNR) -log $(3)/logs/netlist_final.log flow/netlist.tcl > /dev/null || { tail -20 $(3)/logs/netlist_final.log; exit 1; }
+
+$(3)/$(4).gds: $(3)/final.def scripts/merge_gds.py
+	$$(LAYOUT_PYTHON) scripts/merge_gds.py --def $$< --top $$(TOP) $$(MERGE_TECH) $$(MERGE_CELLS) $$(MERGE_MACROS) \
+	    --out $$@ > $(3)/logs/gds.log 2>&1 \
+	    || { grep -v '^Warning: No mapping' $(3)/logs/gds.log | tail -30; exit 1; }
+	@grep -v '^Warning' $(3)/logs/gds.log
+
+$(1): $(3)/final.v $(3)/$(4).gds
+	$$(PYTHON) scripts/check_route.py $(3)/final_summary.rpt
+
+# The ECO moves SRAM clock leads, which the window of the frozen tree may no
+# longer hold, so the clock check stands apart from the build.
+$(1)-clock: $(3)/final.def
+	$$(PYTHON) scripts/clock_report.py $(3)/final_clock.rpt --lead-low $$(CLOCK_LEAD_LOW) \
+	    --lead-high $$(CLOCK_LEAD_HIGH) --skew-limit $$(CLOCK_SKEW_LIMIT) --srams $$(SRAM_COUNT)
+
+# The proof runs against the patched sources, which the reference is read from.
+$(1)-equiv: $(3)/final.v $(ECO_DIR)/synth.v
+	RTL_FILES="$$(ECO_RTL)" EQUIV_BUDGET=$$(ECO_EQUIV_BUDGET) \
+	$$(EQUIV_RUN) $(3)/final.v $(ECO_DIR)/synth.v $(ECO_DIR)/synth_stages $(3)/equiv \
+	    > $(3)/logs/equiv.log 2>&1 || { tail -20 $(3)/logs/equiv.log; exit 1; }
+	@cat $(3)/equiv/out/equiv.rpt
+
+$(1)-scan: $(3)/final.v
+	@mkdir -p $(3)/scan
+	$$(PYTHON) scripts/scan_shift.py --report $(3)/stitch_chains.rpt --liberty $$(SCAN_LIBS) \
+	    --netlist $(3)/final.v --work $(3)/scan/good -- $$(SCAN_SIM) | tee $(3)/scan/good.log
+endef
+
+$(eval $(call eco_level,eco1,build/cci,$(ECO_DIR),cci_eco1,$(ECO_PLACE_MARGIN)))
+$(eval $(call eco_level,strip-eco1,build/cci_strip,$(ECO_STRIP),cci_strip_eco1,$(ECO_STRIP_PLACE_MARGIN)))
+
+$(ECO_STRIP)/final.def: | $(ECO_STRIP)/synth.v
+
+# The second outline signs off against the same synthesized netlist.
+$(ECO_STRIP)/synth.v: $(ECO_DIR)/synth.v
+	@mkdir -p $(@D)
+	cp $< $@

@@ -1,0 +1,1146 @@
+# ============================================================================
+# eco.tcl : cone patch on the routed database of cci
+# ============================================================================
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+
+define_corners slow fast
+read_liberty -corner slow $::env(SLOW_LIB)
+foreach lib $::env(SRAM_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+read_liberty -corner fast $::env(FAST_LIB)
+foreach lib $::env(SRAM_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+
+read_db $::env(ECO_START)
+set_opt_config -keep_logic 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $::env(RC_TCL)
+set_extraction_rules_file $::env(RCX_RULES)
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set_dont_use $::env(LAYOUT_DONT_USE)
+foreach {layer share} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set prefix $::env(ECO_PREFIX)
+set out    $::env(BUILD_DIR)
+source $::env(ECO_PATCH)
+
+# ----------------------------------------------------------------------------
+# Start state
+# ----------------------------------------------------------------------------
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc find_inst {name} {
+  global block
+  set inst [$block findInst [escaped $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  global block
+  set net [$block findNet [escaped $name]]
+  if {$net eq "NULL"} {
+    set net [$block findNet $name]
+  }
+  return $net
+}
+
+proc sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set touched [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] 1
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Nets of the patch
+# ----------------------------------------------------------------------------
+set new_cells {}
+set tie_count 0
+proc patch_net {desc} {
+  global block db prefix tie_count new_cells
+  set kind [lindex $desc 0]
+  switch $kind {
+    net - own {
+      set net [find_net [lindex $desc 1]]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [lindex $desc 1]]
+      }
+      return $net
+    }
+    layout {
+      set net [find_net [lindex $desc 1]]
+      if {$net eq "NULL"} {
+        error "eco: no net [lindex $desc 1] in the layout"
+      }
+      touch $net
+      return $net
+    }
+    pin {
+      set inst [find_inst [lindex $desc 1]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance [lindex $desc 1] in the layout"
+      }
+      set iterm [$inst findITerm [lindex $desc 2]]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_[lindex $desc 2]"]
+        $iterm connect $net
+      }
+      touch $net
+      return $net
+    }
+    port {
+      set net [[$block findBTerm [lindex $desc 1]] getNet]
+      touch $net
+      return $net
+    }
+    const {
+      lassign [split [expr {[lindex $desc 1] ? $::env(TIE_HIGH) : $::env(TIE_LOW)}] /] master pin
+      # A net of the patch never takes the name of its cell, which a Verilog
+      # reader of the netlist refuses.
+      set name "${prefix}tie_$tie_count"
+      incr tie_count
+      set tie [odb::dbInst_create $block [$db findMaster $master] $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      [$tie findITerm $pin] connect $net
+      lappend new_cells $tie
+      return $net
+    }
+  }
+  error "eco: descriptor $desc is not handled here"
+}
+
+# ----------------------------------------------------------------------------
+# Slack of the start nets that the patch loads
+# ----------------------------------------------------------------------------
+# New loads on a start net whose worst path has less than ECO_ISOLATE_SLACK
+# get a buffer of their own beside its driver. Unbuffered, the wires into the
+# new cones slowed a demodulator path of the first outline by 0.2 ns that the
+# held start cells could not win back.
+extract_parasitics -for_timing
+set start_slack [dict create]
+foreach entry $eco_cells {
+  foreach pair [lindex $entry 2] {
+    set desc [lindex $pair 1]
+    if {[lindex $desc 0] eq "layout"} {
+      set net [find_net [lindex $desc 1]]
+    } elseif {[lindex $desc 0] eq "pin"} {
+      set net [[[find_inst [lindex $desc 1]] findITerm [lindex $desc 2]] getNet]
+    } else {
+      continue
+    }
+    if {$net eq "NULL" || [dict exists $start_slack [$net getName]]} {
+      continue
+    }
+    set slack 1e9
+    foreach path_end [find_timing_paths -through [get_nets [$net getName]] -path_delay max -group_path_count 1] {
+      set slack [get_property $path_end slack]
+    }
+    dict set start_slack [$net getName] $slack
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Edit session
+# ----------------------------------------------------------------------------
+# The fillers go for the edit, so that the new cells find free sites, and
+# come back after the repairs.
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Added flops
+# ----------------------------------------------------------------------------
+# Each takes the scan twin of its synthesized cell. Clock, reset and scan
+# enable come later from a leaf beside its final site.
+set twins [dict create]
+foreach pair $::env(SCAN_PAIRS) {
+  lassign [split $pair :] plain scan
+  dict set twins $plain $scan
+}
+
+set added_flops {}
+set shared_pins {}
+foreach entry $eco_added {
+  lassign $entry name cell wiring
+  if {![dict exists $twins $cell]} {
+    error "eco: $name ($cell) has no scan twin"
+  }
+  set flop [odb::dbInst_create $block [$db findMaster [dict get $twins $cell]] $name]
+  lappend added_flops $flop
+  lappend new_cells $flop
+  foreach pair $wiring {
+    lassign $pair pin desc
+    if {[lindex $desc 0] eq "share"} {
+      lappend shared_pins [list $flop $pin {*}[lrange $desc 2 3]]
+      continue
+    }
+    [$flop findITerm $pin] connect [patch_net $desc]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# New cone cells
+# ----------------------------------------------------------------------------
+set gained [dict create]
+foreach entry $eco_cells {
+  lassign $entry name cell wiring
+  set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
+  lappend new_cells $inst
+  foreach pair $wiring {
+    lassign $pair pin desc
+    set net [patch_net $desc]
+    [$inst findITerm $pin] connect $net
+    if {[lindex $desc 0] in {layout pin}} {
+      dict lappend gained [$net getName] [$inst findITerm $pin]
+    }
+  }
+}
+
+set isolated 0
+dict for {name iterms} $gained {
+  if {![dict exists $start_slack $name] || [dict get $start_slack $name] >= $::env(ECO_ISOLATE_SLACK)} {
+    continue
+  }
+  set net [$block findNet $name]
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_ISOLATE_BUFFER)] "${prefix}isolate_$isolated"]
+  set branch [odb::dbNet_create $block "${prefix}isolate_${isolated}_net"]
+  incr isolated
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation {*}[center $driver]
+  lappend new_cells $buffer
+}
+puts "eco: $isolated start nets give their new loads a buffer"
+
+# ----------------------------------------------------------------------------
+# Changed pins
+# ----------------------------------------------------------------------------
+set old_nets {}
+foreach entry $eco_endpoints {
+  lassign $entry name pin desc
+  set inst [find_inst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name in the layout"
+  }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  set net [patch_net $desc]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+  if {$old ne "NULL"} {
+    touch $old
+    lappend old_nets $old
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Dead logic
+# ----------------------------------------------------------------------------
+# Combinational cells, repair buffers among them, that drive nothing once the
+# changed pins have left their nets are removed, back along their inputs.
+set removed_cells {}
+proc sweep {nets} {
+  global block removed_cells
+  set names [lmap net $nets {$net getName}]
+  while {[llength $names] > 0} {
+    set names [lassign $names name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [sinks $net] > 0} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+      set master [$driver getMaster]
+      if {[$master isSequential] || [$master isBlock] || [$driver isDoNotTouch]} {
+        continue
+      }
+      set busy 0
+      set inputs {}
+      foreach iterm [$driver getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net eq "NULL"} {
+          continue
+        }
+        if {[$iterm isOutputSignal] && $pin_net ne $net && [sinks $pin_net] > 0} {
+          set busy 1
+        }
+        if {[$iterm isInputSignal]} {
+          lappend inputs [$pin_net getName]
+          touch $pin_net
+        }
+      }
+      if {$busy} {
+        continue
+      }
+      lappend removed_cells [list [$driver getName] [$master getName]]
+      odb::dbInst_destroy $driver
+      lappend names {*}$inputs
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      dict unset ::touched $name
+      odb::dbNet_destroy $net
+    }
+  }
+}
+sweep $old_nets
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# The chains of the start layout are read from its order file. A flop that
+# synthesis renamed takes the place of its old name, and other new flops go
+# into the shortest chains of their clock, next to their nearest flop.
+set chains {}
+set chain_clock {}
+set order [open $::env(ECO_SCAN_ORDER) r]
+while {[gets $order line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  set names [lassign $line index clock_port]
+  lappend chains $names
+  lappend chain_clock $clock_port
+}
+close $order
+
+proc chain_of {name} {
+  global chains
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set position [lsearch -exact [lindex $chains $index] $name]
+    if {$position >= 0} {
+      return [list $index $position]
+    }
+  }
+  return {}
+}
+
+# new flop ahead of a chain member, whose scan input it takes over
+proc insert_ahead {flop member} {
+  global chains
+  lassign [chain_of [$member getName]] index position
+  set scan_pin [$member findITerm SCD]
+  set scan_net [$scan_pin getNet]
+  touch $scan_net
+  [$flop findITerm SCD] connect $scan_net
+  $scan_pin disconnect
+  set q_net [[$flop findITerm Q] getNet]
+  $scan_pin connect $q_net
+  touch $q_net
+  lset chains $index [linsert [lindex $chains $index] $position [$flop getName]]
+}
+
+# removed flop: every load of its output that remains is on the scan path
+# A bare wire from the flop ahead to the flop behind missed hold at sign-off
+# by 4 ps where the two sit on different clock branches, so a delay cell
+# takes the removed flop's place on the chain.
+set scan_delays 0
+
+proc remove_flop {flop} {
+  global chains removed_cells block db prefix new_cells scan_delays
+  set name [$flop getName]
+  set scan_net [[$flop findITerm SCD] getNet]
+  set q_net [[$flop findITerm Q] getNet]
+  set d_net [[$flop findITerm D] getNet]
+  if {$q_net ne "NULL"} {
+    set delay_name "${prefix}scan_delay_[incr scan_delays]"
+    set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd1_1] $delay_name]
+    set delay_net [odb::dbNet_create $block "${delay_name}_net"]
+    [$delay findITerm A] connect $scan_net
+    [$delay findITerm X] connect $delay_net
+    lappend new_cells $delay
+    foreach iterm [$q_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $delay_net
+      }
+    }
+    touch $delay_net
+  }
+  touch $scan_net
+  lassign [chain_of $name] index position
+  lset chains $index [lreplace [lindex $chains $index] $position $position]
+  lappend removed_cells [list $name [[$flop getMaster] getName]]
+  odb::dbInst_destroy $flop
+  set dead {}
+  foreach net [list $q_net $d_net] {
+    if {$net ne "NULL"} {
+      lappend dead $net
+    }
+  }
+  sweep $dead
+}
+
+# ----------------------------------------------------------------------------
+# First sites
+# ----------------------------------------------------------------------------
+# Each new cell starts at the mean of the cells that it connects to, found
+# over a few passes so that positions spread from the layout inwards. Nets of
+# more than 40 pins are left out of the mean.
+proc first_sites {cells} {
+  set sites [dict create]
+  for {set pass 0} {$pass < 8} {incr pass} {
+    foreach inst $cells {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 40} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
+            continue
+          }
+          if {[dict exists $sites $neighbour]} {
+            lassign [dict get $sites $neighbour] x y
+          } elseif {[$neighbour getPlacementStatus] in {PLACED LOCKED FIRM FIXED}} {
+            lassign [center $neighbour] x y
+          } else {
+            continue
+          }
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+      }
+      if {$count > 0} {
+        dict set sites $inst [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+      }
+    }
+  }
+  return $sites
+}
+
+set sites [first_sites [concat $added_flops $new_cells]]
+
+# Clock, reset and scan enable reach a new flop from the nearest net of its
+# siblings' trees that has room below the fanout limit and lies within
+# ECO_LEAF_REACH, new leaves made for earlier flops included. Otherwise the
+# nearest net's buffer is copied, beside the flop at the leaf level and
+# beside the copied buffer further up, and hung one level up in the same way
+# with twice the reach. The new leaf then has the depth of its siblings' leaf.
+set leaf_count 0
+set made_nets [dict create]
+
+proc nearest_with_room {nets site reach} {
+  lassign $site x y
+  set best NULL
+  set best_distance 1e12
+  set nearest NULL
+  set nearest_distance 1e12
+  foreach net $nets {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [center $driver] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+    if {[sinks $net] < $::env(CTS_CLUSTER_SIZE) && $distance <= $reach && $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  list $best $nearest
+}
+
+proc hang {iterm nets key site reach} {
+  global block db dbu prefix leaf_count new_cells made_nets
+  if {[dict exists $made_nets $key]} {
+    lappend nets {*}[dict get $made_nets $key]
+  }
+  lassign [nearest_with_room [lsort -unique $nets] $site [expr {$reach * $dbu}]] best nearest
+  if {$best ne "NULL"} {
+    $iterm connect $best
+    touch $best
+    return
+  }
+  if {$nearest eq "NULL"} {
+    error "eco: no net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set driver [driver_of $nearest]
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    $iterm connect $nearest
+    touch $nearest
+    return
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] "${prefix}leaf_$leaf_count"]
+  set net [odb::dbNet_create $block "${prefix}leaf_${leaf_count}_net"]
+  $net setSigType [$nearest getSigType]
+  incr leaf_count
+  [$buffer findITerm X] connect $net
+  if {[string match */up* $key]} {
+    set site [center $driver]
+  }
+  lassign $site x y
+  $buffer setLocation $x $y
+  lappend new_cells $buffer
+  dict lappend made_nets $key $net
+  $iterm connect $net
+  touch $net
+
+  set parents {}
+  foreach other $nets {
+    set other_driver [driver_of $other]
+    if {$other_driver ne "NULL" && [string match sg13g2_buf_* [[$other_driver getMaster] getName]]} {
+      lappend parents [[$other_driver findITerm A] getNet]
+    }
+  }
+  hang [$buffer findITerm A] $parents "$key/up" [list $x $y] [expr {2 * $reach}]
+}
+
+set flop_sites [dict create]
+foreach flop $added_flops {
+  if {[dict exists $sites $flop]} {
+    dict set flop_sites $flop [dict get $sites $flop]
+  }
+}
+
+# Scan enable follows the siblings of the clock pin.
+foreach share $shared_pins {
+  lassign $share flop pin key candidates
+  if {![dict exists $flop_sites $flop]} {
+    dict set flop_sites $flop [center [find_inst [lindex $candidates 0]]]
+  }
+  set pins [list $pin]
+  if {$pin eq "CLK"} {
+    lappend pins SCE
+  }
+  foreach pin $pins {
+    set nets {}
+    foreach name $candidates {
+      set inst [find_inst $name]
+      if {$inst ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm $pin] getNet]
+      }
+    }
+    hang [$flop findITerm $pin] $nets "$pin/$key" [dict get $flop_sites $flop] $::env(ECO_LEAF_REACH)
+  }
+}
+foreach flop $added_flops {
+  if {[[$flop findITerm SCE] getNet] eq "NULL"} {
+    error "eco: [$flop getName] shares no clock with a sibling flop"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Chain places of added and removed flops
+# ----------------------------------------------------------------------------
+set replaced [dict create]
+foreach pair $eco_replaces {
+  lassign $pair name old_name
+  dict set replaced $name $old_name
+}
+
+# clock port behind a flop, up through buffers and clock gates
+proc chain_clock_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set next NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set net $next
+  }
+  error "eco: no clock port found behind [$flop getName]"
+}
+
+# New flops go into the chains of their clock that are shorter than the
+# shortest by less than ECO_CHAIN_SPREAD, ahead of their nearest member, so
+# that no scan wire of a new flop crosses the die.
+set member_sites [dict create]
+foreach chain $chains {
+  foreach name $chain {
+    dict set member_sites $name [center [find_inst $name]]
+  }
+}
+
+foreach flop $added_flops {
+  if {[dict exists $replaced [$flop getName]]} {
+    insert_ahead $flop [find_inst [dict get $replaced [$flop getName]]]
+    dict set member_sites [$flop getName] [dict get $flop_sites $flop]
+    continue
+  }
+  set clock_port [chain_clock_of $flop]
+  set shortest 1e9
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    if {[lindex $chain_clock $index] eq $clock_port} {
+      set shortest [expr {min($shortest, [llength [lindex $chains $index]])}]
+    }
+  }
+  # A synchronizer's first stage keeps its sampler right behind it.
+  lassign [dict get $flop_sites $flop] x y
+  set best NULL
+  set best_distance 1e12
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set chain [lindex $chains $index]
+    if {[lindex $chain_clock $index] ne $clock_port || [llength $chain] >= $shortest + $::env(ECO_CHAIN_SPREAD)} {
+      continue
+    }
+    for {set position 0} {$position < [llength $chain]} {incr position} {
+      if {$position > 0 && [string match $::env(SYNC_FIRST_STAGE) [lindex $chain [expr {$position - 1}]]]} {
+        continue
+      }
+      lassign [dict get $member_sites [lindex $chain $position]] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance < $best_distance} {
+        set best [lindex $chain $position]
+        set best_distance $distance
+      }
+    }
+  }
+  insert_ahead $flop [find_inst $best]
+  dict set member_sites [$flop getName] [list $x $y]
+}
+
+foreach name $eco_removed {
+  remove_flop [find_inst $name]
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Every start cell is locked while the new cells are legalized, so only
+# these move, and the start cells get their own status back afterwards.
+set sites [first_sites $new_cells]
+foreach flop $added_flops {
+  dict set sites $flop [dict get $flop_sites $flop]
+}
+set core [$block getCoreArea]
+foreach inst $new_cells {
+  if {[dict exists $sites $inst]} {
+    lassign [dict get $sites $inst] x y
+  } else {
+    lassign [$inst getLocation] x y
+  }
+  set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], $y))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    dict set statuses $inst [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+# The placer spreads the new cells into the free sites around their cones
+# before legalization. Without it a patch of a few thousand cells in the
+# crowded lane logic was pushed up to 560 um away by the legalizer alone.
+global_placement -incremental -density $::env(ECO_PLACE_DENSITY)
+detailed_placement
+dict for {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+check_placement
+
+global_connect
+
+# Start cells and the nets that the patch left alone are held during each
+# repair, so that only the new cones are sized and buffered and no start
+# cell moves.
+proc hold_start {} {
+  global block start_cells touched held_cells held_nets
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+      continue
+    }
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set start_only 1
+    foreach iterm [$net getITerms] {
+      if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+        set start_only 0
+        break
+      }
+    }
+    if {$start_only} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+}
+
+proc release_start {} {
+  global block held_cells held_nets statuses
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+}
+
+# The new cones are repaired on the placement estimate first, with extra
+# setup uncertainty on the clock pins of their registers, so that the repair
+# works on their paths alone. Routed parasitics read 0.4 ns worse than this
+# estimate on the cones of the first patch.
+set patch_clock_pins {}
+foreach entry $eco_endpoints {
+  lappend patch_clock_pins "[escaped [lindex $entry 0]]/CLK"
+}
+foreach flop $added_flops {
+  lappend patch_clock_pins "[$flop getName]/CLK"
+}
+if {[info exists ::env(ECO_REPAIR_HOOK)]} {
+  source $::env(ECO_REPAIR_HOOK)
+}
+estimate_parasitics -placement
+hold_start
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_clock_uncertainty -setup [expr {0.20 + $::env(ECO_PLACE_MARGIN)}] [get_pins $patch_clock_pins]
+repair_timing -setup
+set_clock_uncertainty -setup 0.20 [get_pins $patch_clock_pins]
+detailed_placement
+release_start
+check_placement
+
+# ----------------------------------------------------------------------------
+# Skew of the new leaves
+# ----------------------------------------------------------------------------
+# A new leaf with few flops comes early against the register mean. It gets
+# the delay cell nearest to its lead from the delays that the clock tree
+# stage measured, as the macro leaves do there.
+proc mean_register_arrival {clock} {
+  set sum   0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+estimate_parasitics -placement
+set register_mean [mean_register_arrival $::env(MACRO_CLOCK)]
+set delay_cells {sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_1 0.14}
+set delays 0
+foreach inst [$block getInsts] {
+  if {![string match "${prefix}leaf_*" [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sum 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isSequential]} {
+      set sum [expr {$sum + [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    continue
+  }
+  set lead [expr {$register_mean - $sum / $count}]
+  set master {}
+  set miss $lead
+  foreach {cell delay} $delay_cells {
+    if {abs($lead - $delay) < $miss && $delay <= $lead + $::env(ECO_SKEW_BAND)} {
+      set master $cell
+      set miss [expr {abs($lead - $delay)}]
+    }
+  }
+  if {$lead <= $::env(ECO_SKEW_BAND) || $master eq ""} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set delay [odb::dbInst_create $block [$db findMaster $master] "${prefix}leaf_delay_$delays"]
+  set delayed [odb::dbNet_create $block "${prefix}leaf_delay_${delays}_net"]
+  $delayed setSigType CLOCK
+  incr delays
+  [$inst findITerm A] disconnect
+  [$delay findITerm A] connect $input
+  [$delay findITerm X] connect $delayed
+  [$inst findITerm A] connect $delayed
+  touch $input
+  touch $delayed
+  $delay setLocation {*}[$inst getLocation]
+  $delay setPlacementStatus PLACED
+}
+puts "eco: $delays new leaves get a delay cell"
+if {$delays > 0} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+}
+
+# Slow-corner setup of the patched registers with the new cells on their
+# sites, before any routing
+estimate_parasitics -placement
+set endpoints {}
+foreach entry $eco_endpoints {
+  lappend endpoints [get_pins "[escaped [lindex $entry 0]]/[lindex $entry 1]"]
+}
+foreach flop $added_flops {
+  lappend endpoints [get_pins "[$flop getName]/D"]
+}
+report_checks -corner slow -path_delay max -to $endpoints -group_path_count 10 -format full_clock_expanded \
+  > $out/eco_place_paths.rpt
+set place_setup 1e9
+foreach path_end [find_timing_paths -corner slow -path_delay max -to $endpoints -group_path_count 1] {
+  set place_setup [expr {min($place_setup, [get_property $path_end slack])}]
+}
+set file [open $out/eco_place_paths.rpt a]
+puts $file [format "%-26s %.3f" setup_slack_slow_ns $place_setup]
+close $file
+puts [format "eco: placed, setup at slow %.3f" $place_setup]
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Every net whose pins changed loses its wires, so that the router takes it
+# up again from the new guides.
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] || [[$inst getMaster] isFiller]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
+global_route -end_incremental
+
+# The new cones read up to 0.9 ns worse on the routed layout than on the
+# placement estimate, mostly from detours in the crowded lane logic, so they
+# are repaired once more on the global routes before detailed routing.
+estimate_parasitics -global_routing
+global_route -start_incremental
+hold_start
+set_clock_uncertainty -setup [expr {0.20 + $::env(ECO_ROUTE_MARGIN)}] [get_pins $patch_clock_pins]
+repair_timing -setup
+set_clock_uncertainty -setup 0.20 [get_pins $patch_clock_pins]
+detailed_placement
+release_start
+global_route -end_incremental
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] || [[$inst getMaster] isFiller]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+
+detailed_route -output_drc $out/eco_route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+global_connect
+
+# ----------------------------------------------------------------------------
+# SRAM hold margin
+# ----------------------------------------------------------------------------
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend sram_clock_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD_MARGIN)}] [get_pins $sram_clock_pins]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+extract_parasitics -for_timing
+puts [format "eco: routed, setup %.3f, hold %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+hold_start
+repair_routed_timing -setup_margin $::env(FINAL_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -all_gains \
+  -route_args [list -droute_end_iter $::env(DROUTE_END_ITER)]
+
+# The routed repair takes back a round that costs setup, its hold buffers
+# with it, so hold at the fast corner is mended again on its own where it
+# still lies under ECO_HOLD_MARGIN. Sign-off read the hold of a scan input
+# that the patch rewired 60 ps below the flow's own figure.
+extract_parasitics -for_timing
+if {[sta::worst_slack -min -corner fast] < $::env(ECO_HOLD_MARGIN)} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $out/eco_hold_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+}
+
+release_start
+
+read_sdc $::env(SDC_FUNC)
+
+# Fill comes back only now. Laid before the repairs, it left the hold and
+# setup repairs of the new cones no free site.
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Cells that the repair added get the patch's prefix, so that they read as
+# part of it.
+set repair_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] || [dict exists $start_cells [$inst getName]]
+      || [string match "${prefix}*" [$inst getName]] || [$inst getName] in [lmap flop $added_flops {$flop getName}]} {
+    continue
+  }
+  $inst rename "${prefix}repair_$repair_count"
+  incr repair_count
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+detailed_route -check_only -output_drc $out/final_drc.rpt
+set antenna_count [check_antennas -report_file $out/final_antenna.rpt]
+set wiring_faults [check_wiring]
+check_placement
+
+set grid_faults 0
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $out/final_grid_$net.rpt} message]} {
+    puts "eco: $net grid check failed: $message"
+    incr grid_faults
+  }
+}
+
+write_db  $out/final.odb
+write_def $out/final.def
+
+# ----------------------------------------------------------------------------
+# Scan order of the result
+# ----------------------------------------------------------------------------
+set order [open $out/scan_order.txt w]
+puts $order "# chain clock flops, scan_in to scan_out"
+set report [open $out/stitch_chains.rpt w]
+puts $report [format "%-6s %-9s %7s  %-60s %s" chain clock flops first last]
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set chain [lindex $chains $index]
+  puts $order [list $index [lindex $chain_clock $index] {*}$chain]
+  puts $report [format "%-6d %-9s %7d  %-60s %s" $index [lindex $chain_clock $index] [llength $chain] \
+    [escaped [lindex $chain 0]] [escaped [lindex $chain end]]]
+}
+close $order
+close $report
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+extract_parasitics -for_timing
+set report_stage final
+source flow/report.tcl
+source flow/clock_report.tcl
+
+report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
+  > $out/final_hold_paths.rpt
+
+set violations 0
+set file [open $out/final_drc.rpt]
+foreach line [split [read $file] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+}
+close $file
+
+set file [open $out/final_summary.rpt a]
+foreach corner {slow fast} {
+  puts $file [format "%-26s %.3f" setup_slack_${corner}_ns [sta::worst_slack -max -corner $corner]]
+  puts $file [format "%-26s %.3f" hold_slack_${corner}_ns  [sta::worst_slack -min -corner $corner]]
+}
+puts $file [format "%-26s %d" router_violations $violations]
+puts $file [format "%-26s %d" antenna_violations $antenna_count]
+puts $file [format "%-26s %d" wiring_faults $wiring_faults]
+puts $file [format "%-26s %d" supply_nets_failing $grid_faults]
+puts $file [format "%-26s %.3f" place_setup_slack_slow_ns $place_setup]
+
+# Shift mode, timed on the same parasitics
+read_sdc $::env(SDC_SHIFT)
+puts $file [format "%-26s %.3f" setup_slack_slow_shift_ns [sta::worst_slack -max -corner slow]]
+puts $file [format "%-26s %.3f" hold_slack_fast_shift_ns  [sta::worst_slack -min -corner fast]]
+close $file
+read_sdc $::env(SDC_FUNC)
+
+# ----------------------------------------------------------------------------
+# Changes against the start
+# ----------------------------------------------------------------------------
+set added   {}
+set resized {}
+set moved   {}
+set end_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  set name [$inst getName]
+  dict set end_cells $name 1
+  if {![dict exists $start_cells $name]} {
+    lappend added [list $name [[$inst getMaster] getName]]
+    continue
+  }
+  lassign [dict get $start_cells $name] master x y orient
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend resized [list $name $master [[$inst getMaster] getName]]
+  }
+  if {[list $x $y] ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    lappend moved [list $name $x $y {*}[$inst getLocation]]
+  }
+}
+set removed {}
+dict for {name entry} $start_cells {
+  if {![dict exists $end_cells $name]} {
+    lappend removed [list $name [lindex $entry 0]]
+  }
+}
+
+set file [open $out/eco_changes.rpt w]
+puts $file [format "%-26s %d" cells_added [llength $added]]
+puts $file [format "%-26s %d" cells_removed [llength $removed]]
+puts $file [format "%-26s %d" cells_resized [llength $resized]]
+puts $file [format "%-26s %d" cells_moved [llength $moved]]
+puts $file [format "%-26s %d" nets_rerouted [dict size $touched]]
+puts $file [format "%-26s %d" repair_cells $repair_count]
+puts $file ""
+foreach entry $added {
+  puts $file "added    [lindex $entry 0] [lindex $entry 1]"
+}
+foreach entry $removed {
+  puts $file "removed  [lindex $entry 0] [lindex $entry 1]"
+}
+foreach entry $resized {
+  puts $file "resized  [join $entry]"
+}
+foreach entry $moved {
+  puts $file "moved    [join $entry]"
+}
+foreach name [lsort [dict keys $touched]] {
+  puts $file "rerouted $name"
+}
+close $file
