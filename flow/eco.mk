@@ -138,7 +138,7 @@ $(3)/$(4).gds: $(3)/final.def scripts/merge_gds.py
 	@grep -v '^Warning' $(3)/logs/gds.log
 
 $(1): $(3)/final.v $(3)/$(4).gds
-	$$(PYTHON) scripts/check_route.py $(3)/final_summary.rpt
+	$$(PYTHON) scripts/check_route.py --level $(notdir $(3)) $(3)/final_summary.rpt
 
 # The ECO moves SRAM clock leads, which the window of the frozen tree may no
 # longer hold, so the clock check stands apart from the build.

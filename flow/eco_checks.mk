@@ -87,3 +87,15 @@ eco-bench: $(ECO_SRC)/patched
 eco-early: $(ECO_DIR)/final.def $(ECO_SRC)/patched
 	rm -rf build/signoff_eco_early
 	$(SIGNOFF) run signoff/cci_eco1.toml --early $< --out build/signoff_eco_early
+
+# ---- picture --------------------------------------------------------------------
+# Added cells in red, the places of removed cells in blue.
+.PHONY: eco-picture
+
+eco-picture: $(ECO_DIR)/final.def $(ECO_STRIP)/final.def scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py --start build/cci/final.def --eco $(ECO_DIR)/final.def \
+	    $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEFS)) --changes $(ECO_DIR)/eco_changes.rpt \
+	    --out doc/images/cci_eco1_final.png
+	$(PYTHON) scripts/eco_picture.py --start build/cci_strip/final.def --eco $(ECO_STRIP)/final.def \
+	    $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEFS)) --changes $(ECO_STRIP)/eco_changes.rpt \
+	    --out doc/images/cci_strip_eco1_final.png

@@ -39,6 +39,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("summary")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--level", default="", help="level whose rows are LEVEL_KEY in the pending list")
     args = parser.parse_args()
 
     try:
@@ -66,7 +67,7 @@ def main():
             bad = value < 0
         if not bad:
             print(f"PASS  {key:24s} {figures[key]}")
-        elif key in listed:
+        elif (f"{args.level}_{key}" if args.level else key) in listed:
             print(f"OPEN  {key:24s} {figures[key]} (listed in {args.pending})")
         else:
             print(f"FAIL  {key:24s} {figures[key]}")
