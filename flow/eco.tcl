@@ -114,7 +114,7 @@ proc patch_net {desc} {
     net - own {
       set net [find_net [lindex $desc 1]]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block [lindex $desc 1]]
+        set net [odb::dbNet_create $block [escaped [lindex $desc 1]]]
       }
       return $net
     }
@@ -217,7 +217,9 @@ foreach entry $eco_added {
   if {![dict exists $twins $cell]} {
     error "eco: $name ($cell) has no scan twin"
   }
-  set flop [odb::dbInst_create $block [$db findMaster [dict get $twins $cell]] $name]
+  # Flops keep the escaped brackets of the start layout's names, since a DEF
+  # reader pairs pins with components by the written name.
+  set flop [odb::dbInst_create $block [$db findMaster [dict get $twins $cell]] [escaped $name]]
   lappend added_flops $flop
   lappend new_cells $flop
   foreach pair $wiring {
