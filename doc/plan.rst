@@ -267,8 +267,8 @@ over the magnitude of C and vinit is 2^19 / g within rounding. Because the
 sums are formed without derotation, an offset of w radians per symbol
 shortens the magnitude of C by the factor D(w) = sin(32 w) / (64 sin(w / 2)),
 which is 0.767 at 400 units per symbol. The aggressor's dividend therefore
-comes from a table of 106 entries, indexed by k = |delta| >>> 7 limited to
-105. Entry k is round(110512206 D(w_k)), where w_k = 2 pi (128 k + 64) / 2^21
+comes from a table of 106 entries, indexed by k, which is the magnitude of
+delta shifted right by 7 and limited to 105. Entry k is round(110512206 D(w_k)), where w_k = 2 pi (128 k + 64) / 2^21
 is the offset at the centre of the step, and the entries fall from 110511513
 at k = 0 to 82131051 at k = 105. Up to 420 units per symbol the aggressor's q
 is then 2^24 over the magnitude that CA would have without offset, to within

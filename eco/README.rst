@@ -9,28 +9,28 @@ Release 1.2 changes the design as a functional ECO on the routed layouts of
 release 1.1. The RTL, testbench, model and vectors of release 1.1 stay as
 they are, and ``make eco-src`` applies the patches below, in name order, to
 copies in ``build/eco/src``. The ECO levels ``cci_eco1`` and
-``cci_strip_eco1`` are built and signed off from those copies
+``cci_strip_eco1``              are built and signed off from those copies
 (``eco/design.json``).
 
 The files are listed in the following table.
 
-=============================  ==================================================================
-File                           Content and reason
-=============================  ==================================================================
-``rtl.patch``                  Reconstruction: preamble-directed phase-0 reference gains and
-                               victim NCO (case C14, design specification section 6.1)
-``divider_check.patch``        Acquisition divider: assertion that no divisor is loaded during
-                               a division (the held divisor of case C13)
-``model.patch``                Reference model of section 6.1, the cleaning phase kept for the
-                               figures, and the single run at a DFE step shift of 6
-``tb.patch``                   Testbench: the single run writes ``MU_VICTIM`` = 0x0633 before
-                               its stream, so a DFE step shift below 7 is exercised in traffic
-``cases/``                     Vectors written by the patched model (generated, see its README)
-``figures/cancellation.png``   Figure of the patched model's ``figures.py`` (generated)
-``bad/divider_schedule.patch`` Planted schedule fault for ``make eco-divider-bad``, never applied
-                               by ``eco-src``
-``design.json``                Design description of the patched sources for sign-off
-=============================  ==================================================================
+==============================  ==================================================================
+File                            Content and reason
+==============================  ==================================================================
+``rtl.patch``                   Reconstruction: preamble-directed phase-0 reference gains and
+                                victim NCO (case C14, design specification section 6.1)
+``divider_check.patch``         Acquisition divider: assertion that no divisor is loaded during
+                                a division (the held divisor of case C13)
+``model.patch``                 Reference model of section 6.1, the cleaning phase kept for the
+                                figures, and the single run at a DFE step shift of 6
+``tb.patch``                    Testbench: the single run writes ``MU_VICTIM`` = 0x0633 before
+                                its stream, so a DFE step shift below 7 is exercised in traffic
+``cases/``                      Vectors written by the patched model (generated, see its README)
+``figures/cancellation.png``    Figure of the patched model's ``figures.py`` (generated)
+``bad/divider_schedule.patch``  Planted schedule fault for ``make eco-divider-bad``, never applied
+                                by ``eco-src``
+``design.json``                 Design description of the patched sources for sign-off
+==============================  ==================================================================
 
 The single run's 16-QAM burst does not keep lock at the DFE step shift of 6
 (296 of 556 sign errors), which the model gives exactly as well. The run

@@ -69,6 +69,9 @@ R16    b14b970      routed and          161,601    +0.305      0.000     +0.078 
                     area recovery
 R16s   b14b970      second outline,     162,329    +0.290      0.000     +0.078    236    0            2.37 mm2
                     as R16
+R17    1870484      ECO of release      166,210    +0.235      0.000     +0.056    -      0            2.43 mm2
+                    1.2 on R16 (E01)
+R17s   1870484      ECO on R16s         166,587    -2.540      -91.770   +0.078    -      0            2.44 mm2
 =====  ===========  ==================  =========  ==========  ========  ========  =====  ===========  ===========
 
 The verification runs are listed below.
@@ -175,13 +178,35 @@ S15    b14b970      whole sign-off, second outline R16s,        SIGNOFF PASS, 30
                                                                 0.232% (267.1 mW); a first attempt was
                                                                 killed for memory beside D03 and D03s
                     --record
-D03    b14b970      kit's whole DRC deck with extra rules on    not finished when this record was written
-                    the R16 GDS (make check-drc-extra)
-D03s   b14b970      the same on R16s                            not finished when this record was written
+D03    b14b970      kit's whole DRC deck with extra rules on    not finished: stopped after 3 h 17 min in
+                    the R16 GDS (make check-drc-extra)          the extra-rule deck, for the ECO runs
+D03s   b14b970      the same on R16s                            not finished, as D03
 V09    b14b970      strict antenna deck on the R16 GDS          pass, no gate over a ratio of 200
                                                                 (44.2 min, beside three other checks)
 V09s   b14b970      strict antenna deck on the R16s GDS         pass, no gate over a ratio of 200
                                                                 (44.8 min)
+M05    736a06a      model runs choosing the fix of case C14     38 of 96 lost before, 0 after; 1,600
+                    (eco/model.patch)                           uniform bursts 584 -> 1 lost
+V10    e37301e      views' SPEF by OpenROAD against sign-off's  0.000% in total, 0.001% a net at most
+                    extraction, R16                             (the router's extraction: +3.4%)
+E07    58c1a40      equivalence of the R16 final netlist with   equivalent (59 s and 2 s); its bad case,
+                    test_mode at 1 (make equiv-test-mode)       bypass tied off, fails (exit 1)
+B05    736a06a      sign-off bench, coverage and mutants on     pass: 12 runs word for word, 99.79% /
+                    the patched sources                         99.50%, 27/30, 18/20 (mutant 30 caught)
+E01    1870484      ECO of release 1.2 on R16 and R16s (make    cci_eco1: setup +0.235 ns, hold +0.056 ns
+                    eco1, make strip-eco1)                      (flow), router DRC 0; cci_strip_eco1:
+                                                                setup -2.540 ns (flow)
+S16    1870484      whole sign-off, cci_eco1, --record          FAIL: equiv (80 registers undecided) and
+                                                                clocks (slew 178.9 ps); 28 passed; setup
+                                                                +0.065 ns, hold +0.011 ns, IR 0.239%
+S17    1870484      whole sign-off, cci_strip_eco1, --record    FAIL: equiv (80 registers undecided),
+                                                                clocks (slew 476.5 ps), setup -3.090 ns
+                                                                open; 27 passed; hold +0.073 ns
+V11    1870484      views and view check, cci_eco1 (make views  pass; inputs within 0.004 ns of flat
+                    check-views BUILD_DIR=build/cci_eco1)       timing, outputs up to 0.091 ns lower
+C04    9947a71      CI on a clean checkout (make ci with the    pass, 28.2 minutes, beside S16
+                    first ECO level)
+C05    1870484      CI on a clean checkout                      pass, 30.4 minutes, beside S16 and S17
 =====  ===========  ==========================================  ===========================================
 
 2. Records
@@ -203,3 +228,6 @@ The runs that decided something have a short record each:
 * ``r16_release_1_1.rst``: R16 and R16s, the area recovery and the layouts of
   release 1.1.
 * ``release_1.1.rst``: release 1.1, its sign-off and release checks.
+* ``m05_c14_preamble_loops.rst``: M05, the model runs that chose the fix of case C14.
+* ``e01_release_1_2_eco.rst``: E01, S16 and S17, the ECO of release 1.2.
+* ``release_1.2.rst``: release 1.2, its sign-off and what was not run.

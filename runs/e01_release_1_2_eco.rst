@@ -70,9 +70,9 @@ cell moves.
 3 Results
 ---------
 
-The following table gives the figures of the flow's own reports. Cells
-added include the repair buffers and the new flops, and nets rerouted count
-the nets whose pins changed.
+The following table gives the figures of the final runs, from the flow's
+own reports and from the whole sign-off runs S16 and S17. Cells added include
+the repair buffers, the new flops and fill.
 
 ======================================  =============  =============
 Figure                                  ECO1 (R16)     ECO1s (R16s)
@@ -80,38 +80,35 @@ Figure                                  ECO1 (R16)     ECO1s (R16s)
 Registers changed, added, removed       194, 514, 4    194, 514, 4
 Cone cells from the patched netlist     4,062          4,074
 Nets taken from the layout              740            741
-Start nets given a buffer               81             62
-Cells added                             6,122          6,217
+Cells added (flow)                      6,239          5,889
 Cells removed                           1,630          1,631
 Start cells resized or moved            0              0
-Nets rerouted                           7,227          7,234
-Routed cell area                        2.431 mm2      2.443 mm2
-Utilization, flow's figure              63.32%         68.94%
-Setup, slow, func, placed cones         +0.451 ns      +0.170 ns
-Setup, slow, func                       +0.244 ns      -0.570 ns
-Setup, slow, shift                      +2.505 ns      +2.116 ns
-Hold, fast, func and shift              +0.056 ns      +0.078 ns
+Routed cell area                        2.430 mm2      2.442 mm2
+Utilization, flow's figure              63.30%         68.91%
+Setup, slow, func, placed cones (flow)  +0.451 ns      -1.426 ns
+Setup, slow, func (flow)                +0.235 ns      -2.540 ns
+Setup, slow, func (sign-off)            +0.065 ns      -3.090 ns
+Hold, fast (flow)                       +0.056 ns      +0.078 ns
+Hold, fast (sign-off)                   +0.011 ns      +0.073 ns
 Router violations                       0              0
-Antenna violations                      0              0
-Run time (patch, route, repair)         3.5 min        4.6 min
+Run time (patch, route, repair)         about 4 min    about 5 min
 ======================================  =============  =============
 
-A partial sign-off run of the first outline (``--only slack,electrical``)
-passes the electrical check and gives setup +0.054 ns at the slow corner,
-with the extraction's capacitance raised by 12%. Its slack check fails on
-hold at the fast corner by 0.004 ns, on two scan inputs:
+Two faults of the first complete runs were fixed in the stages. A flop that
+the patch removes joined its chain neighbours by a bare wire, and sign-off
+read hold 4 ps short on such links where the two flops hang on different
+clock branches, so a delay cell (``sg13g2_dlygate4sd1_1``) now takes the
+removed flop's place on the chain. And the new flops and nets were written
+with plain brackets beside the start layout's escaped ones, so sign-off's
+DEF reading left 1,297 nets partly unextracted (its parasitics check failed
+at every corner). Names now keep the escaped form, and the parasitics check
+passes.
 
-.. code-block:: text
-
-   fail hold/func/fast_1p32V_m40C: -0.003888 ns (at least 0),
-     g_lane[0].u_lane.drain_count[5]$_DFFE_PP0P_/Q to
-     g_lane[0].u_lane.u_recon.psi_phase[46]$_DFFE_PP0P_/SCD; 2 of 32114 endpoints miss
-
-The link is one of R16's own chain, which the patch does not rewire. The
-leaves copied for the new flops hang on start buffers of the gated clock
-and move the capture clock of ``psi_phase[46]`` late, and the repairs hold
-that start net, so the hold pass cannot buffer it. The flow's own fast-corner
-hold reads +0.056 ns on the same layout.
+The second outline's setup moved from -0.570 ns to -2.540 ns between runs
+whose only differences were the four delay cells and the names. The stages
+are deterministic, so this is the flow's sensitivity on that outline, and it
+shows that the second outline has no margin for the new cones in their
+present form.
 
 The flow's utilization counts the routed cells over the free core area, 2.3
 points above the floorplan check's figure on R16 (61.36% against 59.1%).
@@ -123,10 +120,9 @@ The frozen check of sign-off passes on both layouts (partial runs with
 ``--only frozen``): ports, pins, pin order and outline are unchanged, and
 the placement changes are the removed cells that the ``except`` lists of
 ``signoff/cci_eco1.toml`` and ``signoff/cci_strip_eco1.toml`` name, taken
-from the removed lines of ``eco_changes.rpt``. On the final layouts it counts
-6,122 and 6,652 cells added, 1,630 and 1,631 removed, none resized or moved,
-and 9,803 and 11,494 nets rerouted. Its added count of the second outline
-is 435 above the flow's, which leaves fill out. The new cells themselves are no
+from the removed lines of ``eco_changes.rpt``. On the final layouts (S16, S17)
+it counts 6,239 and 5,889 cells added, 1,630 and 1,631 removed, none resized
+or moved, and 9,947 and 10,412 nets rerouted. The new cells themselves are no
 change under ``placement``, and a pattern ``eco1_*`` in ``except`` fails as
 a name that matches no change.
 
@@ -164,21 +160,29 @@ as different, and the weighted words of ``scripts/eco_cones.py`` find them.
 5 Open
 ------
 
-The second outline misses setup by 0.570 ns on the new reference gain and
-phase cones. Its new cells find free sites further from their cones than
-in the first outline, and the paths run through old reconstruction logic
-that the held start cells keep as it is. A placement margin of 1.0 ns and
-a route margin of 0.5 ns gave -0.639 ns, and a placer density of 0.9 gave
--0.774 ns after placement, against +0.170 ns at 0.8.
+Neither ECO level is signed off (S16, S17). On both, sign-off's equiv
+check leaves the 80 ``estimate_x1`` registers undecided, for the reason of
+section 4, while its rtl check passes against the patched RTL. The first
+outline's clocks check fails on the clock slew of five new flops of the
+reference delay line (178.9 ps against 150 ps at the typical corner): the
+leaf buffer copied for them stands beside its source leaf, 340 um from its
+sinks, because copied leaves are placed before the flops they drive. Placing
+each copied leaf at its sinks' centre after the flops are placed is the fix,
+not yet made. Hold at the fast corner is +0.011 ns at sign-off, positive but
+below the 32 ps that the release aims at.
 
-Hold at sign-off misses by 0.004 ns on two start scan links of the first
-outline whose capture clock the new leaves delayed. The hold pass must be
-free to buffer start nets that end at such a flop, or the new leaves must
-not hang on start buffers; neither was tried.
+The second outline misses setup (flow -2.540 ns, best seen -0.570 ns) on the
+new reference path: the gain select, the four-term sum and the saturation of
+stage P1 take one cycle, and the new cells find free sites further from
+their cones than in the first outline. Placement margins of 0.4, 0.8 and
+1.0 ns and placer densities of 0.8, 0.9 and 0.95 did not close it. A
+register between the gain select and the sum would remove the path, but it
+changes the RTL patch.
 
 The first outline exceeds the 60% utilization of the specification by the
-area of the patch itself. The SRAM lead of the output FIFO is outside the
-window of the clock check. The layout step of the equivalence proof is
-undecided on 80 unchanged points (section 4). The ECO databases keep the
-repair settings of ``tools/eco_repair.tcl`` stored in them, which a later
-repair on them would inherit.
+area of the patch itself (about 60.9% placed-equivalent). The SRAM lead of
+the output FIFO is outside the window of the clock check (0.624 ns). The
+kit's whole DRC deck with its extra rules and the strict antenna deck were
+not run on the ECO GDS files. The ECO databases keep the repair settings of
+``tools/eco_repair.tcl`` stored in them, which a later repair on them would
+inherit.

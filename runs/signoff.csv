@@ -13,6 +13,20 @@ cci,setup_slack_ns,0.215075
 cci,synth_cells,144979
 cci,timed_endpoints,92891
 cci,wire_length_um,7.18636e+06
+cci_eco1,bench_throughput_msym_s,160
+cci_eco1,cell_area_um2,2.4305e+06
+cci_eco1,core_area_um2,4.83639e+06
+cci_eco1,die_area_um2,4.98436e+06
+cci_eco1,excepted_endpoints,31918
+cci_eco1,exceptions,12
+cci_eco1,hold_slack_ns,0.010517
+cci_eco1,max_delays_ns,26.25
+cci_eco1,period_ns,6.25
+cci_eco1,power_mw,270.958
+cci_eco1,setup_slack_ns,0.064805
+cci_eco1,synth_cells,149136
+cci_eco1,timed_endpoints,95951
+cci_eco1,wire_length_um,7.66236e+06
 cci_strip,bench_throughput_msym_s,160
 cci_strip,cell_area_um2,2.37003e+06
 cci_strip,core_area_um2,4.54072e+06
@@ -27,3 +41,17 @@ cci_strip,setup_slack_ns,0.152505
 cci_strip,synth_cells,144979
 cci_strip,timed_endpoints,92891
 cci_strip,wire_length_um,8.3622e+06
+cci_strip_eco1,bench_throughput_msym_s,160
+cci_strip_eco1,cell_area_um2,2.44205e+06
+cci_strip_eco1,core_area_um2,4.54072e+06
+cci_strip_eco1,die_area_um2,4.68502e+06
+cci_strip_eco1,excepted_endpoints,31918
+cci_strip_eco1,exceptions,12
+cci_strip_eco1,hold_slack_ns,0.072906
+cci_strip_eco1,max_delays_ns,26.25
+cci_strip_eco1,period_ns,6.25
+cci_strip_eco1,power_mw,279.434
+cci_strip_eco1,setup_slack_ns,-3.08946
+cci_strip_eco1,synth_cells,149136
+cci_strip_eco1,timed_endpoints,95951
+cci_strip_eco1,wire_length_um,9.08198e+06
