@@ -204,6 +204,8 @@ S17    1870484      whole sign-off, cci_strip_eco1, --record    FAIL: equiv (80 
                                                                 open; 27 passed; hold +0.073 ns
 V11    1870484      views and view check, cci_eco1 (make views  pass; inputs within 0.004 ns of flat
                     check-views BUILD_DIR=build/cci_eco1)       timing, outputs up to 0.091 ns lower
+V12    1870484      strict antenna deck on the cci_eco1 GDS     pass, no gate over a ratio of 200
+                                                                (43.0 min)
 C04    9947a71      CI on a clean checkout (make ci with the    pass, 28.2 minutes, beside S16
                     first ECO level)
 C05    1870484      CI on a clean checkout                      pass, 30.4 minutes, beside S16 and S17
