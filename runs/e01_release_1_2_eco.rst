@@ -182,7 +182,7 @@ changes the RTL patch.
 The first outline exceeds the 60% utilization of the specification by the
 area of the patch itself (about 60.9% placed-equivalent). The SRAM lead of
 the output FIFO is outside the window of the clock check (0.624 ns). The
-kit's whole DRC deck with its extra rules and the strict antenna deck were
-not run on the ECO GDS files. The ECO databases keep the repair settings of
+kit's whole DRC deck with its extra rules was not run on the ECO GDS files,
+and the strict antenna deck only on the first (V12, pass). The ECO databases keep the repair settings of
 ``tools/eco_repair.tcl`` stored in them, which a later repair on them would
 inherit.

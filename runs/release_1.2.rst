@@ -98,8 +98,10 @@ ECO netlists, whose layout step does not close on the estimate cones. The
 utilization is about 60.9% placed-equivalent in the first outline (target
 60%) and about 66% in the second.
 
-The strict antenna deck and the kit's whole DRC deck with its extra rules
-were not run on the ECO GDS files, because the machine could not hold them
+The strict antenna deck passed on the first ECO level's GDS (V12, 43.0
+minutes, no gate over a ratio of 200), and was not run on the second's. The
+kit's whole DRC deck with its extra rules was not run on the ECO GDS files,
+because the machine could not hold them
 beside the sign-off runs in the time left. The runs D03 and D03s on the
 release 1.1 GDS were stopped unfinished after 3 h 17 min in the extra-rule
 deck to free the machine for S16. The DRC statement therefore still rests
@@ -129,8 +131,8 @@ checks of S16 and S17 compare the ECO layouts with these rebuilt databases.
 * Utilization of the first outline over 60% by the patch's own area.
 * Hold at the fast corner +0.011 ns on the first level, below the 32 ps aimed
   at.
-* The whole DRC deck with extra rules and the strict antenna deck on the ECO
-  GDS, and D03, D03s on release 1.1.
+* The whole DRC deck with extra rules on both ECO GDS files, the strict
+  antenna deck on the second's, and D03, D03s on release 1.1.
 * Hand-off views were built and checked for the first ECO level only (V11,
   inputs within 0.004 ns and outputs up to 0.091 ns pessimistic against
   flat timing), not for the second.
