@@ -15,6 +15,10 @@ export SYNTH_THREADS   := $(THREADS)
 export SIGNOFF_SDC_DIR
 
 SYNTH_RUN       = $(SYNTH) tools/synth.tcl
+# The same script for the ECO, which can write and follow the operator
+# choices of a run (SYNTH_CHOICES, SYNTH_LIKE)
+ECO_SYNTH_RUN   = $(SYNTH) tools/eco_synth.tcl
+ECO_SYNTH_FILES = tools/synth.tcl tools/eco_synth.tcl
 
 # ---- simulation -----------------------------------------------------------
 # The SRAM models' specify blocks are turned off, and the timescale is the
