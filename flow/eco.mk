@@ -47,6 +47,20 @@ ECO_PREFIX   := eco1_
 ECO_RTL       = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_PATTERNS := 8192
 
+# Registers whose cones are rebuilt from the patched synthesis although a
+# layout net carries their next state on every pattern
+# (scripts/eco_cones.py --rebuild); a rebuilt cone takes from the layout only
+# nets whose gate inputs are registers, ports or such nets. Bit 14 of the
+# phase-1 reference sums is the top bit of a 15-bit sum and took release
+# 1.1's bit 13 of the 14-bit sum, which agrees on every pattern and differs
+# only where all four acquisition gains are -2048: sign-off's equiv found
+# both bits (next states differ, trial runs before run S18).
+ECO_REBUILD := g_lane[0].u_lane.u_recon.ref_i[14] g_lane[0].u_lane.u_recon.ref_q[14]
+ECO_REBUILD_ANCHORS := 1
+
+# Registers whose cones take no layout net at all (--bare). None at present.
+ECO_BARE :=
+
 # Wall budget of each equivalence job (s). The layout job pairs the start
 # layout's unchanged cones with those of a new synthesis, which are built
 # otherwise, and left 80 points of the reconstruction multipliers undecided
@@ -55,7 +69,7 @@ ECO_EQUIV_BUDGET := 1800
 
 # The kit's Liberty fanout limit, which loads that the patch adds to a
 # layout net must keep
-ECO_MAX_FANOUT := 8
+export ECO_MAX_FANOUT := 8
 
 # Setup margin of the repair of the new cones before routing (ns), for the
 # first and the second outline. The second outline has less room around the
@@ -71,10 +85,31 @@ export ECO_LEAF_REACH := 40
 # a buffer of their own (ns)
 export ECO_ISOLATE_SLACK  := 0.6
 export ECO_ISOLATE_BUFFER := sg13g2_buf_2
+# 1: a start driver of one output is copied for the new loads where its
+# input nets have room below the fanout limit; 0: always a buffer. On the
+# first outline buffers left the routed layout 0.09 ns better (-0.045
+# against -0.133 ns in the flow), on the second copies (-0.278 against
+# -0.715 ns).
+ECO_ISOLATE_CLONE       := 0
+ECO_STRIP_ISOLATE_CLONE := 1
+# 1: the repairs leave a start net with an isolated branch as it is. Held,
+# the first outline came out within 0.01 ns and the second 0.44 ns worse.
+export ECO_HOLD_ISOLATED  := 0
 
 # Most flops by which a chain that takes new flops may outgrow the shortest
 # chain of its clock
 export ECO_CHAIN_SPREAD := 16
+
+# Span of the sinks of a copied clock leaf (half perimeter, um) above which
+# it is at least an sg13g2_buf_8, or an sg13g2_buf_16; below, at least an
+# sg13g2_buf_4
+export ECO_LEAF_SPAN_8  := 60
+export ECO_LEAF_SPAN_16 := 150
+
+# Clock slew at the slow corner above which a copied leaf is sized up after
+# the repairs (ns). Sign-off's limit is 150 ps at the typical corner, which
+# the slow corner's slews exceed by about a third.
+export ECO_LEAF_SLEW := 0.19
 
 # Lead over the clk_core register mean from which a new clock leaf gets a
 # delay cell (ns)
@@ -88,41 +123,73 @@ export ECO_ROUTE_MARGIN := 0.3
 
 # Target density of the placer that spreads the new cells among the locked
 # start cells. At 0.95 the new cones of the release 1.2 patch routed with
-# detours that cost 0.3 ns more than at 0.8.
-export ECO_PLACE_DENSITY := 0.8
+# detours that cost 0.3 ns more than at 0.8, and a patch of 16,000 cells lost
+# 0.84 ns between placement and routing at 0.8 against 0.35 ns at 0.6.
+export ECO_PLACE_DENSITY := 0.6
 
 .PHONY: eco-synth eco1 strip-eco1 eco1-equiv strip-eco1-equiv eco1-scan strip-eco1-scan eco1-clock strip-eco1-clock
 
 eco-synth: $(ECO_DIR)/synth.v
 
-$(ECO_DIR)/synth.v: $(ECO_SRC)/patched tools/synth.tcl $(SDC_FUNC) $(SDC_COMMON)
+# The frozen RTL is synthesized again with the release's script, which
+# gives release 1.1's netlist byte for byte (make eco-frozen-check compares
+# it with build/cci/synth.v), and its operator choices are written beside it.
+# The patched RTL is then synthesized whole with the same script, following
+# those choices, so that the operators that the patch leaves alone come out
+# as release 1.1 built them and the layout's cones of them stay provably
+# equal to the new netlist. Without the choices, the estimate sums of the
+# reconstruction came out otherwise, and sign-off's equiv left all 80
+# estimate_x1 registers undecided against the layout (run S16).
+ECO_FROZEN := build/eco/frozen
+
+$(ECO_FROZEN)/synth_choices.txt: $(RTL_FILES) $(ECO_SYNTH_FILES) $(SDC_FUNC) $(SDC_COMMON)
+	@mkdir -p $(ECO_FROZEN)/logs
+	SYNTH_STAGES=$(ECO_FROZEN)/synth_stages \
+	SYNTH_REPORT=$(ECO_FROZEN)/synth.rpt \
+	SYNTH_PATHS=$(ECO_FROZEN)/synth_paths.rpt \
+	SYNTH_NETLIST=$(ECO_FROZEN)/synth.v \
+	SYNTH_CHOICES=$@.part \
+	$(ECO_SYNTH_RUN) > $(ECO_FROZEN)/logs/synth.log 2>&1 || { tail -20 $(ECO_FROZEN)/logs/synth.log; exit 1; }
+	mv $@.part $@
+
+$(ECO_DIR)/synth.v: $(ECO_SRC)/patched $(ECO_FROZEN)/synth_choices.txt $(ECO_SYNTH_FILES) $(SDC_FUNC) $(SDC_COMMON)
 	@mkdir -p $(ECO_DIR)/logs
 	RTL_FILES="$(ECO_RTL)" \
 	SYNTH_STAGES=$(ECO_DIR)/synth_stages \
 	SYNTH_REPORT=$(ECO_DIR)/synth.rpt \
 	SYNTH_PATHS=$(ECO_DIR)/synth_paths.rpt \
 	SYNTH_NETLIST=$@ \
-	$(SYNTH_RUN) > $(ECO_DIR)/logs/synth.log 2>&1 || { tail -20 $(ECO_DIR)/logs/synth.log; exit 1; }
+	SYNTH_LIKE=$(ECO_FROZEN)/synth_choices.txt \
+	$(ECO_SYNTH_RUN) > $(ECO_DIR)/logs/synth.log 2>&1 || { tail -20 $(ECO_DIR)/logs/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(ECO_DIR)/synth.rpt
+	@grep -E 'FLOW-063' $(ECO_DIR)/logs/synth.log || { echo "eco-synth: no FLOW-063 count of followed choices in the log"; exit 1; }
+
+# The frozen re-synthesis gives the netlist that R16 was built from.
+.PHONY: eco-frozen-check
+eco-frozen-check: $(ECO_FROZEN)/synth_choices.txt build/cci/synth.v
+	cmp $(ECO_FROZEN)/synth.v build/cci/synth.v
+	sha256sum $(ECO_FROZEN)/synth.v build/cci/synth.v
 
 # One level: target name, start folder, output folder, GDS name, placement
-# margin
+# margin, copies of start drivers for isolation
 define eco_level
 $(3)/start.v: $(2)/final.odb flow/eco_start.tcl flow/read_design.tcl
 	@mkdir -p $(3)/logs
 	BUILD_DIR=$(3) ECO_START=$(2)/final.odb \
 	$$(PNR) -log $(3)/logs/start.log flow/eco_start.tcl > /dev/null || { tail -20 $(3)/logs/start.log; exit 1; }
 
-$(3)/eco_patch.tcl: $(3)/start.v $(ECO_DIR)/synth.v scripts/eco_cones.py
+$(3)/eco_patch.tcl: $(3)/start.v $(ECO_DIR)/synth.v scripts/eco_cones.py flow/eco.mk
 	$$(PYTHON) scripts/eco_cones.py --layout $(3)/start.v --new $(ECO_DIR)/synth.v --top $$(TOP) \
 	    $$(addprefix --lef ,$$(CELL_LEF) $$(SRAM_LEFS)) --liberty $$(SLOW_LIB) \
 	    $$(addprefix --hide-port ,$$(EQUIV_HIDDEN_PORTS)) --patterns $$(ECO_PATTERNS) --max-fanout $$(ECO_MAX_FANOUT) \
+	    $$(foreach pattern,$$(ECO_REBUILD),--rebuild '$$(pattern)') --rebuild-anchors $$(ECO_REBUILD_ANCHORS) \
+	    $$(foreach pattern,$$(ECO_BARE),--bare '$$(pattern)') \
 	    --prefix $$(ECO_PREFIX) --patch $$@ --report $(3)/eco_cones.rpt
 
 $(3)/final.def: $(3)/eco_patch.tcl $(2)/final.odb $(2)/scan_order.txt flow/eco.tcl flow/report.tcl \
     flow/clock_report.tcl $$(ECO_REPAIR_HOOK) $$(SDC_FUNC) $$(SDC_SHIFT) $$(SDC_COMMON)
 	BUILD_DIR=$(3) ECO_START=$(2)/final.odb ECO_PATCH=$(3)/eco_patch.tcl \
-	ECO_SCAN_ORDER=$(2)/scan_order.txt ECO_PREFIX=$$(ECO_PREFIX) ECO_PLACE_MARGIN=$(5) \
+	ECO_SCAN_ORDER=$(2)/scan_order.txt ECO_PREFIX=$$(ECO_PREFIX) ECO_PLACE_MARGIN=$(5) ECO_ISOLATE_CLONE=$(6) \
 	$$(PNR) -log $(3)/logs/eco.log flow/eco.tcl > /dev/null || { tail -20 $(3)/logs/eco.log; exit 1; }
 	@head -6 $(3)/eco_changes.rpt
 	@cat $(3)/final_summary.rpt
@@ -159,8 +226,8 @@ $(1)-scan: $(3)/final.v
 	    --netlist $(3)/final.v --work $(3)/scan/good -- $$(SCAN_SIM) | tee $(3)/scan/good.log
 endef
 
-$(eval $(call eco_level,eco1,build/cci,$(ECO_DIR),cci_eco1,$(ECO_PLACE_MARGIN)))
-$(eval $(call eco_level,strip-eco1,build/cci_strip,$(ECO_STRIP),cci_strip_eco1,$(ECO_STRIP_PLACE_MARGIN)))
+$(eval $(call eco_level,eco1,build/cci,$(ECO_DIR),cci_eco1,$(ECO_PLACE_MARGIN),$(ECO_ISOLATE_CLONE)))
+$(eval $(call eco_level,strip-eco1,build/cci_strip,$(ECO_STRIP),cci_strip_eco1,$(ECO_STRIP_PLACE_MARGIN),$(ECO_STRIP_ISOLATE_CLONE)))
 
 $(ECO_STRIP)/final.def: | $(ECO_STRIP)/synth.v
 

@@ -250,29 +250,6 @@ foreach entry $eco_cells {
   }
 }
 
-set isolated 0
-dict for {name iterms} $gained {
-  if {![dict exists $start_slack $name] || [dict get $start_slack $name] >= $::env(ECO_ISOLATE_SLACK)} {
-    continue
-  }
-  set net [$block findNet $name]
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_ISOLATE_BUFFER)] "${prefix}isolate_$isolated"]
-  set branch [odb::dbNet_create $block "${prefix}isolate_${isolated}_net"]
-  incr isolated
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $branch
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  $buffer setLocation {*}[center $driver]
-  lappend new_cells $buffer
-}
-puts "eco: $isolated start nets give their new loads a buffer"
 
 # ----------------------------------------------------------------------------
 # Changed pins
@@ -346,6 +323,86 @@ proc sweep {nets} {
   }
 }
 sweep $old_nets
+
+# New loads on a start net whose worst path had less than ECO_ISOLATE_SLACK
+# get a driver of their own beside the start driver, where start loads
+# remain on the net after the sweep.
+set isolated 0
+set cloned 0
+set isolated_nets [dict create]
+dict for {name iterms} $gained {
+  if {![dict exists $start_slack $name] || [dict get $start_slack $name] >= $::env(ECO_ISOLATE_SLACK)} {
+    continue
+  }
+  set net [$block findNet $name]
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  # A net whose start loads the sweep removed feeds only the patch now.
+  set start_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $start_cells [[$iterm getInst] getName]]} {
+      incr start_loads
+    }
+  }
+  if {$start_loads == 0} {
+    continue
+  }
+  # A driving gate of one output is copied, with the same inputs, so that
+  # the new loads pay no buffer delay: buffers in front of the new loads of
+  # the carrier decode cost the new reference sums 0.36 ns. Flops, macros
+  # and gates of several outputs get a buffer.
+  set outputs 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  set master [$driver getMaster]
+  # The copy loads the driver's input nets once more, so it is made only
+  # where each of them has room below the fanout limit; a repair that
+  # buffers a full start net slows its start paths.
+  set room 1
+  foreach iterm [$driver getITerms] {
+    set pin_net [$iterm getNet]
+    if {[$iterm isInputSignal] && $pin_net ne "NULL" && [sinks $pin_net] >= $::env(ECO_MAX_FANOUT)} {
+      set room 0
+    }
+  }
+  if {$::env(ECO_ISOLATE_CLONE) && $room && $outputs == 1 && ![$master isSequential] && ![$master isBlock]
+      && ![string match sg13g2_slgcp* [$master getName]]} {
+    set copy [odb::dbInst_create $block $master "${prefix}clone_$cloned"]
+    set branch [odb::dbNet_create $block "${prefix}clone_${cloned}_net"]
+    incr cloned
+    foreach iterm [$driver getITerms] {
+      set pin_net [$iterm getNet]
+      if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $branch
+      } else {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $pin_net
+        touch $pin_net
+      }
+    }
+  } else {
+    set copy [odb::dbInst_create $block [$db findMaster $::env(ECO_ISOLATE_BUFFER)] "${prefix}isolate_$isolated"]
+    set branch [odb::dbNet_create $block "${prefix}isolate_${isolated}_net"]
+    incr isolated
+    [$copy findITerm A] connect $net
+    [$copy findITerm X] connect $branch
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $copy setLocation {*}[center $driver]
+  lappend new_cells $copy
+  dict set isolated_nets $name 1
+}
+puts "eco: $isolated start nets give their new loads a buffer, $cloned a copy of their driving gate"
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -713,6 +770,87 @@ foreach inst [$block getInsts] {
 # crowded lane logic was pushed up to 560 um away by the legalizer alone.
 global_placement -incremental -density $::env(ECO_PLACE_DENSITY)
 detailed_placement
+
+# Leaves copied for new flops were put beside the flops' first sites, which
+# the placer then moved. Each copied leaf, and each copied buffer above it,
+# goes to the centre of its sinks as placed, and is legalized there: a leaf
+# left at its first site drove flops 340 um away at 178.9 ps of slew.
+proc sink_center {inst} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  set net [[$inst findITerm X] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} {
+      continue
+    }
+    lassign [center [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} {
+    return {}
+  }
+  list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+}
+set leaves {}
+foreach inst $new_cells {
+  if {[string match "${prefix}leaf_*" [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+foreach pass {0 1 2} {
+  foreach inst $leaves {
+    set site [sink_center $inst]
+    if {$site eq {}} {
+      continue
+    }
+    lassign $site x y
+    set master [$inst getMaster]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y - [$master getHeight] / 2))}]
+    $inst setLocation $x $y
+  }
+}
+# A copied clock leaf takes its source leaf's size, which can be too weak
+# for sinks that the placer spread: a copied sg13g2_buf_2 drove eight flops
+# over 0.179 pF at 0.568 ns of slow-corner slew (second outline). Copied
+# clock buffers are sized up by the span of their sinks as placed.
+set leaf_sizes {sg13g2_buf_2 2 sg13g2_buf_4 4 sg13g2_buf_8 8 sg13g2_buf_16 16}
+set resized_leaves 0
+foreach inst $leaves {
+  set net [[$inst findITerm X] getNet]
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set x_min 1e12
+  set x_max -1e12
+  set y_min 1e12
+  set y_max -1e12
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [center [$iterm getInst]] x y
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  if {$x_max < $x_min} {
+    continue
+  }
+  set span [expr {(($x_max - $x_min) + ($y_max - $y_min)) / double($dbu)}]
+  set need [expr {$span > $::env(ECO_LEAF_SPAN_16) ? 16 : ($span > $::env(ECO_LEAF_SPAN_8) ? 8 : 4)}]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $leaf_sizes $master] && [dict get $leaf_sizes $master] < $need} {
+    $inst swapMaster [$db findMaster sg13g2_buf_$need]
+    incr resized_leaves
+  }
+}
+detailed_placement
+puts "eco: [llength $leaves] copied leaves stand at the centre of their sinks, $resized_leaves clock leaves sized up"
 dict for {inst status} $statuses {
   $inst setPlacementStatus $status
 }
@@ -723,14 +861,14 @@ global_connect
 # Start cells and the nets that the patch left alone are held during each
 # repair, so that only the new cones are sized and buffered and no start
 # cell moves.
-proc hold_start {} {
-  global block start_cells touched held_cells held_nets
+proc hold_start {{with_nets 1} {with_cells 1}} {
+  global block start_cells touched held_cells held_nets isolated_nets
   set held_cells {}
   foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]]} {
       continue
     }
-    if {![$inst isDoNotTouch]} {
+    if {$with_cells && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held_cells $inst
     }
@@ -740,6 +878,18 @@ proc hold_start {} {
   }
   set held_nets {}
   foreach net [$block getNets] {
+    if {!$with_nets} {
+      break
+    }
+    # A start net whose new loads hang behind their own driver keeps its
+    # start loads as they were: left free, the repairs moved a start load of
+    # the carrier decode behind the isolation buffer and buffered the start
+    # net behind it, and slowed an unchanged reference path by 0.415 ns.
+    if {$::env(ECO_HOLD_ISOLATED) && [dict exists $isolated_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+      continue
+    }
     if {[dict exists $touched [$net getName]] || [$net isSpecial] || [$net isDoNotTouch]} {
       continue
     }
@@ -987,16 +1137,111 @@ repair_routed_timing -setup_margin $::env(FINAL_SETUP_MARGIN) -hold_margin $::en
 # with it, so hold at the fast corner is mended again on its own where it
 # still lies under ECO_HOLD_MARGIN. Sign-off read the hold of a scan input
 # that the patch rewired 60 ps below the flow's own figure.
+#
+# The new leaves also load the start clock buffers above them, which moves
+# the arrival of start flops on those branches: sign-off read 10.5 to 18 ps
+# of fast hold on scan and data links between start flops (run S16). A
+# second pass therefore repairs hold on start nets too, to the release's own
+# HOLD_MARGIN, which is what R16 was built to. Hold repair only inserts
+# buffers; start cells stay locked in place but are not marked dont_touch
+# here, since a held driver took no hold buffer on its output (62 endpoints
+# under ECO_HOLD_MARGIN, 34 buffers, the rest left short in run S16's build).
 extract_parasitics -for_timing
 if {[sta::worst_slack -min -corner fast] < $::env(ECO_HOLD_MARGIN)} {
   global_route -start_incremental
+  release_start
+  hold_start 1 0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  release_start
+  hold_start 0 0
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
   global_route -end_incremental
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] || [[$inst getMaster] isFiller]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
   detailed_route -output_drc $out/eco_hold_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 }
 
 release_start
+
+# ----------------------------------------------------------------------------
+# Slew of the copied clock leaves
+# ----------------------------------------------------------------------------
+# The setup repairs resize copied clock leaves to move clock edges, and took
+# some down to sizes that left their flops at 192 ps of clock slew at the
+# typical corner (limit 150). A copied leaf whose sinks see more than
+# ECO_LEAF_SLEW at the slow corner is sized up again, step by step, and the
+# nets of the changed leaves are routed once more.
+proc leaf_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+extract_parasitics -for_timing
+set upsized {}
+# The repairs may have taken copied leaves out, so they are found again.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match "${prefix}leaf_*" [$inst getName]] && ![string match "${prefix}leaf_delay_*" [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+foreach inst $leaves {
+  if {[[[$inst findITerm X] getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set size [expr {[dict exists $leaf_sizes $master] ? [dict get $leaf_sizes $master] : 1}]
+  while {$size < 16 && [leaf_slew $inst] > $::env(ECO_LEAF_SLEW)} {
+    set size [expr {max(2, 2 * $size)}]
+    $inst swapMaster [$db findMaster sg13g2_buf_$size]
+    if {$inst ni $upsized} {
+      lappend upsized $inst
+    }
+  }
+}
+puts "eco: [llength $upsized] copied clock leaves sized up for slew"
+if {[llength $upsized] > 0} {
+  global_route -start_incremental
+  foreach inst $upsized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/eco_leaf_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+}
 
 read_sdc $::env(SDC_FUNC)
 

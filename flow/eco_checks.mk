@@ -99,3 +99,55 @@ eco-picture: $(ECO_DIR)/final.def $(ECO_STRIP)/final.def scripts/eco_picture.py
 	$(PYTHON) scripts/eco_picture.py --start build/cci_strip/final.def --eco $(ECO_STRIP)/final.def \
 	    $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEFS)) --changes $(ECO_STRIP)/eco_changes.rpt \
 	    --out doc/images/cci_strip_eco1_final.png
+
+# ---- frozen table --------------------------------------------------------------
+# The except list of each ECO level's [frozen] table is written from the
+# removed cells of its eco_changes.rpt (make eco1-except, strip-eco1-except)
+# and checked against it; the bad case drops one name from a copy.
+.PHONY: eco1-except strip-eco1-except eco1-except-check strip-eco1-except-check eco-except-bad
+
+eco1-except: $(ECO_DIR)/final.def
+	$(PYTHON) scripts/eco_except.py --report $(ECO_DIR)/eco_changes.rpt --config signoff/cci_eco1.toml
+
+strip-eco1-except: $(ECO_STRIP)/final.def
+	$(PYTHON) scripts/eco_except.py --report $(ECO_STRIP)/eco_changes.rpt --config signoff/cci_strip_eco1.toml
+
+eco1-except-check: $(ECO_DIR)/final.def
+	$(PYTHON) scripts/eco_except.py --check --report $(ECO_DIR)/eco_changes.rpt --config signoff/cci_eco1.toml
+
+strip-eco1-except-check: $(ECO_STRIP)/final.def
+	$(PYTHON) scripts/eco_except.py --check --report $(ECO_STRIP)/eco_changes.rpt --config signoff/cci_strip_eco1.toml
+
+eco-except-bad: $(ECO_DIR)/final.def
+	@mkdir -p build/eco/except_bad
+	awk '/^except = \[/{print; getline; sub(/'"'"'[^'"'"']*'"'"', /, ""); print; next} {print}' \
+	    signoff/cci_eco1.toml > build/eco/except_bad/cci_eco1.toml
+	! $(PYTHON) scripts/eco_except.py --check --report $(ECO_DIR)/eco_changes.rpt \
+	    --config build/eco/except_bad/cci_eco1.toml > build/eco/except_bad/check.log 2>&1
+	grep -q 'except list differs' build/eco/except_bad/check.log
+
+# ---- unchanged cones ---------------------------------------------------------------
+# The estimate sums of the reconstruction are unchanged by the patch, and the
+# ECO keeps release 1.1's gates for them, which sign-off's equiv cannot pair
+# with the patched synthesis's other structure of the same sums. This check
+# shows that their cones in each ECO netlist are release 1.1's gates, gate
+# for gate, so the proof of R16 (equivalence run E06, sign-off S14 equiv)
+# carries over to them. The bad case changes one gate of a copy.
+ECO_SAME_CONES := g_lane[0].u_lane.u_recon.estimate_x1_*
+CONE_IDENTITY   = $(PYTHON) scripts/cone_identity.py --top $(TOP) $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEFS)) \
+                  $(foreach pattern,$(ECO_SAME_CONES),--register '$(pattern)')
+
+.PHONY: eco1-cones strip-eco1-cones eco-cones-bad
+
+eco1-cones: $(ECO_DIR)/final.v build/cci/final.v
+	$(CONE_IDENTITY) --start build/cci/final.v --eco $(ECO_DIR)/final.v
+
+strip-eco1-cones: $(ECO_STRIP)/final.v build/cci_strip/final.v
+	$(CONE_IDENTITY) --start build/cci_strip/final.v --eco $(ECO_STRIP)/final.v
+
+eco-cones-bad: $(ECO_DIR)/final.v build/cci/final.v
+	@mkdir -p build/eco/cones_bad
+	$(PYTHON) tests/cases/cones_bad/plant.py $(ECO_DIR)/final.v \
+	    'g_lane[0].u_lane.u_recon.estimate_x1_i[12]$$_DFF_PP0_' build/eco/cones_bad/final.v
+	! $(CONE_IDENTITY) --start build/cci/final.v --eco build/eco/cones_bad/final.v > build/eco/cones_bad/check.log 2>&1
+	grep -q 'CONE IDENTITY FAIL (1 differences)' build/eco/cones_bad/check.log

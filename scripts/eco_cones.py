@@ -268,13 +268,16 @@ BIASES = [(1, True), (1, True), (2, True), (2, False), (3, True), (3, False), (4
 
 
 class Simulation:
-    def __init__(self, netlist, pins, functions, width):
+    def __init__(self, netlist, pins, functions, width, alias=None):
         self.netlist = netlist
         self.pins = pins
         self.functions = functions
         self.width = width
         self.mask = (1 << width) - 1
         self.values = {}
+        # register of this netlist -> register of the other whose random
+        # words it takes, for a register that synthesis only renamed
+        self.alias = alias or {}
 
     def is_state(self, name):
         cell = self.netlist.insts[name][0]
@@ -328,6 +331,9 @@ class Simulation:
                     self.values[current] = self.mask if edge[1] == "1" else 0
                 elif edge[0] in ("open", "undriven"):
                     self.values[current] = 0
+                elif edge[0] == "pin":
+                    owner = self.alias.get(edge[1], edge[1])
+                    self.values[current] = self.random_word(f"pin:{owner}:{edge[2]}")
                 else:
                     self.values[current] = self.random_word(":".join(edge))
                 stack.pop()
@@ -384,6 +390,18 @@ def main():
                         help="output that the layout drives otherwise, such as the scan outputs")
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--max-fanout", type=int, default=8)
+    parser.add_argument("--rebuild", action="append", default=[],
+                        help="registers (* is the only wildcard) whose cones are rebuilt from the new netlist "
+                             "even where their function is unchanged, with no layout net taken inside them")
+    parser.add_argument("--rebuild-anchors", type=int, choices=(0, 1), default=1,
+                        help="1: a rebuilt cone takes its anchored nets from the layout; 0: none")
+    parser.add_argument("--fresh", action="append", default=[],
+                        help="registers (* is the only wildcard) whose next state a new gate drives, where the "
+                             "layout net that carried it on every pattern proved unequal; its inputs are "
+                             "taken as usual")
+    parser.add_argument("--bare", action="append", default=[],
+                        help="registers (* is the only wildcard) whose cones are rebuilt from the new netlist "
+                             "with no layout net inside them, where a net taken by value proved unequal")
     parser.add_argument("--patch", required=True, help="Tcl file of the patch")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -395,27 +413,85 @@ def main():
     if sorted(layout.inputs) != sorted(new.inputs) or sorted(layout.outputs) != sorted(new.outputs):
         fail("the ports differ")
     old_sim = Simulation(layout, pins, functions, args.patterns)
-    new_sim = Simulation(new, pins, functions, args.patterns)
+    probe = Simulation(new, pins, functions, args.patterns)
 
     # ---- changed, added and removed registers ------------------------------
     layout_state = {name for name in layout.insts if layout.insts[name][1] and old_sim.is_state(name)}
-    new_state = {name for name in new.insts if new_sim.is_state(name)}
+    new_state = {name for name in new.insts if probe.is_state(name)}
     added = sorted(new_state - layout_state)
     removed = sorted(name for name in layout_state - new_state
                      if re.fullmatch(r"sg13g2_s?df\w*", layout.insts[name][0]))
+
+    # A register that the patch only moved into another name (a field of a
+    # wider pipeline word, say) keeps its flop in the layout: an added
+    # register whose clock, reset and next state equal those of a removed
+    # one on every pattern takes that flop, and reads its random words.
+    # Passes repeat while a match makes further ones visible.
+    alias = {}
+    while True:
+        probe = Simulation(new, pins, functions, args.patterns, alias)
+        found = {}
+        for old_name in removed:
+            if old_name in alias.values():
+                continue
+            old_pins = layout.insts[old_name][1]
+            old_inputs = {pin: old_sim.value(old_pins[pin]) for pin in ("D", "CLK", "RESET_B", "SET_B")
+                          if old_pins.get(pin) is not None}
+            for name in added:
+                if name in alias or name in found:
+                    continue
+                new_inputs = {pin: probe.value(net) for pin, net in probe.inputs_of(name)}
+                if new_inputs == old_inputs:
+                    found[name] = old_name
+                    break
+        if not found:
+            break
+        alias.update(found)
+    added = [name for name in added if name not in alias]
+    removed = [name for name in removed if name not in alias.values()]
+    new_sim = Simulation(new, pins, functions, args.patterns, alias)
     for name in added:
         if not re.fullmatch(r"sg13g2_df\w*", new.insts[name][0]):
             fail(f"{name} ({new.insts[name][0]}) is added, and only flops may be")
-    extra = layout_state - new_state - set(removed)
+    extra = layout_state - new_state - set(removed) - set(alias.values())
     if extra:
         fail(f"state cells of the layout missing from synthesis: {sorted(extra)[:5]}")
 
+    def glob(pattern):
+        return re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
+
+    rebuild = [glob(pattern) for pattern in args.rebuild + args.bare]
+    fresh = [glob(pattern) for pattern in args.fresh]
+    fresh_nets = set()
+    for pattern, text in zip(fresh, args.fresh):
+        names = [name for name in new_state if pattern.fullmatch(register_base(name))]
+        if not names:
+            fail(f"--fresh {text} names no register")
+        for name in names:
+            net = new.insts[name][1]["D"]
+            if probe.boundary(net) is not None:
+                fail(f"--fresh {text}: the next state of {name} comes from no gate")
+            fresh_nets.add(net)
+    bare = [glob(pattern) for pattern in args.bare]
+    rebuilt = set()
+    rebuilt_bare = set()
     changed = []
-    for name in sorted(new_state & layout_state):
-        layout_pins = layout.insts[name][1]
+    pairs = [(name, name) for name in sorted(new_state & layout_state)] + sorted(alias.items())
+    for name, layout_name in pairs:
+        layout_pins = layout.insts[layout_name][1]
+        forced = any(pattern.fullmatch(register_base(name)) for pattern in rebuild + fresh)
         for pin, net in new_sim.inputs_of(name):
             if new_sim.value(net) != old_sim.value(layout_pins.get(pin)):
-                changed.append((name, pin))
+                changed.append((layout_name, pin))
+            elif forced and pin == "D":
+                changed.append((layout_name, pin))
+            if forced and pin == "D" and not any(pattern.fullmatch(register_base(name)) for pattern in fresh):
+                rebuilt.add(layout_name)
+                if any(pattern.fullmatch(register_base(name)) for pattern in bare):
+                    rebuilt_bare.add(layout_name)
+    for pattern, text in zip(rebuild, args.rebuild + args.bare):
+        if not any(pattern.fullmatch(register_base(name)) for name in new_state):
+            fail(f"--rebuild or --bare {text} names no register")
     for bit in new.outputs:
         if split_bit(bit)[0] in args.hide_port:
             continue
@@ -484,6 +560,50 @@ def main():
     cells = {}
     reused = {}
 
+    # A rebuilt cone takes from the layout only its anchored nets: a net is
+    # anchored where a layout net carries its value and every input of its
+    # gate is a register, port or anchored net. A proof then pairs each such
+    # net with the layout's over a cone of one gate, and the rest of the cone
+    # comes out as the new netlist builds it, gate for gate.
+    new_name_of = {old_name: name for name, old_name in alias.items()}
+    least_ones = args.patterns // 64
+    layout_words = {old_sim.value(net) for net in layout.driver}
+    anchored = {}
+
+    def is_anchored(net):
+        todo = [net]
+        while todo:
+            current = todo[-1]
+            if current in anchored:
+                todo.pop()
+                continue
+            if new_sim.boundary(current) is not None:
+                anchored[current] = True
+                todo.pop()
+                continue
+            inputs = [net_in for _, net_in in new_sim.inputs_of(new.driver[current][0])]
+            pending = [net_in for net_in in inputs if net_in not in anchored]
+            if pending:
+                todo += pending
+                continue
+            word = new_sim.value(current)
+            ones = bin(word).count("1")
+            anchored[current] = (all(anchored[net_in] for net_in in inputs) and word in layout_words
+                                 and least_ones <= ones <= args.patterns - least_ones)
+            todo.pop()
+        return anchored[net]
+
+    inside_rebuilt = set()
+    for group, anchors in ((rebuilt - rebuilt_bare, args.rebuild_anchors), (rebuilt_bare, 0)):
+        stack = [new.insts[new_name_of.get(name, name)][1]["D"] for name in group]
+        while stack:
+            net = stack.pop()
+            if net in inside_rebuilt or new_sim.boundary(net) is not None:
+                continue
+            if not anchors or not is_anchored(net):
+                inside_rebuilt.add(net)
+                stack += [net_in for _, net_in in new_sim.inputs_of(new.driver[net][0])]
+
     def describe(net, pin=None, owner=None):
         edge = new_sim.boundary(net)
         if owner is not None and (pin, net) in sharable:
@@ -495,12 +615,12 @@ def main():
             return ["const", edge[1]]
         if edge is not None and edge[0] in ("open", "undriven"):
             fail(f"net {net} of the new netlist is {edge[0]}")
-        layout_net = take_layout_net(new_sim.value(net))
+        layout_net = None if net in inside_rebuilt or net in fresh_nets else take_layout_net(new_sim.value(net))
         if layout_net is not None:
             reused[net] = layout_net
             return ["layout", layout_net]
         if edge is not None and edge[0] == "pin":
-            return ["pin", edge[1], edge[2]]
+            return ["pin", alias.get(edge[1], edge[1]), edge[2]]
         if edge is not None:
             return ["port", edge[1]]
         inst, _ = new.driver[net]
@@ -512,7 +632,7 @@ def main():
     stack = []
     endpoints = []
     for inst, pin in changed:
-        endpoints.append([inst, pin, describe(new.insts[inst][1][pin])])
+        endpoints.append([inst, pin, describe(new.insts[new_name_of.get(inst, inst)][1][pin])])
     added_wiring = []
     for name in added:
         cell, connections = new.insts[name]
@@ -560,6 +680,8 @@ def main():
         f"{'registers_added':<26} {len(added)}",
         f"{'registers_removed':<26} {len(removed)}",
         f"{'registers_renamed':<26} {len(replaces)}",
+        f"{'registers_matched':<26} {len(alias)}",
+        f"{'registers_rebuilt':<26} {len(rebuilt)}",
         f"{'pins_changed':<26} {len(changed)}",
         f"{'cone_cells':<26} {len(cells)}",
         f"{'nets_taken_from_layout':<26} {len(reused)}",
@@ -570,8 +692,10 @@ def main():
     report += [f"added    {name}" for name in added]
     report += [f"removed  {name}" for name in removed]
     report += [f"renamed  {old_name} -> {new_name}" for new_name, old_name in replaces]
+    report += [f"matched  {old_name} = {name}" for name, old_name in sorted(alias.items())]
+    report += [f"rebuilt  {name}" for name in sorted(rebuilt)]
     Path(args.report).write_text("\n".join(report) + "\n")
-    print("\n".join(report[:8]))
+    print("\n".join(report[:10]))
 
 
 if __name__ == "__main__":
