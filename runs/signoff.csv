@@ -42,16 +42,16 @@ cci_strip,synth_cells,144979
 cci_strip,timed_endpoints,92891
 cci_strip,wire_length_um,8.3622e+06
 cci_strip_eco1,bench_throughput_msym_s,160
-cci_strip_eco1,cell_area_um2,2.44205e+06
+cci_strip_eco1,cell_area_um2,2.45286e+06
 cci_strip_eco1,core_area_um2,4.54072e+06
 cci_strip_eco1,die_area_um2,4.68502e+06
 cci_strip_eco1,excepted_endpoints,31918
 cci_strip_eco1,exceptions,12
-cci_strip_eco1,hold_slack_ns,0.072906
+cci_strip_eco1,hold_slack_ns,0.072898
 cci_strip_eco1,max_delays_ns,26.25
 cci_strip_eco1,period_ns,6.25
-cci_strip_eco1,power_mw,279.434
-cci_strip_eco1,setup_slack_ns,-3.08946
-cci_strip_eco1,synth_cells,149136
+cci_strip_eco1,power_mw,280.894
+cci_strip_eco1,setup_slack_ns,-0.616965
+cci_strip_eco1,synth_cells,147721
 cci_strip_eco1,timed_endpoints,95951
-cci_strip_eco1,wire_length_um,9.08198e+06
+cci_strip_eco1,wire_length_um,9.01211e+06
