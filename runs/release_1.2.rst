@@ -5,16 +5,17 @@
 Release 1.2
 ===========
 
-Release 1.2 is built from commit 1870484, whose scripts made the ECO
-layouts and the sign-off runs S16 and S17. It fixes design review case C14 as a
-functional ECO on the routed layouts of release 1.1 (R16, R16s), which stay
-as they are. The fix, the preamble-directed phase-0 reference and victim NCO
-of the reconstruction, is specified in section 6.1 of the design
-specification and chosen on the model (run record M05). The patches in
-``eco/`` change ``cci_recon`` in the RTL, add the divider assertion of case
-C13, and change the model and one bench run. ``make eco1`` and ``make
-strip-eco1`` build the levels ``cci_eco1`` and ``cci_strip_eco1`` from the
-routed databases (run record E01).
+Release 1.2 is built from commit 3bde933, whose scripts made the ECO
+layouts that the sign-off runs S18 and S19 judged (the earlier layouts of
+commit 1870484 and their runs S16 and S17 are in run record E01). It fixes
+design review case C14 as a functional ECO on the routed layouts of release
+1.1 (R16, R16s), which stay as they are. The fix, the preamble-directed
+phase-0 reference and victim NCO of the reconstruction, is specified in
+section 6.1 of the design specification and chosen on the model (run record
+M05). The patches in ``eco/`` change ``cci_recon`` in the RTL, add the
+divider assertion of case C13, and change the model and one bench run.
+``make eco1`` and ``make strip-eco1`` build the levels ``cci_eco1`` and
+``cci_strip_eco1`` from the routed databases (run records E01, E02).
 
 1 Function
 ----------
@@ -37,32 +38,36 @@ to E7 (design review): E2 to E6 fixed in the text, E1 not a fault, E7 open.
 ----------
 
 Each ECO level was given a whole sign-off run with ``--record``, one at a
-time (S16, S17). Neither is signed off. Sign-off's equiv check leaves 80
-registers of the reconstruction estimate (``estimate_x1``) undecided on both:
-their cones are unchanged by the patch and keep release 1.1's multiplier
-structure in the layout, while the patched synthesis that equiv compares
-with rebuilt them. The rtl check, which compares the final netlist with the
-patched RTL, passes. The first level fails the clocks check on five new
-flops with 178.9 ps of clock slew at the typical corner (limit 150 ps), and
-passes every other check. The second level misses setup (run record E01).
-The figures against release 1.1 are listed in the following table.
+time and alone (S19, then S18). Neither is signed off. ``cci_eco1`` ends
+SIGNOFF OPEN: all its checks pass but two, which ``signoff/pending`` lists.
+Sign-off's equiv leaves 80 registers of the reconstruction estimate
+(``estimate_x1``) undecided: their RTL is unchanged and the layout keeps
+release 1.1's gates for them, while the patched synthesis builds the same
+sums with other gates. Setup at the slow corner misses by 0.175 ns on 10
+endpoints of the new gain steps and reference sums. ``cci_strip_eco1`` ends
+SIGNOFF FAIL: setup -0.617 ns (listed), reset recovery -0.032 ns and clock
+slew 287.6 ps on 24 pins (listed after the run), and equiv open on 81
+registers. The figures against release 1.1 are listed in the following
+table.
 
 ======================  ================  ================  ================
 Figure                  R16 (S14)         ``cci_eco1``      ``cci_strip_eco1``
 ======================  ================  ================  ================
-Verdict                 PASS              FAIL              FAIL
-Setup, func, slow       +0.215 ns         +0.065 ns         -3.090 ns
-Setup, shift, slow      +2.396 ns         +2.394 ns         +1.953 ns
-Hold, fast              +0.072 ns         +0.011 ns         +0.073 ns
-IR drop, worst rail     0.239%            0.239%            0.234%
-Power, workload         258.8 mW          271.0 mW          279.4 mW
-Cells added, removed    -                 6,239, 1,630      5,889, 1,631
+Verdict                 PASS              OPEN (S18)        FAIL (S19)
+Setup, func, slow       +0.215 ns         -0.175 ns         -0.617 ns
+Recovery, func, slow    met               met               -0.032 ns
+Setup, shift, slow      +2.396 ns         +2.395 ns         +1.952 ns
+Hold, fast              +0.072 ns         +0.057 ns         +0.073 ns
+Clock slew, typical     -                 64.4 ps           287.6 ps
+IR drop, worst rail     0.239%            0.239%            0.237%
+Power, workload         258.8 mW          272.5 mW          280.9 mW
+Cells added, removed    -                 6,485, 1,067      6,554, 1,062
 Cells moved, resized    -                 0, 0              0, 0
-Nets rerouted           -                 9,947             10,412
+Nets rerouted           -                 9,841             10,578
 Frozen check            -                 pass              pass
-equiv                   pass              80 undecided      80 undecided
+equiv                   pass              80 undecided      81 undecided
 rtl                     pass              pass              pass
-clocks                  pass              slew 178.9 ps     slew 476.5 ps
+clocks                  pass              pass              slew 287.6 ps
 drc (main), lvs         pass              pass              pass
 Coverage                99.78%            99.79%            99.79%
 Mutants, control        26/30, 18/20      27/30, 18/20      27/30, 18/20
@@ -72,41 +77,38 @@ From the reports:
 
 .. code-block:: text
 
-   S16  FAIL  clocks   fail slew/func/typ_1p20V_25C: 178.9 ps (at most 150),
-                       g_lane[0].u_lane.u_recon.ref_line_q[13]$_DFF_PP0_/CLK; 5 of 15831 pins over
-   S16  ERROR equiv    error registers: 80 of 15831 registers' next states are undecided:
-                       g_lane[0].u_lane.u_recon.estimate_x1_i[10] ... and 75 more
-   S16  PASS  rtl      not a full proof: 1459 of 50471 compare points rest on 20000 random cycles
-   S16  SIGNOFF FAIL cci_eco1 (not signed off): 28 passed; failed: equiv, clocks
-   S17  OPEN  slack    setup/func/slow_1p08V_125C: -3.0895 ns, g_lane[0].u_lane.u_recon.meta_p0[23]
-                       to g_lane[0].u_lane.u_recon.ref_q[13]; 151 of 32119 endpoints miss
-   S17  SIGNOFF FAIL cci_strip_eco1 (not signed off): 27 passed; failed: equiv, clocks; open: slack
+   S18  OPEN  slack    setup/func/slow_1p08V_125C: -0.17498 ns, g_lane[0].u_lane.u_recon.ref_error_g1_i[0]
+                       to g_lane[0].u_lane.u_recon.track_step_q[21]; 10 of 32119 endpoints miss
+   S18  OPEN  equiv    error registers: 80 of 15831 registers' next states are undecided:
+                       g_lane[0].u_lane.u_recon.estimate_x1_i[10] ... and 75
+   S18  PASS  rtl      not a full proof: 1484 of 50471 compare points rest on 20000 random cycles
+   S18  SIGNOFF OPEN cci_eco1 (not signed off): 28 passed; open: equiv, slack
+   S19  FAIL  slack    recovery/func/slow_1p08V_125C: -0.032264 ns, u_core_reset.stage2
+                       to g_lane[0].u_lane.u_demod.prev_phase[32]/RESET_B; 6 of 15790 endpoints miss
+   S19  FAIL  slack    setup/func/slow_1p08V_125C: -0.61696 ns, g_lane[0].u_lane.u_recon.track_carrier[0]
+                       to g_lane[0].u_lane.u_recon.gain_q[100]; 111 of 32119 endpoints miss
+   S19  FAIL  clocks   slew/func/typ_1p20V_25C: 287.57 ps (at most 150),
+                       g_lane[0].u_lane.u_recon.gain_q[26]/CLK; 24 of 15831 pins over
+   S19  SIGNOFF FAIL cci_strip_eco1 (not signed off): 27 passed; failed: slack, clocks; open: equiv
 
 3 Release checks
 ----------------
 
-The project's scripts on the ECO layouts: the route check passes on the
-first level and lists the second level's setup miss as open; the clock check
-fails on the output FIFO's SRAM lead (0.624 ns against a window of 0.40 to
-0.60 ns) on the first level; the scan shift simulation passes through all 16
-chains of both; the four-state reset check of the patched RTL passes; the
-two-step equivalence proof is equivalent in its synthesis step and leaves
-the same 80 points undecided in its layout step. The test-mode equivalence
-step (``make equiv-test-mode``) was run on R16's final netlist and is
-equivalent, and its bad case fails as it must (E07); it was not run on the
-ECO netlists, whose layout step does not close on the estimate cones. The
-utilization is about 60.9% placed-equivalent in the first outline (target
-60%) and about 66% in the second.
+The project's scripts on the ECO layouts: the route check passes on both
+with the setup misses listed; the scan shift simulation passes through all
+16 chains of both (15,831 flops); the four-state reset check of the patched
+RTL passes; the cone check shows the 80 estimate cones of each layout to be
+the start layout's gates (11,236 and 11,246 gates), and its bad case fails;
+the frozen ``except`` lists equal the removed cells of ``eco_changes.rpt``
+(``make eco1-except-check``, ``strip-eco1-except-check``), and that check's
+bad case fails. The clock check of the first level fails on the clk_core
+register skew (0.390 ns, limit 0.35) and two SRAM leads (0.635 and 0.605 ns,
+window 0.40 to 0.60). The two-step equivalence proof and the test-mode step
+were not run again on these netlists, since their layout steps cannot close
+on the estimate cones (E01). Utilization is about 61.3% placed-equivalent in
+the first outline (target 60%) and about 66.4% in the second.
 
-The strict antenna deck passed on the first ECO level's GDS (V12, 43.0
-minutes, no gate over a ratio of 200), and was not run on the second's. The
-kit's whole DRC deck with its extra rules was not run on the ECO GDS files,
-because the machine could not hold them
-beside the sign-off runs in the time left. The runs D03 and D03s on the
-release 1.1 GDS were stopped unfinished after 3 h 17 min in the extra-rule
-deck to free the machine for S16. The DRC statement therefore still rests
-on D01, D01s and D02 (markers only inside the kit's SRAM layouts) and on the
-sign-off drc check, which passes on the first ECO level.
+RELEASECHECKS
 
 4 Rebuilding release 1.1
 ------------------------
@@ -126,15 +128,14 @@ checks of S16 and S17 compare the ECO layouts with these rebuilt databases.
 5 Not run or open
 -----------------
 
-* Sign-off of both ECO levels (equiv undecided on 80 unchanged registers;
-  clock slew of five new flops; the second outline's setup).
-* Utilization of the first outline over 60% by the patch's own area.
-* Hold at the fast corner +0.011 ns on the first level, below the 32 ps aimed
-  at.
-* The whole DRC deck with extra rules on both ECO GDS files, the strict
-  antenna deck on the second's, and D03, D03s on release 1.1.
-* Hand-off views were built and checked for the first ECO level only (V11,
-  inputs within 0.004 ns and outputs up to 0.091 ns pessimistic against
-  flat timing), not for the second.
+* Sign-off of both ECO levels: equiv undecided on the 80 unchanged estimate
+  registers (81 on the second level), setup on both, and the second level's
+  recovery and clock slew.
+* Utilization of the first outline over 60%.
+* The project's clock check of the first level (register skew, two SRAM
+  leads).
+* The whole DRC deck with extra rules on the second ECO GDS, and D03, D03s on
+  release 1.1.
+* Hand-off views of the second ECO level.
 * One model burst of 1,600 still lost (seed 6043), not traced.
 * Interface outcomes of design review case E7.
