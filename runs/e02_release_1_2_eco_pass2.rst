@@ -161,8 +161,9 @@ estimate.
 ---------
 
 The final layouts were built by ``make eco1`` and ``make strip-eco1`` at
-commit 3bde933; the first outline's rerun in its own folder gave the same
-``final.def`` byte for byte as its trial (sha256 ``5a5b8e4b3c3d...``).
+commit 3bde933. Each was built twice, in its own folder and in a trial
+folder, with the same ``final.def`` byte for byte (sha256 ``5a5b8e4b3c3d...``
+and ``79a17ed81e41...``).
 
 ======================================  =============  =============
 Figure                                  ECO1 (R16)     ECO1s (R16s)
@@ -212,6 +213,3 @@ Hanging the new flops after placement would remove both causes.
 * Utilization of the first outline (about 61.3% against 60%), and the
   project's clock check of the first (register skew 0.390 ns, two SRAM leads
   at 0.635 and 0.605 ns).
-* The second level's layout was not rebuilt from the final commit in a
-  folder of its own to compare hashes; its settings' code path is that of
-  the run that built it.
