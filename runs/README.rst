@@ -209,6 +209,31 @@ V12    1870484      strict antenna deck on the cci_eco1 GDS     pass, no gate ov
 C04    9947a71      CI on a clean checkout (make ci with the    pass, 28.2 minutes, beside S16
                     first ECO level)
 C05    1870484      CI on a clean checkout                      pass, 30.4 minutes, beside S16 and S17
+E02    3bde933      second pass of the ECO (make eco1, make     cci_eco1: setup -0.045 ns, hold +0.080 ns
+                    strip-eco1), after trials in build/trial    (flow); cci_strip_eco1: setup -0.278 ns;
+                                                                router DRC 0 on both
+S19    3bde933      whole sign-off, cci_strip_eco1, --record    FAIL: setup -0.617 ns (open), recovery
+                                                                -0.032 ns, clock slew 287.6 ps; equiv 81
+                                                                undecided (open); 27 passed; hold +0.073
+S18    3bde933      whole sign-off, cci_eco1, --record          OPEN: setup -0.175 ns and equiv 80
+                                                                undecided, both listed; 28 passed; clock
+                                                                slew 64.4 ps, hold +0.057 ns, IR 0.239%
+C06    e113be7      CI on a clean checkout (make ci with the    pass, 27.7 minutes, beside S18
+                    cone and except checks)
+V13    3bde933      views and view check, cci_eco1              pass; inputs within 0.004 ns of flat
+                                                                timing, outputs up to 0.153 ns lower
+V13s   3bde933      views and view check, cci_strip_eco1        pass; inputs within 0.004 ns of flat
+                                                                timing, outputs up to 0.132 ns lower
+V14    3bde933      strict antenna deck on the cci_eco1 GDS     pass, no gate over a ratio of 200
+                                                                (38.1 min, two threads, beside D04)
+V14s   3bde933      strict antenna deck on the cci_strip_eco1   pass, no gate over a ratio of 200
+                    GDS                                         (41.0 min, two threads, beside D04)
+D04    3bde933      kit's whole DRC deck with extra rules on    fail: 512 metal1_pin_Offgrid and 6 M2.c1,
+                    the cci_eco1 GDS (14 parts)                 the kit SRAM markers of D01; 156.9 min
+D04s   3bde933      the same on the cci_strip_eco1 GDS (12      not finished: the same 37 groups, 512
+                    parts)                                      metal1_pin_Offgrid only; extra-rule table
+                                                                stopped unfinished
+C07    b37c08c      CI on a clean checkout                      pass, 29.3 minutes, beside D04 and D04s
 =====  ===========  ==========================================  ===========================================
 
 2. Records
@@ -232,4 +257,5 @@ The runs that decided something have a short record each:
 * ``release_1.1.rst``: release 1.1, its sign-off and release checks.
 * ``m05_c14_preamble_loops.rst``: M05, the model runs that chose the fix of case C14.
 * ``e01_release_1_2_eco.rst``: E01, S16 and S17, the ECO of release 1.2.
+* ``e02_release_1_2_eco_pass2.rst``: E02, S18 and S19, the second pass of the ECO.
 * ``release_1.2.rst``: release 1.2, its sign-off and what was not run.

@@ -108,7 +108,22 @@ were not run again on these netlists, since their layout steps cannot close
 on the estimate cones (E01). Utilization is about 61.3% placed-equivalent in
 the first outline (target 60%) and about 66.4% in the second.
 
-RELEASECHECKS
+Hand-off views were built and checked for both ECO levels (V13, V13s):
+each corner's timing view in a session of its own, SPEF by OpenROAD as
+sign-off extracts; against flat timing the inputs are within 0.004 ns, and
+the outputs up to 0.153 and 0.132 ns pessimistic under the project's
+constraints (within 0.005 ns under the stand-alone SDC). The strict antenna
+deck passed on both ECO GDS files, with no gate over a ratio of 200 (V14,
+38.1 minutes; V14s, 41.0 minutes).
+
+The kit's whole DRC deck with its extra rules ran to completion on the first
+ECO level's GDS (D04, 156.9 minutes): 512 ``metal1_pin_Offgrid`` and 6
+``M2.c1`` markers, the counts of D01, whose markers all lie inside the kit's
+SRAM layouts (their places were not compared marker by marker). On the
+second level's GDS (D04s) the 37 rule groups of the main deck found only the
+512 ``metal1_pin_Offgrid`` markers, and the extra-rule table was stopped
+unfinished when the session had to land. D03 and D03s on the release 1.1 GDS
+were not repeated.
 
 4 Rebuilding release 1.1
 ------------------------
@@ -122,7 +137,10 @@ the rebuilt files are::
    1328d394d49d05f02220bfff22463c77fb56c58505890f58b568adbfa245b68e  build/cci_strip/final.def
 
 S14 and S15 did not keep the hashes of their inputs in the repository, so
-the rebuilt files could not be compared with them byte for byte. The frozen
+the rebuilt files could not be compared with them byte for byte. The ECO's
+synthesis of the frozen RTL (``make eco-frozen-check``, in CI since C06)
+gives R16's ``synth.v`` byte for byte, and both ECO layouts came out of two
+builds each with the same ``final.def`` (run record E02). The frozen
 checks of S16 and S17 compare the ECO layouts with these rebuilt databases.
 
 5 Not run or open
@@ -134,8 +152,8 @@ checks of S16 and S17 compare the ECO layouts with these rebuilt databases.
 * Utilization of the first outline over 60%.
 * The project's clock check of the first level (register skew, two SRAM
   leads).
-* The whole DRC deck with extra rules on the second ECO GDS, and D03, D03s on
-  release 1.1.
-* Hand-off views of the second ECO level.
+* The extra-rule table of the kit's whole DRC deck on the second ECO GDS
+  (D04s stopped unfinished), the marker-by-marker comparison of D04 with
+  D01, and D03, D03s on release 1.1.
 * One model burst of 1,600 still lost (seed 6043), not traced.
 * Interface outcomes of design review case E7.
