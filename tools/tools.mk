@@ -6,6 +6,9 @@ THREADS        ?= 8
 SYNTH          := gatesyn
 PNR            := laypnr -threads $(THREADS) -no_splash -exit
 VIEWER         := openroad -no_splash -exit
+# The ECO's repair rounds extract the layout with the extractor that sign-off
+# runs (flow/eco_spef.tcl)
+export ECO_EXTRACTOR := $(VIEWER)
 SIGNOFF        := signoff
 SIM            := poppy sim
 SIGNOFF_SDC_DIR := /opt/signoff
