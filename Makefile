@@ -642,7 +642,7 @@ early: $(BUILD_DIR)/place.def
 # work. The ECO levels' own equivalence proofs come last.
 signoff: final gds check-floorplan check-route check-clock scan-sim equiv xcheck check-pins \
     eco1 strip-eco1 eco1-scan strip-eco1-scan eco-xcheck eco-divider-bad eco-frozen-check \
-    eco1-except-check strip-eco1-except-check eco1-cones strip-eco1-cones
+    eco1-except-check strip-eco1-except-check
 	rm -rf build/signoff/cci build/signoff/cci_strip build/signoff/cci_eco1 build/signoff/cci_strip_eco1
 	$(SIGNOFF) run signoff/cci.toml --out build/signoff/cci
 	$(SIGNOFF) run signoff/cci_strip.toml --out build/signoff/cci_strip
@@ -654,7 +654,7 @@ ci: bench bench-bad check-drc-extra-bad review xcheck xcheck-bad check-floorplan
     synth place check-floorplan early final check-route check-clock check-pins-bad scan-sim scan-sim-bad \
     equiv equiv-bad gds check-views check-views-bad \
     eco-bench eco-divider-bad eco-xcheck eco1 eco1-scan eco-early eco-frozen-check eco1-except-check \
-    eco-except-bad eco1-cones eco-cones-bad
+    eco-except-bad
 
 clean:
 	rm -rf $(BUILD_DIR)

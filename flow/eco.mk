@@ -50,16 +50,32 @@ ECO_PATTERNS := 8192
 # Registers whose cones are rebuilt from the patched synthesis although a
 # layout net carries their next state on every pattern
 # (scripts/eco_cones.py --rebuild); a rebuilt cone takes from the layout only
-# nets whose gate inputs are registers, ports or such nets. Bit 14 of the
-# phase-1 reference sums is the top bit of a 15-bit sum and took release
-# 1.1's bit 13 of the 14-bit sum, which agrees on every pattern and differs
-# only where all four acquisition gains are -2048: sign-off's equiv found
-# both bits (next states differ, trial runs before run S18).
-ECO_REBUILD := g_lane[0].u_lane.u_recon.ref_i[14] g_lane[0].u_lane.u_recon.ref_q[14]
+# nets whose gate inputs are registers, ports or such nets. None at present:
+# the cones that need it are rebuilt whole (below).
+ECO_REBUILD :=
 ECO_REBUILD_ANCHORS := 1
 
-# Registers whose cones take no layout net at all (--bare). None at present.
-ECO_BARE :=
+# Registers whose cones are rebuilt whole from the patched synthesis, with no
+# layout net inside them (--bare), in each outline; their new gates start on
+# the sites of the start gates whose work they do (eco_hints.txt).
+# - The phase-0 and phase-1 reference sums of stage P1 (ref_i, ref_q): taken
+#   from the layout, they shared release 1.1's carrier decode with the new
+#   gain select, and the buffers that isolated and repaired the shared nets
+#   put an unchanged reference path 0.3 ns short in the first outline; their
+#   own cones closed it (+0.235 ns on sign-off's parasitics). Bit 14 of
+#   these sums is the top bit of a 15-bit sum, which a net taken by value had
+#   joined to release 1.1's bit 13 of the 14-bit sum: they agree on every
+#   pattern and differ where all four acquisition gains are -2048 (found by
+#   sign-off's equiv before run S18).
+# - The sixteen-product estimate sums (estimate_x1): their RTL is unchanged,
+#   but the patched synthesis builds them with other gates than release 1.1,
+#   and sign-off's equiv cannot pair the two structures (80 registers
+#   undecided in runs S16 to S19). Rebuilt, they are the new synthesis's own
+#   gates.
+ECO_REF_CONES      := g_lane[0].u_lane.u_recon.ref_i[*] g_lane[0].u_lane.u_recon.ref_q[*]
+ECO_ESTIMATE_CONES := g_lane[0].u_lane.u_recon.estimate_x1_*
+ECO_BARE       := $(ECO_REF_CONES) $(ECO_ESTIMATE_CONES)
+ECO_STRIP_BARE := $(ECO_REF_CONES) $(ECO_ESTIMATE_CONES)
 
 # Wall budget of each equivalence job (s). The layout job pairs the start
 # layout's unchanged cones with those of a new synthesis, which are built
@@ -121,6 +137,20 @@ export ECO_HOLD_MARGIN := 0.1
 # Setup margin of the repair of the new cones on global routes (ns)
 export ECO_ROUTE_MARGIN := 0.3
 
+# Rounds of the repair on sign-off's parasitics: each extracts the layout as
+# sign-off does and repairs where setup or hold falls short of its aim; the
+# last only measures, and a round that left either worse is taken back.
+# Margin of its setup repair and aims (ns).
+export ECO_SPEF_ROUNDS    := 5
+export ECO_SPEF_MARGIN    := 0.05
+export ECO_SPEF_SETUP_AIM := 0.05
+export ECO_SPEF_HOLD_AIM  := 0.035
+# Largest clock delay given to a late register (ns), and the lack up to
+# which one sg13g2_buf_1 serves (about 0.14 ns at the slow corner) before an
+# sg13g2_dlygate4sd1_1 (about 0.25 ns)
+export ECO_SKEW_MAX  := 0.30
+export ECO_SKEW_STEP := 0.10
+
 # Target density of the placer that spreads the new cells among the locked
 # start cells. At 0.95 the new cones of the release 1.2 patch routed with
 # detours that cost 0.3 ns more than at 0.8, and a patch of 16,000 cells lost
@@ -171,7 +201,8 @@ eco-frozen-check: $(ECO_FROZEN)/synth_choices.txt build/cci/synth.v
 	sha256sum $(ECO_FROZEN)/synth.v build/cci/synth.v
 
 # One level: target name, start folder, output folder, GDS name, placement
-# margin, copies of start drivers for isolation
+# margin, copies of start drivers for isolation, variable of the cones rebuilt
+# whole
 define eco_level
 $(3)/start.v: $(2)/final.odb flow/eco_start.tcl flow/read_design.tcl
 	@mkdir -p $(3)/logs
@@ -183,12 +214,12 @@ $(3)/eco_patch.tcl: $(3)/start.v $(ECO_DIR)/synth.v scripts/eco_cones.py flow/ec
 	    $$(addprefix --lef ,$$(CELL_LEF) $$(SRAM_LEFS)) --liberty $$(SLOW_LIB) \
 	    $$(addprefix --hide-port ,$$(EQUIV_HIDDEN_PORTS)) --patterns $$(ECO_PATTERNS) --max-fanout $$(ECO_MAX_FANOUT) \
 	    $$(foreach pattern,$$(ECO_REBUILD),--rebuild '$$(pattern)') --rebuild-anchors $$(ECO_REBUILD_ANCHORS) \
-	    $$(foreach pattern,$$(ECO_BARE),--bare '$$(pattern)') \
-	    --prefix $$(ECO_PREFIX) --patch $$@ --report $(3)/eco_cones.rpt
+	    $$(foreach pattern,$$($(7)),--bare '$$(pattern)') \
+	    --prefix $$(ECO_PREFIX) --patch $$@ --report $(3)/eco_cones.rpt --hints $(3)/eco_hints.txt
 
 $(3)/final.def: $(3)/eco_patch.tcl $(2)/final.odb $(2)/scan_order.txt flow/eco.tcl flow/report.tcl \
     flow/clock_report.tcl $$(ECO_REPAIR_HOOK) $$(SDC_FUNC) $$(SDC_SHIFT) $$(SDC_COMMON)
-	BUILD_DIR=$(3) ECO_START=$(2)/final.odb ECO_PATCH=$(3)/eco_patch.tcl \
+	BUILD_DIR=$(3) ECO_START=$(2)/final.odb ECO_PATCH=$(3)/eco_patch.tcl ECO_HINTS=$(3)/eco_hints.txt \
 	ECO_SCAN_ORDER=$(2)/scan_order.txt ECO_PREFIX=$$(ECO_PREFIX) ECO_PLACE_MARGIN=$(5) ECO_ISOLATE_CLONE=$(6) \
 	$$(PNR) -log $(3)/logs/eco.log flow/eco.tcl > /dev/null || { tail -20 $(3)/logs/eco.log; exit 1; }
 	@head -6 $(3)/eco_changes.rpt
@@ -226,8 +257,8 @@ $(1)-scan: $(3)/final.v
 	    --netlist $(3)/final.v --work $(3)/scan/good -- $$(SCAN_SIM) | tee $(3)/scan/good.log
 endef
 
-$(eval $(call eco_level,eco1,build/cci,$(ECO_DIR),cci_eco1,$(ECO_PLACE_MARGIN),$(ECO_ISOLATE_CLONE)))
-$(eval $(call eco_level,strip-eco1,build/cci_strip,$(ECO_STRIP),cci_strip_eco1,$(ECO_STRIP_PLACE_MARGIN),$(ECO_STRIP_ISOLATE_CLONE)))
+$(eval $(call eco_level,eco1,build/cci,$(ECO_DIR),cci_eco1,$(ECO_PLACE_MARGIN),$(ECO_ISOLATE_CLONE),ECO_BARE))
+$(eval $(call eco_level,strip-eco1,build/cci_strip,$(ECO_STRIP),cci_strip_eco1,$(ECO_STRIP_PLACE_MARGIN),$(ECO_STRIP_ISOLATE_CLONE),ECO_STRIP_BARE))
 
 $(ECO_STRIP)/final.def: | $(ECO_STRIP)/synth.v
 

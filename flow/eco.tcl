@@ -21,7 +21,19 @@ read_db $::env(ECO_START)
 set_opt_config -keep_logic 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+# The platform's RC script sets each via to a tenth of the resistance that
+# the technology LEF gives it (2 ohm for 20); sign-off extracts with the
+# LEF's values, so these are put back after it.
+set via_ohms [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT"} {
+    dict set via_ohms $layer [$layer getResistance]
+  }
+}
 source $::env(RC_TCL)
+dict for {layer ohms} $via_ohms {
+  $layer setResistance $ohms
+}
 set_extraction_rules_file $::env(RCX_RULES)
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
@@ -250,6 +262,31 @@ foreach entry $eco_cells {
   }
 }
 
+# A new gate of a rebuilt cone that does the work of a start gate, by the
+# values of scripts/eco_cones.py, starts on that gate's site, which the sweep
+# below frees: the rebuilt cone then keeps the start layout's placement where
+# it can, and the gates without a hint start between their hinted neighbours.
+set hinted [dict create]
+if {[info exists ::env(ECO_HINTS)] && $::env(ECO_HINTS) ne ""} {
+  set file [open $::env(ECO_HINTS)]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    lassign $line new_name old_name
+    set inst [find_inst $new_name]
+    if {$inst eq "NULL"} {
+      error "eco: hint for $new_name, which the patch does not add"
+    }
+    if {![dict exists $start_cells $old_name]} {
+      error "eco: hint names $old_name, which is no start cell"
+    }
+    lassign [dict get $start_cells $old_name] master x y
+    dict set hinted $inst [list $x $y]
+  }
+  close $file
+  puts "eco: [dict size $hinted] new gates start on the sites of start gates"
+}
 
 # ----------------------------------------------------------------------------
 # Changed pins
@@ -496,10 +533,13 @@ proc remove_flop {flop} {
 # Each new cell starts at the mean of the cells that it connects to, found
 # over a few passes so that positions spread from the layout inwards. Nets of
 # more than 40 pins are left out of the mean.
-proc first_sites {cells} {
-  set sites [dict create]
+proc first_sites {cells {fixed {}}} {
+  set sites $fixed
   for {set pass 0} {$pass < 8} {incr pass} {
     foreach inst $cells {
+      if {[dict exists $fixed $inst]} {
+        continue
+      }
       set sum_x 0.0
       set sum_y 0.0
       set count 0
@@ -533,7 +573,7 @@ proc first_sites {cells} {
   return $sites
 }
 
-set sites [first_sites [concat $added_flops $new_cells]]
+set sites [first_sites [concat $added_flops $new_cells] $hinted]
 
 # Clock, reset and scan enable reach a new flop from the nearest net of its
 # siblings' trees that has room below the fanout limit and lies within
@@ -739,7 +779,7 @@ foreach name $eco_removed {
 # ----------------------------------------------------------------------------
 # Every start cell is locked while the new cells are legalized, so only
 # these move, and the start cells get their own status back afterwards.
-set sites [first_sites $new_cells]
+set sites [first_sites $new_cells $hinted]
 foreach flop $added_flops {
   dict set sites $flop [dict get $flop_sites $flop]
 }
@@ -768,8 +808,61 @@ foreach inst [$block getInsts] {
 # The placer spreads the new cells into the free sites around their cones
 # before legalization. Without it a patch of a few thousand cells in the
 # crowded lane logic was pushed up to 560 um away by the legalizer alone.
+# Hinted gates keep their sites through the spreading and are only
+# legalized.
+dict for {inst site} $hinted {
+  $inst setPlacementStatus LOCKED
+}
 global_placement -incremental -density $::env(ECO_PLACE_DENSITY)
+dict for {inst site} $hinted {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
+
+# A new flop hangs on a start net within reach of its first site, and the
+# placer may then move it far from that net's buffer: new gain flops of the
+# second outline loaded a start 2x leaf from up to hundreds of um, at 287.6
+# ps of clock slew in sign-off (run S19). Such a pin is hung again from the
+# flop's placed site; the start net keeps its own sinks. Copied leaves go to
+# their sinks' centre below.
+set rehung 0
+foreach share $shared_pins {
+  lassign $share flop pin key candidates
+  set pins [list $pin]
+  if {$pin eq "CLK"} {
+    lappend pins SCE
+  }
+  foreach pin $pins {
+    set iterm [$flop findITerm $pin]
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![dict exists $start_cells [$driver getName]]} {
+      continue
+    }
+    lassign [center $driver] driver_x driver_y
+    lassign [center $flop] flop_x flop_y
+    if {abs($driver_x - $flop_x) + abs($driver_y - $flop_y) <= $::env(ECO_LEAF_REACH) * $dbu} {
+      continue
+    }
+    $iterm disconnect
+    touch $net
+    set nets {}
+    foreach name $candidates {
+      set inst [find_inst $name]
+      if {$inst ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm $pin] getNet]
+      }
+    }
+    hang $iterm $nets "$pin/$key" [center $flop] $::env(ECO_LEAF_REACH)
+    incr rehung
+  }
+}
+foreach inst $new_cells {
+  if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM FIXED}} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: $rehung flop pins hung again from their placed sites"
 
 # Leaves copied for new flops were put beside the flops' first sites, which
 # the placer then moved. Each copied leaf, and each copied buffer above it,
@@ -1172,6 +1265,137 @@ if {[sta::worst_slack -min -corner fast] < $::env(ECO_HOLD_MARGIN)} {
 }
 
 release_start
+
+# ----------------------------------------------------------------------------
+# Repair on sign-off's parasitics
+# ----------------------------------------------------------------------------
+# The router's own extraction read the new cones 0.13 to 0.34 ns faster than
+# sign-off (runs S18, S19): 5 to 10% less capacitance on their nets than
+# sign-off's extractor finds. Each round writes the layout, has it extracted
+# as sign-off extracts it (flow/eco_spef.tcl, one model for every corner),
+# reads that SPEF and, where setup or hold falls short, repairs the new
+# cones on it with the start cells held, and routes the nets that changed.
+# The last round only measures.
+proc mark_new_nets {} {
+  global block start_cells touched
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] || [[$inst getMaster] isFiller]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+# A register whose data arrive late while what it launches has room takes
+# its clock later: a delay cell of its own goes between its clock pin and
+# the leaf, sized to the lack (a single buffer up to ECO_SKEW_STEP, else the
+# delay gate), where the paths from its output keep the aim. The cells of
+# the patch are all rebuilt cones, so a late end is mostly a start register
+# that such a cone feeds. Hold of its inputs is repaired after.
+set skew_count 0
+proc delay_late_captures {aim} {
+  global block db prefix skew_count
+  set moved 0
+  foreach pin [all_registers -edge_triggered -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack >= $aim} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    set flop [$iterm getInst]
+    set clock_pin [$flop findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set q_slack [get_property [get_pins "[$flop getName]/Q"] slack_max]
+    set need [expr {$aim - $slack + 0.02}]
+    if {$q_slack eq "INF" || $q_slack - $need < $aim || $need > $::env(ECO_SKEW_MAX)} {
+      continue
+    }
+    set master [expr {$need <= $::env(ECO_SKEW_STEP) ? "sg13g2_buf_1" : "sg13g2_dlygate4sd1_1"}]
+    set cell [odb::dbInst_create $block [$db findMaster $master] "${prefix}skew_$skew_count"]
+    set net [odb::dbNet_create $block "${prefix}skew_${skew_count}_net"]
+    $net setSigType CLOCK
+    incr skew_count
+    $clock_pin disconnect
+    [$cell findITerm A] connect $leaf
+    [$cell findITerm X] connect $net
+    $clock_pin connect $net
+    $cell setLocation {*}[$flop getLocation]
+    $cell setPlacementStatus PLACED
+    incr moved
+  }
+  global_connect
+  puts "eco: $moved late registers take their clock through a delay cell"
+  return $moved
+}
+
+set spef_report [open $out/eco_spef.rpt w]
+puts $spef_report "round  setup_slow_ns  hold_fast_ns  action"
+set trial_open 0
+for {set round 1} {$round <= $::env(ECO_SPEF_ROUNDS)} {incr round} {
+  set ::env(ECO_SPEF_DEF) $out/eco_spef.def
+  set ::env(ECO_SPEF_OUT) $out/eco_spef.spef
+  file delete -force $out/eco_spef.spef
+  write_def $out/eco_spef.def
+  if {[catch {exec {*}$::env(ECO_EXTRACTOR) -log $out/logs/eco_spef_$round.log flow/eco_spef.tcl > /dev/null 2> /dev/null} message]} {
+    error "eco: extraction of round $round failed: $message (see $out/logs/eco_spef_$round.log)"
+  }
+  if {![file exists $out/eco_spef.spef] || [file size $out/eco_spef.spef] == 0} {
+    error "eco: extraction of round $round wrote no SPEF"
+  }
+  read_spef -corner slow $out/eco_spef.spef
+  read_spef -corner fast $out/eco_spef.spef
+  set setup [sta::worst_slack -max -corner slow]
+  set hold [sta::worst_slack -min -corner fast]
+  # A repair round that left setup or hold worse on sign-off's parasitics
+  # is taken back with its wiring, and the rounds end there.
+  if {$trial_open} {
+    set trial_open 0
+    if {$setup < $last_setup - 0.005 || ($hold < $::env(ECO_SPEF_HOLD_AIM) && $hold < $last_hold)} {
+      end_trial -undo
+      puts [format "eco: sign-off parasitics, round %d: setup %.3f, hold %.3f, worse: round %d taken back" \
+        $round $setup $hold [expr {$round - 1}]]
+      puts $spef_report [format "%-5d  %13.3f  %12.3f  %s" $round $setup $hold "worse, taken back"]
+      puts $spef_report [format "%-5s  %13.3f  %12.3f  %s" "kept" $last_setup $last_hold "as measured in round [expr {$round - 1}]"]
+      break
+    }
+    end_trial -keep
+  }
+  set met [expr {$setup >= $::env(ECO_SPEF_SETUP_AIM) && $hold >= $::env(ECO_SPEF_HOLD_AIM)}]
+  set action [expr {$met ? "met" : ($round == $::env(ECO_SPEF_ROUNDS) ? "last" : "repair")}]
+  puts [format "eco: sign-off parasitics, round %d: setup %.3f, hold %.3f, %s" $round $setup $hold $action]
+  puts $spef_report [format "%-5d  %13.3f  %12.3f  %s" $round $setup $hold $action]
+  if {$action ne "repair"} {
+    break
+  }
+  set last_setup $setup
+  set last_hold $hold
+  begin_trial
+  set trial_open 1
+  global_route -start_incremental
+  if {$setup < $::env(ECO_SPEF_SETUP_AIM)} {
+    delay_late_captures $::env(ECO_SPEF_SETUP_AIM)
+  }
+  hold_start
+  repair_timing -setup -setup_margin $::env(ECO_SPEF_MARGIN)
+  release_start
+  hold_start 0 0
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  release_start
+  global_route -end_incremental
+  mark_new_nets
+  detailed_route -output_drc $out/eco_spef_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+  global_connect
+}
+close $spef_report
+file delete -force $out/eco_spef.def $out/eco_spef.spef
 
 # ----------------------------------------------------------------------------
 # Slew of the copied clock leaves

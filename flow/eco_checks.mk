@@ -125,29 +125,3 @@ eco-except-bad: $(ECO_DIR)/final.def
 	! $(PYTHON) scripts/eco_except.py --check --report $(ECO_DIR)/eco_changes.rpt \
 	    --config build/eco/except_bad/cci_eco1.toml > build/eco/except_bad/check.log 2>&1
 	grep -q 'except list differs' build/eco/except_bad/check.log
-
-# ---- unchanged cones ---------------------------------------------------------------
-# The estimate sums of the reconstruction are unchanged by the patch, and the
-# ECO keeps release 1.1's gates for them, which sign-off's equiv cannot pair
-# with the patched synthesis's other structure of the same sums. This check
-# shows that their cones in each ECO netlist are release 1.1's gates, gate
-# for gate (against the netlist of the start layout, start.v), so the proof
-# of R16 (equivalence run E06, sign-off S14 equiv) carries over to them. The bad case changes one gate of a copy.
-ECO_SAME_CONES := g_lane[0].u_lane.u_recon.estimate_x1_*
-CONE_IDENTITY   = $(PYTHON) scripts/cone_identity.py --top $(TOP) $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEFS)) \
-                  $(foreach pattern,$(ECO_SAME_CONES),--register '$(pattern)')
-
-.PHONY: eco1-cones strip-eco1-cones eco-cones-bad
-
-eco1-cones: $(ECO_DIR)/final.v $(ECO_DIR)/start.v
-	$(CONE_IDENTITY) --start $(ECO_DIR)/start.v --eco $(ECO_DIR)/final.v
-
-strip-eco1-cones: $(ECO_STRIP)/final.v $(ECO_STRIP)/start.v
-	$(CONE_IDENTITY) --start $(ECO_STRIP)/start.v --eco $(ECO_STRIP)/final.v
-
-eco-cones-bad: $(ECO_DIR)/final.v $(ECO_DIR)/start.v
-	@mkdir -p build/eco/cones_bad
-	$(PYTHON) tests/cases/cones_bad/plant.py $(ECO_DIR)/final.v \
-	    'g_lane[0].u_lane.u_recon.estimate_x1_i[12]$$_DFF_PP0_' build/eco/cones_bad/final.v
-	! $(CONE_IDENTITY) --start $(ECO_DIR)/start.v --eco build/eco/cones_bad/final.v > build/eco/cones_bad/check.log 2>&1
-	grep -q 'CONE IDENTITY FAIL (1 differences)' build/eco/cones_bad/check.log

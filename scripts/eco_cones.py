@@ -402,6 +402,9 @@ def main():
     parser.add_argument("--bare", action="append", default=[],
                         help="registers (* is the only wildcard) whose cones are rebuilt from the new netlist "
                              "with no layout net inside them, where a net taken by value proved unequal")
+    parser.add_argument("--hints", help="file of first sites: each new cell of a rebuilt cone whose output "
+                             "carries the value of a layout gate's output, or its complement, on every "
+                             "pattern, with that gate, whose place it may take once the sweep removed it")
     parser.add_argument("--patch", required=True, help="Tcl file of the patch")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -658,6 +661,37 @@ def main():
                 wiring.append([pin, describe(net)])
         cells[inst] = [args.prefix + inst, cell, wiring]
 
+    # ---- first sites of rebuilt cones ---------------------------------------
+    # A new gate inside a rebuilt cone whose output equals a layout gate's
+    # output, or its complement, on every pattern does that gate's work: the
+    # flow may start it on that gate's site, which the sweep frees, so that
+    # the rebuilt cone keeps the start layout's placement where it can. Each
+    # layout gate is hinted at most once.
+    hints = []
+    if args.hints:
+        gates_by_value = {}
+        for net, (inst, _) in layout.driver.items():
+            if inst == "<port>" or old_sim.boundary(net) is not None or BUFFER.fullmatch(layout.insts[inst][0]):
+                continue
+            word = old_sim.value(net)
+            ones = bin(word).count("1")
+            if ones < least or args.patterns - ones < least:
+                continue
+            gates_by_value.setdefault(word, []).append(inst)
+        used = set()
+        for inst in sorted(cells):
+            net = next(net for pin, net in new.insts[inst][1].items()
+                       if net is not None and pins[new.insts[inst][0]][split_bit(pin)[0]]["dir"] == "OUTPUT")
+            if net not in inside_rebuilt:
+                continue
+            word = new_sim.value(net)
+            for candidate in gates_by_value.get(word, []) + gates_by_value.get(word ^ new_sim.mask, []):
+                if candidate not in used:
+                    used.add(candidate)
+                    hints.append((args.prefix + inst, candidate))
+                    break
+        Path(args.hints).write_text("".join(f"{tcl(new_name)} {tcl(old_name)}\n" for new_name, old_name in hints))
+
     lines = ["# cone patch of scripts/eco_cones.py", ""]
     lines.append(f"set eco_prefix {args.prefix}")
     lines.append("set eco_cells {")
@@ -685,6 +719,7 @@ def main():
         f"{'pins_changed':<26} {len(changed)}",
         f"{'cone_cells':<26} {len(cells)}",
         f"{'nets_taken_from_layout':<26} {len(reused)}",
+        f"{'first_sites_hinted':<26} {len(hints)}",
         f"{'patterns':<26} {args.patterns}",
         "",
     ]

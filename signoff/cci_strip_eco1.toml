@@ -136,4 +136,4 @@ except = [
     'fanout87189', 'fanout87194', 'fanout87195', 'fanout87198', 'rebuffer93190', 'rebuffer93753', 'rebuffer95821',
     'fanout102391', 'fanout102392', 'fanout102393', 'fanout102497', 'fanout102592',
 ]
-reason = "release 1.2 changes the logic of the reconstruction unit on the routed layout of release 1.1; the listed cells are the old cones and flops that the patch removes (the removed lines of eco_changes.rpt), and its new cells, named eco1_*, stand on free sites"
+reason = "release 1.2 changes the logic of the reconstruction unit on the routed layout of release 1.1; the listed cells are the old cones and flops that the patch removes (the removed lines of eco_changes.rpt), among them the gates of the reference and estimate sums, whose cones are rebuilt from the patched synthesis; its new cells, named eco1_*, stand on free sites"
