@@ -140,11 +140,16 @@ export ECO_ROUTE_MARGIN := 0.3
 # Rounds of the repair on sign-off's parasitics: each extracts the layout as
 # sign-off does and repairs where setup or hold falls short of its aim; the
 # last only measures, and a round that left either worse is taken back.
-# Margin of its setup repair and aims (ns).
+# Aims on sign-off's corner factors, and the setup aims of the useful skew
+# and of the repairs, which work on the nominal capacitance (ns).
 export ECO_SPEF_ROUNDS    := 5
-export ECO_SPEF_MARGIN    := 0.05
-export ECO_SPEF_SETUP_AIM := 0.05
+export ECO_SPEF_SKEW_AIM   := 0.05
+export ECO_SPEF_REPAIR_AIM := 0.25
+export ECO_SPEF_SETUP_AIM := 0.02
 export ECO_SPEF_HOLD_AIM  := 0.035
+# Capacitance factors of sign-off's slow and fast corners (its max and min RC)
+export ECO_SPEF_SLOW_C := 1.12
+export ECO_SPEF_FAST_C := 0.88
 # Largest clock delay given to a late register (ns), and the lack up to
 # which one sg13g2_buf_1 serves (about 0.14 ns at the slow corner) before an
 # sg13g2_dlygate4sd1_1 (about 0.25 ns)

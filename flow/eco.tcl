@@ -1270,11 +1270,12 @@ release_start
 # Repair on sign-off's parasitics
 # ----------------------------------------------------------------------------
 # The router's own extraction read the new cones 0.13 to 0.34 ns faster than
-# sign-off (runs S18, S19): 5 to 10% less capacitance on their nets than
-# sign-off's extractor finds. Each round writes the layout, has it extracted
-# as sign-off extracts it (flow/eco_spef.tcl, one model for every corner),
-# reads that SPEF and, where setup or hold falls short, repairs the new
-# cones on it with the start cells held, and routes the nets that changed.
+# sign-off (runs S18, S19): sign-off times the slow corner at 1.12 times the
+# extracted capacitance and the fast corner at 0.88 times. Each round writes
+# the layout, has it extracted as sign-off extracts it (flow/eco_spef.tcl),
+# reads the two corners' files and, where setup or hold falls short, repairs
+# the new cones on them with the start cells held, and routes the nets that
+# changed.
 # The last round only measures.
 proc mark_new_nets {} {
   global block start_cells touched
@@ -1340,17 +1341,21 @@ puts $spef_report "round  setup_slow_ns  hold_fast_ns  action"
 set trial_open 0
 for {set round 1} {$round <= $::env(ECO_SPEF_ROUNDS)} {incr round} {
   set ::env(ECO_SPEF_DEF) $out/eco_spef.def
-  set ::env(ECO_SPEF_OUT) $out/eco_spef.spef
-  file delete -force $out/eco_spef.spef
+  set ::env(ECO_SPEF_OUT) $out/eco_spef
+  file delete -force $out/eco_spef.slow $out/eco_spef.fast $out/eco_spef.nominal
   write_def $out/eco_spef.def
   if {[catch {exec {*}$::env(ECO_EXTRACTOR) -log $out/logs/eco_spef_$round.log flow/eco_spef.tcl > /dev/null 2> /dev/null} message]} {
     error "eco: extraction of round $round failed: $message (see $out/logs/eco_spef_$round.log)"
   }
-  if {![file exists $out/eco_spef.spef] || [file size $out/eco_spef.spef] == 0} {
-    error "eco: extraction of round $round wrote no SPEF"
+  foreach corner {slow fast} {
+    if {![file exists $out/eco_spef.$corner] || [file size $out/eco_spef.$corner] == 0} {
+      error "eco: extraction of round $round wrote no SPEF for the $corner corner"
+    }
+    read_spef -corner $corner $out/eco_spef.$corner
   }
-  read_spef -corner slow $out/eco_spef.spef
-  read_spef -corner fast $out/eco_spef.spef
+  if {![file exists $out/eco_spef.nominal] || [file size $out/eco_spef.nominal] == 0} {
+    error "eco: extraction of round $round wrote no nominal SPEF"
+  }
   set setup [sta::worst_slack -max -corner slow]
   set hold [sta::worst_slack -min -corner fast]
   # A repair round that left setup or hold worse on sign-off's parasitics
@@ -1378,12 +1383,18 @@ for {set round 1} {$round <= $::env(ECO_SPEF_ROUNDS)} {incr round} {
   set last_hold $hold
   begin_trial
   set trial_open 1
+  # The useful skew and the repairs work on the nominal capacitance, to
+  # ECO_SPEF_SKEW_AIM and ECO_SPEF_REPAIR_AIM: on the factored files a round
+  # of the first outline took setup from -0.462 to -0.576 ns, and skew and
+  # repair both aimed at 0.30 ns on the nominal file to -0.523 ns (both taken
+  # back), while rounds aimed at 0.05 ns gained 0.26 ns as sign-off reads it,
+  # short of paths that only the factor of 1.12 breaks (run record E03).
+  read_spef -corner slow $out/eco_spef.nominal
+  read_spef -corner fast $out/eco_spef.nominal
   global_route -start_incremental
-  if {$setup < $::env(ECO_SPEF_SETUP_AIM)} {
-    delay_late_captures $::env(ECO_SPEF_SETUP_AIM)
-  }
+  delay_late_captures $::env(ECO_SPEF_SKEW_AIM)
   hold_start
-  repair_timing -setup -setup_margin $::env(ECO_SPEF_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SPEF_REPAIR_AIM)
   release_start
   hold_start 0 0
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -1395,7 +1406,7 @@ for {set round 1} {$round <= $::env(ECO_SPEF_ROUNDS)} {incr round} {
   global_connect
 }
 close $spef_report
-file delete -force $out/eco_spef.def $out/eco_spef.spef
+file delete -force $out/eco_spef.def $out/eco_spef.slow $out/eco_spef.fast $out/eco_spef.nominal
 
 # ----------------------------------------------------------------------------
 # Slew of the copied clock leaves
