@@ -140,8 +140,10 @@ export ECO_ROUTE_MARGIN := 0.3
 # Rounds of the repair on sign-off's parasitics: each extracts the layout as
 # sign-off does and repairs where setup or hold falls short of its aim; the
 # last only measures, and a round that left either worse is taken back.
-# Aims on sign-off's corner factors, and the setup aims of the useful skew
-# and of the repairs, which work on the nominal capacitance (ns).
+# Aims on sign-off's corner factors, the setup aim of the useful skew (judged
+# on the nominal file in the rounds and on the corner files in the step
+# after them) and that of the repairs, which work on the nominal capacitance
+# (ns).
 export ECO_SPEF_ROUNDS    := 5
 export ECO_SPEF_SKEW_AIM   := 0.05
 export ECO_SPEF_REPAIR_AIM := 0.25

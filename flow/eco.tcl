@@ -1336,26 +1336,33 @@ proc delay_late_captures {aim} {
   return $moved
 }
 
-set spef_report [open $out/eco_spef.rpt w]
-puts $spef_report "round  setup_slow_ns  hold_fast_ns  action"
-set trial_open 0
-for {set round 1} {$round <= $::env(ECO_SPEF_ROUNDS)} {incr round} {
+# Writes the layout, has it extracted as sign-off extracts it and reads the
+# slow and fast corners' files.
+proc signoff_parasitics {tag} {
+  global out
   set ::env(ECO_SPEF_DEF) $out/eco_spef.def
   set ::env(ECO_SPEF_OUT) $out/eco_spef
   file delete -force $out/eco_spef.slow $out/eco_spef.fast $out/eco_spef.nominal
   write_def $out/eco_spef.def
-  if {[catch {exec {*}$::env(ECO_EXTRACTOR) -log $out/logs/eco_spef_$round.log flow/eco_spef.tcl > /dev/null 2> /dev/null} message]} {
-    error "eco: extraction of round $round failed: $message (see $out/logs/eco_spef_$round.log)"
+  if {[catch {exec {*}$::env(ECO_EXTRACTOR) -log $out/logs/eco_spef_$tag.log flow/eco_spef.tcl > /dev/null 2> /dev/null} message]} {
+    error "eco: extraction of $tag failed: $message (see $out/logs/eco_spef_$tag.log)"
   }
   foreach corner {slow fast} {
     if {![file exists $out/eco_spef.$corner] || [file size $out/eco_spef.$corner] == 0} {
-      error "eco: extraction of round $round wrote no SPEF for the $corner corner"
+      error "eco: extraction of $tag wrote no SPEF for the $corner corner"
     }
     read_spef -corner $corner $out/eco_spef.$corner
   }
   if {![file exists $out/eco_spef.nominal] || [file size $out/eco_spef.nominal] == 0} {
-    error "eco: extraction of round $round wrote no nominal SPEF"
+    error "eco: extraction of $tag wrote no nominal SPEF"
   }
+}
+
+set spef_report [open $out/eco_spef.rpt w]
+puts $spef_report "round  setup_slow_ns  hold_fast_ns  action"
+set trial_open 0
+for {set round 1} {$round <= $::env(ECO_SPEF_ROUNDS)} {incr round} {
+  signoff_parasitics round_$round
   set setup [sta::worst_slack -max -corner slow]
   set hold [sta::worst_slack -min -corner fast]
   # A repair round that left setup or hold worse on sign-off's parasitics
@@ -1404,6 +1411,44 @@ for {set round 1} {$round <= $::env(ECO_SPEF_ROUNDS)} {incr round} {
   mark_new_nets
   detailed_route -output_drc $out/eco_spef_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
   global_connect
+}
+
+# Useful skew on the corner files. The rounds judge the skew on the nominal
+# file, where the paths that only sign-off's factor of 1.12 breaks still
+# pass: the first outline ended its rounds at -0.192 ns with them. Once the
+# rounds are done, the registers late on the corner files take their delay
+# cells (ECO_SPEF_SKEW_AIM), hold is repaired on the corner files with the
+# start cells placed as they are, and the changed nets are routed. Tried as
+# the first step of every round instead, the skew left the repair no room
+# and the first outline ended at -0.462 ns; on the layout of the rounds one
+# such step reached +0.020 ns (run record E03).
+signoff_parasitics skew
+set setup [sta::worst_slack -max -corner slow]
+set hold [sta::worst_slack -min -corner fast]
+puts $spef_report [format "%-5s  %13.3f  %12.3f  %s" "skew" $setup $hold "before the useful skew"]
+if {$setup < $::env(ECO_SPEF_SETUP_AIM)} {
+  begin_trial
+  global_route -start_incremental
+  set late [delay_late_captures $::env(ECO_SPEF_SKEW_AIM)]
+  hold_start 0 0
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  release_start
+  global_route -end_incremental
+  mark_new_nets
+  detailed_route -output_drc $out/eco_skew_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+  global_connect
+  signoff_parasitics skew_result
+  set skew_setup [sta::worst_slack -max -corner slow]
+  set skew_hold [sta::worst_slack -min -corner fast]
+  if {$skew_setup < $setup - 0.005 || ($skew_hold < $::env(ECO_SPEF_HOLD_AIM) && $skew_hold < $hold)} {
+    end_trial -undo
+    puts $spef_report [format "%-5s  %13.3f  %12.3f  %s" "skew" $skew_setup $skew_hold "$late delay cells, worse, taken back"]
+  } else {
+    end_trial -keep
+    puts $spef_report [format "%-5s  %13.3f  %12.3f  %s" "skew" $skew_setup $skew_hold "$late delay cells, kept"]
+  }
+  puts [format "eco: useful skew on the corner files: setup %.3f, hold %.3f" $skew_setup $skew_hold]
 }
 close $spef_report
 file delete -force $out/eco_spef.def $out/eco_spef.slow $out/eco_spef.fast $out/eco_spef.nominal
