@@ -144,11 +144,15 @@ export ECO_ROUTE_MARGIN := 0.3
 # on the nominal file in the rounds and on the corner files in the step
 # after them) and that of the repairs, which work on the nominal capacitance
 # (ns).
-export ECO_SPEF_ROUNDS    := 5
+# Five rounds were run up to the third pass: on the first outline rounds 3
+# to 5 all read -0.192 ns, and the second outline ended in round 3.
+export ECO_SPEF_ROUNDS    := 3
 export ECO_SPEF_SKEW_AIM   := 0.05
 export ECO_SPEF_REPAIR_AIM := 0.25
 export ECO_SPEF_SETUP_AIM := 0.02
 export ECO_SPEF_HOLD_AIM  := 0.035
+# Setup margin of the repair after the useful skew, on the corner files (ns)
+export ECO_SKEW_REPAIR_AIM := 0.03
 # Capacitance factors of sign-off's slow and fast corners (its max and min RC)
 export ECO_SPEF_SLOW_C := 1.12
 export ECO_SPEF_FAST_C := 0.88

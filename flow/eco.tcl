@@ -1417,8 +1417,8 @@ for {set round 1} {$round <= $::env(ECO_SPEF_ROUNDS)} {incr round} {
 # file, where the paths that only sign-off's factor of 1.12 breaks still
 # pass: the first outline ended its rounds at -0.192 ns with them. Once the
 # rounds are done, the registers late on the corner files take their delay
-# cells (ECO_SPEF_SKEW_AIM), hold is repaired on the corner files with the
-# start cells placed as they are, and the changed nets are routed. Tried as
+# cells (ECO_SPEF_SKEW_AIM), setup that the skew leaves short and hold are
+# repaired on the corner files, and the changed nets are routed. Tried as
 # the first step of every round instead, the skew left the repair no room
 # and the first outline ended at -0.462 ns; on the layout of the rounds one
 # such step reached +0.020 ns (run record E03).
@@ -1430,6 +1430,16 @@ if {$setup < $::env(ECO_SPEF_SETUP_AIM)} {
   begin_trial
   global_route -start_incremental
   set late [delay_late_captures $::env(ECO_SPEF_SKEW_AIM)]
+  # What the skew leaves short (registers whose outputs have no room, or
+  # that need more than ECO_SKEW_MAX) is repaired on the corner files with
+  # the start cells held: on the second outline three endpoints remained
+  # after the skew, the worst a new gate driving 89 fF of wire into a gain
+  # register (run record E03).
+  if {[sta::worst_slack -max -corner slow] < $::env(ECO_SPEF_SETUP_AIM)} {
+    hold_start
+    repair_timing -setup -setup_margin $::env(ECO_SKEW_REPAIR_AIM)
+    release_start
+  }
   hold_start 0 0
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
