@@ -125,3 +125,20 @@ eco-except-bad: $(ECO_DIR)/final.def
 	! $(PYTHON) scripts/eco_except.py --check --report $(ECO_DIR)/eco_changes.rpt \
 	    --config build/eco/except_bad/cci_eco1.toml > build/eco/except_bad/check.log 2>&1
 	grep -q 'except list differs' build/eco/except_bad/check.log
+
+# ---- test-mode proof of the ECO netlists --------------------------------------
+# The two-step proof of an ECO level's final netlist against the patched RTL
+# with test_mode held at 1 and scan enable low, as equiv-test-mode does for
+# release 1.1's levels.
+.PHONY: eco1-equiv-test-mode strip-eco1-equiv-test-mode
+
+define eco_test_mode
+$(1)-equiv-test-mode: $(2)/final.v $(ECO_DIR)/synth.v
+	RTL_FILES="$$(ECO_RTL)" EQUIV_BUDGET=$$(ECO_EQUIV_BUDGET) EQUIV_CONSTANTS="$$(SCAN_ENABLE)=0 test_mode=1" \
+	$$(EQUIV_RUN) $(2)/final.v $(ECO_DIR)/synth.v $(ECO_DIR)/synth_stages $(2)/equiv_test_mode \
+	    > $(2)/logs/equiv_test_mode.log 2>&1 || { tail -20 $(2)/logs/equiv_test_mode.log; exit 1; }
+	@cat $(2)/equiv_test_mode/out/equiv.rpt
+endef
+
+$(eval $(call eco_test_mode,eco1,$(ECO_DIR)))
+$(eval $(call eco_test_mode,strip-eco1,$(ECO_STRIP)))
