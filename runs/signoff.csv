@@ -14,19 +14,19 @@ cci,synth_cells,144979
 cci,timed_endpoints,92891
 cci,wire_length_um,7.18636e+06
 cci_eco1,bench_throughput_msym_s,160
-cci_eco1,cell_area_um2,2.4405e+06
+cci_eco1,cell_area_um2,2.45524e+06
 cci_eco1,core_area_um2,4.83639e+06
 cci_eco1,die_area_um2,4.98436e+06
 cci_eco1,excepted_endpoints,31918
 cci_eco1,exceptions,12
-cci_eco1,hold_slack_ns,0.056922
+cci_eco1,hold_slack_ns,0.076532
 cci_eco1,max_delays_ns,26.25
 cci_eco1,period_ns,6.25
-cci_eco1,power_mw,272.464
-cci_eco1,setup_slack_ns,-0.174983
+cci_eco1,power_mw,275.776
+cci_eco1,setup_slack_ns,0.052998
 cci_eco1,synth_cells,147721
 cci_eco1,timed_endpoints,95951
-cci_eco1,wire_length_um,7.67049e+06
+cci_eco1,wire_length_um,7.86073e+06
 cci_strip,bench_throughput_msym_s,160
 cci_strip,cell_area_um2,2.37003e+06
 cci_strip,core_area_um2,4.54072e+06
@@ -42,16 +42,16 @@ cci_strip,synth_cells,144979
 cci_strip,timed_endpoints,92891
 cci_strip,wire_length_um,8.3622e+06
 cci_strip_eco1,bench_throughput_msym_s,160
-cci_strip_eco1,cell_area_um2,2.45286e+06
+cci_strip_eco1,cell_area_um2,2.47137e+06
 cci_strip_eco1,core_area_um2,4.54072e+06
 cci_strip_eco1,die_area_um2,4.68502e+06
 cci_strip_eco1,excepted_endpoints,31918
 cci_strip_eco1,exceptions,12
-cci_strip_eco1,hold_slack_ns,0.072898
+cci_strip_eco1,hold_slack_ns,0.072702
 cci_strip_eco1,max_delays_ns,26.25
 cci_strip_eco1,period_ns,6.25
-cci_strip_eco1,power_mw,280.894
-cci_strip_eco1,setup_slack_ns,-0.616965
+cci_strip_eco1,power_mw,284.645
+cci_strip_eco1,setup_slack_ns,0.030122
 cci_strip_eco1,synth_cells,147721
 cci_strip_eco1,timed_endpoints,95951
-cci_strip_eco1,wire_length_um,9.01211e+06
+cci_strip_eco1,wire_length_um,9.17363e+06
