@@ -74,7 +74,10 @@ R17    1870484      ECO of release      166,210    +0.235      0.000     +0.056 
 R17s   1870484      ECO on R16s         166,587    -2.540      -91.770   +0.078    -      0            2.44 mm2
 =====  ===========  ==================  =========  ==========  ========  ========  =====  ===========  ===========
 
-The verification runs are listed below.
+The verification runs are listed below. The names E01 to E03 stand for two
+series: the early and equivalence runs up to release 1.1, and the passes of
+the release 1.2 ECO (from E01 at commit 1870484 on); the commit tells them
+apart, and the ECO records in section 2 name the ECO passes.
 
 =====  ===========  ==========================================  ===========================================
 Run    Commit       Check                                       Outcome
@@ -234,6 +237,17 @@ D04s   3bde933      the same on the cci_strip_eco1 GDS (12      not finished: th
                     parts)                                      metal1_pin_Offgrid only; extra-rule table
                                                                 stopped unfinished
 C07    b37c08c      CI on a clean checkout                      pass, 29.3 minutes, beside D04 and D04s
+S20    d17e74c+     whole sign-off, cci_eco1, --record, on a    FAIL only on a pending row that no longer
+                    trial build of the third pass (skew and     applied (equiv); equiv pass (480 s),
+                    repair on the nominal file)                 setup -0.197 ns, hold +0.077 ns; not a
+                                                                release run
+E03    e0fa7d8      third pass of the ECO (make eco1, make      on sign-off's parasitics in the flow:
+                    strip-eco1 on a rebuilt machine), after     cci_eco1 setup +0.052 ns, hold +0.075 ns;
+                    trials in build/trial                       cci_strip_eco1 +0.029 ns, +0.074 ns;
+                                                                router DRC 0 on both
+S21    e0fa7d8      whole sign-off, cci_eco1, --record          SIGNOFF PASS, 30 checks; setup +0.053
+                                                                ns, hold +0.077 ns, IR 0.239%, power
+                                                                275.8 mW, frozen pass (14,819 excepted)
 =====  ===========  ==========================================  ===========================================
 
 2. Records
@@ -258,4 +272,5 @@ The runs that decided something have a short record each:
 * ``m05_c14_preamble_loops.rst``: M05, the model runs that chose the fix of case C14.
 * ``e01_release_1_2_eco.rst``: E01, S16 and S17, the ECO of release 1.2.
 * ``e02_release_1_2_eco_pass2.rst``: E02, S18 and S19, the second pass of the ECO.
+* ``e03_release_1_2_eco_pass3.rst``: E03, S20 to S22, the third pass of the ECO.
 * ``release_1.2.rst``: release 1.2, its sign-off and what was not run.

@@ -5,17 +5,18 @@
 Release 1.2
 ===========
 
-Release 1.2 is built from commit 3bde933, whose scripts made the ECO
-layouts that the sign-off runs S18 and S19 judged (the earlier layouts of
-commit 1870484 and their runs S16 and S17 are in run record E01). It fixes
-design review case C14 as a functional ECO on the routed layouts of release
-1.1 (R16, R16s), which stay as they are. The fix, the preamble-directed
-phase-0 reference and victim NCO of the reconstruction, is specified in
-section 6.1 of the design specification and chosen on the model (run record
-M05). The patches in ``eco/`` change ``cci_recon`` in the RTL, add the
-divider assertion of case C13, and change the model and one bench run.
-``make eco1`` and ``make strip-eco1`` build the levels ``cci_eco1`` and
-``cci_strip_eco1`` from the routed databases (run records E01, E02).
+Release 1.2 is built from commit e0fa7d8, whose scripts made the ECO
+layouts that the sign-off runs S21 and S22 judged (the earlier layouts and
+their runs are in run records E01, S16 and S17, and E02, S18 and S19). It
+fixes design review case C14 as a functional ECO on the routed layouts of
+release 1.1 (R16, R16s), which stay as they are. The fix, the
+preamble-directed phase-0 reference and victim NCO of the reconstruction,
+is specified in section 6.1 of the design specification and chosen on the
+model (run record M05). The patches in ``eco/`` change ``cci_recon`` in the
+RTL, add the divider assertion of case C13, and change the model and one
+bench run. ``make eco1`` and ``make strip-eco1`` build the levels
+``cci_eco1`` and ``cci_strip_eco1`` from the routed databases (run records
+E01 to E03).
 
 1 Function
 ----------
@@ -38,58 +39,61 @@ to E7 (design review): E2 to E6 fixed in the text, E1 not a fault, E7 open.
 ----------
 
 Each ECO level was given a whole sign-off run with ``--record``, one at a
-time and alone (S19, then S18). Neither is signed off. ``cci_eco1`` ends
-SIGNOFF OPEN: all its checks pass but two, which ``signoff/pending`` lists.
-Sign-off's equiv leaves 80 registers of the reconstruction estimate
-(``estimate_x1``) undecided: their RTL is unchanged and the layout keeps
-release 1.1's gates for them, while the patched synthesis builds the same
-sums with other gates. Setup at the slow corner misses by 0.175 ns on 10
-endpoints of the new gain steps and reference sums. ``cci_strip_eco1`` ends
-SIGNOFF FAIL: setup -0.617 ns (listed), reset recovery -0.032 ns and clock
-slew 287.6 ps on 24 pins (listed after the run), and equiv open on 81
-registers. The figures against release 1.1 are listed in the following
-table.
+time and alone, on the layouts of commit e0fa7d8 (S21, then S22).
+``cci_eco1`` ends SIGNOFF PASS with 30 checks passed. ``cci_strip_eco1``
+ends SIGNOFF PASS as well (30 checks, frozen placement against R16s included, setup +0.030 ns, hold +0.073 ns). Both runs prove the ECO netlists equal to
+the patched synthesis register by register (equiv) and pass the frozen
+check against R16 and R16s with only the removed cells excepted. The figures
+against release 1.1 are listed in the following table.
 
 ======================  ================  ================  ================
 Figure                  R16 (S14)         ``cci_eco1``      ``cci_strip_eco1``
 ======================  ================  ================  ================
-Verdict                 PASS              OPEN (S18)        FAIL (S19)
-Setup, func, slow       +0.215 ns         -0.175 ns         -0.617 ns
-Recovery, func, slow    met               met               -0.032 ns
+Verdict                 PASS              PASS (S21)        PASS
+Setup, func, slow       +0.215 ns         +0.053 ns         +0.030 ns
 Setup, shift, slow      +2.396 ns         +2.395 ns         +1.952 ns
-Hold, fast              +0.072 ns         +0.057 ns         +0.073 ns
-Clock slew, typical     -                 64.4 ps           287.6 ps
-IR drop, worst rail     0.239%            0.239%            0.237%
-Power, workload         258.8 mW          272.5 mW          280.9 mW
-Cells added, removed    -                 6,485, 1,067      6,554, 1,062
+Hold, fast              +0.072 ns         +0.077 ns         +0.073 ns
+Clock slew, typical     -                 90.4 ps           122.9 ps
+Clock skew (figure)     0.259 ns          0.932 ns          0.737 ns
+IR drop, worst rail     0.239%            0.239%            0.234%
+Power, workload         258.8 mW          275.8 mW          284.6 mW
+Cells added, removed    -                 22,011, 14,819    21,955, 14,941
 Cells moved, resized    -                 0, 0              0, 0
-Nets rerouted           -                 9,841             10,578
+Nets rerouted (flow)    -                 24,604            24,512
 Frozen check            -                 pass              pass
-equiv                   pass              80 undecided      81 undecided
-rtl                     pass              pass              pass
-clocks                  pass              pass              slew 287.6 ps
+equiv, rtl              pass, pass        pass, pass        pass, pass
+clocks                  pass              pass              pass
 drc (main), lvs         pass              pass              pass
 Coverage                99.78%            99.79%            99.79%
 Mutants, control        26/30, 18/20      27/30, 18/20      27/30, 18/20
 ======================  ================  ================  ================
 
+Sign-off counts 40,759 and 41,263 rerouted nets where the flow's report
+counts the nets that the ECO touched (24,604 and 24,512); sign-off's count
+also holds nets whose wires changed only because a neighbour was rerouted.
+The clock skew figure is the spread of clock arrivals; it includes the
+useful skew that the ECO gives late registers on purpose.
+
 From the reports:
 
 .. code-block:: text
 
-   S18  OPEN  slack    setup/func/slow_1p08V_125C: -0.17498 ns, g_lane[0].u_lane.u_recon.ref_error_g1_i[0]
-                       to g_lane[0].u_lane.u_recon.track_step_q[21]; 10 of 32119 endpoints miss
-   S18  OPEN  equiv    error registers: 80 of 15831 registers' next states are undecided:
-                       g_lane[0].u_lane.u_recon.estimate_x1_i[10] ... and 75
-   S18  PASS  rtl      not a full proof: 1484 of 50471 compare points rest on 20000 random cycles
-   S18  SIGNOFF OPEN cci_eco1 (not signed off): 28 passed; open: equiv, slack
-   S19  FAIL  slack    recovery/func/slow_1p08V_125C: -0.032264 ns, u_core_reset.stage2
-                       to g_lane[0].u_lane.u_demod.prev_phase[32]/RESET_B; 6 of 15790 endpoints miss
-   S19  FAIL  slack    setup/func/slow_1p08V_125C: -0.61696 ns, g_lane[0].u_lane.u_recon.track_carrier[0]
-                       to g_lane[0].u_lane.u_recon.gain_q[100]; 111 of 32119 endpoints miss
-   S19  FAIL  clocks   slew/func/typ_1p20V_25C: 287.57 ps (at most 150),
-                       g_lane[0].u_lane.u_recon.gain_q[26]/CLK; 24 of 15831 pins over
-   S19  SIGNOFF FAIL cci_strip_eco1 (not signed off): 27 passed; failed: slack, clocks; open: equiv
+   S21  PASS  slack    setup/func/slow_1p08V_125C: 0.052998 ns, g_lane[0].u_lane.u_recon.window[6]
+                       to g_lane[0].u_lane.u_recon.estimate_x1_i[47]
+   S21  PASS  slack    hold/func/fast_1p32V_m40C: 0.076532 ns, reg_wdata[15] to u_regs.wdata_port[15]
+   S21  PASS  equiv    registers: 15831 of 15831 registers' next states proved equal to the
+                       synthesised netlist
+   S21  PASS  frozen   placement: 0 changes (frozen.except allows 14819 changes)
+   S21  PASS  rtl      not a full proof: 1470 of 50471 compare points rest on 20000 random cycles
+   S21  SIGNOFF PASS cci_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   S22  PASS  slack    setup/func/slow_1p08V_125C: 0.030122 ns, g_lane[0].u_lane.u_recon.track_carrier[1]
+                       to g_lane[0].u_lane.u_recon.gain_i[3]
+   S22  PASS  slack    hold/func/fast_1p32V_m40C: 0.072702 ns, reg_wdata[15] to u_regs.wdata_port[15]
+   S22  PASS  equiv    registers: 15831 of 15831 registers' next states proved equal to the
+                       synthesised netlist
+   S22  PASS  frozen   placement: 0 changes (frozen.except allows 14941 changes)
+   S22  PASS  rtl      14365 of 15831 registers proved, the rest on 64 random runs of 20000 cycles
+   S22  SIGNOFF PASS cci_strip_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 3 Release checks
 ----------------
@@ -136,24 +140,29 @@ the rebuilt files are::
    3a1ba962f5125a5bec0bba66b86f262cfb519b0862a80df32b072e0348d43e6d  build/cci/final.def
    1328d394d49d05f02220bfff22463c77fb56c58505890f58b568adbfa245b68e  build/cci_strip/final.def
 
+On the new machine of the third pass (run record E03), ``make final`` and
+``make strip`` gave the same three hashes again, and the ECO started from
+those databases.
+
 S14 and S15 did not keep the hashes of their inputs in the repository, so
 the rebuilt files could not be compared with them byte for byte. The ECO's
 synthesis of the frozen RTL (``make eco-frozen-check``, in CI since C06)
 gives R16's ``synth.v`` byte for byte, and both ECO layouts came out of two
 builds each with the same ``final.def`` (run record E02). The frozen
-checks of S16 and S17 compare the ECO layouts with these rebuilt databases.
+checks of S16 to S22 compare the ECO layouts with these rebuilt databases.
 
 5 Not run or open
 -----------------
 
-* Sign-off of both ECO levels: equiv undecided on the 80 unchanged estimate
-  registers (81 on the second level), setup on both, and the second level's
-  recovery and clock slew.
-* Utilization of the first outline over 60%.
-* The project's clock check of the first level (register skew, two SRAM
-  leads).
-* The extra-rule table of the kit's whole DRC deck on the second ECO GDS
-  (D04s stopped unfinished), the marker-by-marker comparison of D04 with
-  D01, and D03, D03s on release 1.1.
+* Utilization over target on both outlines: about 61.7% placed-equivalent
+  in the first (target 60%) and about 67.0% in the second (about 66%).
+* The project's clock check on both ECO layouts: the register spread is the
+  ECO's intended useful skew (0.944 and 0.724 ns against a limit of 0.35
+  ns set for a balanced tree), and two SRAM leads of the first level lie
+  0.01 to 0.04 ns outside the window.
+* The kit's whole DRC deck with its extra rules on the GDS files of commit
+  e0fa7d8, the extra-rule table on the second pass's second GDS (D04s
+  stopped unfinished), the marker-by-marker comparison of D04 with D01, and
+  D03, D03s on release 1.1.
 * One model burst of 1,600 still lost (seed 6043), not traced.
 * Interface outcomes of design review case E7.
