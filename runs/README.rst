@@ -248,6 +248,19 @@ E03    e0fa7d8      third pass of the ECO (make eco1, make      on sign-off's pa
 S21    e0fa7d8      whole sign-off, cci_eco1, --record          SIGNOFF PASS, 30 checks; setup +0.053
                                                                 ns, hold +0.077 ns, IR 0.239%, power
                                                                 275.8 mW, frozen pass (14,819 excepted)
+S22    e0fa7d8      whole sign-off, cci_strip_eco1, --record    SIGNOFF PASS, 30 checks; setup +0.030
+                                                                ns, hold +0.073 ns, IR 0.234%, power
+                                                                284.6 mW, frozen pass (14,941 excepted)
+E08    37969b0      own two-step proofs of both ECO netlists    equivalent: eco1 75 s and 21 s, strip
+                    against the patched RTL, and with           88 s and 24 s; test mode 133 s and 26 s,
+                    test_mode at 1 (make eco1-equiv, ...)       79 s and 21 s
+V16    e0fa7d8      views and view check, cci_eco1              pass; inputs within 0.004 ns of flat
+                                                                timing, outputs up to 0.154 ns lower
+V16s   e0fa7d8      views and view check, cci_strip_eco1        pass; inputs within 0.004 ns of flat
+                                                                timing, outputs up to 0.154 ns lower
+C08    0cc1c7f      CI on a clean checkout (make ci with the    pass, 54.7 minutes, beside V15, V15s,
+                    ECO's extraction rounds and eco1-equiv)     V16, V16s and E08; its cci_eco1
+                                                                final.def equals the local build
 =====  ===========  ==========================================  ===========================================
 
 2. Records

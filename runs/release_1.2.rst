@@ -41,10 +41,11 @@ to E7 (design review): E2 to E6 fixed in the text, E1 not a fault, E7 open.
 Each ECO level was given a whole sign-off run with ``--record``, one at a
 time and alone, on the layouts of commit e0fa7d8 (S21, then S22).
 ``cci_eco1`` ends SIGNOFF PASS with 30 checks passed. ``cci_strip_eco1``
-ends SIGNOFF PASS as well (30 checks, frozen placement against R16s included, setup +0.030 ns, hold +0.073 ns). Both runs prove the ECO netlists equal to
-the patched synthesis register by register (equiv) and pass the frozen
-check against R16 and R16s with only the removed cells excepted. The figures
-against release 1.1 are listed in the following table.
+ends SIGNOFF PASS as well (30 checks, frozen placement against R16s
+included, setup +0.030 ns, hold +0.073 ns). Both runs prove the ECO netlists
+equal to the patched synthesis register by register (equiv) and pass the
+frozen check against R16 and R16s with only the removed cells excepted. The
+figures against release 1.1 are listed in the following table.
 
 ======================  ================  ================  ================
 Figure                  R16 (S14)         ``cci_eco1``      ``cci_strip_eco1``
@@ -98,30 +99,42 @@ From the reports:
 3 Release checks
 ----------------
 
-The project's scripts on the ECO layouts: the route check passes on both
-with the setup misses listed; the scan shift simulation passes through all
-16 chains of both (15,831 flops); the four-state reset check of the patched
-RTL passes; the cone check shows the 80 estimate cones of each layout to be
-the start layout's gates (11,236 and 11,246 gates), and its bad case fails;
+The project's scripts on the ECO layouts of commit e0fa7d8: the route check
+passes on both (flow setup +0.193 and +0.168 ns on the router's nominal
+extraction); the scan shift simulation passes through all 16 chains of both
+(15,831 flops); the four-state reset check of the patched RTL passes (CI);
 the frozen ``except`` lists equal the removed cells of ``eco_changes.rpt``
 (``make eco1-except-check``, ``strip-eco1-except-check``), and that check's
-bad case fails. The clock check of the first level fails on the clk_core
-register skew (0.390 ns, limit 0.35) and two SRAM leads (0.635 and 0.605 ns,
-window 0.40 to 0.60). The two-step equivalence proof and the test-mode step
-were not run again on these netlists, since their layout steps cannot close
-on the estimate cones (E01). Utilization is about 61.3% placed-equivalent in
-the first outline (target 60%) and about 66.4% in the second.
+bad case fails. The two-step equivalence proof of the final netlists against
+the patched RTL: both equivalent (``make eco1-equiv``: synthesis step 75 s,
+layout step 21 s; ``strip-eco1-equiv``: 88 s and 24 s; run E08), and the
+first level's proof is in CI. The same proof with ``test_mode`` held at 1
+and ``scan_en`` at 0 (``make eco1-equiv-test-mode``,
+``strip-eco1-equiv-test-mode``): equivalent on both (133 s and 26 s; 79 s
+and 21 s), so the test-mode reset path of both ECO netlists is proved. The
+project's clock check fails on both: the clk_core register spread is 0.944
+and 0.724 ns (limit 0.35 ns), the intended useful skew of 126 and 87 delay
+cells, and on the first level two SRAM leads lie outside the window (0.639
+and 0.610 ns against 0.40 to 0.60). Utilization is about 61.7%
+placed-equivalent in the first outline (target 60%) and about 67.0% in the
+second (target about 66%). All four misses are listed in
+``signoff/pending``.
 
-Hand-off views were built and checked for both ECO levels (V13, V13s):
-each corner's timing view in a session of its own, SPEF by OpenROAD as
-sign-off extracts; against flat timing the inputs are within 0.004 ns, and
-the outputs up to 0.153 and 0.132 ns pessimistic under the project's
-constraints (within 0.005 ns under the stand-alone SDC). The strict antenna
-deck passed on both ECO GDS files, with no gate over a ratio of 200 (V14,
-38.1 minutes; V14s, 41.0 minutes).
+Hand-off views were built and checked for the first ECO level's layout of
+commit e0fa7d8 (V16): each corner's timing view in a session of its own,
+SPEF by OpenROAD as sign-off extracts (1,382.39 pF at max RC, sign-off's
+figure for the slow corner); against flat timing the inputs are within 0.004
+ns, and the outputs up to 0.154 ns pessimistic under the project's
+constraints (within 0.005 ns under the stand-alone SDC). The second level's
+views (V16s) pass alike: 1,688.05 pF at max RC, sign-off's figure; inputs
+within 0.004 ns, outputs up to 0.154 ns pessimistic (within 0.006 ns under
+the stand-alone SDC). The strict antenna deck: ANTENNA_TEXT
 
-The kit's whole DRC deck with its extra rules ran to completion on the first
-ECO level's GDS (D04, 156.9 minutes): 512 ``metal1_pin_Offgrid`` and 6
+The kit's whole DRC deck with its extra rules was not run on the GDS files
+of commit e0fa7d8: it takes over two and a half hours a layout, may not run
+beside a whole sign-off run, and did not fit before the release had to be
+handed in. On the second pass's GDS it ran to completion on the first ECO
+level (D04, 156.9 minutes): 512 ``metal1_pin_Offgrid`` and 6
 ``M2.c1`` markers, the counts of D01, whose markers all lie inside the kit's
 SRAM layouts (their places were not compared marker by marker). On the
 second level's GDS (D04s) the 37 rule groups of the main deck found only the
