@@ -258,6 +258,10 @@ V16    e0fa7d8      views and view check, cci_eco1              pass; inputs wit
                                                                 timing, outputs up to 0.154 ns lower
 V16s   e0fa7d8      views and view check, cci_strip_eco1        pass; inputs within 0.004 ns of flat
                                                                 timing, outputs up to 0.154 ns lower
+V15    e0fa7d8      strict antenna deck on the cci_eco1 GDS     pass, no gate over a ratio of 200
+                                                                (58.6 min, two threads, beside C08)
+V15s   e0fa7d8      strict antenna deck on the cci_strip_eco1   pass, no gate over a ratio of 200
+                    GDS                                         (63.1 min, two threads, beside C08)
 C08    0cc1c7f      CI on a clean checkout (make ci with the    pass, 54.7 minutes, beside V15, V15s,
                     ECO's extraction rounds and eco1-equiv)     V16, V16s and E08; its cci_eco1
                                                                 final.def equals the local build

@@ -248,5 +248,5 @@ pass on the first level. The placed-equivalent utilization is release
 * The kit's whole DRC deck with its extra rules on these GDS files was not
   run (each takes over two and a half hours and may not run beside a whole
   sign-off run).
-* The hand-off views of these layouts were not rebuilt (V13 and V13s are of
-  the second pass).
+* Run and passed on these layouts: hand-off views and their check (V16,
+  V16s) and the strict antenna deck (V15, V15s).

@@ -128,7 +128,9 @@ ns, and the outputs up to 0.154 ns pessimistic under the project's
 constraints (within 0.005 ns under the stand-alone SDC). The second level's
 views (V16s) pass alike: 1,688.05 pF at max RC, sign-off's figure; inputs
 within 0.004 ns, outputs up to 0.154 ns pessimistic (within 0.006 ns under
-the stand-alone SDC). The strict antenna deck: ANTENNA_TEXT
+the stand-alone SDC). The strict antenna deck passed on both ECO GDS files
+of commit e0fa7d8, with no gate over a ratio of 200 (V15, 58.6 minutes;
+V15s, 63.1 minutes; two threads each, beside CI trial C08).
 
 The kit's whole DRC deck with its extra rules was not run on the GDS files
 of commit e0fa7d8: it takes over two and a half hours a layout, may not run
