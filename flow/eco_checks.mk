@@ -142,3 +142,24 @@ endef
 
 $(eval $(call eco_test_mode,eco1,$(ECO_DIR)))
 $(eval $(call eco_test_mode,strip-eco1,$(ECO_STRIP)))
+
+# ---- clock arrival shift ---------------------------------------------------------
+# Clock arrivals of each register and SRAM pin, and their shift from the start
+# layout by unit. The ECO's added flops load the leaves of the changed unit, so
+# its frozen registers move with them.
+.PHONY: eco1-clock-shift strip-eco1-clock-shift
+
+build/%/clock_arrivals.txt: build/%/final.odb flow/clock_arrivals.tcl
+	@mkdir -p build/$*/logs
+	CLOCK_DB=$< CLOCK_OUT=$@ $(PNR) -log build/$*/logs/clock_arrivals.log flow/clock_arrivals.tcl > /dev/null \
+	    || { tail -20 build/$*/logs/clock_arrivals.log; exit 1; }
+
+eco1-clock-shift: build/cci/clock_arrivals.txt build/cci_eco1/clock_arrivals.txt
+	$(PYTHON) scripts/clock_shift.py --start $< --eco $(word 2,$^) --def build/cci_eco1/final.def > build/cci_eco1/clock_shift.rpt \
+	    || { cat build/cci_eco1/clock_shift.rpt; exit 1; }
+	@cat build/cci_eco1/clock_shift.rpt
+
+strip-eco1-clock-shift: build/cci_strip/clock_arrivals.txt build/cci_strip_eco1/clock_arrivals.txt
+	$(PYTHON) scripts/clock_shift.py --start $< --eco $(word 2,$^) --def build/cci_strip_eco1/final.def > build/cci_strip_eco1/clock_shift.rpt \
+	    || { cat build/cci_strip_eco1/clock_shift.rpt; exit 1; }
+	@cat build/cci_strip_eco1/clock_shift.rpt
