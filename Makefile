@@ -654,7 +654,7 @@ ci: bench bench-bad check-drc-extra-bad review xcheck xcheck-bad check-floorplan
     synth place check-floorplan early final check-route check-clock check-pins-bad scan-sim scan-sim-bad \
     equiv equiv-bad gds check-views check-views-bad \
     eco-bench eco-divider-bad eco-xcheck eco1 eco1-scan eco-early eco-frozen-check eco1-except-check \
-    eco-except-bad eco1-equiv
+    eco-except-bad eco1-equiv eco-interface eco-interface-bad
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -662,3 +662,4 @@ clean:
 # ---- release 1.2 ECO --------------------------------------------------------
 include flow/eco.mk
 include flow/eco_checks.mk
+include eco/interface.mk

@@ -314,9 +314,18 @@ E6     The victim's sum loss at 40 units a symbol    minor      Text fixed (0.25
        is 0.2507%, not at most 0.24%. The NCO                   the victim phase loop, which runs through the     residuals of section 6.1.
        leaves up to 36 units at symbol 64, above                preamble too, holds the residuals.
        the phase loop's 27-unit pull-in.
-E7     Interface: the outcome is not stated for      minor      Open. The outcomes were not yet read from the     Not tested.
-       many late events in one frame start, a                   RTL nor written in the interface
-       STATUS clear that meets a new late event,                specification.
-       and a register write in the cycle of a
-       burst start.
+E7     Interface: the outcome is not stated for      minor      Outcomes stated in interface section 7 for        make eco-interface (run I1) passes. All 72 late
+       many late events in one frame start, a                   several late descriptors at one frame start, a    descriptors of one lane and 144 of two lanes are
+       STATUS clear that meets a new late event,                STATUS clear against a new count and a step-size  counted, the last count of the first rotation 4
+       and a register write in the cycle of a                   write near a burst start, as read from the        (one lane) and 12 (two lanes) cycles later than
+       burst start.                                             patched RTL. No count is lost and no write        a lone count. STATUS[0] stays set for a count 0,
+                                                                half-applies, so no fault remains. A step         1 or 2 cycles after the clear and is cleared for
+                                                                register is taken when the burst's first symbol   a count 1, 2 or 35 cycles before it. Each step
+                                                                reaches its unit, 516 to 542 cycles after the     register applies to the burst when written 1
+                                                                sample port takes the first word.                 cycle before its take, or in the cycle of the
+                                                                                                                  first word or one cycle either side, and from
+                                                                                                                  the next burst when written 0 or 1 cycle after
+                                                                                                                  its take. make eco-interface-bad fails as
+                                                                                                                  required on a planted register file whose clear
+                                                                                                                  wins (1 error). STATUS[1] was not exercised.
 =====  ============================================  =========  ================================================  ================================================

@@ -482,19 +482,39 @@ result.
 |                                          | that carrier's pending descriptor starts or is found late.   |
 |                                          | No word is lost or reordered.                                |
 +------------------------------------------+--------------------------------------------------------------+
-| Step-size write during traffic           | Each unit samples its own step register when a burst's first |
-|                                          | symbol reaches it, so the value applies from each carrier's  |
-|                                          | next burst start. For a write performed within a few cycles  |
-|                                          | of a burst start the order is free.                          |
+| Step-size write during traffic or near a | Each unit takes its own step register in the cycle in which  |
+| burst start                              | a burst's first symbol reaches it. A write performed in an   |
+|                                          | earlier cycle applies to that burst, and one performed in    |
+|                                          | that cycle or later applies from the carrier's next burst    |
+|                                          | start. The aggressor FFE takes ``MU_AGGR`` 516 to 519 cycles |
+|                                          | after the sample port takes the burst's first word, the      |
+|                                          | reconstruction takes ``MU_RECON`` 12 cycles later and the    |
+|                                          | victim equalizer takes ``MU_VICTIM`` 23 cycles later. The    |
+|                                          | buffer's read rotation, which restarts at a core reset, sets |
+|                                          | the cycle within the four. A write performed in the cycle of |
+|                                          | the first word at the sample port, or one cycle either side, |
+|                                          | therefore applies to that burst in every unit. A write       |
+|                                          | changes all fields of its register in one cycle, and each    |
+|                                          | register serves one unit, so no burst uses a mix of old and  |
+|                                          | new fields. The other registers do not act on a burst.       |
 +------------------------------------------+--------------------------------------------------------------+
-| ``STATUS`` clear and a new event in the  | The bit stays set.                                           |
-| same cycle                               |                                                              |
+| ``STATUS`` clear and a new count of the  | A count made in the cycle in which the clear is performed,   |
+| same kind in the same or a neighbouring  | or later, leaves the bit set. A count made one or more       |
+| cycle                                    | cycles earlier sets the bit, and the clear then removes it.  |
+|                                          | The counters keep every count, so a host that clears a bit   |
+|                                          | and then reads its counter misses no event.                  |
 +------------------------------------------+--------------------------------------------------------------+
 | Read of a counter or ``STATUS`` in the   | The read returns the value before the event.                 |
 | cycle of an event                        |                                                              |
 +------------------------------------------+--------------------------------------------------------------+
-| Late descriptors of both lanes in one    | Both are counted, one per cycle, so the second count can     |
-| cycle (``LANES`` = 2 only)               | appear one cycle later.                                      |
+| Several late descriptors in one cycle or | Every late descriptor is counted once in ``LATE_COUNT``, at  |
+| at one frame start                       | most one count per cycle, and ``STATUS[0]`` is set by the    |
+|                                          | first. A lane can find two in one cycle (the head and the    |
+|                                          | descriptor behind it), and counts that arrive together wait  |
+|                                          | in order, so none is lost. A count can therefore come up to  |
+|                                          | 4 cycles later than a lone count would with one lane, and up |
+|                                          | to 12 with two lanes. Both bounds are reached when every     |
+|                                          | queue is full of late descriptors at one frame start.        |
 +------------------------------------------+--------------------------------------------------------------+
 | Blocks of several carriers ready         | At most one block per lane becomes ready in a cycle, because |
 |                                          | the packer writes one word per cycle, so the order of        |

@@ -29,6 +29,11 @@ File                            Content and reason
 ``figures/cancellation.png``    Figure of the patched model's ``figures.py`` (generated)
 ``bad/divider_schedule.patch``  Planted schedule fault for ``make eco-divider-bad``, never applied
                                 by ``eco-src``
+``interface_cases.sv``          Testbench of case E7 on the patched RTL: late counts at a frame
+                                start, ``STATUS`` clears and step-size writes near a burst start
+                                (interface specification, section 7)
+``interface.mk``                Targets ``eco-interface`` and ``eco-interface-bad``, whose planted
+                                register file is written into the build folder at run time
 ``design.json``                 Design description of the patched sources for sign-off
 ==============================  ==================================================================
 
