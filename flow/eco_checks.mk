@@ -163,3 +163,22 @@ strip-eco1-clock-shift: build/cci_strip/clock_arrivals.txt build/cci_strip_eco1/
 	$(PYTHON) scripts/clock_shift.py --start $< --eco $(word 2,$^) --def build/cci_strip_eco1/final.def > build/cci_strip_eco1/clock_shift.rpt \
 	    || { cat build/cci_strip_eco1/clock_shift.rpt; exit 1; }
 	@cat build/cci_strip_eco1/clock_shift.rpt
+
+# ---- added area by slack ----------------------------------------------------------
+# Area of the ECO's added cells by origin and by their worst setup slack on
+# sign-off's slow-corner parasitics, which the level's sign-off run wrote.
+.PHONY: eco1-area strip-eco1-area
+
+build/%/cell_slack.txt: build/%/final.odb build/signoff/%/parasitics/slow_1p08V_125C.spef flow/cell_slack.tcl
+	@mkdir -p build/$*/logs
+	SLACK_DB=$< SLACK_SPEF=$(word 2,$^) SLACK_OUT=$@ $(PNR) -log build/$*/logs/cell_slack.log flow/cell_slack.tcl \
+	    > /dev/null || { tail -20 build/$*/logs/cell_slack.log; exit 1; }
+
+ECO_AREA = $(PYTHON) scripts/eco_area.py --changes $(1)/eco_changes.rpt --slack $(1)/cell_slack.txt --prefix eco1_ \
+    > $(1)/eco_area.rpt || { cat $(1)/eco_area.rpt; exit 1; }; cat $(1)/eco_area.rpt
+
+eco1-area: build/cci_eco1/cell_slack.txt
+	$(call ECO_AREA,build/cci_eco1)
+
+strip-eco1-area: build/cci_strip_eco1/cell_slack.txt
+	$(call ECO_AREA,build/cci_strip_eco1)
