@@ -150,6 +150,7 @@ check-route: $(BUILD_DIR)/final.def
 	$(PYTHON) scripts/check_route.py $(BUILD_DIR)/final_summary.rpt
 
 check-route-bad:
+	@mkdir -p $(BUILD_DIR)
 	! $(PYTHON) scripts/check_route.py tests/cases/route_bad/final_summary.rpt > $(BUILD_DIR)/route_bad.log
 	grep -qE '^FAIL  router_violations +3$$' $(BUILD_DIR)/route_bad.log
 	grep -qE '^FAIL  setup_slack_slow_ns +-0.042$$' $(BUILD_DIR)/route_bad.log
