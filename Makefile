@@ -110,6 +110,12 @@ $(BUILD_DIR)/stitch.def: $(BUILD_DIR)/place.def $(STAMPS)/stitch.sum $(SCAN_ORDE
 	$(PNR) -log $(LOGS)/stitch.log flow/stitch.tcl > /dev/null || { tail -20 $(LOGS)/stitch.log; exit 1; }
 	@cat $(BUILD_DIR)/stitch_chains.rpt $(BUILD_DIR)/stitch_summary.rpt
 
+# Files that a stage writes beside its layout, for parallel make. The order
+# keeps an older side file from remaking its stage's dependents.
+$(BUILD_DIR)/stitch_chains.rpt: | $(BUILD_DIR)/stitch.def ;
+$(BUILD_DIR)/scan_order.txt: | $(BUILD_DIR)/stitch.def ;
+$(BUILD_DIR)/final.odb: | $(BUILD_DIR)/final.def ;
+
 $(BUILD_DIR)/cts.def: $(BUILD_DIR)/stitch.def $(STAMPS)/cts.sum
 	$(PNR) -log $(LOGS)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(LOGS)/cts.log; exit 1; }
 	@cat $(BUILD_DIR)/cts_summary.rpt $(BUILD_DIR)/cts_clock.rpt
