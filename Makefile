@@ -525,6 +525,29 @@ check-drc-extra-bad:
 	grep -qE '^M1.b +1$$' $(DRC_BAD)/check.log
 	grep -qx 'DRC FAIL' $(DRC_BAD)/check.log
 
+# Every marker of the whole deck on a layout must match one of the kit macros
+# alone, as placed, by rule, cell and shape (make check-drc-macros first).
+DRC_COMPARE     := $(PYTHON) scripts/drc_compare.py
+DRC_COMPARE_BAD := $(BUILD_DIR)/drc_compare_bad
+
+.PHONY: drc-compare drc-compare-bad
+
+drc-compare:
+	$(DRC_COMPARE) --reports '$(BUILD_DIR)/drc_extra/*_full.lyrdb' --top $(TOP) \
+	    --reference '$(BUILD_DIR)/drc_macros/run/*_full.lyrdb' --reference-top macros_top
+
+# The comparison must reject a marker in the block's wiring and one moved
+# within a kit cell, and accept the macros' own in other orientations.
+drc-compare-bad:
+	$(PYTHON) tests/cases/drc_compare_bad/make_bad.py $(DRC_COMPARE_BAD)
+	! $(DRC_COMPARE) --reports $(DRC_COMPARE_BAD)/layout_full.lyrdb --top cci_top \
+	    --reference $(DRC_COMPARE_BAD)/reference_full.lyrdb --reference-top macros_top > $(DRC_COMPARE_BAD)/bad.log
+	grep -q '^fault: M1.b in (top) ' $(DRC_COMPARE_BAD)/bad.log
+	grep -q '^fault: M2.c1 in RM_IHPSG13_2P_ROWDEC6 at polygon: (12.06,' $(DRC_COMPARE_BAD)/bad.log
+	grep -qx 'DRC COMPARE FAIL' $(DRC_COMPARE_BAD)/bad.log
+	$(DRC_COMPARE) --reports $(DRC_COMPARE_BAD)/good_full.lyrdb --top cci_top \
+	    --reference $(DRC_COMPARE_BAD)/reference_full.lyrdb --reference-top macros_top > $(DRC_COMPARE_BAD)/good.log
+
 # ---- strict antenna check --------------------------------------------------
 # The kit's deck with the diode credit taken per metal level. A ratio up to
 # ANTENNA_RATIO against the rule's 200 is accepted.
@@ -657,7 +680,7 @@ signoff: final gds check-floorplan check-route check-clock scan-sim equiv xcheck
 	$(SIGNOFF) run signoff/cci_strip_eco1.toml --out build/signoff/cci_strip_eco1
 	$(MAKE) -k eco1-clock strip-eco1-clock eco1-equiv strip-eco1-equiv
 
-ci: bench bench-bad check-drc-extra-bad review xcheck xcheck-bad check-floorplan-bad check-route-bad check-clock-bad check-antenna-bad gds-bad \
+ci: bench bench-bad check-drc-extra-bad drc-compare-bad review xcheck xcheck-bad check-floorplan-bad check-route-bad check-clock-bad check-antenna-bad gds-bad \
     synth place check-floorplan early final check-route check-clock check-pins-bad scan-sim scan-sim-bad \
     equiv equiv-bad gds check-views check-views-bad \
     eco-bench eco-divider-bad eco-xcheck eco1 eco1-scan eco-early eco-frozen-check eco1-except-check \

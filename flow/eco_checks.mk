@@ -182,3 +182,16 @@ eco1-area: build/cci_eco1/cell_slack.txt
 
 strip-eco1-area: build/cci_strip_eco1/cell_slack.txt
 	$(call ECO_AREA,build/cci_strip_eco1)
+
+# ---- whole DRC deck against the kit macros ------------------------------------------
+# The ECO keeps every macro in place, so the start layout's macros-alone run
+# (make check-drc-macros on it) is the reference.
+.PHONY: eco1-drc-compare strip-eco1-drc-compare
+
+eco1-drc-compare:
+	$(DRC_COMPARE) --reports 'build/cci_eco1/drc_extra/*_full.lyrdb' --top $(TOP) \
+	    --reference 'build/cci/drc_macros/run/*_full.lyrdb' --reference-top macros_top
+
+strip-eco1-drc-compare:
+	$(DRC_COMPARE) --reports 'build/cci_strip_eco1/drc_extra/*_full.lyrdb' --top $(TOP) \
+	    --reference 'build/cci_strip/drc_macros/run/*_full.lyrdb' --reference-top macros_top
