@@ -272,7 +272,7 @@ C14    At 0 dB the aggressor's preamble leaks into   serious    Acquisition is k
        the victim's acquisition sums. The victim                the reconstruction fits the phase-0 reference     convergence runs 38 of 96 bursts lost before,
        frequency is then up to 101 units a symbol               gains to the cleaned samples and steers the       0 after; 1,600 bursts with both offsets uniform
        off and the gains are wrong, so the                      victim NCO by the reference's phase error, with   (64-QAM aggressor) 584 lost before, 1 after
-       reference trains the cross-sector taps on a              updates four symbols late (section 6.1 of the     (seed 6043, open); every modulation pair and
+       reference trains the cross-sector taps on a              updates four symbols late (section 6.1 of the     (seed 6043, traced, open); every pair and     
        remainder of the victim preamble and the                 design specification).                            ratio, 1,512 bursts, 69 lost before, 0 after.
        victim phase loop, which pulls in about 27                                                                 Convergence run bursts 6 and 12: 1,194 and
        units, loses 64-QAM bursts. A frequency                                                                    1,696 of 3,456 sign errors before, 0 and 6

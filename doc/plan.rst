@@ -487,17 +487,19 @@ the step fv and reloads the gains. After symbol 66 the NCO runs at the step
 it has reached.
 
 The gains are a joint estimate with the cross-sector taps, since both are
-fitted to the same error, and the phase detector on the sign of the
-reference needs no multiplier. Only the phase-0 gains adapt, which served as
-well as all four on the reference model, and the loop constants were chosen
-there. At symbol 64 the NCO is within 36 units per symbol of the victim offset at
-0 dB (12 rms), 26 at 10 dB and 22 at 20 dB, over 160 64-QAM bursts each with
-both offsets spread across their ranges, against 101, 31 and 13 for
-acquisition alone. At 20 dB the loop's own hunting exceeds the acquisition
-error. The largest of these residuals lies above the 27 units that the victim
-phase loop of section 7 pulls in from data alone, but that loop also runs
-through the preamble on the known symbols, and no burst of the table below
-is lost to it.
+fitted to the same error, and the phase detector on the sign of the reference
+needs no multiplier. Only the phase-0 gains adapt, which served as well as all
+four on the reference model, and the loop constants were chosen there. At
+symbol 64 the NCO is within 36 units per symbol of the victim offset at 0 dB
+(12 rms), 26 at 10 dB and 22 at 20 dB, over 160 64-QAM bursts each with both
+offsets spread across their ranges, against 101, 31 and 13 for acquisition
+alone. At 20 dB the loop's own hunting exceeds the acquisition error. The
+largest of these residuals lies above the 27 units that the victim phase loop
+of section 7 pulls in from data alone, but that loop also runs through the
+preamble on the known symbols. It sees little of the NCO's residual there,
+because the NCO holds the cleaned preamble on its reference, so a burst whose
+NCO ends its hunting far from the offset must be pulled in on data (the one
+burst lost below).
 
 A burst is taken as lost when more than 5% of its data bits leave the
 equalizer with the wrong LLR sign (an LLR of 0 counts as wrong), which is
@@ -523,7 +525,18 @@ edges, 16 bursts each (seeds 1000 to 1015)
 ==============================================  ==============  ==============
 
 The one burst that is still lost (seed 6043: victim offset -6.8, aggressor
--163.1 units per symbol) is an open weakness (design review, case C14).
+-163.1 units per symbol) fails at the hand-over from the preamble to data,
+and it remains an open weakness (design review, case C14). Its NCO ends the
+preamble 20.8 units per symbol above the victim offset, a value within the
+NCO's own hunting. Because the NCO holds the cleaned preamble on its reference,
+the victim phase loop of section 7 does not see that residual before the
+data, and its frequency leaves the preamble at +14, set by the hunting. The
+loop must then pull in 34.8 units on data alone, and at 0 dB a pull-in of 35
+to 40 units loses about 1 to 2% of 64-QAM bursts. Acquisition, the gain fit
+and the cancellation are normal in this burst, and with decisions from the
+sent levels it gives 6 sign errors. A change of section 7 that removes the
+loss on the model is given in the run record "M05: victim reference and NCO
+on the cleaned preamble", section "Trace of the burst still lost (M06)".
 
 7 Victim equalizer and soft demapper
 ====================================

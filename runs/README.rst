@@ -265,6 +265,39 @@ V15s   e0fa7d8      strict antenna deck on the cci_strip_eco1   pass, no gate ov
 C08    0cc1c7f      CI on a clean checkout (make ci with the    pass, 54.7 minutes, beside V15, V15s,
                     ECO's extraction rounds and eco1-equiv)     V16, V16s and E08; its cci_eco1
                                                                 final.def equals the local build
+M06    cb37793      trace of the model burst still lost (seed   not a model fault: NCO ends the preamble
+                    6043), patched model in a throw-away copy   20.8 units a symbol high and the victim
+                    (record M05, section M06)                   loop must pull in 34.8 units on data; a
+                                                                section 7 change loses 0 of 1,600 on the
+                                                                model, not in release 1.2
+M07u   cb37793      mutant 102 against the unit, 400,000        equal in every cycle; control copy fails
+                    random cycles, acq compared in every cycle  (367,677 cycles differ)
+                    (record M07)
+M07b   cb37793      the twelve ECO bench runs on a copy with    12 of 12 pass, acq traces equal to the
+                    mutant 102                                  unmutated run's; control fails 12 of 12
+M07f   cb37793      formal miter of the unit with mutant 102    factors equal wherever valid (proved);
+                    (k-induction, depth 12)                     products and results argued; mutant 102
+                                                                equivalent
+I1     ea38f9e      interface cases of review case E7 on the    pass: 72 and 144 late descriptors all
+                    patched RTL (make eco-interface, eco-       counted, STATUS clear and step-write
+                    interface-bad)                              outcomes as stated; bad case fails (1
+                                                                error)
+K01    176ed38      clock arrivals of cci_eco1 against R16      every register 0.022 ns later or more, the
+                    (make eco1-clock-shift)                     changed unit 0.176 ns (median); spread
+                                                                without the 80 useful-skew registers 0.295
+                                                                ns
+K01s   176ed38      the same, cci_strip_eco1 against R16s       changed unit 0.050 ns later (median);
+                                                                spread without the 65 useful-skew registers
+                                                                0.393 ns
+A01    098820f      added area of cci_eco1 by origin and setup  248,469 um2 added, 149,024 removed; patch
+                    slack (make eco1-area)                      and repair logic with over 0.5 ns of slack
+                                                                43,471 um2
+A01s   098820f      the same, cci_strip_eco1                    254,704 um2 added, 153,362 removed; logic
+                                                                with over 0.5 ns of slack 42,624 um2
+D06    10d79fe      kit's whole DRC deck on the R16 macros      512 metal1_pin_Offgrid and 4 M2.c1, all in
+                    alone, as placed (make check-drc-macros),   the kit's SRAM cells; 12.1 min
+                    the reference of drc-compare
+D06s   10d79fe      the same on the R16s macros                 the same 512 and 4; 14.2 min
 =====  ===========  ==========================================  ===========================================
 
 2. Records
@@ -286,8 +319,12 @@ The runs that decided something have a short record each:
 * ``r16_release_1_1.rst``: R16 and R16s, the area recovery and the layouts of
   release 1.1.
 * ``release_1.1.rst``: release 1.1, its sign-off and release checks.
-* ``m05_c14_preamble_loops.rst``: M05, the model runs that chose the fix of case C14.
+* ``m05_c14_preamble_loops.rst``: M05, the model runs that chose the fix of case C14,
+  and M06, the trace of the burst that is still lost.
 * ``e01_release_1_2_eco.rst``: E01, S16 and S17, the ECO of release 1.2.
 * ``e02_release_1_2_eco_pass2.rst``: E02, S18 and S19, the second pass of the ECO.
 * ``e03_release_1_2_eco_pass3.rst``: E03, S20 to S22, the third pass of the ECO.
+* ``m07_mutant_102.rst``: M07, surviving mutant 102 of the ECO level, equivalent.
+* ``e04_release_1_2_release_checks.rst``: E04, K01, A01, D05 to D07 and C09,
+  the release checks of the signed-off ECO layouts.
 * ``release_1.2.rst``: release 1.2, its sign-off and what was not run.
