@@ -298,6 +298,9 @@ D06    10d79fe      kit's whole DRC deck on the R16 macros      512 metal1_pin_O
                     alone, as placed (make check-drc-macros),   the kit's SRAM cells; 12.1 min
                     the reference of drc-compare
 D06s   10d79fe      the same on the R16s macros                 the same 512 and 4; 14.2 min
+C09    f3446df      CI on a clean checkout (make -j3 --output-  pass, 53.0 minutes, beside D05 and D05s;
+                    sync=target ci)                             cci_eco1 final.def equals the local build
+                                                                (cae3cfc0...)
 =====  ===========  ==========================================  ===========================================
 
 2. Records
