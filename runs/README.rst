@@ -301,6 +301,17 @@ D06s   10d79fe      the same on the R16s macros                 the same 512 and
 C09    f3446df      CI on a clean checkout (make -j3 --output-  pass, 53.0 minutes, beside D05 and D05s;
                     sync=target ci)                             cci_eco1 final.def equals the local build
                                                                 (cae3cfc0...)
+D05    e0fa7d8      kit's whole DRC deck with extra rules on    fail on kit markers only: 512
+                    the cci_eco1 GDS (make check-drc-extra, 6   metal1_pin_Offgrid and 6 M2.c1, all 518
+                    parts), compared (make eco1-drc-compare)    matched with D06's places; 285.3 min
+D05s   e0fa7d8      the same on the cci_strip_eco1 GDS,         the same 512 and 6, all matched; 271.5 min
+                    compared with D06s
+D07    b14b970      kit's whole DRC deck with extra rules on    main deck: 512 metal1_pin_Offgrid, all
+                    the R16 GDS (rebuilt, 6 parts)              matched with D06; extra-rule table still
+                                                                running at landing
+D07s   b14b970      the same on the R16s GDS (4 parts)          main deck: the same 512, all matched with
+                                                                D06s; stopped in the extra-rule table after
+                                                                75 min, for memory
 =====  ===========  ==========================================  ===========================================
 
 2. Records

@@ -118,7 +118,13 @@ cells, and on the first level two SRAM leads lie outside the window (0.639
 and 0.610 ns against 0.40 to 0.60). Utilization is about 61.7%
 placed-equivalent in the first outline (target 60%) and about 67.0% in the
 second (target about 66%). All four misses are listed in
-``signoff/pending``.
+``signoff/pending``, with the causes that run record E04 found: the changed
+unit's registers arrive 0.176 ns later at the median on the first level
+because its new flops load its own leaves, the spread without the
+useful-skew registers is 0.295 and 0.393 ns, the SRAMs moved with their own
+units' registers, and only 43,471 um2 of the added logic has more than 0.5
+ns of setup slack against about 65,000 um2 that the 60% target would
+remove.
 
 Hand-off views were built and checked for the first ECO level's layout of
 commit e0fa7d8 (V16): each corner's timing view in a session of its own,
@@ -132,17 +138,18 @@ the stand-alone SDC). The strict antenna deck passed on both ECO GDS files
 of commit e0fa7d8, with no gate over a ratio of 200 (V15, 58.6 minutes;
 V15s, 63.1 minutes; two threads each, beside CI trial C08).
 
-The kit's whole DRC deck with its extra rules was not run on the GDS files
-of commit e0fa7d8: it takes over two and a half hours a layout, may not run
-beside a whole sign-off run, and did not fit before the release had to be
-handed in. On the second pass's GDS it ran to completion on the first ECO
-level (D04, 156.9 minutes): 512 ``metal1_pin_Offgrid`` and 6
-``M2.c1`` markers, the counts of D01, whose markers all lie inside the kit's
-SRAM layouts (their places were not compared marker by marker). On the
-second level's GDS (D04s) the 37 rule groups of the main deck found only the
-512 ``metal1_pin_Offgrid`` markers, and the extra-rule table was stopped
-unfinished when the session had to land. D03 and D03s on the release 1.1 GDS
-were not repeated.
+The kit's whole DRC deck with its extra rules ran to completion on both ECO
+GDS files of commit e0fa7d8 (D05, 285.3 minutes; D05s, 271.5 minutes). Each
+found 512 ``metal1_pin_Offgrid`` and 6 ``M2.c1`` markers, the counts of D01,
+and every one of the 518 matches a marker of the kit macros alone, as placed
+in the same outline, by rule, cell and shape (``make eco1-drc-compare``,
+``strip-eco1-drc-compare``, against D06 and D06s). No marker lies in the
+block's own cells or wiring (run record E04, section 3). On release 1.1's
+GDS files the main deck of D07 and D07s found the same 512 markers at the
+macros' places. D07's extra-rule table was still running when this
+release landed, and D07s was stopped in its extra-rule table after 75
+minutes to keep memory for D05, so the extra rules on release 1.1's GDS rest
+on D01, D01s and D02 as before.
 
 4 Rebuilding release 1.1
 ------------------------
@@ -170,14 +177,18 @@ checks of S16 to S22 compare the ECO layouts with these rebuilt databases.
 -----------------
 
 * Utilization over target on both outlines: about 61.7% placed-equivalent
-  in the first (target 60%) and about 67.0% in the second (about 66%).
-* The project's clock check on both ECO layouts: the register spread is the
-  ECO's intended useful skew (0.944 and 0.724 ns against a limit of 0.35
-  ns set for a balanced tree), and two SRAM leads of the first level lie
-  0.01 to 0.04 ns outside the window.
-* The kit's whole DRC deck with its extra rules on the GDS files of commit
-  e0fa7d8, the extra-rule table on the second pass's second GDS (D04s
-  stopped unfinished), the marker-by-marker comparison of D04 with D01, and
-  D03, D03s on release 1.1.
-* One model burst of 1,600 still lost (seed 6043), not traced.
-* Interface outcomes of design review case E7.
+  in the first (target 60%) and about 67.0% in the second (about 66%). No
+  resizing of the ECO's cells reaches it (E04, section 2).
+* The project's clock check on both ECO layouts: register spread 0.944 and
+  0.724 ns against a limit of 0.35 ns (0.295 and 0.393 ns without the
+  useful-skew registers), and two SRAM leads of the first level 0.01 to
+  0.04 ns outside the window, measured from a register mean that the changed
+  unit raised (E04, section 1).
+* The extra-rule table of the whole DRC deck on release 1.1's GDS files (D07
+  still running at landing, D07s stopped); their main decks found only the
+  512 kit markers, at the macros' places.
+* One model burst of 1,600 still lost (seed 6043): traced (M06), a pull-in
+  on data at the edge of the victim phase loop; the model change that
+  removes it is not part of this release.
+* CI took 53.0 minutes with three jobs beside two DRC decks (C09), over the
+  30 minutes aimed at.
