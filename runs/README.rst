@@ -312,6 +312,9 @@ D07    b14b970      kit's whole DRC deck with extra rules on    main deck: 512 m
 D07s   b14b970      the same on the R16s GDS (4 parts)          main deck: the same 512, all matched with
                                                                 D06s; stopped in the extra-rule table after
                                                                 75 min, for memory
+C10    20a1a88      CI on a clean checkout (make -j3 --output-  pass, 35.3 minutes, beside D07's extra-rule
+                    sync=target ci, with drc-compare-bad)       table only; cci_eco1 final.def equals the
+                                                                local build (cae3cfc0...)
 =====  ===========  ==========================================  ===========================================
 
 2. Records

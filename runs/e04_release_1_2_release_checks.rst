@@ -195,9 +195,10 @@ stage. The trial C09 on a clean checkout of f3446df passed in 53.0 minutes,
 beside the two DRC runs D05 and D05s (load 20 to 40 on 15 cores), against
 54.7 minutes for C08 with one job. Its ``cci_eco1`` ``final.def`` equals
 the local one byte for byte (``cae3cfc0...``), and R16's as well
-(``3a1ba962...``). The later commits add the bad case of the DRC
-comparison (``make drc-compare-bad``, run on that checkout by hand: pass)
-and documents. The 30 minutes aimed at were not reached in a trial alone.
+(``3a1ba962...``). The trial C10 on a clean checkout of 20a1a88, which adds the DRC
+comparison's bad case, passed in 35.3 minutes beside D07's extra-rule
+process alone, with the same ``cci_eco1`` ``final.def``. That is still over
+the 30 minutes aimed at.
 
 6 Not run or open
 -----------------
@@ -210,5 +211,5 @@ and documents. The 30 minutes aimed at were not reached in a trial alone.
 * The DRC comparison matches markers on the reports' own shapes. A marker
   whose shape the deck would report differently in another orientation
   variant would show as unmatched and fail, never pass.
-* No CI trial ran alone, so the time of ``make -j3 ci`` on an idle machine
+* No CI trial ran alone (C10 ran beside one DRC process), so the time of ``make -j3 ci`` on an idle machine
   was not measured.

@@ -190,5 +190,5 @@ checks of S16 to S22 compare the ECO layouts with these rebuilt databases.
 * One model burst of 1,600 still lost (seed 6043): traced (M06), a pull-in
   on data at the edge of the victim phase loop; the model change that
   removes it is not part of this release.
-* CI took 53.0 minutes with three jobs beside two DRC decks (C09), over the
-  30 minutes aimed at.
+* CI took 35.3 minutes with three jobs beside one DRC process (C10), over
+  the 30 minutes aimed at.
