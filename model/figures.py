@@ -60,7 +60,7 @@ def true_interference(burst):
 def residual_power(burst, samples, front):
     symbols = np.arange(PREAMBLE_LEN, burst["vlen"])
     truth = true_interference(burst)
-    phasor = np.array([complex(*cci_exact.lane_sincos((front["fv"] * n) & 0xFFFF)) / 512 for n in symbols])
+    phasor = np.array([complex(*cci_exact.lane_sincos(front["psi"][n])) / 512 for n in symbols])
     error = power = 0.0
     for phase in (0, 1):
         received = samples[0, 0, 0, phase, START + symbols, :]

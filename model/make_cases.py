@@ -470,7 +470,10 @@ def saturating_bursts(run, start):
 
 
 def run_single():
+    # A DFE step shift of 6 reaches the low bits of the DFE gradient, which
+    # the reset shift of 11 drops.
     run = Run("single", 105, 2400)
+    run.mu_victim = 0x0633
     run.burst(0, 2, 80, 203, QAM16, QPSK, lead=300)
     return run
 

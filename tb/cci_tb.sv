@@ -1230,6 +1230,10 @@ module cci_tb;
       reg_write(REG_MU_VICTIM, MU_VICTIM_SLOW);
       reg_expect(REG_MU_VICTIM, MU_VICTIM_SLOW, "MU_VICTIM before the stream");
     end
+    if (test_name == "single") begin
+      reg_write(REG_MU_VICTIM, MU_VICTIM_FAST);
+      reg_expect(REG_MU_VICTIM, MU_VICTIM_FAST, "MU_VICTIM before the stream");
+    end
     if (test_name == "mac") begin
       reg_write(REG_MU_AGGR, MU_AGGR_MAC);
       reg_expect(REG_MU_AGGR, MU_AGGR_MAC, "MU_AGGR before the stream");

@@ -33,6 +33,7 @@ package cci_tb_pkg;
   localparam logic [15:0] MU_RECON_RESET   = 16'h0C03;
   localparam logic [15:0] MU_VICTIM_RESET  = 16'h0B33;
   localparam logic [15:0] MU_VICTIM_SLOW   = 16'h0CCC;
+  localparam logic [15:0] MU_VICTIM_FAST   = 16'h0633;
   localparam logic [15:0] MU_AGGR_FIELDS   = 16'h00FF;
   localparam logic [15:0] MU_RECON_FIELDS  = 16'h0F0F;
   localparam logic [15:0] MU_VICTIM_FIELDS = 16'h0FFF;
