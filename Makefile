@@ -248,6 +248,47 @@ review:
 	  grep -qx "REVIEW PASS $$run" $(REVIEW_DIR)/$$run.log; \
 	done
 
+# ---- interface cases -------------------------------------------------------
+# Late counts at a frame start, STATUS clears against a count and step writes
+# around a burst start. The one-lane run takes every case, the two-lane run
+# the late counts again with both lanes at one frame start.
+INTERFACE_DIR   := build/interface
+INTERFACE_BENCH := tb/cci_interface_tb.sv
+INTERFACE_FILES := $(INTERFACE_DIR)/files.f
+
+.PHONY: interface interface-bad
+
+$(INTERFACE_FILES): tb/files.f
+	@mkdir -p $(@D)
+	grep -v '^tb/cci_tb' tb/files.f > $@
+
+interface: $(INTERFACE_FILES) $(INTERFACE_BENCH) $(RTL_FILES)
+	$(SIM_RUN) cci_interface_tb -f $(INTERFACE_FILES) $(INTERFACE_BENCH) \
+	    > $(INTERFACE_DIR)/one_lane.log 2>&1 || { tail -20 $(INTERFACE_DIR)/one_lane.log; exit 1; }
+	$(SIM_RUN) cci_interface_two_lanes_tb -f $(INTERFACE_FILES) $(INTERFACE_BENCH) +case=late \
+	    > $(INTERFACE_DIR)/two_lanes.log 2>&1 || { tail -20 $(INTERFACE_DIR)/two_lanes.log; exit 1; }
+	@grep -hE '^(late|clear|step):' $(INTERFACE_DIR)/one_lane.log $(INTERFACE_DIR)/two_lanes.log
+	grep -qx 'INTERFACE PASS all, 1 lane(s)' $(INTERFACE_DIR)/one_lane.log
+	grep -qx 'INTERFACE PASS late, 2 lane(s)' $(INTERFACE_DIR)/two_lanes.log
+
+# The bench must reject a register file in which a clear wins over a count
+# in the same cycle.
+INTERFACE_BAD   := $(INTERFACE_DIR)/bad
+INTERFACE_PLANT := s/late_event | (status\[0\] & !(write_status & wdata\[0\]))/(late_event | status[0]) \& !(write_status \& wdata[0])/
+
+interface-bad: $(INTERFACE_FILES) $(INTERFACE_BENCH)
+	rm -rf $(INTERFACE_BAD)
+	mkdir -p $(INTERFACE_BAD)
+	sed '$(INTERFACE_PLANT)' rtl/cci_regs_file.sv > $(INTERFACE_BAD)/cci_regs_file.sv
+	! cmp -s rtl/cci_regs_file.sv $(INTERFACE_BAD)/cci_regs_file.sv
+	sed 's#^rtl/cci_regs_file.sv$$#$(INTERFACE_BAD)/cci_regs_file.sv#' $(INTERFACE_FILES) \
+	    > $(INTERFACE_BAD)/files.f
+	grep -q '^$(INTERFACE_BAD)/cci_regs_file.sv$$' $(INTERFACE_BAD)/files.f
+	! $(SIM_RUN) cci_interface_tb -f $(INTERFACE_BAD)/files.f $(INTERFACE_BENCH) > $(INTERFACE_BAD)/run.log 2>&1
+	grep -q 'INTERFACE FAIL STATUS, count 0 edges from the clear reads 0x0000, expected 0x0001' \
+	    $(INTERFACE_BAD)/run.log
+	tail -n 1 $(INTERFACE_BAD)/run.log | grep -q '^INTERFACE FAIL all'
+
 # ---- equivalence -----------------------------------------------------------
 # The last layout netlist is proved equal to the RTL in two steps: the RTL
 # against the synthesized netlist, guided by the stages of that run, and the
@@ -684,7 +725,7 @@ ci: bench bench-bad check-drc-extra-bad drc-compare-bad review xcheck xcheck-bad
     synth place check-floorplan early final check-route check-clock check-pins-bad scan-sim scan-sim-bad \
     equiv equiv-bad gds check-views check-views-bad \
     eco-bench eco-divider-bad eco-xcheck eco1 eco1-scan eco-early eco-frozen-check eco1-except-check \
-    eco-except-bad eco1-equiv eco-interface eco-interface-bad
+    eco-except-bad eco1-equiv interface interface-bad
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -692,4 +733,4 @@ clean:
 # ---- release 1.2 ECO --------------------------------------------------------
 include flow/eco.mk
 include flow/eco_checks.mk
-include eco/interface.mk
+

@@ -1,5 +1,5 @@
 // ============================================================================
-// interface_cases.sv : late counts, STATUS clears and step writes
+// cci_interface_tb.sv : late counts, STATUS clears and step writes
 // ============================================================================
 module cci_interface_tb #(
   parameter int LANES = 1
