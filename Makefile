@@ -289,6 +289,34 @@ interface-bad: $(INTERFACE_FILES) $(INTERFACE_BENCH)
 	    $(INTERFACE_BAD)/run.log
 	tail -n 1 $(INTERFACE_BAD)/run.log | grep -q '^INTERFACE FAIL all'
 
+# ---- divider schedule ------------------------------------------------------
+# A planted schedule fault, a divisor load in every engine round, must trip
+# the divider's assertion in the convergence run.
+DIVIDER_BAD := build/divider_bad
+
+.PHONY: divider-bad
+
+divider-bad:
+	rm -rf $(DIVIDER_BAD)
+	mkdir -p $(DIVIDER_BAD)
+	cp -r rtl $(DIVIDER_BAD)/
+	patch -s -p1 -d $(DIVIDER_BAD) < tests/cases/divider_bad/schedule.patch
+	sed -e 's#^rtl/#$(DIVIDER_BAD)/rtl/#' tb/files.f > $(DIVIDER_BAD)/files.f
+	! $(SIM_RUN) cci_tb -f $(DIVIDER_BAD)/files.f +test=convergence +cases=tests/cases +period_ns=6.25 \
+	    > $(DIVIDER_BAD)/run.log 2>&1
+	grep -q 'divider: divisor loaded during a division' $(DIVIDER_BAD)/run.log
+
+# ---- vectors ---------------------------------------------------------------
+# The committed vectors must be what the model writes.
+CASES_CHECK := build/cases_check
+
+.PHONY: cases-check
+
+cases-check:
+	rm -rf $(CASES_CHECK)
+	$(PYTHON) model/make_cases.py --out $(CASES_CHECK) > /dev/null
+	for run in $$(ls $(CASES_CHECK)); do diff -r $(CASES_CHECK)/$$run tests/cases/$$run; done
+
 # ---- equivalence -----------------------------------------------------------
 # The last layout netlist is proved equal to the RTL in two steps: the RTL
 # against the synthesized netlist, guided by the stages of that run, and the
@@ -332,6 +360,33 @@ equiv-bad: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
 	test $$status -eq 1
 	grep -qE '^synthesis +0 ' $(EQUIV_BAD)/run/out/equiv.rpt
 	grep -qE '^layout +1 ' $(EQUIV_BAD)/run/out/equiv.rpt
+
+# The regular proof leaves test_mode free. This one holds it at 1 with scan
+# enable low, so the reset bypass and the clock gates' test pins of the final
+# netlist are compared with the RTL in test mode alone.
+EQUIV_TEST_DIR := $(BUILD_DIR)/equiv_test_mode
+
+.PHONY: equiv-test-mode equiv-test-mode-bad
+
+equiv-test-mode: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
+	@mkdir -p $(LOGS)
+	EQUIV_CONSTANTS="$(SCAN_ENABLE)=0 test_mode=1" $(EQUIV_RUN) $< $(BUILD_DIR)/synth.v $(BUILD_DIR)/synth_stages \
+	    $(EQUIV_TEST_DIR) > $(LOGS)/equiv_test_mode.log 2>&1 || { tail -20 $(LOGS)/equiv_test_mode.log; exit 1; }
+	@cat $(EQUIV_TEST_DIR)/out/equiv.rpt
+
+# The test-mode proof must find the core reset bypass tied off: exit 1 in
+# the layout step.
+EQUIV_TEST_BAD := $(BUILD_DIR)/equiv_test_mode_bad
+
+equiv-test-mode-bad: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
+	@mkdir -p $(EQUIV_TEST_BAD) $(LOGS)
+	$(PYTHON) scripts/plant_test_mode.py $< $(EQUIV_TEST_BAD)/netlist.v
+	status=0; \
+	EQUIV_CONSTANTS="$(SCAN_ENABLE)=0 test_mode=1" $(EQUIV_RUN) $(EQUIV_TEST_BAD)/netlist.v $(BUILD_DIR)/synth.v \
+	    $(BUILD_DIR)/synth_stages $(EQUIV_TEST_BAD)/run > $(LOGS)/equiv_test_mode_bad.log 2>&1 || status=$$?; \
+	tail -n 3 $(LOGS)/equiv_test_mode_bad.log; \
+	test $$status -eq 1
+	grep -qE '^layout +1 ' $(EQUIV_TEST_BAD)/run/out/equiv.rpt
 
 # ---- hand-off views --------------------------------------------------------
 # The GDS and the antenna check also run on an earlier stage, such as
@@ -708,29 +763,19 @@ early: $(BUILD_DIR)/place.def
 	rm -rf build/signoff_early
 	$(SIGNOFF) run signoff/cci.toml --early $< --out build/signoff_early
 
-# Both outlines and both ECO levels to GDS, the project's own checks, and a
-# whole sign-off run of each level. Run outside CI; its failures are the next
-# work. The ECO levels' own equivalence proofs come last.
-signoff: final gds check-floorplan check-route check-clock scan-sim equiv xcheck check-pins \
-    eco1 strip-eco1 eco1-scan strip-eco1-scan eco-xcheck eco-divider-bad eco-frozen-check \
-    eco1-except-check strip-eco1-except-check
-	rm -rf build/signoff/cci build/signoff/cci_strip build/signoff/cci_eco1 build/signoff/cci_strip_eco1
+# Both outlines to GDS, the project's own checks, and a whole sign-off run of
+# each outline. Run outside CI; its failures are the next work.
+signoff: final gds check-floorplan check-route check-clock scan-sim equiv equiv-test-mode xcheck \
+    divider-bad cases-check strip check-pins
+	rm -rf build/signoff/cci build/signoff/cci_strip
 	$(SIGNOFF) run signoff/cci.toml --out build/signoff/cci
 	$(SIGNOFF) run signoff/cci_strip.toml --out build/signoff/cci_strip
-	$(SIGNOFF) run signoff/cci_eco1.toml --out build/signoff/cci_eco1
-	$(SIGNOFF) run signoff/cci_strip_eco1.toml --out build/signoff/cci_strip_eco1
-	$(MAKE) -k eco1-clock strip-eco1-clock eco1-equiv strip-eco1-equiv
 
 ci: bench bench-bad check-drc-extra-bad drc-compare-bad review xcheck xcheck-bad check-floorplan-bad check-route-bad check-clock-bad check-antenna-bad gds-bad \
     synth place check-floorplan early final check-route check-clock check-pins-bad scan-sim scan-sim-bad \
-    equiv equiv-bad gds check-views check-views-bad \
-    eco-bench eco-divider-bad eco-xcheck eco1 eco1-scan eco-early eco-frozen-check eco1-except-check \
-    eco-except-bad eco1-equiv interface interface-bad
+    equiv equiv-bad equiv-test-mode equiv-test-mode-bad gds check-views check-views-bad \
+    divider-bad cases-check interface interface-bad
 
 clean:
 	rm -rf $(BUILD_DIR)
-
-# ---- release 1.2 ECO --------------------------------------------------------
-include flow/eco.mk
-include flow/eco_checks.mk
 
