@@ -317,6 +317,40 @@ cases-check:
 	$(PYTHON) model/make_cases.py --out $(CASES_CHECK) > /dev/null
 	for run in $$(ls $(CASES_CHECK)); do diff -r $(CASES_CHECK)/$$run tests/cases/$$run; done
 
+# ---- refill cases ----------------------------------------------------------
+# Starts behind late descriptors at a frame start, with every queue of every
+# lane refilling at once: two late descriptors ahead of a start at count 3,
+# and full queues ahead of a start at count 60. The one-lane run must keep
+# every start. The two-lane run misses the refill rate of interface
+# specification, section 3.4, because both lanes share the one-port table;
+# its failure passes only while signoff/pending lists it.
+REFILL_DIR   := build/refill
+REFILL_BENCH := tb/cci_refill_tb.sv
+REFILL_FILES := $(REFILL_DIR)/files.f
+
+.PHONY: refill
+
+$(REFILL_FILES): tb/files.f
+	@mkdir -p $(@D)
+	grep -v '^tb/cci_tb' tb/files.f > $@
+
+refill: $(REFILL_FILES) $(REFILL_BENCH) $(RTL_FILES)
+	@mkdir -p $(REFILL_DIR)
+	$(SIM_RUN) cci_refill_tb -f $(REFILL_FILES) $(REFILL_BENCH) \
+	    > $(REFILL_DIR)/one_lane.log 2>&1 || { tail -20 $(REFILL_DIR)/one_lane.log; exit 1; }
+	grep -qx 'REFILL PASS 1 lane(s)' $(REFILL_DIR)/one_lane.log
+	status=0; \
+	$(SIM_RUN) cci_refill_two_lanes_tb -f $(REFILL_FILES) $(REFILL_BENCH) \
+	    > $(REFILL_DIR)/two_lanes.log 2>&1 || status=$$?; \
+	grep -hE '^(pair|full): [0-9]|^REFILL' $(REFILL_DIR)/one_lane.log $(REFILL_DIR)/two_lanes.log; \
+	if grep -qx 'REFILL PASS 2 lane(s)' $(REFILL_DIR)/two_lanes.log && test $$status -eq 0; then \
+	  ! grep -q '^cci_refill_two_lanes ' signoff/pending || { echo "refill: pending row cci_refill_two_lanes is stale"; exit 1; }; \
+	else \
+	  grep -q '^REFILL FAIL 2 lane(s)' $(REFILL_DIR)/two_lanes.log; \
+	  grep -q '^cci_refill_two_lanes ' signoff/pending; \
+	  echo "refill: two-lane run fails, listed in signoff/pending"; \
+	fi
+
 # ---- equivalence -----------------------------------------------------------
 # The last layout netlist is proved equal to the RTL in two steps: the RTL
 # against the synthesized netlist, guided by the stages of that run, and the
@@ -774,7 +808,7 @@ signoff: final gds check-floorplan check-route check-clock scan-sim equiv equiv-
 ci: bench bench-bad check-drc-extra-bad drc-compare-bad review xcheck xcheck-bad check-floorplan-bad check-route-bad check-clock-bad check-antenna-bad gds-bad \
     synth place check-floorplan early final check-route check-clock check-pins-bad scan-sim scan-sim-bad \
     equiv equiv-bad equiv-test-mode equiv-test-mode-bad gds check-views check-views-bad \
-    divider-bad cases-check interface interface-bad
+    divider-bad cases-check interface interface-bad refill
 
 clean:
 	rm -rf $(BUILD_DIR)
