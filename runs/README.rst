@@ -315,6 +315,16 @@ D07s   b14b970      the same on the R16s GDS (4 parts)          main deck: the s
 C10    20a1a88      CI on a clean checkout (make -j3 --output-  pass, 35.3 minutes, beside D07's extra-rule
                     sync=target ci, with drc-compare-bad)       table only; cci_eco1 final.def equals the
                                                                 local build (cae3cfc0...)
+F02a   6dd731d      refill bench, one lane (make refill)        pass, every start kept (8 and 72 late)
+F02b   6dd731d      refill bench, two lanes (make refill)       fail: 3 of 8 starts at count 3 and 8 of 8
+                                                                at count 60 lost; both lanes share one
+                                                                refill every two cycles
+F02c   6dd731d      the same on a copy with one engine per      fail: 4 of 8 and 8 of 8 lost, the port's
+                    lane, lanes alternating on the one port     total rate is unchanged
+F02d   6dd731d      the same on a copy with one table and one   pass, every start kept (16 and 144 late)
+                    engine per lane
+F02e   6dd731d      one-lane refill bench on a copy that        fail: 2 of 4 and 4 of 4 lost
+                    fetches every four cycles
 =====  ===========  ==========================================  ===========================================
 
 2. Records
@@ -345,3 +355,5 @@ The runs that decided something have a short record each:
 * ``e04_release_1_2_release_checks.rst``: E04, K01, A01, D05 to D07 and C09,
   the release checks of the signed-off ECO layouts.
 * ``release_1.2.rst``: release 1.2, its sign-off and what was not run.
+* ``f02_two_lane_refill.rst``: F02, queue refills of two lanes on one
+  descriptor table.
