@@ -458,10 +458,10 @@ module cci_aggr_demod
   /* verilator lint_off UNUSEDSIGNAL */
   meta_t              meta_s;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [13:0] err_sum;
-  logic signed [13:0] err_sum_neg;
-  logic signed [13:0] err_diff;
-  logic signed [13:0] err_diff_neg;
+  logic signed [15:0] err_sum;
+  logic signed [15:0] err_sum_neg;
+  logic signed [15:0] err_diff;
+  logic signed [15:0] err_diff_neg;
   logic [TAPS-1:0]    sign_s_i;
   logic [TAPS-1:0]    sign_s_q;
   logic signed [11:0] y_s_i;
@@ -470,10 +470,12 @@ module cci_aggr_demod
   logic signed [3:0]  level_s_q;
 
   // A plain arithmetic shift would floor every small negative step to -1 and
-  // walk the taps, so half a step is added ahead of the shift in U.
-  logic signed [13:0] half_step;
+  // walk the taps, so half a step is added ahead of the shift in U. The half
+  // step reaches 2^14 at a shift of 15, so the sums are two bits wider than
+  // the error to hold it without overflow.
+  logic signed [15:0] half_step;
 
-  assign half_step = (meta_f2.mu == 4'd0) ? 14'sd0 : 14'(14'sd1 <<< (meta_f2.mu - 4'd1));
+  assign half_step = (meta_f2.mu == 4'd0) ? 16'sd0 : 16'(16'sd1 <<< (meta_f2.mu - 4'd1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -491,10 +493,10 @@ module cci_aggr_demod
       dec          <= '0;
     end else begin
       meta_s       <= meta_f2;
-      err_sum      <= sum_d - sum_y + half_step;
-      err_sum_neg  <= sum_y - sum_d + half_step;
-      err_diff     <= diff_d - diff_y + half_step;
-      err_diff_neg <= diff_y - diff_d + half_step;
+      err_sum      <= 16'(sum_d) - 16'(sum_y) + half_step;
+      err_sum_neg  <= 16'(sum_y) - 16'(sum_d) + half_step;
+      err_diff     <= 16'(diff_d) - 16'(diff_y) + half_step;
+      err_diff_neg <= 16'(diff_y) - 16'(diff_d) + half_step;
       sign_s_i     <= sign_f2_i;
       sign_s_q     <= sign_f2_q;
       y_s_i        <= y_i;
@@ -520,10 +522,10 @@ module cci_aggr_demod
   logic signed [13:0] step_diff;
   logic signed [13:0] step_diff_neg;
 
-  assign step_sum      = err_sum >>> meta_s.mu;
-  assign step_sum_neg  = err_sum_neg >>> meta_s.mu;
-  assign step_diff     = err_diff >>> meta_s.mu;
-  assign step_diff_neg = err_diff_neg >>> meta_s.mu;
+  assign step_sum      = 14'(err_sum >>> meta_s.mu);
+  assign step_sum_neg  = 14'(err_sum_neg >>> meta_s.mu);
+  assign step_diff     = 14'(err_diff >>> meta_s.mu);
+  assign step_diff_neg = 14'(err_diff_neg >>> meta_s.mu);
 
   function automatic logic signed [15:0] saturate_16(input logic signed [16:0] value);
     if (value > 17'sd32767) begin

@@ -949,15 +949,17 @@ module cci_victim_eq
   logic signed [22:0] step_dfe_i [DFE_TAPS];
   logic signed [22:0] step_dfe_q [DFE_TAPS];
 
-  logic signed [14:0] half_ffe;
+  // The half step reaches 2^14 at a shift of 15, so the rounded sums are
+  // formed in 16 bits to keep it clear of the sign bit.
+  logic signed [15:0] half_ffe;
 
-  assign half_ffe = (s6.mu_ffe == 4'd0) ? 15'sd0 : 15'(15'sd1 <<< (s6.mu_ffe - 4'd1));
+  assign half_ffe = (s6.mu_ffe == 4'd0) ? 16'sd0 : 16'(16'sd1 <<< (s6.mu_ffe - 4'd1));
 
   always_comb begin
-    step_sum                = 14'((15'(error_sum) + half_ffe) >>> s6.mu_ffe);
-    step_sum_negated        = 14'((half_ffe - 15'(error_sum)) >>> s6.mu_ffe);
-    step_difference         = 14'((15'(error_difference) + half_ffe) >>> s6.mu_ffe);
-    step_difference_negated = 14'((half_ffe - 15'(error_difference)) >>> s6.mu_ffe);
+    step_sum                = 14'((16'(error_sum) + half_ffe) >>> s6.mu_ffe);
+    step_sum_negated        = 14'((half_ffe - 16'(error_sum)) >>> s6.mu_ffe);
+    step_difference         = 14'((16'(error_difference) + half_ffe) >>> s6.mu_ffe);
+    step_difference_negated = 14'((half_ffe - 16'(error_difference)) >>> s6.mu_ffe);
     for (int k = 0; k < FFE_TAPS; k++) begin
       case ({s6.negative_i[k], s6.negative_q[k]})
         2'b00: begin
