@@ -788,6 +788,23 @@ bench-bad:
 	grep -q 'BENCH FAIL modulations: lane 0 block at word 0 of burst 1 out of order' $(BENCH_BAD)/run.log
 	grep -q 'BENCH FAIL modulations: 2 errors' $(BENCH_BAD)/run.log
 
+# ---- bench runs outside sign-off ---------------------------------------------
+# Sign-off takes at most twelve bench runs, which design.json already lists,
+# so the later runs of the same bench are run here.
+BENCH_EXTRA       := $(BUILD_DIR)/bench_extra
+BENCH_EXTRA_RUNS  := ffe_shift_1 ffe_shift_2 ffe_shift_3
+BENCH_EXTRA_FILES ?= tb/files.f
+
+.PHONY: bench-extra
+
+bench-extra:
+	@mkdir -p $(BENCH_EXTRA)
+	for run in $(BENCH_EXTRA_RUNS); do \
+	  $(SIM_RUN) cci_tb -f $(BENCH_EXTRA_FILES) +test=$$run +cases=tests/cases +period_ns=6.25 \
+	      > $(BENCH_EXTRA)/$$run.log 2>&1 || { tail -20 $(BENCH_EXTRA)/$$run.log; exit 1; }; \
+	  tail -n 1 $(BENCH_EXTRA)/$$run.log | grep -qx 'BENCH PASS' || exit 1; \
+	done
+
 # ---- sign-off --------------------------------------------------------------
 bench:
 	rm -rf build/signoff_bench
@@ -805,7 +822,7 @@ signoff: final gds check-floorplan check-route check-clock scan-sim equiv equiv-
 	$(SIGNOFF) run signoff/cci.toml --out build/signoff/cci
 	$(SIGNOFF) run signoff/cci_strip.toml --out build/signoff/cci_strip
 
-ci: bench bench-bad check-drc-extra-bad drc-compare-bad review xcheck xcheck-bad check-floorplan-bad check-route-bad check-clock-bad check-antenna-bad gds-bad \
+ci: bench bench-extra bench-bad check-drc-extra-bad drc-compare-bad review xcheck xcheck-bad check-floorplan-bad check-route-bad check-clock-bad check-antenna-bad gds-bad \
     synth place check-floorplan early final check-route check-clock check-pins-bad scan-sim scan-sim-bad \
     equiv equiv-bad equiv-test-mode equiv-test-mode-bad gds check-views check-views-bad \
     divider-bad cases-check interface interface-bad refill

@@ -675,6 +675,27 @@ def run_long():
     return run
 
 
+# Step shifts of 13 to 15 round nearly every update term to 0, so the FFE
+# taps keep their starting values. Over the three runs each of the four FFE
+# shift fields takes each of these values once, and the preamble and data
+# fields of a register never share a value. Carrier 3 has no aggressor.
+FFE_SHIFTS = {
+    "ffe_shift_1": (0x00ED, 0x0BDF),
+    "ffe_shift_2": (0x00FE, 0x0BED),
+    "ffe_shift_3": (0x00DF, 0x0BFE),
+}
+
+
+def ffe_shift_run(name, seed):
+    run = Run(name, seed, 2600)
+    run.sir_db = 10.0
+    run.mu_aggr, run.mu_victim = FFE_SHIFTS[name]
+    pairs = ((QPSK, QAM16, {}), (QAM16, QAM64, {}), (QAM64, QPSK, {}), (QAM16, QAM16, {"alen": 0}))
+    for (lane, carrier), (vmod, amod, options) in zip(lane_carriers(), pairs):
+        run.burst(lane, carrier, 60 + 8 * carrier, 300, vmod, amod, lead=200, **options)
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "modulations": run_modulations,
@@ -688,6 +709,9 @@ RUNS = {
     "reset_reg": run_reset_reg,
     "reset_both": run_reset_both,
     "long": run_long,
+    "ffe_shift_1": lambda: ffe_shift_run("ffe_shift_1", 114),
+    "ffe_shift_2": lambda: ffe_shift_run("ffe_shift_2", 115),
+    "ffe_shift_3": lambda: ffe_shift_run("ffe_shift_3", 116),
 }
 
 

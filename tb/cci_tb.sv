@@ -1199,6 +1199,15 @@ module cci_tb;
   // adapts with a step size other than the reset value.
   localparam logic [15:0] MU_AGGR_MAC = 16'h0085;
 
+  // The ffe_shift runs put each FFE step shift field at 13, 14 and 15 in
+  // turn, where the rounded update terms need the full half step.
+  task automatic write_step_shifts(input logic [15:0] aggressor, input logic [15:0] victim);
+    reg_write(REG_MU_AGGR, aggressor);
+    reg_write(REG_MU_VICTIM, victim);
+    reg_expect(REG_MU_AGGR, aggressor, "MU_AGGR before the stream");
+    reg_expect(REG_MU_VICTIM, victim, "MU_VICTIM before the stream");
+  endtask
+
   initial begin : watchdog
     wait (watchdog_ns > 0.0);
     #(watchdog_ns);
@@ -1238,6 +1247,12 @@ module cci_tb;
       reg_write(REG_MU_AGGR, MU_AGGR_MAC);
       reg_expect(REG_MU_AGGR, MU_AGGR_MAC, "MU_AGGR before the stream");
     end
+    case (test_name)
+      "ffe_shift_1": write_step_shifts(16'h00ED, 16'h0BDF);
+      "ffe_shift_2": write_step_shifts(16'h00FE, 16'h0BED);
+      "ffe_shift_3": write_step_shifts(16'h00DF, 16'h0BFE);
+      default: ;
+    endcase
     if (test_name == "reset_core" || test_name == "reset_reg") begin
       scratch_value = 16'h3C5A;
       reg_write(REG_SCRATCH, scratch_value);
