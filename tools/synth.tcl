@@ -44,7 +44,10 @@ set_clock_uncertainty -setup [expr {0.20 + $::env(SYNTH_MARGIN)}] [get_clocks cl
 # ----------------------------------------------------------------------------
 # High effort builds the block twice and keeps the better netlist. It takes
 # four times as long and gave 3% less cell area at the same estimated slack.
-synthesize -effort high -stages $::env(SYNTH_STAGES)
+# The area goal also builds a balanced netlist and keeps the smaller one: it
+# placed 8,000 um2 smaller, which the outline's utilization target needs,
+# for no loss of slack after placement repair. Maximum effort placed larger.
+synthesize -effort high -goal area -stages $::env(SYNTH_STAGES)
 
 report_results
 report_results            > $::env(SYNTH_REPORT)
