@@ -97,3 +97,15 @@ scheme = "qualified"
 from   = ["u_regs.read_hold"]
 to     = ["u_regs.reg_rdata"]
 reason = "held in clk_core from the core's acknowledge until the request falls, and loaded into reg_rdata only after the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Bench runs beyond the design description
+# ----------------------------------------------------------------------------
+# The design description takes twelve bench runs. The FFE step-shift runs of
+# the same bench count here for coverage and mutants, and make bench-extra
+# runs them in CI.
+[[extra_bench]]
+top       = "cci_tb"
+files     = ["tb/cci_tb_pkg.sv", "tb/cci_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=ffe_shift_1", "+test=ffe_shift_2", "+test=ffe_shift_3"]
