@@ -50,9 +50,10 @@ export DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
 # Extra setup uncertainty on clk_core during synthesis only (ns). The
 # estimate of synthesis already counts wires, the clock tree and the port
 # buffers. At 0.7 ns it missed the clock by 0.2 to 0.3 ns and sized logic up
-# across the lane to no gain after placement. At 0.2 ns it just meets, and
-# the repair after placement closes the rest on real wires.
-export SYNTH_MARGIN = 0.2
+# across the lane to no gain after placement. At 0 it leaves the closing of
+# the clock to the repair after placement, on real wires, which placed the
+# block smaller than at 0.2 ns for the same slack.
+export SYNTH_MARGIN = 0
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -117,6 +118,9 @@ export LAYOUT_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrb
                          sg13g2_sdfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp sg13g2_fill_* \
                          sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*
 export PLACE_DENSITY   = 0.70
+# Synthesis buffers go before placement and repair buffers again on placed
+# wires (3,400 buffers out, 7,000 um2 smaller as placed).
+export REMOVE_SYNTH_BUFFERS = 1
 export TIMING_DRIVEN   = 1
 # Cells in crowded bins are inflated from a trial global route. Without it
 # the lane logic east of the lowest channels overflowed Metal3.

@@ -16,6 +16,31 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 set_dont_use $::env(LAYOUT_DONT_USE)
 
 # ----------------------------------------------------------------------------
+# Synthesis buffers
+# ----------------------------------------------------------------------------
+# Synthesis buffers its nets on the wire load of its own estimate. They go
+# before placement, and repair_design buffers again on placed wires. Buffers
+# that drive ports stay, because the stitch stage turns the tied scan outputs'
+# buffers into the chains' last cells.
+if {$::env(REMOVE_SYNTH_BUFFERS)} {
+  set synth_buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || ![regexp {^_[0-9]+_$} [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    lappend synth_buffers [$inst getName]
+  }
+  puts "place: [llength $synth_buffers] synthesis buffers"
+  if {[llength $synth_buffers] > 0} {
+    remove_buffers {*}$synth_buffers
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Anchored registers
 # ----------------------------------------------------------------------------
 # Registers at the ports and the SRAM read registers have no logic on their
