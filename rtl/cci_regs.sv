@@ -7,6 +7,7 @@ module cci_regs #(
   input  logic                  clk_core,
   input  logic                  rst_core_n,
   input  logic                  rst_reg_core_n,
+  input  logic                  rst_ready_n,
   input  logic                  clk_reg,
   input  logic                  rst_reg_n,
   input  logic                  reg_req,
@@ -40,6 +41,8 @@ module cci_regs #(
   logic        core_ready;
   logic        core_ack;
   logic        perform;
+  logic [2:0]  performed;
+  logic        reload;
   logic [15:0] read_value;
   logic [15:0] read_hold;
 
@@ -111,6 +114,8 @@ module cci_regs #(
   // The synchronizer and the acknowledge follow the register reset, not the
   // core reset, so an access already performed still completes across a core
   // reset. core_ready keeps a new access waiting until the core is out of reset.
+  // rst_reg_core_n and rst_ready_n change only at clk_core edges, so no reset
+  // cuts perform within a cycle.
   cci_sync u_req_sync (
     .clk   (clk_core),
     .rst_n (rst_reg_core_n),
@@ -118,8 +123,8 @@ module cci_regs #(
     .q     (req_core_side)
   );
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_ready_n) begin
+    if (!rst_ready_n) begin
       core_ready <= 1'b0;
     end else begin
       core_ready <= 1'b1;
@@ -139,8 +144,22 @@ module cci_regs #(
   end
 
   // ---- read data hold -------------------------------------------------------
+  // A core reset asserted in the perform cycle can catch read_value on its way
+  // to the reset values. core_ready has fallen by the third edge after such a
+  // perform, so read_hold is loaded again there. The register side samples
+  // read_hold no earlier than two clk_reg cycles after core_ack rises.
+  always_ff @(posedge clk_core or negedge rst_reg_core_n) begin
+    if (!rst_reg_core_n) begin
+      performed <= '0;
+    end else begin
+      performed <= {performed[1:0], perform};
+    end
+  end
+
+  assign reload = performed[2] & !core_ready;
+
   always_ff @(posedge clk_core) begin
-    if (perform) begin
+    if (perform || reload) begin
       read_hold <= read_value;
     end
   end

@@ -39,6 +39,7 @@ module cci_top
   logic                         core_rst_n;
   logic                         reg_rst_n;
   logic                         reg_core_rst_n;
+  logic                         ready_rst_n;
 
   logic [4*LANES-1:0]           pend_valid;
   cci_desc_t [4*LANES-1:0]      pend_desc;
@@ -70,11 +71,25 @@ module cci_top
     .rst_out_n (reg_rst_n)
   );
 
-  cci_reset_sync u_reg_core_reset (
+  // The core side of the register handshake sees each reset only at clk_core
+  // edges, because its enables reach flops that the other reset does not
+  // clear. Both synchronizers below therefore also assert after two edges.
+  cci_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_reg_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_reg_n),
     .test_mode (test_mode),
     .rst_out_n (reg_core_rst_n)
+  );
+
+  cci_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_core_ready_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (ready_rst_n)
   );
 
   // ---- lanes ----------------------------------------------------------------
@@ -135,6 +150,7 @@ module cci_top
     .clk_core       (clk_core),
     .rst_core_n     (core_rst_n),
     .rst_reg_core_n (reg_core_rst_n),
+    .rst_ready_n    (ready_rst_n),
     .clk_reg        (clk_reg),
     .rst_reg_n      (reg_rst_n),
     .reg_req        (reg_req),

@@ -71,16 +71,16 @@ reason = "flops are swapped for scan flops and stitched into chains after placem
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
-to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_ready_reset.stage1", "u_core_ready_reset.stage2"]
 modes  = ["func"]
-reason = "the core reset is asserted asynchronously and released through a two-flop reset synchronizer"
+reason = "the core reset is asserted asynchronously and released through a two-flop reset synchronizer; a second synchronizer, asserted at clk_core edges, clears core_ready of the register handshake"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_reg_n"]
 to     = ["u_reg_core_reset.stage1", "u_reg_core_reset.stage2", "u_reg_reset.stage1", "u_reg_reset.stage2"]
 modes  = ["func"]
-reason = "the register reset is released through one synchronizer in each clock domain"
+reason = "the register reset is released through one synchronizer in each clock domain; the one in clk_core also asserts at clk_core edges, because it clears the core side of the register handshake"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -96,7 +96,7 @@ reason = "held in clk_reg from the start of a transfer until the acknowledge ret
 scheme = "qualified"
 from   = ["u_regs.read_hold"]
 to     = ["u_regs.reg_rdata"]
-reason = "held in clk_core from the core's acknowledge until the request falls, and loaded into reg_rdata only after the synchronized acknowledge"
+reason = "loaded in clk_core with the core's acknowledge, and again within three edges only where a core reset falls on that load, then held until the request falls; loaded into reg_rdata only after the synchronized acknowledge, at least two clk_reg cycles after it rises"
 
 # ----------------------------------------------------------------------------
 # Bench runs beyond the design description
