@@ -71,14 +71,14 @@ reason = "flops are swapped for scan flops and stitched into chains after placem
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
-to     = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_ready_reset.stage1", "u_core_ready_reset.stage2"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_ready_reset.stage1"]
 modes  = ["func"]
 reason = "the core reset is asserted asynchronously and released through a two-flop reset synchronizer; a second synchronizer, asserted at clk_core edges, clears core_ready of the register handshake"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_reg_n"]
-to     = ["u_reg_core_reset.stage1", "u_reg_core_reset.stage2", "u_reg_reset.stage1", "u_reg_reset.stage2"]
+to     = ["u_reg_core_reset.stage1", "u_reg_reset.stage1", "u_reg_reset.stage2"]
 modes  = ["func"]
 reason = "the register reset is released through one synchronizer in each clock domain; the one in clk_core also asserts at clk_core edges, because it clears the core side of the register handshake"
 
