@@ -234,9 +234,10 @@ xcheck-bad:
 
 # ---- review bench ----------------------------------------------------------
 # Aggressor phase tracking over the longest burst and the decision windows at
-# burst changes, on the vectors of model/make_review.py.
+# burst changes, on the vectors of model/make_review.py, and each reset placed
+# around the perform cycle of a register access, with the outcome printed.
 REVIEW_DIR  := $(BUILD_DIR)/review
-REVIEW_RUNS := phase_drift burst_change
+REVIEW_RUNS := phase_drift burst_change reset_perform
 
 .PHONY: review
 
@@ -247,6 +248,7 @@ review:
 	      || { tail -30 $(REVIEW_DIR)/$$run.log; exit 1; }; \
 	  grep -qx "REVIEW PASS $$run" $(REVIEW_DIR)/$$run.log; \
 	done
+	@grep -h '^reset:' $(REVIEW_DIR)/reset_perform.log
 
 # ---- interface cases -------------------------------------------------------
 # Late counts at a frame start, STATUS clears against a count and step writes
@@ -350,6 +352,48 @@ refill: $(REFILL_FILES) $(REFILL_BENCH) $(RTL_FILES)
 	  grep -q '^cci_refill_two_lanes ' signoff/pending; \
 	  echo "refill: two-lane run fails, listed in signoff/pending"; \
 	fi
+# ---- reset paths -----------------------------------------------------------
+# Flops that each asynchronous reset clears, and the flops of other reset
+# domains whose data or enable they reach within a cycle, on the elaborated
+# RTL. Every such path must end in a synchronizer or be listed with its reason
+# in scripts/reset_paths.toml.
+RESET_PATHS_DIR   := $(BUILD_DIR)/reset_paths
+RESET_PATHS_FILES := $(RESET_PATHS_DIR)/files.f
+RESET_PATHS        = $(PYTHON) scripts/reset_paths.py --top $(TOP) --hold-low test_mode $(SCAN_ENABLE) \
+                     --blackbox $(SRAM_2P) $(SRAM_1P) sg13g2_slgcp_1 --accepted scripts/reset_paths.toml
+
+.PHONY: reset-paths reset-paths-bad
+
+$(RESET_PATHS_FILES): tb/files.f
+	@mkdir -p $(@D)
+	grep -v '^tb/cci_' tb/files.f > $@
+
+reset-paths: $(RESET_PATHS_FILES)
+	$(RESET_PATHS) --files $< --work $(RESET_PATHS_DIR)/good > $(RESET_PATHS_DIR)/good.log \
+	    || { cat $(RESET_PATHS_DIR)/good.log; exit 1; }
+	@grep -vE '^  accepted +macro' $(RESET_PATHS_DIR)/good.log
+
+# The check must reject the register handshake with its two clk_core reset
+# synchronizers asserted asynchronously, where each reset reaches the enables
+# of the other's flops.
+RESET_PATHS_BAD   := $(RESET_PATHS_DIR)/bad
+RESET_PATHS_PLANT := s/\.ASYNC_ASSERT (1'b0)/.ASYNC_ASSERT (1'b1)/
+
+reset-paths-bad: $(RESET_PATHS_FILES)
+	rm -rf $(RESET_PATHS_BAD)
+	mkdir -p $(RESET_PATHS_BAD)
+	sed "$(RESET_PATHS_PLANT)" rtl/cci_top.sv > $(RESET_PATHS_BAD)/cci_top.sv
+	! cmp -s rtl/cci_top.sv $(RESET_PATHS_BAD)/cci_top.sv
+	sed 's#^rtl/cci_top.sv$$#$(RESET_PATHS_BAD)/cci_top.sv#' $(RESET_PATHS_FILES) > $(RESET_PATHS_BAD)/files.f
+	grep -q '^$(RESET_PATHS_BAD)/cci_top.sv$$' $(RESET_PATHS_BAD)/files.f
+	! $(RESET_PATHS) --files $(RESET_PATHS_BAD)/files.f --work $(RESET_PATHS_BAD)/work > $(RESET_PATHS_BAD)/check.log
+	grep -qE '^  FAULT +EN +u_regs.core_ack +rst_reg_n via u_reg_core_reset +from u_regs.core_ready$$' \
+	    $(RESET_PATHS_BAD)/check.log
+	grep -qE '^  FAULT +EN +u_regs.read_hold +no reset +from u_regs.core_ack, u_regs.u_req_sync.q$$' \
+	    $(RESET_PATHS_BAD)/check.log
+	grep -qE '^  FAULT +EN +mu_victim +rst_core_n via u_core(_ready)?_reset +from u_regs.core_ack, u_regs.u_req_sync.q$$' \
+	    $(RESET_PATHS_BAD)/check.log
+	tail -n 1 $(RESET_PATHS_BAD)/check.log | grep -qx 'RESET PATHS FAIL'
 
 # ---- equivalence -----------------------------------------------------------
 # The last layout netlist is proved equal to the RTL in two steps: the RTL
@@ -825,7 +869,7 @@ signoff: final gds check-floorplan check-route check-clock scan-sim equiv equiv-
 ci: bench bench-extra bench-bad check-drc-extra-bad drc-compare-bad review xcheck xcheck-bad check-floorplan-bad check-route-bad check-clock-bad check-antenna-bad gds-bad \
     synth place check-floorplan early final check-route check-clock check-pins-bad scan-sim scan-sim-bad \
     equiv equiv-bad equiv-test-mode equiv-test-mode-bad gds check-views check-views-bad \
-    divider-bad cases-check interface interface-bad refill
+    divider-bad cases-check interface interface-bad refill reset-paths reset-paths-bad
 
 clean:
 	rm -rf $(BUILD_DIR)

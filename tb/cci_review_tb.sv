@@ -1,5 +1,5 @@
 // ============================================================================
-// cci_review_tb.sv : aggressor tracking and burst change bench
+// cci_review_tb.sv : aggressor tracking, burst change and reset bench
 // ============================================================================
 module cci_review_tb;
 
@@ -41,6 +41,10 @@ module cci_review_tb;
   logic [31:0] mac_data    = '0;
   logic        mac_valid   = 1'b0;
   logic        mac_ready;
+  logic        reg_req     = 1'b0;
+  logic        reg_we      = 1'b0;
+  logic [7:0]  reg_addr    = '0;
+  logic [15:0] reg_wdata   = '0;
   logic [15:0] reg_rdata;
   logic        reg_ack;
   logic [15:0] scan_out;
@@ -61,10 +65,10 @@ module cci_review_tb;
     .mac_data     (mac_data),
     .mac_valid    (mac_valid),
     .mac_ready    (mac_ready),
-    .reg_req      (1'b0),
-    .reg_we       (1'b0),
-    .reg_addr     (8'h00),
-    .reg_wdata    (16'h0000),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
     .reg_rdata    (reg_rdata),
     .reg_ack      (reg_ack),
     .clk_core     (clk_core),
@@ -424,6 +428,177 @@ module cci_review_tb;
   end
 
   // ==========================================================================
+  // Resets in the perform cycle
+  // ==========================================================================
+  // A reset is asserted mid-cycle, from three cycles before the cycle that
+  // performs a SCRATCH access to one cycle after it. The perform edge is
+  // measured on a first access without a reset. Each outcome must be one of
+  // interface section 6.2, never a mix of old and new bits.
+  localparam logic [7:0] ADDR_SCRATCH  = 8'h01;
+  localparam int         ACK_TIMEOUT   = 40;
+  localparam int         CORE_RESET    = 4;
+  localparam real        REG_RESET_NS  = 100.0;
+  localparam real        RESET_SKEW_NS = 1.7;
+
+  int core_edge     = 0;
+  int perform_edge  = -1;
+  int perform_count = 0;
+
+  // perform as it stands at the edge, before the edge's own updates
+  always @(posedge clk_core) begin
+    core_edge++;
+    if (dut.u_regs.perform === 1'b1) begin
+      perform_edge = core_edge;
+      perform_count++;
+    end
+  end
+
+  // The host abandons a transfer at a register reset. Starts on a falling
+  // edge of clk_reg.
+  task automatic host_access(input bit write, input logic [15:0] value, output logic [15:0] data,
+                             output bit acked);
+    int waited;
+    acked     = 1'b0;
+    data      = '0;
+    reg_addr  = ADDR_SCRATCH;
+    reg_we    = write;
+    reg_wdata = value;
+    reg_req   = 1'b1;
+    waited    = 0;
+    do begin
+      @(negedge clk_reg);
+      if (!rst_reg_n) begin
+        reg_req = 1'b0;
+        return;
+      end
+      waited++;
+      if (waited > ACK_TIMEOUT) begin
+        fail("no reg_ack");
+        reg_req = 1'b0;
+        return;
+      end
+    end while (reg_ack !== 1'b1);
+    data    = reg_rdata;
+    reg_req = 1'b0;
+    waited  = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+      if (waited > ACK_TIMEOUT) begin
+        fail("reg_ack stays high");
+        return;
+      end
+    end while (reg_ack !== 1'b0);
+    acked = 1'b1;
+  endtask
+
+  task automatic scratch_write(input logic [15:0] value);
+    logic [15:0] data;
+    bit acked;
+    @(negedge clk_reg);
+    host_access(1'b1, value, data, acked);
+    if (!acked) fail($sformatf("write of 0x%04h to SCRATCH not acknowledged", value));
+  endtask
+
+  task automatic scratch_read(output logic [15:0] value);
+    bit acked;
+    @(negedge clk_reg);
+    host_access(1'b0, 16'h0000, value, acked);
+    if (!acked) fail("read of SCRATCH not acknowledged");
+  endtask
+
+  // One access with a reset placed offset cycles after its perform cycle
+  task automatic reset_case(input bit core, input bit write, input int lag, input int offset);
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    logic [15:0] data;
+    logic [15:0] after;
+    int          request_edge;
+    int          performs;
+    bit          acked;
+    string       what;
+    string       outcome;
+
+    old_value = 16'h3C5A ^ 16'(offset + 8);
+    new_value = ~old_value;
+    scratch_write(old_value);
+    @(negedge clk_reg);
+    request_edge = core_edge;
+    performs     = perform_count;
+    fork
+      host_access(write, new_value, data, acked);
+      begin
+        do @(negedge clk_core); while (core_edge < request_edge + lag + offset - 1);
+        if (core) begin
+          rst_core_n = 1'b0;
+          repeat (CORE_RESET) @(posedge clk_core);
+          #(RESET_SKEW_NS);
+          rst_core_n = 1'b1;
+        end else begin
+          rst_reg_n = 1'b0;
+          #(REG_RESET_NS);
+          rst_reg_n = 1'b1;
+        end
+      end
+    join
+    repeat (8) @(posedge clk_reg);
+    performs = perform_count - performs;
+    scratch_read(after);
+
+    what = $sformatf("%s reset %0d cycle(s) %s the perform cycle, %s", core ? "core" : "register",
+                     offset < 0 ? -offset : offset, offset < 0 ? "before" : "after", write ? "write" : "read");
+    if (offset == 0) what = $sformatf("%s reset in the perform cycle, %s", core ? "core" : "register",
+                                      write ? "write" : "read");
+    outcome = "";
+    if (core && !acked) begin
+      fail({what, ": transfer lost"});
+    end else if (core && write) begin
+      if (after === new_value) outcome = "performed after the release";
+      else if (after === 16'h0000) outcome = "performed, then undone by the reset";
+      else fail($sformatf("%s: SCRATCH 0x%04h afterwards", what, after));
+    end else if (core) begin
+      if (data === old_value) outcome = "completes with its result";
+      else if (data === 16'h0000) outcome = "completes with the reset value";
+      else fail($sformatf("%s: read data 0x%04h", what, data));
+    end else if (acked) begin
+      fail({what, ": acknowledged across the register reset"});
+    end else if (write) begin
+      if (after === new_value) outcome = "has taken effect, no acknowledge";
+      else if (after === old_value) outcome = "not performed";
+      else fail($sformatf("%s: SCRATCH 0x%04h afterwards", what, after));
+    end else begin
+      outcome = "no acknowledge";
+    end
+    if (performs > (core ? 2 : 1)) fail($sformatf("%s: performed %0d times", what, performs));
+    if (outcome != "") $display("reset: %s: %s, %0d perform(s)", what, outcome, performs);
+  endtask
+
+  task automatic reset_perform();
+    logic [15:0] value;
+    int          request_edge;
+    int          lag;
+    bit          acked;
+
+    // perform edge of an access without a reset
+    scratch_write(16'h0000);
+    @(negedge clk_reg);
+    request_edge = core_edge;
+    perform_edge = -1;
+    host_access(1'b0, 16'h0000, value, acked);
+    if (!acked || perform_edge < 0) fail("no perform seen");
+    lag = perform_edge - request_edge;
+    $display("reset: access performed %0d clk_core edges after the request", lag);
+
+    for (int offset = -3; offset <= 1; offset++) begin
+      reset_case(1'b1, 1'b1, lag, offset);
+      reset_case(1'b1, 1'b0, lag, offset);
+      reset_case(1'b0, 1'b1, lag, offset);
+      reset_case(1'b0, 1'b0, lag, offset);
+    end
+    scratch_read(value);
+  endtask
+
+  // ==========================================================================
   // Figures and verdict
   // ==========================================================================
   task automatic report();
@@ -479,9 +654,11 @@ module cci_review_tb;
     int drain;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
-    load_case();
-    if (failures == 0 && stim_lines == 0) fail("stim.hex is empty");
-    if (failures == 0 && burst_count.sum() == 0) fail("bursts.hex lists no burst");
+    if (test_name != "reset_perform") begin
+      load_case();
+      if (failures == 0 && stim_lines == 0) fail("stim.hex is empty");
+      if (failures == 0 && burst_count.sum() == 0) fail("bursts.hex lists no burst");
+    end
     if (failures != 0) begin
       $display("REVIEW FAIL %s: %0d errors", test_name, failures);
       $fatal(1, "REVIEW FAIL");
@@ -496,15 +673,19 @@ module cci_review_tb;
     rst_reg_n  = 1'b1;
     repeat (40) @(posedge clk_core);
 
-    @(negedge clk_core);
-    streaming = 1'b1;
-    wait (done);
-    drain = 0;
-    while (drain < DRAIN) begin
-      @(posedge clk_core);
-      drain++;
+    if (test_name == "reset_perform") begin
+      reset_perform();
+    end else begin
+      @(negedge clk_core);
+      streaming = 1'b1;
+      wait (done);
+      drain = 0;
+      while (drain < DRAIN) begin
+        @(posedge clk_core);
+        drain++;
+      end
+      report();
     end
-    report();
     if (failures == 0) begin
       $display("REVIEW PASS %s", test_name);
       $finish;
