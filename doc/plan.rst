@@ -884,17 +884,51 @@ the lane clock stops.
 11.1 Reset domains
 ------------------
 
-Each reset is asserted asynchronously and released through ``cci_reset_sync``
-(two flops) in every clock that uses it. ``rst_core_n`` has one synchronizer in
-``clk_core``. ``rst_reg_n`` has one in ``clk_reg`` and one in ``clk_core``,
-which resets the core side of the register handshake (the request
-synchronizer and the acknowledge flop). In ``test_mode`` the synchronizers are
-bypassed and each reset comes straight from its port.
+Each reset is released through ``cci_reset_sync`` (two flops) in every clock
+that uses it. ``rst_core_n`` has two synchronizers in ``clk_core``, and
+``rst_reg_n`` has one in ``clk_reg`` and one in ``clk_core``. Two of them also
+assert at a clock edge, the second after their port falls or the third where
+the first stage resolves late, as listed in the following table. In ``test_mode`` the synchronizers are bypassed and each reset
+comes straight from its port.
+
+======================  ==============  ============  ===============  ================================================
+Synchronizer            Port            Clock         Assertion        Clears
+======================  ==============  ============  ===============  ================================================
+``u_core_reset``        ``rst_core_n``  ``clk_core``  asynchronous     every core flop, the register file included
+``u_core_ready_reset``  ``rst_core_n``  ``clk_core``  second edge      ``core_ready`` of the register handshake
+``u_reg_reset``         ``rst_reg_n``   ``clk_reg``   asynchronous     register side of the handshake, ``reg_ack``,
+                                                                       ``reg_rdata``
+``u_reg_core_reset``    ``rst_reg_n``   ``clk_core``  second edge      request synchronizer, ``core_ack`` and the
+                                                                       perform history
+======================  ==============  ============  ===============  ================================================
+
+The core side of the register handshake forms ``perform`` from the request
+synchronizer, ``core_ack`` and ``core_ready``. ``perform`` enables the register
+file, which only the core reset clears, ``core_ack``, which only the register
+reset clears, and the read-data hold, which has no reset. Because the flops
+that form ``perform`` are cleared only by the two synchronizers that assert at
+an edge, neither reset can change ``perform`` within a cycle, and an access is
+never applied in part. A
+reset reaches the handshake two or three edges after its port falls (at most
+18.75 ns), and an access performed in that time has taken effect whole. After
+a core reset it completes, with a write undone by the reset, and after a
+register reset it is not acknowledged. Each of the two synchronizers needs its
+port low at one ``clk_core`` edge, which the minimum lengths of section 11.2
+cover.
+
+The register file and the lanes still clear asynchronously, so a core reset
+in the perform cycle of a read can catch the read value on its way to the
+reset values. ``core_ready`` has fallen by the third edge after such a perform,
+and the read-data hold is loaded again at that edge, so the read returns the
+reset value. The register side samples the hold no earlier than two
+``clk_reg`` cycles (50 ns) after ``core_ack`` rises, well after that edge.
 
 Every flop that carries control has an asynchronous reset. The flops without
 reset are the held request (address, direction and write data) on the
 register side and the read-data hold on the core side, and none of them is used before a flag with a
-reset marks it valid. The SRAM contents are never read before they are written
+reset marks it valid. The stages of the two synchronizers that assert at an
+edge have no reset either, and take the level of their port within two edges.
+The SRAM contents are never read before they are written
 after a reset, because every pointer and count resets. No port accepts a
 transfer while the logic behind it is in reset.
 
