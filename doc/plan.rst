@@ -950,7 +950,9 @@ cycles (50 ns) after the release.
 -------------------------
 
 Because assertion is asynchronous, every flop with a reset clears within the
-delay of the reset tree, and no pipeline needs clock edges to flush. The pulse
+delay of the reset tree, and no pipeline needs clock edges to flush. The core
+side of the register handshake is the exception of section 11.1: it takes
+both resets at ``clk_core`` edges. The pulse
 must still cover the items in the following table, which need a clock edge or
 phase while the reset is asserted.
 
@@ -965,14 +967,18 @@ phase while the reset is asserted.
 |                | reset ends                                | 6.25 ns                      |
 |                +-------------------------------------------+------------------------------+
 |                | MAC link, sample and soft-output ports    | none, port flops clear       |
+|                +-------------------------------------------+------------------------------+
+|                | ``core_ready`` of the register handshake  | two edges, 12.5 ns           |
 +----------------+-------------------------------------------+------------------------------+
 | ``rst_reg_n``  | reset tree in both clocks                 | tree delay, under 2 ns       |
 |                +-------------------------------------------+------------------------------+
-|                | request synchronizer, acknowledge flop,   | none, cleared at once        |
-|                | register-side handshake, ``reg_ack``      |                              |
+|                | request synchronizer, acknowledge flop    | two ``clk_core`` edges,      |
+|                | and perform history in ``clk_core``       | 12.5 ns                      |
+|                +-------------------------------------------+------------------------------+
+|                | register-side handshake, ``reg_ack``      | none, cleared at once        |
 +----------------+-------------------------------------------+------------------------------+
 
-The longest need is one ``clk_core`` cycle plus the tree delay. Each reset's
+The longest need is two ``clk_core`` edges plus the tree delay. Each reset's
 minimum length is set at four cycles of the slowest clock that it reaches,
 which covers that need at least twice at any phase of the pulse. This gives the
 following minimum lengths.
