@@ -59,13 +59,16 @@ export SYNTH_MARGIN = 0
 # Floorplan
 # ----------------------------------------------------------------------------
 # The outline holds the measured cell area after scan swap and repair at
-# 60% of the core less macros and keep-out, at 1.6:1.
+# 60% of the core less macros and keep-out, at 1.6:1. No ring lies between
+# core and die, so the margin is only the room of the edge pins' wires. It
+# was 15 um until the reconstruction change of section 6.1 added 510
+# registers, and 5 um gives the rows back the area that they need.
 # OUTLINE = strip gives the second outline, with the north strip of
 # STRIP_SHARE of the die height removed.
 export OUTLINE        ?= full
 export DIE_WIDTH       = 2824
 export DIE_HEIGHT      = 1765
-export CORE_MARGIN     = 15
+export CORE_MARGIN     = 5
 export STRIP_SHARE     = 0.06
 
 export KEEPOUT_SIZE    = 300
