@@ -314,7 +314,7 @@ E6     The victim's sum loss at 40 units a symbol    minor      Text fixed (0.25
        is 0.2507%, not at most 0.24%. The NCO                   the victim phase loop, which runs through the     residuals of section 6.1.
        leaves up to 36 units at symbol 64, above                preamble too, holds the residuals.
        the phase loop's 27-unit pull-in.
-E7     Interface: the outcome is not stated for      minor      Outcomes stated in interface section 7 for        make eco-interface (run I1) passes. All 72 late
+E7     Interface: the outcome is not stated for      minor      Outcomes stated in interface section 7 for        make interface (run I1) passes. All 72 late
        many late events in one frame start, a                   several late descriptors at one frame start, a    descriptors of one lane and 144 of two lanes are
        STATUS clear that meets a new late event,                STATUS clear against a new count and a step-size  counted, the last count of the first rotation 4
        and a register write in the cycle of a                   write near a burst start, as read from the        (one lane) and 12 (two lanes) cycles later than
@@ -325,7 +325,7 @@ E7     Interface: the outcome is not stated for      minor      Outcomes stated 
                                                                 sample port takes the first word.                 cycle before its take, or in the cycle of the
                                                                                                                   first word or one cycle either side, and from
                                                                                                                   the next burst when written 0 or 1 cycle after
-                                                                                                                  its take. make eco-interface-bad fails as
+                                                                                                                  its take. make interface-bad fails as
                                                                                                                   required on a planted register file whose clear
                                                                                                                   wins (1 error). STATUS[1] was not exercised.
 =====  ============================================  =========  ================================================  ================================================

@@ -146,8 +146,10 @@ Input peak at equal power, 64-QAM    about 75 LSB of 127
 ------------
 
 The model uses the reset values of the step-size registers, listed in the
-table below, except in two runs that write their own value before the stream:
-full_scale (``MU_VICTIM`` = 0x0CCC) and mac (``MU_AGGR`` = 0x0085).
+table below, except in the runs that write their own values before the
+stream: full_scale (``MU_VICTIM`` = 0x0CCC), mac (``MU_AGGR`` = 0x0085),
+single (``MU_VICTIM`` = 0x0633) and the three FFE step-shift runs, whose values
+``tests/cases/README.rst`` lists.
 
 =========== ========= ===================================================
 Register    Value     Fields

@@ -26,12 +26,11 @@ gives each carrier 40 Msym/s. The number of lanes is the parameter ``LANES``
 
 The block is built with ``LANES`` = 1 for the reason given in section 2.1, so
 its throughput is 160 Msym/s against the locked goal of 159.5 Msym/s. The RTL
-was frozen at commit 850455d and has since changed only for the review cases
-R1 to R5, C11 and F1 of the Sassuolo-CCI design review. The layouts of
-release 1.1 are built from commit b14b970. Release 1.2 adds the preamble-
-directed reference and victim NCO of section 6.1 for case C14 as a
-functional ECO on both routed layouts, with levels ``cci_eco1`` and
-``cci_strip_eco1``, while the RTL of release 1.1 stays as it is.
+was frozen at commit 850455d and has since changed for the review cases R1 to
+R5, C11, F1, C13 and C14 of the Sassuolo-CCI design review, for the FFE update
+rounding at large step shifts (sections 5 and 7) and for the reset scheme of
+the register handshake (section 11.1). Both outlines are laid out again from
+that RTL in release 1.3.
 
 The names below are fixed, because the sign-off limits and scripts use them.
 
@@ -118,9 +117,9 @@ The requirements' figure of about 105,000 placed cells for two lanes was an
 estimate made before the RTL, and synthesis replaced it. The measured figures
 are compared with the estimate in the following table. The one-lane figures
 are those of the RTL at freeze (850455d), after the fixes of review cases
-R1 to R5 (runs R15), and after those of F1 and C13 with the area recovery of
-section 13.1 (runs R16), placed and routed on the outline of section 13.1. A dash
-marks a figure that was not recorded.
+R1 to R5 (runs R15), after those of F1 and C13 with the area recovery of
+section 13.1 (runs R16), and of release 1.3 (runs R18), placed and routed on
+the outline of section 13.1. A dash marks a figure that was not recorded.
 
 =========================  =====  =========  =========  ===============  ================
 Stage                      Lanes  Cells      Registers  Std cells (mm2)  Source
@@ -136,14 +135,17 @@ Routed and repaired        1      171,573    15,309     2.425            run R15
 Synthesis                  1      144,989    15,321     1.979            run R16
 Placement                  1      156,065    15,321     2.277            run R16
 Routed and repaired        1      161,601    15,321     2.356            run R16
+Synthesis                  1      147,853    15,844     2.037            run R18
+Placement                  1      158,248    15,844     2.335            run R18
+Routed and repaired        1      164,130    15,844     2.424            run R18
 =========================  =====  =========  =========  ===============  ================
 
 The sign-off command fits up to about 150,000 synthesized cells at 130 nm on
 the build machine, and the requirements allow the sizing parameter to go down
 when trial synthesis gives more. Two lanes gave twice that, and the block is
-therefore built with one lane. In run R16 placement adds 0.298 mm2 to the
+therefore built with one lane. In run R18 placement adds 0.298 mm2 to the
 synthesized cells, mostly for the scan swap (14.5 um2 on each flop), and the
-clock trees, hold buffers and the repair after routing add 5,536 cells. The
+clock trees, hold buffers and the repair after routing add 5,882 cells. The
 macros add 0.916 mm2 at one lane (section 9).
 
 3 Number formats
@@ -1379,8 +1381,9 @@ of the first. In ``shift`` both clocks run at 25 MHz with ``scan_en`` and
 ==========  ===================================  ============  =====================
 Chains      Ports                                Clock         Flops each
 ==========  ===================================  ============  =====================
-0 to 14     ``scan_in[0..14]``,                  ``clk_core``  1,017, and 1,016 in
-            ``scan_out[0..14]``                                the odd chains
+0 to 14     ``scan_in[0..14]``,                  ``clk_core``  1,051, and 1,052 in
+            ``scan_out[0..14]``                                chains 1, 3, 6, 8, 11
+                                                               and 13
 15          ``scan_in[15]``, ``scan_out[15]``    ``clk_reg``   73
 ==========  ===================================  ============  =====================
 
@@ -1436,16 +1439,25 @@ long           one 4,095-symbol burst with a residual offset on both sectors,
 full_scale     clean bursts at full scale on every carrier, samples near and at
                -128 inside the data, and one burst a carrier whose data is
                louder than its preamble, which saturates the LLRs
+ffe_shift_1    short bursts at 10 dB with the FFE step shifts of
+to             ``MU_AGGR`` and ``MU_VICTIM`` at 13, 14 and 15 (each field at
+ffe_shift_3    each value once over the three runs)
 =============  ==============================================================
+
+The sign-off configuration takes the first twelve runs from the design
+description and the three FFE step-shift runs as an extra bench.
 
 The reset runs must start from a random state of every flop, apply each reset
 at its minimum length alone and together, in mid-traffic and in each cycle of
 a register transfer, and make an access in the first cycle after each reset
 ends. Each reset is also asserted with both clocks stopped, and every output
-must show its reset value before the next clock edge. Further checks are a four-state simulation in which no control output is
-unknown after reset, a scan shift simulation through every chain, equivalence
-of every netlist with the RTL, and a floorplan check of utilization, keep-out,
-pin edges, macro orientation, scan chains and routing layers on both layouts.
+must show its reset value before the next clock edge. Further checks are a
+four-state simulation in which no control output is unknown after reset, a
+scan shift simulation through every chain, equivalence of every netlist with
+the RTL, the directed interface and refill cases with one and two lanes, a
+listing of the paths by which each asynchronous reset reaches flops of
+another reset domain, and a floorplan check of utilization, keep-out, pin
+edges, macro orientation, scan chains and routing layers on both layouts.
 The outcome of each run so far is recorded in the Sassuolo-CCI design review.
 
 17 Measured results
