@@ -329,3 +329,63 @@ E7     Interface: the outcome is not stated for      minor      Outcomes stated 
                                                                                                                   required on a planted register file whose clear
                                                                                                                   wins (1 error). STATUS[1] was not exercised.
 =====  ============================================  =========  ================================================  ================================================
+
+Release 1.3 corrects three faults of the delivered design, cases G1 to G3,
+and lays both outlines out again. The changed sections of the design and
+interface specifications (resets, FFE rounding and the refill rule) were then
+read against the requirements alone, with concrete cases worked through
+them, as for the first review. Cases G4 to G10 are its findings.
+
+=====  ============================================  =========  ================================================  ================================================
+Case   Failing case                                  Severity   Fix, or reason for none                           Run and result
+=====  ============================================  =========  ================================================  ================================================
+G1     The aggressor and victim FFE updates round    serious    Half steps and rounded sums formed in 16 bits in  Bench runs ffe_shift_1 to ffe_shift_3 (each FFE
+       with a half step and sums of 14 and 15 bits,             both units, which holds every 14-bit term with    shift field at 13, 14 and 15): 552, 382 and 569
+       so at step shifts of 14 and 15 the half step             the largest half step (design specification,      words differ on the old RTL, none after the fix
+       overflows and the taps walk (16-QAM victim:              sections 5 and 7). The reconstruction's rounding  (run record F01). Sign-off coverage and mutants
+       1,689 of 15,744 sign errors at an aggressor              already follows section 6.                        run them as an extra bench.
+       shift of 15).
+G2     With LANES = 2 all eight queues refill from   serious    None in the RTL. A descriptor is two words of     make refill: the one-lane run keeps every start;
+       one table at one descriptor every two                    the one single-port 256x32 table, so the port     the two-lane run fails (5 of 8 starts at count 3
+       cycles, so a start behind late descriptors               serves one descriptor every two cycles to the     and 0 of 8 at count 60 kept), a listed miss (run
+       is lost where both lanes refill together                 whole block; per-lane engines that alternate on   record F02).
+       (interface section 3.4 gives each lane that              the port lose one start more. Open, listed.
+       rate).
+G3     A reset asserted in the perform cycle of a    serious    The core side of the handshake takes both resets  make reset-paths: 9 paths across reset domains
+       register access can cut perform inside the               at clk_core edges (two synchronizers that assert  before, none after; reset-paths-bad fails on the
+       cycle at flops that it does not clear, so a              at an edge), and the read-data hold is taken      old scheme. Review run reset_perform and the
+       write can be applied in part and a read can              again at the third edge where a core reset may    bench's reset runs pass (run record F03).
+       return a mixed value.                                    have caught it (design specification, section
+                                                                11.1).
+G4     A core reset that falls up to three cycles    serious    Outcome stated: the reset reaches the handshake   Read. Review run reset_perform shows the write
+       before the perform edge of a write leaves                at the second or third edge, and a write          performed and undone for a core reset one cycle
+       the write performed into a register file                 performed before that edge is acknowledged and    before or in the perform cycle.
+       that the reset already holds, and the write              undone by the reset, as a write performed just
+       is acknowledged.                                         before the reset (interface section 6.2). No RTL
+                                                                change.
+G5     A register reset that falls after the         moderate   Outcome stated by the same rule: the phase at     Read. Review run reset_perform shows the access
+       request's first synchronizer stage has                   the edge where the reset reaches the handshake    taken without reg_ack.
+       sampled it still lets the core perform the               decides (interface section 6.2).
+       access, where the table said cleared.
+G6     The condition of the read-data hold's second  moderate   Both outcomes stated: such a read returns its     Read. Zero-delay simulation never changes a
+       load was not given, and a core reset just                result or its register's reset value, never a     result by the second load, so the load is not
+       after a read's perform edge can return the               mix (interface section 6.2). The condition is     exercised (run record F03).
+       reset value or the result, by the                        given in design specification 11.1.
+       synchronizer's resolution.
+G7     With clk_core stopped through the whole       moderate   clk_core must run for three cycles while either   Read. The bench's reset runs with stopped clocks
+       pulse, the synchronizers that assert at an               reset is low (interface section 6.1).             run in test mode, where the synchronizers are
+       edge never clear the core side of the                                                                      bypassed.
+       handshake.
+G8     Sections 11.1 and 11.2 gave different needs   minor      Text fixed: two edges in both, with one edge to   Read.
+       for the new synchronizers and claimed the                spare at the minimum length.
+       minimum length covers the need twice.
+G9     Section 6 saturates the reconstruction error  minor      None. The RTL and the model follow section 6 as   Scratch run with MU_RECON = 0x0F0F: 631 of 631
+       sum at 16 bits after the half step, so at                written, and the effect needs an error near       words equal to the model (run record F01).
+       shifts of 15 to 17 a positive result rounds              2,048 q. A change of section 6 would change the
+       to 0.                                                    function.
+G10    Interface section 3.4 gives each lane one     moderate   None, as G2. The built block has one lane.        As G2.
+       descriptor every two cycles and refill
+       bounds that with LANES = 2 and both lanes
+       refilling become w+5, w+7 and w+9 for k = 2
+       to 4.
+=====  ============================================  =========  ================================================  ================================================

@@ -406,7 +406,9 @@ reset value at a core reset.
 Both resets are low active, asserted asynchronously and released through a
 synchronizer in each clock that they reach. ``rst_core_n`` must be low for at
 least 25 ns and ``rst_reg_n`` for at least 100 ns, as derived in the design
-specification, section 11.2. A reset ends at the second edge of its clock
+specification, section 11.2, and ``clk_core`` must run for at least three
+cycles while either reset is low, because the core side of the register
+handshake takes both resets at ``clk_core`` edges (section 6.2). A reset ends at the second edge of its clock
 after the reset pin rises, or at the third where the release falls within the
 synchronizer's setup window. The behaviour at the ports is given below.
 
@@ -433,8 +435,17 @@ request waits without acknowledge until the core is out of reset.
 -------------------------------------
 
 The held address and data have no reset, so no reset can mix their bits or
-turn an access to a different register. The outcome of a reset in each phase
-of a transfer is given below. With both resets together, the register reset
+turn an access to a different register. Either reset reaches the core side of
+the handshake at the second ``clk_core`` edge after its pin falls, or at the
+third where the synchronizer resolves late. The phase of the transfer at that
+edge gives the outcome, and the core performs an access in the cycles
+before it as if no reset had come. A write that the core performs in those
+cycles after ``rst_core_n`` has fallen is acknowledged and is undone by the
+reset, as in the third row. A read that the core performs less than three
+``clk_core`` cycles before a core reset reaches the handshake returns either
+its result or the reset value of its register, because the read data is
+taken again with the reset values where the core reset may have caught it.
+The outcome of a reset in each phase of a transfer is given below. With both resets together, the register reset
 column applies, and a write that was performed is then undone by the core
 reset.
 

@@ -910,13 +910,13 @@ file, which only the core reset clears, ``core_ack``, which only the register
 reset clears, and the read-data hold, which has no reset. Because the flops
 that form ``perform`` are cleared only by the two synchronizers that assert at
 an edge, neither reset can change ``perform`` within a cycle, and an access is
-never applied in part. A
-reset reaches the handshake two or three edges after its port falls (at most
-18.75 ns), and an access performed in that time has taken effect whole. After
-a core reset it completes, with a write undone by the reset, and after a
-register reset it is not acknowledged. Each of the two synchronizers needs its
-port low at one ``clk_core`` edge, which the minimum lengths of section 11.2
-cover.
+never applied in part. A reset reaches the handshake two or three edges after
+its port falls (at most 18.75 ns), and an access performed in that time has
+taken effect whole. After a core reset it completes, with a write undone by
+the reset (the register file is already held by ``u_core_reset``), and after
+a register reset it is not acknowledged. Each of the two synchronizers needs
+its port low at two ``clk_core`` edges, so ``clk_core`` must run while the
+reset is low, which the minimum lengths of section 11.2 cover.
 
 The register file and the lanes still clear asynchronously, so a core reset
 in the perform cycle of a read can catch the read value on its way to the
@@ -981,8 +981,9 @@ phase while the reset is asserted.
 +----------------+-------------------------------------------+------------------------------+
 
 The longest need is two ``clk_core`` edges plus the tree delay. Each reset's
-minimum length is set at four cycles of the slowest clock that it reaches,
-which covers that need at least twice at any phase of the pulse. This gives the
+minimum length is set at four cycles of the slowest clock that it reaches. At
+any phase of the pulse it holds at least three edges of that clock, which
+covers the need with one edge to spare. This gives the
 following minimum lengths.
 
 ===============  ======================  =========
@@ -1016,7 +1017,7 @@ core area less the macros and the part of the keep-out inside the core. This
 is the reading under which the requirements' 60% for the first outline and
 about 66% for the second were set. The rule is applied to the placed cell
 area. The die has the aspect ratio 1.6:1, long side east-west, and the core
-has a margin of 15 um on every side. The keep-out is 300 x 300 um at the die
+had a margin of 15 um on every side when the outline was set. The keep-out is 300 x 300 um at the die
 corner, so 285 x 285 um (0.081 mm2) of it lies inside the core. The placed
 cell area of the frozen RTL is 2.304 mm2 (measured on a trial die of
 2,840 x 1,775 um), and the rule gives::
@@ -1026,27 +1027,31 @@ cell area of the frozen RTL is 2.304 mm2 (measured on a trial die of
     (1.6 H - 30) x (H - 30) = 4.837 mm2  gives  H = 1,763 um, W = 2,821 um
 
 The die is set at 2,824 x 1,765 um, exactly 1.6:1. The ratio applies to the
-die and not to the core, so the core is 2,794 x 1,735 um (1.610:1). The two
-outlines are compared in the following table. The layout reports count the
-core as its rows (2,793.60 x 1,731.24 um in the first outline), and the
-second outline is counted in the same way, with 430 rows. Both outlines were
-built from the frozen RTL with the same scripts (runs R14 and R14s).
+die and not to the core. No ring or other structure lies between core and
+die, so the margin only keeps the edge pins' wires clear of the rows. When
+the reconstruction change of section 6.1 added 510 registers, the margin was
+cut to 5 um, which gives the rows 97,000 um2 more (run R18). The core is now
+2,814 x 1,755 um, counted in the layout reports as its rows (2,813.28 x
+1,750.14 um, 802 rows in the first outline and 774 in the second). The two
+outlines are compared in the following table.
 
 ==============================  ======================  ======================
 Figure                          ``cci``                 ``cci_strip``
 ==============================  ======================  ======================
 Die (um)                        2,824 x 1,765           2,824 x 1,659
-Core (um)                       15..2,809 x 15..1,750   15..2,809 x 15..1,644
-Core area in rows (mm2)         4.836                   4.541
+Core (um)                       5..2,819 x 5..1,760     5..2,819 x 5..1,654
+Core area in rows (mm2)         4.924                   4.626
 Macros (mm2)                    0.916                   0.916
-Keep-out in core (mm2)          0.081                   0.081
-Free area (mm2)                 3.839                   3.544
+Keep-out in core (mm2)          0.087                   0.087
+Free area (mm2)                 3.921                   3.623
 Utilization at freeze, placed   59.62%                  64.27%
 Utilization at freeze, routed   61.11%                  67.13%
 Utilization after R1 to R5      61.43% / 63.16%         66.75% / 68.96%
 (placed / routed)
-Utilization, placed             59.31%                  64.28%
-Utilization, routed             61.36%                  66.88%
+Utilization, placed (R16)       59.31%                  64.28%
+Utilization, routed (R16)       61.36%                  66.88%
+Utilization, placed (R18)       59.54%                  64.56%
+Utilization, routed (R18)       61.80%                  68.24%
 ==============================  ======================  ======================
 
 The figures at freeze are those of the frozen RTL (placement, and the routed
@@ -1058,18 +1063,23 @@ a locked goal, and the last two rows give runs R16 and R16s, in which the
 flow recovers area: a synthesis margin of 0.2 ns in place of 0.7 ns, synthesis
 at high effort, SRAM tie pins of one bus sharing a tie cell, and placement
 repair that spends slack beyond its aim on area. The floorplan check, which
-counts the keep-out as it lies in the rows, reads 59.1% and 64.1% placed. Both
-outlines route without a violation and meet timing. The routed figures
-include the clock trees, hold buffers and the repair after routing.
+counts the keep-out as it lies in the rows, reads 59.1% and 64.1% placed. The
+figures up to R16 are on the free area of the 15 um margin (3.839 and
+3.544 mm2). The change of section 6.1 then put the first outline at 60.7%,
+and runs R18 and R18s add synthesis for the area goal, synthesis buffers
+removed before placement, a synthesis margin of 0 and the 5 um margin; the
+floorplan check reads 59.3% and 64.3% placed. Both outlines route without a
+violation and meet timing. The routed figures include the clock trees, hold
+buffers and the repair after routing.
 
 The second outline removes a full-width strip of 6% of the die height
 (106 um) from the north edge, so its die ends at y = 1,659 um and its core at
-1,644 um. Every macro and every west, east and south pin must lie at or below
-y = 1,629 um (that core top less one margin) in both outlines, at positions
-measured from the south-west corner. In the routed first outline the highest
-macro top is 1,485.00 um (the descriptor table), the highest west pin is at
-950.04 um, the highest east pin at 291.90 um and the south pins at 0.36 um, so
-every one of them meets the rule. Only the north pins are placed from the
+1,654 um. Every macro and every west, east and south pin must lie at or below
+y = 1,649 um (that core top less one margin) in both outlines, at positions
+measured from the south-west corner. In the routed first outline (R18) the
+highest macro top is 1,505.00 um (the descriptor table), the highest west pin
+is at 950.04 um, the highest east pin at 284.34 um and the south pins at
+0.36 um, so every one of them meets the rule. Only the north pins are placed from the
 north edge, in the same order. One floorplan script, which finds its objects
 by query, makes both outlines.
 
