@@ -315,15 +315,15 @@ D07s   b14b970      the same on the R16s GDS (4 parts)          main deck: the s
 C10    20a1a88      CI on a clean checkout (make -j3 --output-  pass, 35.3 minutes, beside D07's extra-rule
                     sync=target ci, with drc-compare-bad)       table only; cci_eco1 final.def equals the
                                                                 local build (cae3cfc0...)
-F02a   6dd731d      refill bench, one lane (make refill)        pass, every start kept (8 and 72 late)
-F02b   6dd731d      refill bench, two lanes (make refill)       fail: 3 of 8 starts at count 3 and 8 of 8
+F02a   7aa5514      refill bench, one lane (make refill)        pass, every start kept (8 and 72 late)
+F02b   7aa5514      refill bench, two lanes (make refill)       fail: 3 of 8 starts at count 3 and 8 of 8
                                                                 at count 60 lost; both lanes share one
                                                                 refill every two cycles
-F02c   6dd731d      the same on a copy with one engine per      fail: 4 of 8 and 8 of 8 lost, the port's
+F02c   7aa5514      the same on a copy with one engine per      fail: 4 of 8 and 8 of 8 lost, the port's
                     lane, lanes alternating on the one port     total rate is unchanged
-F02d   6dd731d      the same on a copy with one table and one   pass, every start kept (16 and 144 late)
+F02d   7aa5514      the same on a copy with one table and one   pass, every start kept (16 and 144 late)
                     engine per lane
-F02e   6dd731d      one-lane refill bench on a copy that        fail: 2 of 4 and 4 of 4 lost
+F02e   7aa5514      one-lane refill bench on a copy that        fail: 2 of 4 and 4 of 4 lost
                     fetches every four cycles
 =====  ===========  ==========================================  ===========================================
 

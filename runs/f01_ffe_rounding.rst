@@ -7,8 +7,8 @@ F01: FFE update rounding at large step shifts
 
 The aggressor FFE and the victim FFE rounded their sign-data updates wrongly
 at the largest step shifts of ``MU_AGGR`` and ``MU_VICTIM``. The fix is in
-commit e0a5354, and the runs that show it were added in the commit after it.
-Every figure below was taken on e0a5354 and on its parent f8f5da4.
+commit b6edfc0, and the runs that show it were added in the commit after it.
+Every figure below was taken on b6edfc0 and on its parent f8f5da4.
 
 1 Cause
 -------
@@ -84,7 +84,7 @@ table. Each run has 631 words.
 
 ===========  =========  ===========  ================================  ===========  ===========
 Run          MU_AGGR    MU_VICTIM    First differing word              Mismatches   Mismatches
-                                     (burst 2, word 0), RTL / model    f8f5da4      e0a5354
+                                     (burst 2, word 0), RTL / model    f8f5da4      b6edfc0
 ===========  =========  ===========  ================================  ===========  ===========
 ffe_shift_1  0x00ED     0x0BDF       0x04f7e70f / 0x08f7e70f           552          0
 ffe_shift_2  0x00FE     0x0BED       0x0d1c5b6f / 0x0f1cd3af           382          0
@@ -117,7 +117,7 @@ Lines from the logs:
             631 words compared with the model, 382 mismatches
             BENCH FAIL ffe_shift_3: burst 2 carrier 2 symbol 64 (word 0): soft_data 0x3067a23a, model 0x34879e39
             631 words compared with the model, 569 mismatches
-   e0a5354  4 bursts judged, 631 words, 0 sign errors in 3776 bits, limit 0, 1888 components checked
+   b6edfc0  4 bursts judged, 631 words, 0 sign errors in 3776 bits, limit 0, 1888 components checked
             631 words compared with the model, 0 mismatches
             BENCH PASS
    sign-off PASS  lock         2 of 2 items passed, 0 s
@@ -141,7 +141,7 @@ runs in Verilator. ``make xcheck``, ``make review``, ``make interface`` and
   the training symbol in the preamble. The largest aggressor term is 56 in
   the workload run, 58 in the convergence run and 57 in the new runs, and
   the old RTL gives the specified words at a shift of 13 in all three runs.
-* Synthesis, equivalence and the layout flow were not run on e0a5354.
+* Synthesis, equivalence and the layout flow were not run on b6edfc0.
 * The reconstruction check at shifts 15 to 17 is one uncommitted run. At
   sh = 15 and above the 16-bit saturation after the half step turns a
   positive error of 2^15 - 2^(sh-1) or more into 0, so the rounding is

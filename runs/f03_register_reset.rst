@@ -26,7 +26,7 @@ outside every window, so no bench run could show it.
 2 Fix
 -----
 
-Commit 5bee366 makes the two resets reach the handshake only at
+Commit 11deaa4 makes the two resets reach the handshake only at
 ``clk_core`` edges. ``cci_reset_sync`` gained a parameter for synchronous
 assertion. ``u_reg_core_reset`` now samples ``rst_reg_n`` as data, and a new
 synchronizer ``u_core_ready_reset`` of the same kind clears ``core_ready``.
@@ -42,7 +42,7 @@ the third edge after a perform where ``core_ready`` has fallen. A reset that
 can reach ``read_hold`` in the perform cycle has cleared ``core_ready`` by
 then, and the register side samples ``read_hold`` no earlier than 50 ns after
 ``core_ack`` rises. The RTL gains five flops (16,628 to 16,633 after
-elaboration). Commit 4001907 takes the second stage of the two new
+elaboration). Commit 3e08528 takes the second stage of the two new
 synchronizers out of the reset crossing entries, because the raw reset now
 reaches only their first stage. The scheme is stated in design
 specification, section 11.1.
@@ -80,7 +80,7 @@ Before, at f8f5da4:
    cross-domain paths without a scheme: 9
    RESET PATHS FAIL
 
-After, at 0abefe5 (RTL of 5bee366):
+After, at 8528cdf (RTL of 11deaa4):
 
 .. code-block:: text
 
@@ -105,7 +105,7 @@ data and enable lines as ``hold_addr`` in both listings. The paths of each
 listing are counted in the following table.
 
 =======================================================  ==========  =========
-Path                                                     f8f5da4     5bee366
+Path                                                     f8f5da4     11deaa4
 =======================================================  ==========  =========
 Register reset into register file enables and data       5           0
 Register reset into ``read_hold`` enable                 1           0
@@ -134,7 +134,7 @@ the half access itself. Both RTL versions pass its checks, and the outcomes
 are given in the following table.
 
 ======================  ======  ====================================  ====================================
-Reset, placed           Access  f8f5da4                               5bee366
+Reset, placed           Access  f8f5da4                               11deaa4
 ======================  ======  ====================================  ====================================
 core, 2 or 3 before     write   performed after the release           performed after the release
 core, 1 before          write   performed after the release           performed, then undone by the reset
@@ -163,7 +163,7 @@ applied in part.
 5 Runs
 ------
 
-The following table lists the runs on the RTL of 5bee366.
+The following table lists the runs on the RTL of 11deaa4.
 
 =================================================  ======================================================
 Run                                                Outcome
@@ -195,7 +195,7 @@ that placement's DEF. It lists the new crossings as follows.
 ----------------------
 
 * No simulation places a reset inside a setup or hold window, so neither the
-  half access at f8f5da4 nor its absence at 5bee366 was seen. Both rest on
+  half access at f8f5da4 nor its absence at 11deaa4 was seen. Both rest on
   the structure shown by the listings.
 * The reload of ``read_hold`` cannot change a result at zero delay, because
   ``read_hold`` never catches a value in transition there. It is not tested,
@@ -208,4 +208,4 @@ that placement's DEF. It lists the new crossings as follows.
   Its elaboration merges equal flops, so in the planted case the two
   ``rst_core_n`` synchronizers appear as one.
 * The layout, the scan chains, the equivalence proofs and the gate-level
-  bench were not run on 5bee366.
+  bench were not run on 11deaa4.
