@@ -5,10 +5,12 @@
 Release 1.2 patches
 ===================
 
-Release 1.2 changes the design as a functional ECO on the routed layouts of
-release 1.1. The RTL, testbench, model and vectors of release 1.1 stay as
-they are, and ``make eco-src`` applies the patches below, in name order, to
-copies in ``build/eco/src``. The ECO levels ``cci_eco1`` and
+Release 1.2 changed the design as a functional ECO on the routed layouts of
+release 1.1. From release 1.3 on, the patches below are part of the RTL,
+testbench, model and vectors of the tree, so they no longer apply to it, and
+the Makefile no longer includes the ECO rules. They run at commit 7598199,
+where ``make eco-src`` applies them, in name order, to copies in
+``build/eco/src``. The ECO levels ``cci_eco1`` and
 ``cci_strip_eco1``              are built and signed off from those copies
 (``eco/design.json``).
 
@@ -27,13 +29,6 @@ File                            Content and reason
                                 its stream, so a DFE step shift below 7 is exercised in traffic
 ``cases/``                      Vectors written by the patched model (generated, see its README)
 ``figures/cancellation.png``    Figure of the patched model's ``figures.py`` (generated)
-``bad/divider_schedule.patch``  Planted schedule fault for ``make eco-divider-bad``, never applied
-                                by ``eco-src``
-``interface_cases.sv``          Testbench of case E7 on the patched RTL: late counts at a frame
-                                start, ``STATUS`` clears and step-size writes near a burst start
-                                (interface specification, section 7)
-``interface.mk``                Targets ``eco-interface`` and ``eco-interface-bad``, whose planted
-                                register file is written into the build folder at run time
 ``design.json``                 Design description of the patched sources for sign-off
 ==============================  ==================================================================
 

@@ -72,12 +72,20 @@ R16s   b14b970      second outline,     162,329    +0.290      0.000     +0.078 
 R17    1870484      ECO of release      166,210    +0.235      0.000     +0.056    -      0            2.43 mm2
                     1.2 on R16 (E01)
 R17s   1870484      ECO on R16s         166,587    -2.540      -91.770   +0.078    -      0            2.44 mm2
+R18    25dd5ee      routed and          164,130    +0.308      0.000     +0.071    90     0            2.42 mm2
+                    repaired, release
+                    1.3 RTL, 5 um
+                    margin
+R18s   25dd5ee      second outline,     169,329    +0.280      0.000     +0.110    290    0            2.47 mm2
+                    as R18
 =====  ===========  ==================  =========  ==========  ========  ========  =====  ===========  ===========
 
 The verification runs are listed below. The names E01 to E03 stand for two
 series: the early and equivalence runs up to release 1.1, and the passes of
 the release 1.2 ECO (from E01 at commit 1870484 on); the commit tells them
-apart, and the ECO records in section 2 name the ECO passes.
+apart, and the ECO records in section 2 name the ECO passes. F01 likewise
+names a frozen check of release 1.1 (efc67e7) and the FFE rounding runs of
+release 1.3 (b6edfc0).
 
 =====  ===========  ==========================================  ===========================================
 Run    Commit       Check                                       Outcome
@@ -325,6 +333,33 @@ F02d   7aa5514      the same on a copy with one table and one   pass, every star
                     engine per lane
 F02e   7aa5514      one-lane refill bench on a copy that        fail: 2 of 4 and 4 of 4 lost
                     fetches every four cycles
+F01    b6edfc0      bench runs ffe_shift_1 to 3 on the RTL      before: 552, 382 and 569 of 631 words
+                    before and after the rounding fix           differ; after: all equal to the model
+F03    8528cdf      reset-path listing of the elaborated RTL    before: 9 paths across reset domains, fail;
+                    before and after the handshake fix (make    after: none unlisted, pass; reset-paths-bad
+                    reset-paths)                                fails on the old scheme
+S23    25dd5ee      whole sign-off, R18, --record               FAIL on ir alone: the supply feed points
+                                                                lay on the straps of the 15 um margin; 28
+                                                                checks passed, setup +0.161 ns, hold +0.064
+                                                                ns
+S24    8c08c58      whole sign-off, R18s, --record              SIGNOFF PASS, 30 checks (frozen against R18
+                                                                included); setup +0.156 ns, hold +0.092 ns,
+                                                                IR 0.200%, power 273.2 mW
+S25    8c08c58      whole sign-off, R18, --record, as S23       SIGNOFF PASS, 29 checks; setup +0.161 ns,
+                    with the new feed points                    hold +0.064 ns, IR 0.151%, power 266.9 mW
+V18    25dd5ee      strict antenna deck on the R18 GDS          pass, no gate over a ratio of 200 (54.9
+                                                                min, beside S24 and S25)
+E09    25dd5ee      own two-step proof of the R18 final         equivalent: 61 s and 3 s; test mode 53 s
+                    netlist, and with test_mode at 1            and 3 s
+V17    25dd5ee      views and view check, R18                   pass; inputs within 0.010 ns of flat
+                                                                timing, outputs up to 0.117 ns lower
+V17s   25dd5ee      views and view check, R18s                  pass; inputs within 0.003 ns of flat
+                                                                timing, outputs up to 0.147 ns lower
+V19    25dd5ee      scan shift simulation, R18 final netlist,   pass, 16 chains (15 x 1,051 or 1,052 flops,
+                    pin comparison R18 and R18s                 1 x 73); pins identical, north order kept
+I2     25dd5ee      interface, refill, review, four-state,      pass; the two-lane refill run fails, listed
+                    divider, vectors and reset-path checks      (cci_refill_two_lanes)
+                    with bad cases
 =====  ===========  ==========================================  ===========================================
 
 2. Records
@@ -357,3 +392,10 @@ The runs that decided something have a short record each:
 * ``release_1.2.rst``: release 1.2, its sign-off and what was not run.
 * ``f02_two_lane_refill.rst``: F02, queue refills of two lanes on one
   descriptor table.
+* ``f01_ffe_rounding.rst``: F01, the FFE update rounding at step shifts of 13
+  to 15.
+* ``f03_register_reset.rst``: F03, resets in the perform cycle of a register
+  access, and the reset-path listing.
+* ``r18_release_1_3.rst``: R18 and R18s, the area settings, the core margin
+  and the layouts of release 1.3.
+* ``release_1.3.rst``: release 1.3, its sign-off and what was not run.

@@ -74,3 +74,33 @@ Both outlines were built from one commit with ``make final gds
 check-floorplan check-route check-clock`` and ``make strip``; a second build
 of the first outline from an empty folder gave the same ``final.def`` byte
 for byte (sha256 a91a5459a349a38e...).
+
+The figures of both outlines are listed in the following table, against
+release 1.1's R16 and R16s. Sign-off figures come from S25 and S24.
+
+======================================  =============  =============  =============
+Figure                                  R16            R18            R18s
+======================================  =============  =============  =============
+Synthesized cells                       144,989        147,853        147,853
+Registers                               15,321         15,844         15,844
+Placed utilization (floorplan check)    59.1%          59.3%          64.3%
+Routed and repaired cells               161,601        164,130        169,329
+Routed cell area                        2.356 mm2      2.424 mm2      2.473 mm2
+Setup, slow, func (flow)                +0.305 ns      +0.308 ns      +0.280 ns
+Hold, fast (flow)                       +0.078 ns      +0.071 ns      +0.110 ns
+Congested gcell edges at global route   4              90             290
+Router violations                       0              0              0
+Setup, slow, func (sign-off)            +0.215 ns      +0.161 ns      +0.156 ns
+Hold, fast (sign-off)                   +0.072 ns      +0.064 ns      +0.092 ns
+Clock check: spread, SRAM leads         0.219 ns,      0.285 ns,      0.223 ns,
+                                        0.450-0.582    0.415-0.544    0.456-0.583
+Power, workload (sign-off)              258.8 mW       266.9 mW       273.2 mW
+======================================  =============  =============  =============
+
+The floorplan, route and clock checks pass on both outlines, the pin
+comparison passes, the final netlist of R18 is proved equal to the RTL in
+both steps (61 s and 3 s) and with ``test_mode`` held at 1 (53 s and 3 s),
+and the scan shift simulation passes on all 16 chains (run V19). The first
+outline keeps about 27,000 um2 (0.7 points) below the 60% target. Sign-off's
+hold at the fast corner is 7 ps below the flow's own on R18 (+0.064 against
++0.071 ns), within the 60 ps margin that the repairs aim at.
