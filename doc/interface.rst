@@ -229,8 +229,8 @@ With ``alen`` = 0 the aggressor modulation is ignored, also the code 3.
 
 Every lane and carrier has a queue of 16 descriptors in the table and two
 pending descriptors in flops, the head of the queue and the descriptor behind
-it. The head is compared with each word of its carrier after that carrier's
-time zero. With d the frame difference ``(frame - current frame) mod 16``,
+it. The head is compared with each word of its carrier from the word that
+sets that carrier's time zero on. With d the frame difference ``(frame - current frame) mod 16``,
 the outcome for a pending descriptor is:
 
 =====================================================  ==========================
@@ -259,6 +259,14 @@ head. Within each of these two kinds the queue that asked first is refilled
 first, and queues that ask in the same cycle take turns after the queue
 refilled last. The order in which the carriers of a lane reach a frame start
 is free, so the bounds below hold for every order.
+
+A descriptor is compared with its carrier's words from the fifth
+``clk_core`` edge after its word 1 transfers, when no other queue of its
+lane waits for a refill. Each refill that the order above puts ahead of it
+adds two cycles, and a descriptor with others of its queue ahead of it is
+compared only once they have left the head. A descriptor whose word 1
+transfers five or more cycles before the edge that takes its start word
+starts there, and one sent four or fewer cycles before is late.
 
 When k descriptors in a row of one carrier are late from word w on, a start
 behind them is kept if it lies at the word given in the following table or
@@ -356,8 +364,9 @@ A transfer runs as follows:
 
 Without a reset, ``reg_ack`` rises at the fourth ``clk_reg`` edge after the
 edge that first samples ``reg_req`` high, or at the fifth where a synchronizer
-resolves late. It falls about four edges after ``reg_req`` is sampled low. The
-host must wait for ``reg_ack`` and not count cycles.
+resolves late. It falls at the fourth ``clk_reg`` edge after the edge that
+samples ``reg_req`` low, or at the fifth where a synchronizer resolves late.
+The host must wait for ``reg_ack`` and not count cycles.
 
 5.2 Register map
 ----------------
@@ -385,7 +394,10 @@ Address  Name               Access  Reset       Fields
 0x08     ``FRAME0``         RO      0x0000      lane 0 frame numbers, carrier k in [4k+3:4k]
 0x09     ``FRAME1``         RO      0x0000      lane 1 frame numbers, likewise (0 with one lane)
 0x0A     ``ACTIVE``         RO      0x0000      bit 4l+k: a victim burst of lane l, carrier k is
-                                                in the pipeline (bits 7:4 are 0 with one lane)
+                                                in the pipeline, set from the buffer's read of
+                                                the burst's first victim symbol to the read of
+                                                its last, 131 symbols after the sample port
+                                                takes each (bits 7:4 are 0 with one lane)
 =======  =================  ======  ==========  ==================================================
 
 The field values at reset are given in parentheses. A step shift s divides
@@ -491,7 +503,9 @@ result.
 +------------------------------------------+--------------------------------------------------------------+
 | Word 0 for a full queue                  | The link stops with ``mac_ready`` low for every queue until  |
 |                                          | that carrier's pending descriptor starts or is found late.   |
-|                                          | No word is lost or reordered.                                |
+|                                          | No word is lost or reordered. The link takes up to 19        |
+|                                          | descriptors of one carrier, 16 in the table, two pending and |
+|                                          | one held in the link, and then stops.                        |
 +------------------------------------------+--------------------------------------------------------------+
 | Step-size write during traffic or near a | Each unit takes its own step register in the cycle in which  |
 | burst start                              | a burst's first symbol reaches it. A write performed in an   |

@@ -163,7 +163,10 @@ MU_VICTIM   0x0B33    FFE preamble 3, FFE data 3, DFE 11
 ---------
 
 The figures below come from ``python3 model/figures.py`` on the exact model
-of the RTL of section 2. Each cell holds eight bursts of 600 symbols, with the
+of release 1.1, before the preamble-directed reference and victim NCO of the
+reconstruction (design specification, section 6.1). The delivered model
+loses none of the 1,080 bursts of every modulation pair at 0, 10 and 20 dB,
+and its figures are given in that section. Each cell holds eight bursts of 600 symbols, with the
 victim offset at +-39.63 and the aggressor offset at +-399.39 phase units per
 symbol, the four sign pairs in turn. The residual is the cleaned sample less
 the victim sector's samples without the interference, turned by the same
@@ -221,10 +224,11 @@ residual as a QPSK or 16-QAM one. The figure is ``cancellation.png``.
 
 Acquisition measures the victim frequency on samples that still carry the
 aggressor. At equal power it left up to 103 phase units per symbol of victim
-offset in section 5, and from 10 dB on less than 30 units. The 16-QAM and
-64-QAM victims make 5% to 17% sign errors at equal power. How these errors
-divide between the residual offset and the residual interference was not
-measured.
+offset in section 5, and from 10 dB on less than 30 units, which made the
+16-QAM and 64-QAM victims of release 1.1 lose 5% to 17% of their bits at
+equal power. The reconstruction's victim NCO of design specification,
+section 6.1, takes this offset out during the preamble, and one burst of
+1,600 at 0 dB with both offsets spread is still lost (seed 6043).
 
 The model assumes the reset values of the step-size registers, or the one
 value that a run writes before its stream. A step-size write during a burst

@@ -354,7 +354,8 @@ length are 0.
 
 The read of a burst's first word decides the word before it with the taps,
 parameters and tag that were in use, makes no update and then loads the new
-taps. The start also clears the six older entries of the delay line and
+taps. The first word itself is turned by the new burst's NCO, from phase 0
+with the step fa. The start also clears the six older entries of the delay line and
 their clip flags, so the decisions of symbols 0 and 1 see zeros in place of
 the words read before the burst, whatever phase the carrier's NCO had reached
 then. Between bursts the NCO keeps adding its last step f in every read of the
@@ -411,7 +412,8 @@ quarter step. The taps are therefore in q per level step, and the estimate r
 is in q units. The error keeps three fraction bits (8 e_p is an integer), m is
 0, 1 or 2 for a QPSK, 16-QAM or 64-QAM aggressor, and round adds half a step
 ahead of the shift. A tap whose decision is 0 does not move. g[j] is 0 for
-j < 0 and for j at or beyond the aggressor length, so the window of a victim
+j < 0 and for j at or beyond the aggressor length or the victim length,
+whichever is shorter, so the window of a victim
 symbol never holds a decision of the carrier's previous or next aggressor
 burst. The window entries are matched to the victim burst by the tag bit of
 section 5. Within rounding the cleaned sample equals exp(-j psi[n]) x (4 s_p - exp(j phi[n]) r_p), the
@@ -447,7 +449,8 @@ NCO has the phase psi[n] = fv x n, 0 at the burst start::
 From symbol 64 on ref_p is 0. The step shift mu is the preamble or the data
 field of ``MU_RECON``, taken at the victim burst start. The taps are cleared
 at every victim burst start. There is no update on a symbol whose victim clip
-flag is set, while the aggressor is inactive, or on symbol 63, whose phase-1
+flag is set, while the aggressor is inactive (victim symbol n at or beyond
+``alen``), or on symbol 63, whose phase-1
 reference would need pv[64] from the burst. The cleaned samples leave
 derotated by psi, so the victim equalizer sees no offset that acquisition
 measured.
