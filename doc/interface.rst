@@ -418,9 +418,9 @@ reset value at a core reset.
 Both resets are low active, asserted asynchronously and released through a
 synchronizer in each clock that they reach. ``rst_core_n`` must be low for at
 least 25 ns and ``rst_reg_n`` for at least 100 ns, as derived in the design
-specification, section 11.2, and ``clk_core`` must run for at least three
-cycles while either reset is low, because the core side of the register
-handshake takes both resets at ``clk_core`` edges (section 6.2). A reset ends at the second edge of its clock
+specification, section 11.2. Outside test mode ``clk_core`` must run for at
+least three cycles while either reset is low, because the core side of the
+register handshake takes both resets at ``clk_core`` edges (section 6.2). A reset ends at the second edge of its clock
 after the reset pin rises, or at the third where the release falls within the
 synchronizer's setup window. The behaviour at the ports is given below.
 
