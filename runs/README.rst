@@ -357,6 +357,9 @@ V17s   25dd5ee      views and view check, R18s                  pass; inputs wit
                                                                 timing, outputs up to 0.147 ns lower
 V19    25dd5ee      scan shift simulation, R18 final netlist,   pass, 16 chains (15 x 1,051 or 1,052 flops,
                     pin comparison R18 and R18s                 1 x 73); pins identical, north order kept
+C11    30de12f      CI on a clean checkout (make -j3 --output-  pass, 14.7 minutes, beside the strict
+                    sync=target ci), release 1.3                antenna deck on R18s; final.def equals the
+                                                                local build (a91a5459...)
 I2     25dd5ee      interface, refill, review, four-state,      pass; the two-lane refill run fails, listed
                     divider, vectors and reset-path checks      (cci_refill_two_lanes)
                     with bad cases
