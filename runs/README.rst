@@ -349,6 +349,8 @@ S25    8c08c58      whole sign-off, R18, --record, as S23       SIGNOFF PASS, 29
                     with the new feed points                    hold +0.064 ns, IR 0.151%, power 266.9 mW
 V18    25dd5ee      strict antenna deck on the R18 GDS          pass, no gate over a ratio of 200 (54.9
                                                                 min, beside S24 and S25)
+V18s   25dd5ee      strict antenna deck on the R18s GDS         pass, no gate over a ratio of 200 (61.2
+                                                                min, beside S25 and C11)
 E09    25dd5ee      own two-step proof of the R18 final         equivalent: 61 s and 3 s; test mode 53 s
                     netlist, and with test_mode at 1            and 3 s
 V17    25dd5ee      views and view check, R18                   pass; inputs within 0.010 ns of flat
