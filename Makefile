@@ -250,6 +250,24 @@ review:
 	done
 	@grep -h '^reset:' $(REVIEW_DIR)/reset_perform.log
 
+# The review bench must reject a register block whose read-data hold is not
+# loaded again after a core reset that caught the read.
+REVIEW_BAD   := $(REVIEW_DIR)/bad
+REVIEW_PLANT := s/if (perform || reload) begin/if (perform) begin/
+
+.PHONY: review-bad
+
+review-bad:
+	rm -rf $(REVIEW_BAD)
+	mkdir -p $(REVIEW_BAD)
+	sed '$(REVIEW_PLANT)' rtl/cci_regs.sv > $(REVIEW_BAD)/cci_regs.sv
+	! cmp -s rtl/cci_regs.sv $(REVIEW_BAD)/cci_regs.sv
+	sed 's#^rtl/cci_regs.sv$$#$(REVIEW_BAD)/cci_regs.sv#' tb/files.f > $(REVIEW_BAD)/files.f
+	grep -q '^$(REVIEW_BAD)/cci_regs.sv$$' $(REVIEW_BAD)/files.f
+	! $(SIM_RUN) cci_review_tb -f $(REVIEW_BAD)/files.f tb/cci_review_tb.sv +test=reset_perform \
+	    > $(REVIEW_BAD)/run.log 2>&1
+	grep -q 'reload: read data 0xdead after a caught read' $(REVIEW_BAD)/run.log
+
 # ---- interface cases -------------------------------------------------------
 # Late counts at a frame start, STATUS clears against a count and step writes
 # around a burst start. The one-lane run takes every case, the two-lane run
@@ -869,7 +887,7 @@ signoff: final gds check-floorplan check-route check-clock scan-sim equiv equiv-
 ci: bench bench-extra bench-bad check-drc-extra-bad drc-compare-bad review xcheck xcheck-bad check-floorplan-bad check-route-bad check-clock-bad check-antenna-bad gds-bad \
     synth place check-floorplan early final check-route check-clock check-pins-bad scan-sim scan-sim-bad \
     equiv equiv-bad equiv-test-mode equiv-test-mode-bad gds check-views check-views-bad \
-    divider-bad cases-check interface interface-bad refill reset-paths reset-paths-bad
+    divider-bad cases-check interface interface-bad refill reset-paths reset-paths-bad review-bad
 
 clean:
 	rm -rf $(BUILD_DIR)

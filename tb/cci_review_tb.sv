@@ -573,6 +573,39 @@ module cci_review_tb;
     if (outcome != "") $display("reset: %s: %s, %0d perform(s)", what, outcome, performs);
   endtask
 
+  // A core reset in the perform cycle of a read can catch the read data on
+  // its way to the reset values, which a zero-delay run never shows. The
+  // capture is therefore overwritten just after the perform edge, and the
+  // second load of the hold must still return a whole value.
+  task automatic reload_case(input int lag);
+    logic [15:0] data;
+    int          request_edge;
+    bit          acked;
+
+    scratch_write(16'h5AA5);
+    @(negedge clk_reg);
+    request_edge = core_edge;
+    fork
+      host_access(1'b0, 16'h0000, data, acked);
+      begin
+        do @(negedge clk_core); while (core_edge < request_edge + lag - 1);
+        rst_core_n = 1'b0;
+        @(posedge clk_core);
+        #0.1;
+        force dut.u_regs.read_hold = 16'hDEAD;
+        #0.1;
+        release dut.u_regs.read_hold;
+        repeat (CORE_RESET - 1) @(posedge clk_core);
+        #(RESET_SKEW_NS);
+        rst_core_n = 1'b1;
+      end
+    join
+    repeat (8) @(posedge clk_reg);
+    if (!acked) fail("reload: read not acknowledged");
+    else if (data === 16'h0000) $display("reset: core reset in the perform cycle, read caught: reset value");
+    else fail($sformatf("reload: read data 0x%04h after a caught read", data));
+  endtask
+
   task automatic reset_perform();
     logic [15:0] value;
     int          request_edge;
@@ -595,6 +628,7 @@ module cci_review_tb;
       reset_case(1'b0, 1'b1, lag, offset);
       reset_case(1'b0, 1'b0, lag, offset);
     end
+    reload_case(lag);
     scratch_read(value);
   endtask
 
