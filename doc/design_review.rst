@@ -367,10 +367,10 @@ G5     A register reset that falls after the         moderate   Outcome stated b
        request's first synchronizer stage has                   the edge where the reset reaches the handshake    taken without reg_ack.
        sampled it still lets the core perform the               decides (interface section 6.2).
        access, where the table said cleared.
-G6     The condition of the read-data hold's second  moderate   Both outcomes stated: such a read returns its     Read. Zero-delay simulation never changes a
-       load was not given, and a core reset just                result or its register's reset value, never a     result by the second load, so the load is not
-       after a read's perform edge can return the               mix (interface section 6.2). The condition is     exercised (run record F03).
-       reset value or the result, by the                        given in design specification 11.1.
+G6     The condition of the read-data hold's second  moderate   Both outcomes stated: such a read returns its     Review run reset_perform: a read whose capture
+       load was not given, and a core reset just                result or its register's reset value, never a     is overwritten after the perform edge returns
+       after a read's perform edge can return the               mix (interface section 6.2). The condition is     the reset value; make review-bad fails on a
+       reset value or the result, by the                        given in design specification 11.1.               copy without the second load (run record F03).
        synchronizer's resolution.
 G7     With clk_core stopped through the whole       moderate   clk_core must run for three cycles while either   Read. The bench's reset runs with stopped clocks
        pulse, the synchronizers that assert at an               reset is low (interface section 6.1).             run in test mode, where the synchronizers are

@@ -197,9 +197,14 @@ that placement's DEF. It lists the new crossings as follows.
 * No simulation places a reset inside a setup or hold window, so neither the
   half access at f8f5da4 nor its absence at 11deaa4 was seen. Both rest on
   the structure shown by the listings.
-* The reload of ``read_hold`` cannot change a result at zero delay, because
-  ``read_hold`` never catches a value in transition there. It is not tested,
-  and a mutant that removes it would survive every bench.
+* The reload of ``read_hold`` cannot change a result at zero delay by
+  itself, because ``read_hold`` never catches a value in transition there.
+  Commit 62bf27e adds a case to the review run ``reset_perform`` that
+  overwrites the capture with 0xDEAD just after the perform edge of a read
+  whose core reset falls in the perform cycle, as a caught read would leave
+  it. The read returns the reset value 0x0000, and ``make review-bad`` fails
+  on a copy without the reload (read data 0xdead). The overwrite stands in
+  for the caught value; the catch itself is still not simulated.
 * The reload and the ordering argument for the held request rest on timing
   that no check bounds: the reset tree settling within a ``clk_core`` cycle,
   and the register reset clearing ``xfer_req`` before the held request can

@@ -113,7 +113,8 @@ The following were not run or stay open, each also in README section 5:
 * The two-lane refill rate (G2, G10) is not met and stays a listed miss.
 * G9 (one-sided rounding of the reconstruction error at shifts of 15 to 17)
   is as section 6 specifies and was not changed.
-* The read-data hold's reload (G3) is not exercised by any simulation, and
-  its timing rests on the reset tree and the minimum core reset.
+* The read-data hold's reload (G3) is exercised only by a review case that
+  overwrites the captured value, and its timing rests on the reset tree and
+  the minimum core reset.
 * One model burst of 1,600 at 0 dB stays lost (seed 6043, M06).
 * No gate-level simulation with delays, no ATPG and no memory test.
