@@ -362,6 +362,8 @@ V19    25dd5ee      scan shift simulation, R18 final netlist,   pass, 16 chains 
 C11    30de12f      CI on a clean checkout (make -j3 --output-  pass, 14.7 minutes, beside the strict
                     sync=target ci), release 1.3                antenna deck on R18s; final.def equals the
                                                                 local build (a91a5459...)
+C12    ec34a18      CI on a clean checkout, with review-bad     pass, 13.0 minutes, machine otherwise idle;
+                                                                final.def equals the local build
 I2     25dd5ee      interface, refill, review, four-state,      pass; the two-lane refill run fails, listed
                     divider, vectors and reset-path checks      (cci_refill_two_lanes)
                     with bad cases

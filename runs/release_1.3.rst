@@ -97,8 +97,8 @@ Hand-off views                pass; inputs within 0.010 and 0.003 ns of flat    
 Strict antenna deck           no gate over a ratio of 200 on either GDS           V18, V18s
 Interface, refill, review,    pass, the two-lane refill run a listed miss         I2
 reset paths, four-state
-CI on a clean checkout        pass in 14.7 minutes, ``final.def`` equal to the    C11
-                              local build
+CI on a clean checkout        pass in 14.7 and 13.0 minutes, ``final.def``        C11, C12
+                              equal to the local build
 ============================  ==================================================  ==========
 
 4 Not run or open
