@@ -30,6 +30,8 @@ SIM_OPTIONS     := -nospecify --timescale 1ns/1ps --threads 4
 SIM_KNOWN_START := --x-initial 0
 
 SIM_RUN         = $(SIM) $(SIM_OPTIONS) --seed 1 --top
+# One thread each, for runs that go side by side
+SIM_RUN_SERIAL  = $(SIM) $(subst --threads 4,--threads 1,$(SIM_OPTIONS)) --seed 1 --top
 
 # ---- equivalence ----------------------------------------------------------
 # The scan outputs are tied low in the RTL and come from the chains in the
