@@ -338,17 +338,18 @@ cases-check:
 	for run in $$(ls $(CASES_CHECK)); do diff -r $(CASES_CHECK)/$$run tests/cases/$$run; done
 
 # ---- refill cases ----------------------------------------------------------
-# Starts behind late descriptors at a frame start, with every queue of every
-# lane refilling at once: two late descriptors ahead of a start at count 3,
-# and full queues ahead of a start at count 60. The one-lane run must keep
-# every start. The two-lane run misses the refill rate of interface
-# specification, section 3.4, because both lanes share the one-port table;
-# its failure passes only while signoff/pending lists it.
+# Starts behind late descriptors at a frame start, at the bounds of interface
+# specification, section 3.4: every column that the build's lane count gives
+# (one queue alone, the four queues of one lane, the eight queues of two
+# lanes, the queues refilling after a burst start), for k = 1 to 4 late
+# descriptors and eight carrier orders each, then the section's worked
+# example and full queues. Both the one-lane and the two-lane top must keep
+# every start.
 REFILL_DIR   := build/refill
 REFILL_BENCH := tb/cci_refill_tb.sv
 REFILL_FILES := $(REFILL_DIR)/files.f
 
-.PHONY: refill
+.PHONY: refill refill-bad
 
 $(REFILL_FILES): tb/files.f
 	@mkdir -p $(@D)
@@ -358,18 +359,60 @@ refill: $(REFILL_FILES) $(REFILL_BENCH) $(RTL_FILES)
 	@mkdir -p $(REFILL_DIR)
 	$(SIM_RUN) cci_refill_tb -f $(REFILL_FILES) $(REFILL_BENCH) \
 	    > $(REFILL_DIR)/one_lane.log 2>&1 || { tail -20 $(REFILL_DIR)/one_lane.log; exit 1; }
-	grep -qx 'REFILL PASS 1 lane(s)' $(REFILL_DIR)/one_lane.log
-	status=0; \
 	$(SIM_RUN) cci_refill_two_lanes_tb -f $(REFILL_FILES) $(REFILL_BENCH) \
-	    > $(REFILL_DIR)/two_lanes.log 2>&1 || status=$$?; \
-	grep -hE '^(pair|full): [0-9]|^REFILL' $(REFILL_DIR)/one_lane.log $(REFILL_DIR)/two_lanes.log; \
-	if grep -qx 'REFILL PASS 2 lane(s)' $(REFILL_DIR)/two_lanes.log && test $$status -eq 0; then \
-	  ! grep -q '^cci_refill_two_lanes ' signoff/pending || { echo "refill: pending row cci_refill_two_lanes is stale"; exit 1; }; \
-	else \
-	  grep -q '^REFILL FAIL 2 lane(s)' $(REFILL_DIR)/two_lanes.log; \
-	  grep -q '^cci_refill_two_lanes ' signoff/pending; \
-	  echo "refill: two-lane run fails, listed in signoff/pending"; \
-	fi
+	    > $(REFILL_DIR)/two_lanes.log 2>&1 || { tail -20 $(REFILL_DIR)/two_lanes.log; exit 1; }
+	@grep -hE '^(alone|lane|block|burst|pair|full)( k=[0-9])?: |^REFILL' \
+	    $(REFILL_DIR)/one_lane.log $(REFILL_DIR)/two_lanes.log
+	grep -qx 'REFILL PASS 1 lane(s), 74 cases' $(REFILL_DIR)/one_lane.log
+	grep -qx 'REFILL PASS 2 lane(s), 106 cases' $(REFILL_DIR)/two_lanes.log
+
+# Earliest kept start of every case over 48 carrier orders, with one and two
+# lanes, one simulation per top and case (about ten minutes on five cores).
+REFILL_MEASURE       := $(REFILL_DIR)/measure
+REFILL_MEASURE_RUNS  := cci_refill_tb:alone cci_refill_tb:lane cci_refill_tb:burst cci_refill_tb:pair \
+                        cci_refill_two_lanes_tb:alone cci_refill_two_lanes_tb:lane cci_refill_two_lanes_tb:block \
+                        cci_refill_two_lanes_tb:burst cci_refill_two_lanes_tb:pair
+
+.PHONY: refill-measure
+
+refill-measure: $(REFILL_FILES) $(REFILL_BENCH) $(RTL_FILES)
+	rm -rf $(REFILL_MEASURE)
+	mkdir -p $(REFILL_MEASURE)
+	for run in $(REFILL_MEASURE_RUNS); do \
+	  top=$${run%%:*}; kind=$${run##*:}; \
+	  $(SIM_RUN_SERIAL) $$top -f $(REFILL_FILES) $(REFILL_BENCH) \
+	      +measure +kind=$$kind > $(REFILL_MEASURE)/$${top}_$$kind.log 2>&1 & \
+	done; wait
+	for run in $(REFILL_MEASURE_RUNS); do \
+	  log=$(REFILL_MEASURE)/$${run%%:*}_$${run##*:}.log; \
+	  grep -q '^REFILL MEASURED' $$log || { echo "refill-measure: $$log did not end"; exit 1; }; \
+	  grep -h '^measure' $$log | sed "s/^/$${run%%_tb:*} /"; \
+	done
+
+# The bench must reject two planted scheduler faults: a fetch every three
+# cycles in place of every two (rate), and no priority for a queue without
+# a head (order).
+REFILL_BAD        := $(REFILL_DIR)/bad
+REFILL_PLANT_RATE := s/assign fetch_start = pick_found \&\& (fetch_state != FETCH_WORD0);/assign fetch_start = pick_found \&\& (fetch_state == FETCH_IDLE);/
+REFILL_PLANT_HEAD := s/\&\& ((head_need\[r\] \&\& !head_need\[q\]) || ((head_need\[r\] == head_need\[q\]) \&\& ahead\[r\]\[q\]))) begin/\&\& ahead[r][q]) begin/
+
+refill-bad: $(REFILL_FILES) $(REFILL_BENCH) $(RTL_FILES)
+	rm -rf $(REFILL_BAD)
+	mkdir -p $(REFILL_BAD)/rate $(REFILL_BAD)/head
+	sed '$(REFILL_PLANT_RATE)' rtl/cci_sched.sv > $(REFILL_BAD)/rate/cci_sched.sv
+	sed '$(REFILL_PLANT_HEAD)' rtl/cci_sched.sv > $(REFILL_BAD)/head/cci_sched.sv
+	for plant in rate head; do \
+	  ! cmp -s rtl/cci_sched.sv $(REFILL_BAD)/$$plant/cci_sched.sv || exit 1; \
+	  sed "s#^rtl/cci_sched.sv\$$#$(REFILL_BAD)/$$plant/cci_sched.sv#" $(REFILL_FILES) > $(REFILL_BAD)/$$plant/files.f; \
+	  grep -q "^$(REFILL_BAD)/$$plant/cci_sched.sv\$$" $(REFILL_BAD)/$$plant/files.f || exit 1; \
+	done
+	! $(SIM_RUN) cci_refill_two_lanes_tb -f $(REFILL_BAD)/rate/files.f $(REFILL_BENCH) > $(REFILL_BAD)/rate/run.log 2>&1
+	grep -q '^block k=3: start at w+7 kept in [0-7] of 8 orders$$' $(REFILL_BAD)/rate/run.log
+	tail -n 1 $(REFILL_BAD)/rate/run.log | grep -q '^REFILL FAIL 2 lane(s)'
+	! $(SIM_RUN) cci_refill_tb -f $(REFILL_BAD)/head/files.f $(REFILL_BENCH) > $(REFILL_BAD)/head/run.log 2>&1
+	grep -q '^burst k=2: start at w+2 kept in [0-7] of 8 orders$$' $(REFILL_BAD)/head/run.log
+	tail -n 1 $(REFILL_BAD)/head/run.log | grep -q '^REFILL FAIL 1 lane(s)'
+
 # ---- reset paths -----------------------------------------------------------
 # Flops that each asynchronous reset clears, and the flops of other reset
 # domains whose data or enable they reach within a cycle, on the elaborated
@@ -887,7 +930,7 @@ signoff: final gds check-floorplan check-route check-clock scan-sim equiv equiv-
 ci: bench bench-extra bench-bad check-drc-extra-bad drc-compare-bad review xcheck xcheck-bad check-floorplan-bad check-route-bad check-clock-bad check-antenna-bad gds-bad \
     synth place check-floorplan early final check-route check-clock check-pins-bad scan-sim scan-sim-bad \
     equiv equiv-bad equiv-test-mode equiv-test-mode-bad gds check-views check-views-bad \
-    divider-bad cases-check interface interface-bad refill reset-paths reset-paths-bad review-bad
+    divider-bad cases-check interface interface-bad refill refill-bad reset-paths reset-paths-bad review-bad
 
 clean:
 	rm -rf $(BUILD_DIR)

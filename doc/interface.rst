@@ -252,39 +252,45 @@ cycle. The queue then moves up and refills from the table. A start beyond the
 frame's last symbol is therefore discarded at the next frame, and a descriptor
 behind it for count 0 of that frame still starts.
 
-The table refills one descriptor every two cycles, shared by all queues of
-the lane. A queue that holds no pending descriptor and has none on its way is
-refilled ahead of every queue that waits only for the descriptor behind its
-head. Within each of these two kinds the queue that asked first is refilled
-first, and queues that ask in the same cycle take turns after the queue
-refilled last. The order in which the carriers of a lane reach a frame start
-is free, so the bounds below hold for every order.
+The table refills one descriptor every two cycles, shared by all queues of the
+block (four with one lane, eight with two). A queue that holds no pending
+descriptor and has none on its way is refilled ahead of every queue that waits
+only for the descriptor behind its head. Within each of these two kinds the
+queue that asked first is refilled first, and queues that ask in the same
+cycle take turns after the queue refilled last. The order in which the
+carriers of a lane reach a frame start is free, and so is the phase between
+the two lanes' rotations, so the bounds below hold for every order and phase.
 
-A descriptor is compared with its carrier's words from the fifth
-``clk_core`` edge after its word 1 transfers, when no other queue of its
-lane waits for a refill. Each refill that the order above puts ahead of it
-adds two cycles, and a descriptor with others of its queue ahead of it is
-compared only once they have left the head. A descriptor whose word 1
-transfers five or more cycles before the edge that takes its start word
-starts there, and one sent four or fewer cycles before is late.
+A descriptor is compared with its carrier's words from the fifth ``clk_core``
+edge after its word 1 transfers, when no other queue of the block waits for a
+refill. Each refill that the order above puts ahead of it adds two cycles, and
+the refills that the order puts ahead of a descriptor are those of every queue
+of the block. A descriptor with others of its queue ahead of it is compared
+only once they have left the head. A descriptor whose word 1 transfers five or
+more cycles before the edge that takes its start word starts there, and one
+sent four or fewer cycles before is late.
 
 When k descriptors in a row of one carrier are late from word w on, a start
 behind them is kept if it lies at the word given in the following table or
-later. The first column holds when no other queue of the lane refills at the
-same time, and the second when all four queues of the lane refill together
-from the words of one rotation, each having lost up to two descriptors.
+later. The first column holds when no other queue of the block refills at the
+same time. The second holds when the four queues of one lane refill together
+from the words of one rotation, each having lost up to two descriptors, and
+the other lane's queues refill nothing. The third holds when all eight queues
+of two lanes refill together, each lane's from the words of one rotation, each
+queue having lost up to two descriptors.
 
-=====  ====================  ================================
-k      Queue refills alone   All four queues refill together
-=====  ====================  ================================
-1      w                     w
-2      w + 2                 w + 3
-3      w + 2                 w + 5
-4      w + 4                 w + 6
-=====  ====================  ================================
+=====  ====================  =============================  ==============================
+k      Queue refills alone   Four queues of one lane        All eight queues of two lanes
+                             refill together                refill together
+=====  ====================  =============================  ==============================
+1      w                     w                              w
+2      w + 2                 w + 3                          w + 5
+3      w + 2                 w + 5                          w + 7
+4      w + 4                 w + 6                          w + 9
+=====  ====================  =============================  ==============================
 
-A start behind two late descriptors is kept at word w + 2 also when each of
-the other three queues refills at the same time after starting a burst on
+A start behind two late descriptors is kept at word w + 2 also when each
+other queue of the block refills at the same time after starting a burst on
 its word, as at a frame start with a burst on every carrier.
 
 Descriptors of one carrier must be sent in order of their start. A burst
@@ -548,7 +554,7 @@ result.
 | Two descriptors of one carrier for the   | The first starts and the second is late.                     |
 | same or an overlapping start             |                                                              |
 +------------------------------------------+--------------------------------------------------------------+
-| Refills of several queues of one lane    | A queue without a pending descriptor is refilled first, then |
+| Refills of several queues of the block   | A queue without a pending descriptor is refilled first, then |
 |                                          | the oldest request, as in section 3.4, whatever the order of |
 |                                          | the carriers' frame starts.                                  |
 +------------------------------------------+--------------------------------------------------------------+

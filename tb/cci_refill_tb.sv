@@ -1,6 +1,30 @@
 // ============================================================================
-// cci_refill_tb.sv : queue refills at a frame start, all lanes
+// cci_refill_tb.sv : queue refills behind late descriptors at a frame start
 // ============================================================================
+// Checks the refill bounds of the interface specification, section 3.4, for
+// a start behind k late descriptors, in every column that the build's lane
+// count gives:
+//
+//   alone  one queue refills, no other queue of the block does (column 1)
+//   lane   the four queues of one lane refill together, the other queues
+//          of the block refill nothing (column 2)
+//   block  the eight queues of two lanes refill together (column 3, LANES = 2)
+//   burst  two late descriptors, and every other queue of the block refills
+//          after starting a burst on its word (the sentence after the table)
+//   pair   every queue of the block loses two descriptors and holds a start
+//          at the same offset (measuring run only; the worked example below
+//          checks it at the bound)
+//
+// Each case runs with carrier orders and lane phases drawn from a fixed
+// seed, and with the queue under test drawn among the refilling queues. The
+// other refilling queues each lose two descriptors and refill two, the most
+// that the statement allows them. The two cases of the section's worked
+// example follow: two late descriptors on every queue of the block ahead of
+// a start at the bound (pair), and full queues ahead of a start that the
+// block's refill rate reaches (full).
+//
+// With +measure the bench finds, for each case and order, the earliest
+// start that is kept, and prints the latest of these over the orders drawn.
 module cci_refill_tb #(
   parameter int LANES = 1
 );
@@ -13,12 +37,23 @@ module cci_refill_tb #(
   localparam logic [7:0] REG_INVALID_COUNT = 8'h04;
 
   localparam int CARRIERS     = 4;
+  localparam int QUEUES       = CARRIERS * LANES;
   localparam int QUEUE_DEPTH  = 18;
-  localparam int FRAME_WORDS  = 400;
-  localparam int FRAME_EDGES  = CARRIERS * FRAME_WORDS;
+  localparam int MAX_PLAN     = 24;
   localparam int ACK_TIMEOUT  = 64;
   localparam int DRAIN_EDGES  = 1500;
   localparam int VMOD_64QAM   = 2;
+
+  // Orders drawn for each case in the checking run and in the measuring run
+  localparam int CHECK_ORDERS   = 8;
+  localparam int MEASURE_ORDERS = 48;
+  localparam int MEASURE_LIMIT  = 16;
+
+  // Bounds of section 3.4 for k = 1 to 4 late descriptors, in words after w
+  localparam int BOUND_ALONE [4] = '{0, 2, 2, 4};
+  localparam int BOUND_LANE  [4] = '{0, 3, 5, 6};
+  localparam int BOUND_BLOCK [4] = '{0, 5, 7, 9};
+  localparam int BOUND_BURST     = 2;
 
   // ==========================================================================
   // Clocks and ports
@@ -93,31 +128,45 @@ module cci_refill_tb #(
   // ==========================================================================
   // Checks
   // ==========================================================================
-  int failures = 0;
+  int failures      = 0;
   int case_failures = 0;
+  int cases_run     = 0;
+  bit measuring     = 1'b0;
 
+  // In a measuring search a lost start is the expected outcome of a start
+  // below the earliest kept one, so it is counted, not reported.
   function automatic void check(input bit ok, input string what);
     if (!ok) begin
-      failures++;
       case_failures++;
-      $error("REFILL FAIL %s", what);
+      if (!measuring) begin
+        failures++;
+        $error("REFILL FAIL %s", what);
+      end
     end
   endfunction
 
   initial begin
-    #1ms;
-    check(1'b0, "run did not end");
+    #200ms;
+    failures++;
+    $error("REFILL FAIL run did not end");
     $finish;
   end
 
   // ==========================================================================
   // Sample stream and MAC link
   // ==========================================================================
-  // Every lane takes a word in every cycle, carrier e mod 4 at edge e, and
-  // smp_frame marks the words at the edges listed in frame_at.
+  // Every lane takes a word in every cycle. Lane l presents carrier
+  // order[l][(e - phase[l]) mod 4] at edge e, and smp_frame marks the words
+  // whose edge and lane are listed in frame_at.
   int          edge_index = 0;
+  int          order [LANES][CARRIERS];
+  int          phase [LANES];
   bit          frame_at [int];
   logic [31:0] mac_words [$];
+
+  function automatic int slot_of(input int lane, input int at_edge);
+    return ((at_edge - phase[lane]) % CARRIERS + CARRIERS) % CARRIERS;
+  endfunction
 
   always @(posedge clk_core) begin : drive
     edge_index++;
@@ -128,9 +177,9 @@ module cci_refill_tb #(
 
     for (int l = 0; l < LANES; l++) begin
       smp_data[64*l +: 64]  <= {$urandom, $urandom};
-      smp_carrier[2*l +: 2] <= 2'(edge_index + 1);
+      smp_carrier[2*l +: 2] <= 2'(order[l][slot_of(l, edge_index + 1)]);
       smp_valid[l]          <= 1'b1;
-      smp_frame[l]          <= frame_at.exists(edge_index + 1);
+      smp_frame[l]          <= frame_at.exists((edge_index + 1) * LANES + l);
     end
   end
 
@@ -184,7 +233,10 @@ module cci_refill_tb #(
       @(negedge clk_reg);
       waited++;
     end while (reg_ack !== 1'b1 && waited < ACK_TIMEOUT);
-    check(reg_ack === 1'b1, $sformatf("no reg_ack for address 0x%02h", address));
+    if (reg_ack !== 1'b1) begin
+      failures++;
+      $error("REFILL FAIL no reg_ack for address 0x%02h", address);
+    end
     read_value = reg_rdata;
     reg_req    = 1'b0;
 
@@ -204,6 +256,9 @@ module cci_refill_tb #(
   // ==========================================================================
   // Resets
   // ==========================================================================
+  // The carrier order and the lanes' phases change only while the core is
+  // in reset, so that each carrier's words stay four cycles apart while the
+  // stream runs (section 2.2).
   task automatic core_reset();
     @(negedge clk_core);
     rst_core_n = 1'b0;
@@ -221,6 +276,10 @@ module cci_refill_tb #(
   endtask
 
   task automatic power_on();
+    for (int l = 0; l < LANES; l++) begin
+      phase[l] = 0;
+      for (int c = 0; c < CARRIERS; c++) order[l][c] = c;
+    end
     rst_core_n = 1'b0;
     rst_reg_n  = 1'b0;
     repeat (16) @(negedge clk_core);
@@ -230,101 +289,349 @@ module cci_refill_tb #(
   endtask
 
   // ==========================================================================
+  // Carrier orders
+  // ==========================================================================
+  // Order 0 is the plain rotation 0, 1, 2, 3 in both lanes, in phase. Every
+  // further order draws a carrier order for each lane and a phase of 0 to 3
+  // cycles for lane 1, so that the lanes' frame starts need not line up.
+  int unsigned order_seed = 1;
+
+  // A linear congruential generator of its own, so that the orders do not
+  // depend on the simulator's random streams
+  function automatic int draw(input int range);
+    order_seed = order_seed * 32'd1103515245 + 32'd12345;
+    return int'((order_seed >> 16) % range);
+  endfunction
+
+  task automatic choose_order(input int number);
+    int pick;
+    int held;
+    for (int l = 0; l < LANES; l++) begin
+      phase[l] = 0;
+      for (int c = 0; c < CARRIERS; c++) order[l][c] = c;
+    end
+    if (number > 0) begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int c = CARRIERS - 1; c > 0; c--) begin
+          pick        = draw(c + 1);
+          held        = order[l][c];
+          order[l][c] = order[l][pick];
+          order[l][pick] = held;
+        end
+        if (l > 0) begin
+          phase[l] = draw(CARRIERS);
+        end
+      end
+    end
+  endtask
+
+  function automatic string order_text();
+    string text = "";
+    for (int l = 0; l < LANES; l++) begin
+      text = {text, $sformatf("%slane %0d order %0d%0d%0d%0d phase %0d", (l > 0) ? ", " : "", l,
+                              order[l][0], order[l][1], order[l][2], order[l][3], phase[l])};
+    end
+    return text;
+  endfunction
+
+  // ==========================================================================
+  // Descriptor plans
+  // ==========================================================================
+  // Each queue gets a list of descriptors. Frame 0 descriptors start beyond
+  // the frame's last symbol, so they are late at count 0 of frame 1 (w = 0).
+  int plan_frame [QUEUES][MAX_PLAN];
+  int plan_start [QUEUES][MAX_PLAN];
+  int plan_vlen  [QUEUES][MAX_PLAN];
+  int plan_count [QUEUES];
+
+  function automatic void plan_clear();
+    for (int q = 0; q < QUEUES; q++) plan_count[q] = 0;
+  endfunction
+
+  function automatic void plan_add(input int queue, input int frame, input int start, input int vlen);
+    plan_frame[queue][plan_count[queue]] = frame;
+    plan_start[queue][plan_count[queue]] = start;
+    plan_vlen[queue][plan_count[queue]]  = vlen;
+    plan_count[queue]++;
+  endfunction
+
+  // Descriptors go out in turns over the queues, in plan order within each.
+  task automatic send_plan();
+    int most = 0;
+    for (int q = 0; q < QUEUES; q++) if (plan_count[q] > most) most = plan_count[q];
+    for (int n = 0; n < most; n++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (n < plan_count[q]) send(q / CARRIERS, q % CARRIERS, plan_frame[q][n], plan_start[q][n], plan_vlen[q][n]);
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Frame starts
   // ==========================================================================
-  // Frames 0 and 1 start on the same edges in every lane, carrier c on edge
-  // first + c. Frame 0 begins a few edges after the call.
+  // Frames 0 and 1 of lane l start on the four edges from first + phase[l]
+  // on, one rotation of the lane's order. Frame 0 begins a few edges after
+  // the call.
   int frame_edge;
 
-  task automatic start_frames();
+  task automatic start_frames(input int frame_words);
     frame_edge = edge_index + 8;
     while (frame_edge % CARRIERS != 0) frame_edge++;
     for (int f = 0; f < 2; f++) begin
-      for (int c = 0; c < CARRIERS; c++) frame_at[frame_edge + f * FRAME_EDGES + c] = 1'b1;
-    end
-  endtask
-
-  // Every carrier of every lane must give one whole burst, and LATE_COUNT
-  // must hold the late descriptors alone.
-  task automatic check_case(input string name, input int late, input int vlen);
-    for (int l = 0; l < LANES; l++) begin
-      for (int c = 0; c < CARRIERS; c++) begin
-        check(word_count[l][c] == burst_words(vlen) && last_count[l][c] == 1,
-              $sformatf("%s: lane %0d carrier %0d gives %0d of %0d soft words and %0d last words", name, l, c,
-                        word_count[l][c], burst_words(vlen), last_count[l][c]));
-        $display("%s: lane %0d carrier %0d, %0d of %0d soft words", name, l, c, word_count[l][c],
-                 burst_words(vlen));
+      for (int l = 0; l < LANES; l++) begin
+        for (int s = 0; s < CARRIERS; s++) begin
+          frame_at[(frame_edge + f * CARRIERS * frame_words + phase[l] + s) * LANES + l] = 1'b1;
+        end
       end
     end
-    reg_expect(REG_LATE_COUNT, 16'(late), $sformatf("%s: LATE_COUNT", name));
+  endtask
+
+  // Every frame 1 descriptor of the plan must give one whole burst, and
+  // LATE_COUNT must hold the frame 0 descriptors alone.
+  task automatic check_plan(input string name);
+    int words;
+    int bursts;
+    int late = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      words  = 0;
+      bursts = 0;
+      for (int n = 0; n < plan_count[q]; n++) begin
+        if (plan_frame[q][n] == 1) begin
+          words += burst_words(plan_vlen[q][n]);
+          bursts++;
+        end else begin
+          late++;
+        end
+      end
+      check(word_count[q / CARRIERS][q % CARRIERS] == words && last_count[q / CARRIERS][q % CARRIERS] == bursts,
+            $sformatf("%s: lane %0d carrier %0d gives %0d of %0d soft words and %0d of %0d last words (%s)",
+                      name, q / CARRIERS, q % CARRIERS, word_count[q / CARRIERS][q % CARRIERS], words,
+                      last_count[q / CARRIERS][q % CARRIERS], bursts, order_text()));
+    end
+    reg_expect(REG_LATE_COUNT, 16'(late), $sformatf("%s: LATE_COUNT (%s)", name, order_text()));
     reg_expect(REG_INVALID_COUNT, 16'h0000, $sformatf("%s: INVALID_COUNT", name));
-    reg_expect(REG_STATUS, 16'h0001, $sformatf("%s: STATUS", name));
-    $display("%s: %0d lane(s), %0d late descriptors, %0s", name, LANES, late,
-             (case_failures == 0) ? "every start kept" : "starts lost");
+    reg_expect(REG_STATUS, (late > 0) ? 16'h0001 : 16'h0000, $sformatf("%s: STATUS", name));
+  endtask
+
+  // Runs the plan from a core reset and returns whether every start was kept
+  task automatic run_plan(input string name, input int frame_words, output bit kept);
+    int last_start = 0;
+    int longest    = 0;
+    core_reset();
+    send_plan();
+    wait_link();
+    start_frames(frame_words);
+    for (int q = 0; q < QUEUES; q++) begin
+      for (int n = 0; n < plan_count[q]; n++) begin
+        if (plan_frame[q][n] == 1 && plan_start[q][n] > last_start) last_start = plan_start[q][n];
+        if (plan_vlen[q][n] > longest) longest = plan_vlen[q][n];
+      end
+    end
+    wait_edge(frame_edge + CARRIERS * (frame_words + last_start + longest + 1) + DRAIN_EDGES);
     case_failures = 0;
+    check_plan(name);
+    kept = (case_failures == 0);
+    cases_run++;
   endtask
 
   // ==========================================================================
-  // Two late descriptors ahead of a start at count 3
+  // Cases of the bound table
   // ==========================================================================
-  // Both pending descriptors of every queue are late at count 0 of frame 1,
-  // so all four queues of each lane refill together and the start behind
-  // them lies at w + 3.
-  localparam int PAIR_START = 3;
+  localparam int SHORT_FRAME = 100;
+  localparam int CASE_VLEN   = 128;
+  localparam int OTHER_FIRST = 40;
+  localparam int OTHER_NEXT  = 180;
+
+  typedef enum int {ALONE, LANE, BLOCK, BURST, PAIR} kind_t;
+
+  function automatic string kind_name(input kind_t kind);
+    case (kind)
+      ALONE:   return "alone";
+      LANE:    return "lane";
+      BLOCK:   return "block";
+      BURST:   return "burst";
+      default: return "pair";
+    endcase
+  endfunction
+
+  // The queue under test loses k descriptors and then holds the start at
+  // w + offset. In the lane and block cases each other refilling queue loses
+  // two and refills two; in the burst case each other queue of the block
+  // starts a burst at w and refills one.
+  function automatic void plan_case(input kind_t kind, input int k, input int offset, input int test_queue);
+    int busy_lane = test_queue / CARRIERS;
+    plan_clear();
+    for (int q = 0; q < QUEUES; q++) begin
+      if (kind == PAIR) begin
+        plan_add(q, 0, SHORT_FRAME + 10, CASE_VLEN);
+        plan_add(q, 0, SHORT_FRAME + 11, CASE_VLEN);
+        plan_add(q, 1, offset, CASE_VLEN);
+      end else if (q == test_queue) begin
+        for (int n = 0; n < k; n++) plan_add(q, 0, SHORT_FRAME + 10 + n, CASE_VLEN);
+        plan_add(q, 1, offset, CASE_VLEN);
+      end else if (kind == BURST) begin
+        plan_add(q, 1, 0, CASE_VLEN);
+        plan_add(q, 1, OTHER_NEXT, CASE_VLEN);
+        plan_add(q, 1, OTHER_NEXT + CASE_VLEN + 10, CASE_VLEN);
+      end else if (kind == BLOCK || (kind == LANE && q / CARRIERS == busy_lane)) begin
+        plan_add(q, 0, SHORT_FRAME + 10, CASE_VLEN);
+        plan_add(q, 0, SHORT_FRAME + 11, CASE_VLEN);
+        plan_add(q, 1, OTHER_FIRST, CASE_VLEN);
+        plan_add(q, 1, OTHER_NEXT, CASE_VLEN);
+      end
+    end
+  endfunction
+
+  function automatic int bound_of(input kind_t kind, input int k);
+    case (kind)
+      ALONE:   return BOUND_ALONE[k-1];
+      LANE:    return BOUND_LANE[k-1];
+      BLOCK:   return BOUND_BLOCK[k-1];
+      BURST:   return BOUND_BURST;
+      default: return (LANES == 1) ? BOUND_LANE[1] : BOUND_BLOCK[1];
+    endcase
+  endfunction
+
+  // The queue under test is drawn among the queues that refill: any queue
+  // of the block for the alone, block and burst cases, any queue of the
+  // lane drawn for the lane case.
+  function automatic int draw_queue();
+    return draw(QUEUES);
+  endfunction
+
+  task automatic check_case(input kind_t kind, input int k);
+    bit kept;
+    int test_queue;
+    int lost = 0;
+    for (int number = 0; number < CHECK_ORDERS; number++) begin
+      choose_order(number);
+      test_queue = (number == 0) ? 0 : draw_queue();
+      plan_case(kind, k, bound_of(kind, k), test_queue);
+      run_plan($sformatf("%s k=%0d at w+%0d, queue %0d", kind_name(kind), k, bound_of(kind, k), test_queue),
+               SHORT_FRAME, kept);
+      if (!kept) lost++;
+    end
+    $display("%s k=%0d: start at w+%0d kept in %0d of %0d orders", kind_name(kind), k, bound_of(kind, k),
+             CHECK_ORDERS - lost, CHECK_ORDERS);
+  endtask
+
+  // Earliest kept start for each order drawn, and the latest of these
+  task automatic measure_case(input kind_t kind, input int k);
+    bit kept;
+    int test_queue;
+    int offset;
+    int worst = 0;
+    int first = 0;
+    for (int number = 0; number < MEASURE_ORDERS; number++) begin
+      choose_order(number);
+      test_queue = (number == 0) ? 0 : draw_queue();
+      for (offset = 0; offset <= MEASURE_LIMIT; offset++) begin
+        plan_case(kind, k, offset, test_queue);
+        run_plan("measure", SHORT_FRAME, kept);
+        if (kept) break;
+      end
+      if (number == 0) first = offset;
+      if (offset > worst) worst = offset;
+    end
+    $display("measure %s k=%0d: earliest kept start w+%0d in order 0, latest over %0d orders w+%0d%s (bound w+%0d)",
+             kind_name(kind), k, first, MEASURE_ORDERS, worst, (worst > MEASURE_LIMIT) ? " or later" : "",
+             bound_of(kind, k));
+  endtask
+
+  // ==========================================================================
+  // Worked example: two late descriptors on every queue of the block
+  // ==========================================================================
+  // Frames of 400 words. Every queue of every lane finds two late
+  // descriptors at count 0 of frame 1, so all queues of the block refill
+  // together, and the start behind them lies at the bound of the column for
+  // the build: w + 3 with one lane, w + 5 with two.
+  localparam int PAIR_FRAME = 400;
   localparam int PAIR_VLEN  = 128;
+  localparam int PAIR_START = (LANES == 1) ? BOUND_LANE[1] : BOUND_BLOCK[1];
 
   task automatic pair_case();
-    core_reset();
-    for (int l = 0; l < LANES; l++) begin
-      for (int c = 0; c < CARRIERS; c++) begin
-        send(l, c, 0, FRAME_WORDS + 10, PAIR_VLEN);
-        send(l, c, 0, FRAME_WORDS + 11, PAIR_VLEN);
-        send(l, c, 1, PAIR_START, PAIR_VLEN);
-      end
+    bit kept;
+    choose_order(0);
+    plan_clear();
+    for (int q = 0; q < QUEUES; q++) begin
+      plan_add(q, 0, PAIR_FRAME + 10, PAIR_VLEN);
+      plan_add(q, 0, PAIR_FRAME + 11, PAIR_VLEN);
+      plan_add(q, 1, PAIR_START, PAIR_VLEN);
     end
-    wait_link();
-
-    start_frames();
-    wait_edge(frame_edge + FRAME_EDGES + CARRIERS * (PAIR_START + PAIR_VLEN) + DRAIN_EDGES);
-    check_case("pair", 2 * CARRIERS * LANES, PAIR_VLEN);
+    run_plan("pair", PAIR_FRAME, kept);
+    $display("pair: %0d lane(s), %0d late descriptors, start at w+%0d %0s", LANES, 2 * QUEUES, PAIR_START,
+             kept ? "kept on every carrier" : "lost");
   endtask
 
   // ==========================================================================
-  // Full queues ahead of a start at count 60
+  // Full queues ahead of a start
   // ==========================================================================
   // Every queue holds 18 descriptors of frame 0 beyond its end, all late at
-  // frame 1. The start at count 60 is sent at frame 1 and waits in the link
-  // until its queue has room.
-  localparam int FULL_START = 60;
+  // frame 1. The new start is sent at frame 1 and waits in the link until
+  // its queue has room. With one lane the 64 refills from the table and the
+  // four new descriptors take 136 table words, and the start lies at count
+  // 60. The block's refill rate is shared by all its queues, so with two
+  // lanes each takes twice as long and the start lies at count 120.
+  localparam int FULL_FRAME = 400;
+  localparam int FULL_START = 60 * LANES;
   localparam int FULL_VLEN  = 200;
 
   task automatic full_case();
+    int words;
+    choose_order(0);
     core_reset();
     for (int n = 0; n < QUEUE_DEPTH; n++) begin
-      for (int l = 0; l < LANES; l++) begin
-        for (int c = 0; c < CARRIERS; c++) send(l, c, 0, FRAME_WORDS + n, 128);
-      end
+      for (int q = 0; q < QUEUES; q++) send(q / CARRIERS, q % CARRIERS, 0, FULL_FRAME + n, 128);
     end
     wait_link();
 
-    start_frames();
-    wait_edge(frame_edge + FRAME_EDGES);
+    start_frames(FULL_FRAME);
+    wait_edge(frame_edge + CARRIERS * FULL_FRAME);
+    for (int q = 0; q < QUEUES; q++) send(q / CARRIERS, q % CARRIERS, 1, FULL_START, FULL_VLEN);
+    wait_edge(frame_edge + CARRIERS * (FULL_FRAME + FULL_START + FULL_VLEN) + DRAIN_EDGES);
+    case_failures = 0;
     for (int l = 0; l < LANES; l++) begin
-      for (int c = 0; c < CARRIERS; c++) send(l, c, 1, FULL_START, FULL_VLEN);
+      for (int c = 0; c < CARRIERS; c++) begin
+        check(word_count[l][c] == burst_words(FULL_VLEN) && last_count[l][c] == 1,
+              $sformatf("full: lane %0d carrier %0d gives %0d of %0d soft words and %0d last words", l, c,
+                        word_count[l][c], burst_words(FULL_VLEN), last_count[l][c]));
+      end
     end
-    wait_edge(frame_edge + FRAME_EDGES + CARRIERS * (FULL_START + FULL_VLEN) + DRAIN_EDGES);
-    check_case("full", QUEUE_DEPTH * CARRIERS * LANES, FULL_VLEN);
+    reg_expect(REG_LATE_COUNT, 16'(QUEUE_DEPTH * QUEUES), "full: LATE_COUNT");
+    reg_expect(REG_INVALID_COUNT, 16'h0000, "full: INVALID_COUNT");
+    reg_expect(REG_STATUS, 16'h0001, "full: STATUS");
+    $display("full: %0d lane(s), %0d late descriptors, start at count %0d %0s", LANES, QUEUE_DEPTH * QUEUES,
+             FULL_START, (case_failures == 0) ? "kept on every carrier" : "lost");
+    cases_run++;
   endtask
 
   // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
+    string only;
     power_on();
-    pair_case();
-    full_case();
-    if (failures == 0) $display("REFILL PASS %0d lane(s)", LANES);
-    else $display("REFILL FAIL %0d lane(s), %0d errors", LANES, failures);
+    if ($test$plusargs("measure")) begin
+      measuring = 1'b1;
+      if (!$value$plusargs("kind=%s", only)) only = "";
+      for (int kind = ALONE; kind <= PAIR; kind++) begin
+        if (kind_t'(kind) == BLOCK && LANES == 1) continue;
+        if (only != "" && only != kind_name(kind_t'(kind))) continue;
+        if (kind_t'(kind) == BURST || kind_t'(kind) == PAIR) measure_case(kind_t'(kind), 2);
+        else for (int k = 1; k <= 4; k++) measure_case(kind_t'(kind), k);
+      end
+      $display("REFILL MEASURED %0d lane(s), %0d runs", LANES, cases_run);
+    end else begin
+      for (int kind = ALONE; kind <= BURST; kind++) begin
+        if (kind_t'(kind) == BLOCK && LANES == 1) continue;
+        if (kind_t'(kind) == BURST) check_case(BURST, 2);
+        else for (int k = 1; k <= 4; k++) check_case(kind_t'(kind), k);
+      end
+      pair_case();
+      full_case();
+      if (failures == 0) $display("REFILL PASS %0d lane(s), %0d cases", LANES, cases_run);
+      else $display("REFILL FAIL %0d lane(s), %0d errors", LANES, failures);
+    end
     $finish;
   end
 
