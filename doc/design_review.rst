@@ -345,12 +345,15 @@ G1     The aggressor and victim FFE updates round    serious    Half steps and r
        overflows and the taps walk (16-QAM victim:              sections 5 and 7). The reconstruction's rounding  (run record F01). Sign-off coverage and mutants
        1,689 of 15,744 sign errors at an aggressor              already follows section 6.                        run them as an extra bench.
        shift of 15).
-G2     With LANES = 2 all eight queues refill from   serious    None in the RTL. A descriptor is two words of     make refill: the one-lane run keeps every start;
-       one table at one descriptor every two                    the one single-port 256x32 table, so the port     the two-lane run fails (5 of 8 starts at count 3
-       cycles, so a start behind late descriptors               serves one descriptor every two cycles to the     and 0 of 8 at count 60 kept), a listed miss (run
-       is lost where both lanes refill together                 whole block; per-lane engines that alternate on   record F02).
-       (interface section 3.4 gives each lane that              the port lose one start more. Open, listed.
-       rate).
+G2     With LANES = 2 all eight queues refill from   serious    Settled in the interface specification, section   make refill: both tops keep every start at every
+       one table at one descriptor every two                    3.4: the rate is shared by all queues of the      column's bound in eight carrier orders a case
+       cycles, so a start behind late descriptors               block, the lead time counts the refills of every  (74 and 106 cases), and refill-bad fails on a
+       is lost where both lanes refill together                 queue of the block, and a third column gives the  scheduler at two thirds of the rate and on one
+       (interface section 3.4 gave each lane that               bounds with all eight queues refilling. No RTL    without the head priority. Over 48 orders the
+       rate).                                                   change: a descriptor is two words of the one      earliest kept start reaches every bound but
+                                                                single-port 256x32 table, so no design within     column 3 at k = 3 (w+6 of w+7) (run record F04).
+                                                                the requirements gives each lane the rate (run
+                                                                record F02).
 G3     A reset asserted in the perform cycle of a    serious    The core side of the handshake takes both resets  make reset-paths: 9 paths across reset domains
        register access can cut perform inside the               at clk_core edges (two synchronizers that assert  before, none after; reset-paths-bad fails on the
        cycle at flops that it does not clear, so a              at an edge), and the read-data hold is taken      old scheme. Review run reset_perform and the
@@ -383,9 +386,9 @@ G9     Section 6 saturates the reconstruction error  minor      None. The RTL an
        sum at 16 bits after the half step, so at                written, and the effect needs an error near       words equal to the model (run record F01).
        shifts of 15 to 17 a positive result rounds              2,048 q. A change of section 6 would change the
        to 0.                                                    function.
-G10    Interface section 3.4 gives each lane one     moderate   None, as G2. The built block has one lane.        As G2.
-       descriptor every two cycles and refill
-       bounds that with LANES = 2 and both lanes
-       refilling become w+5, w+7 and w+9 for k = 2
+G10    Interface section 3.4 gives each lane one     moderate   Settled with G2: the third column of section 3.4  As G2.
+       descriptor every two cycles and refill                   gives w, w+5, w+7 and w+9 for k = 1 to 4, and
+       bounds that with LANES = 2 and both lanes                the sentence after the table holds for each
+       refilling become w+5, w+7 and w+9 for k = 2              other queue of the block.
        to 4.
 =====  ============================================  =========  ================================================  ================================================

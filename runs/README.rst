@@ -367,6 +367,17 @@ C12    ec34a18      CI on a clean checkout, with review-bad     pass, 13.0 minut
 I2     25dd5ee      interface, refill, review, four-state,      pass; the two-lane refill run fails, listed
                     divider, vectors and reset-path checks      (cci_refill_two_lanes)
                     with bad cases
+F04a   fb1ce2f      refill bench, one lane, eight orders a      REFILL PASS, 74 cases, every start kept at
+                    case (make refill)                          the bounds of columns 1 and 2
+F04b   fb1ce2f      refill bench, two lanes (make refill)       REFILL PASS, 106 cases, every start kept at
+                                                                the bounds of columns 1 to 3
+F04c   fb1ce2f      two-lane bench on a scheduler copy with     REFILL FAIL as required, 51 errors; full
+                    one fetch every three cycles (make          case still kept
+                    refill-bad)
+F04d   fb1ce2f      one-lane bench on a copy without the head   REFILL FAIL as required, 4 errors (burst
+                    priority (make refill-bad)                  case)
+F04e   fb1ce2f      earliest kept start over 48 orders (make    every bound reached but column 3 at k = 3
+                    refill-measure)                             (w+6 of w+7)
 =====  ===========  ==========================================  ===========================================
 
 2. Records
@@ -406,3 +417,5 @@ The runs that decided something have a short record each:
 * ``r18_release_1_3.rst``: R18 and R18s, the area settings, the core margin
   and the layouts of release 1.3.
 * ``release_1.3.rst``: release 1.3, its sign-off and what was not run.
+* ``f04_refill_bounds.rst``: F04, the refill bounds of the interface
+  specification, section 3.4, with the table's rate shared by the block.

@@ -124,11 +124,10 @@ simulation (``SIM_OPTIONS``).
 3 Result and what was not checked
 ---------------------------------
 
-The scheduler is unchanged. The two-lane run fails and stays in as a listed
-miss: ``make refill`` requires the one-lane run to pass, and accepts the
-two-lane failure only while ``signoff/pending`` lists it
-(``cci_refill_two_lanes``), so it fails again if the row stays once the run
-passes. The design review lists the case as G2 and G10. At 7aa5514 the
+The scheduler was left unchanged. From 7aa5514 to release 1.3 the
+two-lane run failed and stayed in as a listed miss: ``make refill`` required
+the one-lane run to pass, and accepted the two-lane failure only while
+``signoff/pending`` listed it (``cci_refill_two_lanes``). The design review lists the case as G2 and G10. At 7aa5514 the
 interface cases and their bad case, the review bench and the four-state
 check pass, and so do sign-off's lock, design and bench checks (16 of 16
 bench items, ``bench_throughput_msym_s`` = 160). The built block
@@ -140,6 +139,10 @@ That departs from the single descriptor table of the design specification,
 section 9. The other way is to state in the interface specification,
 section 3.4, that at ``LANES`` = 2 the rate is shared by both lanes, with
 bounds for that case.
+
+The interface specification, section 3.4, now takes that way: the rate is
+the block's and a third column gives the two-lane bounds. Run record F04
+checks them with the same bench, which no longer fails.
 
 The following were not checked:
 
