@@ -378,6 +378,10 @@ F04d   fb1ce2f      one-lane bench on a copy without the head   REFILL FAIL as r
                     priority (make refill-bad)                  case)
 F04e   fb1ce2f      earliest kept start over 48 orders (make    every bound reached but column 3 at k = 3
                     refill-measure)                             (w+6 of w+7)
+C13    ab19fb6      CI on a clean checkout, with the refill     pass, 13 minutes, beside the kit's whole
+                    bounds and refill-bad                       DRC deck on both release 1.3 GDS files;
+                                                                final.def equals the local build
+                                                                (a91a5459...)
 =====  ===========  ==========================================  ===========================================
 
 2. Records
