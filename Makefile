@@ -389,6 +389,29 @@ refill-measure: $(REFILL_FILES) $(REFILL_BENCH) $(RTL_FILES)
 	  grep -h '^measure' $$log | sed "s/^/$${run%%_tb:*} /"; \
 	done
 
+# Each bound of the list below in 500 more orders: one word before the bound,
+# and where that start is lost, at the bound, which must keep it.
+REFILL_PROBE  := $(REFILL_DIR)/probe
+REFILL_PROBES := cci_refill_tb:lane:2 cci_refill_tb:lane:3 cci_refill_tb:lane:4 cci_refill_tb:burst:2 \
+                 cci_refill_two_lanes_tb:block:2 cci_refill_two_lanes_tb:block:3 \
+                 cci_refill_two_lanes_tb:block:4 cci_refill_two_lanes_tb:burst:2
+
+.PHONY: refill-probe
+
+refill-probe: $(REFILL_FILES) $(REFILL_BENCH) $(RTL_FILES)
+	rm -rf $(REFILL_PROBE)
+	mkdir -p $(REFILL_PROBE)
+	for probe in $(REFILL_PROBES); do \
+	  set -- $$(echo $$probe | tr ':' ' '); \
+	  $(SIM_RUN_SERIAL) $$1 -f $(REFILL_FILES) $(REFILL_BENCH) +probe +kind=$$2 +k=$$3 +orders=500 +order_seed=7 \
+	      > $(REFILL_PROBE)/$$1_$$2_$$3.log 2>&1 & \
+	done; wait
+	for probe in $(REFILL_PROBES); do \
+	  log=$(REFILL_PROBE)/$$(echo $$probe | tr ':' '_').log; \
+	  grep -q '^REFILL PROBED' $$log || { echo "refill-probe: $$log failed"; tail -n 5 $$log; exit 1; }; \
+	  grep -h '^probe' $$log | sed "s/^/$${probe%%_tb:*} /"; \
+	done
+
 # The bench must reject two planted scheduler faults: a fetch every three
 # cycles in place of every two (rate), and no priority for a queue without
 # a head (order).

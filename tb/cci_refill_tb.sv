@@ -25,6 +25,9 @@
 //
 // With +measure the bench finds, for each case and order, the earliest
 // start that is kept, and prints the latest of these over the orders drawn.
+// With +probe +kind=K +k=N +orders=M +order_seed=S it runs one case in M
+// orders, one word before the bound and, where that start is lost, at the
+// bound, which must keep it.
 module cci_refill_tb #(
   parameter int LANES = 1
 );
@@ -538,6 +541,36 @@ module cci_refill_tb #(
              bound_of(kind, k));
   endtask
 
+  // Probe of one bound over many orders: each order runs one word before the
+  // bound, and where that start is lost, at the bound, which must keep it.
+  task automatic probe_case(input kind_t kind, input int k, input int orders);
+    bit kept;
+    int test_queue;
+    int early_kept = 0;
+    int bound_kept = 0;
+    int bound_runs = 0;
+    for (int number = 1; number <= orders; number++) begin
+      choose_order(number);
+      test_queue = draw_queue();
+      measuring = 1'b1;
+      plan_case(kind, k, bound_of(kind, k) - 1, test_queue);
+      run_plan("probe", SHORT_FRAME, kept);
+      if (kept) begin
+        early_kept++;
+      end else begin
+        measuring = 1'b0;
+        plan_case(kind, k, bound_of(kind, k), test_queue);
+        run_plan($sformatf("probe %s k=%0d at w+%0d, queue %0d", kind_name(kind), k, bound_of(kind, k), test_queue),
+                 SHORT_FRAME, kept);
+        bound_runs++;
+        if (kept) bound_kept++;
+      end
+    end
+    measuring = 1'b0;
+    $display("probe %s k=%0d: %0d orders, start at w+%0d kept in %0d, the other %0d kept at w+%0d in %0d",
+             kind_name(kind), k, orders, bound_of(kind, k) - 1, early_kept, bound_runs, bound_of(kind, k), bound_kept);
+  endtask
+
   // ==========================================================================
   // Worked example: two late descriptors on every queue of the block
   // ==========================================================================
@@ -611,7 +644,19 @@ module cci_refill_tb #(
   initial begin
     string only;
     power_on();
-    if ($test$plusargs("measure")) begin
+    if ($test$plusargs("probe")) begin
+      int probe_k;
+      int probe_orders;
+      if (!$value$plusargs("kind=%s", only)) only = "block";
+      if (!$value$plusargs("k=%d", probe_k)) probe_k = 3;
+      if (!$value$plusargs("orders=%d", probe_orders)) probe_orders = 100;
+      if (!$value$plusargs("order_seed=%d", order_seed)) order_seed = 1;
+      for (int kind = ALONE; kind <= BURST; kind++) begin
+        if (only == kind_name(kind_t'(kind))) probe_case(kind_t'(kind), probe_k, probe_orders);
+      end
+      if (failures == 0) $display("REFILL PROBED %0d lane(s), %0d runs", LANES, cases_run);
+      else $display("REFILL FAIL %0d lane(s), %0d errors", LANES, failures);
+    end else if ($test$plusargs("measure")) begin
       measuring = 1'b1;
       if (!$value$plusargs("kind=%s", only)) only = "";
       for (int kind = ALONE; kind <= PAIR; kind++) begin
