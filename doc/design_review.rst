@@ -349,10 +349,10 @@ G2     With LANES = 2 all eight queues refill from   serious    Settled in the i
        one table at one descriptor every two                    3.4: the rate is shared by all queues of the      column's bound in eight carrier orders a case
        cycles, so a start behind late descriptors               block, the lead time counts the refills of every  (74 and 106 cases), and refill-bad fails on a
        is lost where both lanes refill together                 queue of the block, and a third column gives the  scheduler at two thirds of the rate and on one
-       (interface section 3.4 gave each lane that               bounds with all eight queues refilling. No RTL    without the head priority. Over 48 orders the
-       rate).                                                   change: a descriptor is two words of the one      earliest kept start reaches every bound but
-                                                                single-port 256x32 table, so no design within     column 3 at k = 3 (w+6 of w+7) (run record F04).
-                                                                the requirements gives each lane the rate (run
+       (interface section 3.4 gave each lane that               bounds with all eight queues refilling. No RTL    without the head priority. In 500 more orders a
+       rate).                                                   change: a descriptor is two words of the one      bound (make refill-probe) every start at the
+                                                                single-port 256x32 table, so no design within     bound is kept and each bound of column 3 is
+                                                                the requirements gives each lane the rate (run    needed in 10 orders (run record F04).
                                                                 record F02).
 G3     A reset asserted in the perform cycle of a    serious    The core side of the handshake takes both resets  make reset-paths: 9 paths across reset domains
        register access can cut perform inside the               at clk_core edges (two synchronizers that assert  before, none after; reset-paths-bad fails on the

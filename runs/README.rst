@@ -378,6 +378,11 @@ F04d   fb1ce2f      one-lane bench on a copy without the head   REFILL FAIL as r
                     priority (make refill-bad)                  case)
 F04e   fb1ce2f      earliest kept start over 48 orders (make    every bound reached but column 3 at k = 3
                     refill-measure)                             (w+6 of w+7)
+F04f   0b15773      eight refill bounds in 500 orders each      every start at a bound kept; every bound
+                    (make refill-probe)                         needed in some orders (column 3: 10 of 500
+                                                                each)
+F04g   0b15773      probe of column 3, k = 3, on F04c's         REFILL FAIL as required, start at the bound
+                    scheduler copy                              lost in 11 of 40 orders
 C13    ab19fb6      CI on a clean checkout, with the refill     pass, 13 minutes, beside the kit's whole
                     bounds and refill-bad                       DRC deck on both release 1.3 GDS files;
                                                                 final.def equals the local build

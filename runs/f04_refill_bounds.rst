@@ -18,7 +18,8 @@ cycles to the whole block.
 1 Bench
 -------
 
-``tb/cci_refill_tb.sv`` (commit fb1ce2f) runs, from a core reset each,
+``tb/cci_refill_tb.sv`` (commit fb1ce2f; the probe mode from commit 0b15773)
+runs, from a core reset each,
 the following cases with a frame 0 of 100 words. The k late descriptors of
 the queue under test are of frame 0 with starts beyond its end, so they are
 late at count 0 of frame 1 (w = 0), and its start lies behind them at the
@@ -74,6 +75,12 @@ F04d   ``make refill-bad``, head: a copy     REFILL FAIL, 4 errors: burst kept i
 F04e   ``make refill-measure``: earliest     table below; nine runs of one thread side
        kept start of each case over 48       by side, about 9 minutes
        orders, offsets 0 to 16
+F04f   ``make refill-probe``: eight bounds   every start kept at its bound; each bound
+       in 500 more orders each, one word     needed in some orders (second table);
+       before the bound and, where lost, at  eight runs side by side, about 9 minutes
+       the bound
+F04g   the probe of column 3 at k = 3 on     REFILL FAIL as required: in 40 orders the
+       F04c's scheduler copy (40 orders)     start at w+7 lost in 11 (22 errors)
 =====  ====================================  ==========================================
 
 The measuring run gives, for each case, the earliest start that is kept in
@@ -101,10 +108,33 @@ pair       2    w + 3        w + 3         w + 5        w + 5         w + 3, w +
 =========  ===  ===========  ============  ===========  ============  =======
 
 Every bound is reached by some order drawn, except column 3 at k = 3,
-where no order drawn needed more than w + 6. The bound w + 7 is that of
-design review case G10; the orders drawn are not all orders, so whether
-some order needs w + 7 is not known. A second lane that refills nothing
-changes neither column 1 nor column 2, as section 3.4 states.
+where none of these 48 orders needed more than w + 6. A second lane that
+refills nothing changes neither column 1 nor column 2, as section 3.4
+states.
+
+The probe (F04f, ``+order_seed=7``, orders 1 to 500 of that stream) then
+ran each bound below in 500 more orders: a start one word before the bound,
+and where that start was lost, a start at the bound. Every start at a bound
+was kept, and every bound was needed in some orders, column 3 at k = 3
+among them (w + 7 in 10 of 500). A first probe of that bound alone, in four
+streams of 250 orders (seeds 11, 22, 33 and 44, not committed as a target),
+needed w + 7 in 28 of 1,000 orders and kept every start there.
+
+=========  ===  =========  ====================  ===================
+Top        k    Case       Kept one word before  Kept at the bound
+=========  ===  =========  ====================  ===================
+one lane   2    lane       366 of 500 (w + 2)    134 of 134 (w + 3)
+one lane   3    lane       366 of 500 (w + 4)    134 of 134 (w + 5)
+one lane   4    lane       265 of 500 (w + 5)    235 of 235 (w + 6)
+one lane   2    burst      0 of 500 (w + 1)      500 of 500 (w + 2)
+two lanes  2    block      490 of 500 (w + 4)    10 of 10 (w + 5)
+two lanes  3    block      490 of 500 (w + 6)    10 of 10 (w + 7)
+two lanes  4    block      490 of 500 (w + 8)    10 of 10 (w + 9)
+two lanes  2    burst      0 of 500 (w + 1)      500 of 500 (w + 2)
+=========  ===  =========  ====================  ===================
+
+The probe's failure path was seen once on the scheduler copy of F04c
+(F04g).
 
 The worked example with all eight queues losing two descriptors keeps
 every start from w + 5 in every order drawn. At w + 3, five of the eight
@@ -115,8 +145,10 @@ and not on others.
 3 What was not checked
 ----------------------
 
-* The orders are drawn, eight a case in CI and 48 in the measuring run,
-  not enumerated. Column 3 at k = 3 was not reached in any order drawn.
+* The orders are drawn, eight a case in CI, 48 in the measuring run and
+  500 a bound in the probe, not enumerated. The probe covers eight of the
+  bounds; columns 1 and 2 of the two-lane top and column 1 of the one-lane
+  top rest on the 48 orders of the measuring run.
 * k is at most 4, and the other refilling queues lose exactly two
   descriptors each; fewer losses load the table less.
 * The full-queue case places its start well beyond the refill time: the
