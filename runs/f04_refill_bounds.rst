@@ -19,13 +19,13 @@ cycles to the whole block.
 -------
 
 ``tb/cci_refill_tb.sv`` (commit fb1ce2f; the probe mode from commit 0b15773)
-runs, from a core reset each,
-the following cases with a frame 0 of 100 words. The k late descriptors of
-the queue under test are of frame 0 with starts beyond its end, so they are
-late at count 0 of frame 1 (w = 0), and its start lies behind them at the
-bound. Every frame 1 descriptor of the plan must give its whole burst
-(64-QAM, ``vlen`` 128, 64 soft words), ``LATE_COUNT`` must equal the number
-of frame 0 descriptors, ``INVALID_COUNT`` must stay 0.
+runs, from a core reset each, the following cases with a frame 0 of 100
+words. The k late descriptors of the queue under test are of frame 0 with
+starts beyond its end, so they are late at count 0 of frame 1 (w = 0), and
+its start lies behind them at the bound. Every frame 1 descriptor of the
+plan must give its whole burst (64-QAM, ``vlen`` 128, 64 soft words),
+``LATE_COUNT`` must equal the number of frame 0 descriptors,
+``INVALID_COUNT`` must stay 0.
 
 =======  ===========================================================
 Case     Plan
@@ -77,7 +77,7 @@ F04e   ``make refill-measure``: earliest     table below; nine runs of one threa
        orders, offsets 0 to 16
 F04f   ``make refill-probe``: eight bounds   every start kept at its bound; each bound
        in 500 more orders each, one word     needed in some orders (second table);
-       before the bound and, where lost, at  eight runs side by side, about 9 minutes
+       before the bound and, where lost, at  eight runs side by side, about 8 minutes
        the bound
 F04g   the probe of column 3 at k = 3 on     REFILL FAIL as required: in 40 orders the
        F04c's scheduler copy (40 orders)     start at w+7 lost in 11 (22 errors)
