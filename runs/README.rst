@@ -387,6 +387,12 @@ C13    ab19fb6      CI on a clean checkout, with the refill     pass, 13 minutes
                     bounds and refill-bad                       DRC deck on both release 1.3 GDS files;
                                                                 final.def equals the local build
                                                                 (a91a5459...)
+S26    1518efa      make signoff on a clean checkout: both      own checks pass; final.def of both outlines
+                    outlines built, own checks, whole sign-off  equal to the local builds (a91a5459...,
+                    of the first outline                        0d6759a5...); sign-off killed for memory
+                                                                beside the whole DRC decks after 19 checks,
+                                                                all passed (lock to power), before drc and
+                                                                lvs; no verdict
 =====  ===========  ==========================================  ===========================================
 
 2. Records
