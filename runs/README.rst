@@ -393,6 +393,14 @@ S26    1518efa      make signoff on a clean checkout: both      own checks pass;
                                                                 beside the whole DRC decks after 19 checks,
                                                                 all passed (lock to power), before drc and
                                                                 lvs; no verdict
+D08    25dd5ee      kit's whole DRC deck with extra rules on    fail on kit markers only: 512
+                    the R18 GDS (make check-drc-extra, 6        metal1_pin_Offgrid and 6 M2.c1, all 518
+                    parts), compared (make drc-compare)         matched with D09; 186.5 min
+D08s   25dd5ee      the same on the R18s GDS, compared with     the same 512 and 6, all matched; 179.2 min
+                    D09s
+D09    25dd5ee      kit's whole DRC deck on the R18 macros      512 metal1_pin_Offgrid and 4 M2.c1, all in
+                    alone, as placed (make check-drc-macros)    the kit's SRAM cells; 7.8 min
+D09s   25dd5ee      the same on the R18s macros                 the same 512 and 4; 9.4 min
 =====  ===========  ==========================================  ===========================================
 
 2. Records
@@ -434,3 +442,5 @@ The runs that decided something have a short record each:
 * ``release_1.3.rst``: release 1.3, its sign-off and what was not run.
 * ``f04_refill_bounds.rst``: F04, the refill bounds of the interface
   specification, section 3.4, with the table's rate shared by the block.
+* ``d08_release_1_3_drc.rst``: D08 and D09, the kit's whole DRC deck with
+  its extra rules on the release 1.3 GDS files, matched with the macros'.
