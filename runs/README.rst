@@ -401,6 +401,14 @@ D08s   25dd5ee      the same on the R18s GDS, compared with     the same 512 and
 D09    25dd5ee      kit's whole DRC deck on the R18 macros      512 metal1_pin_Offgrid and 4 M2.c1, all in
                     alone, as placed (make check-drc-macros)    the kit's SRAM cells; 7.8 min
 D09s   25dd5ee      the same on the R18s macros                 the same 512 and 4; 9.4 min
+S27    1518efa      make signoff on a clean checkout (both      SIGNOFF PASS, 30 checks (record included:
+                    outlines built again, own checks), whole    figures equal to S25's); setup +0.161 ns,
+                    sign-off of the first outline               shift +2.130, hold +0.064, IR 0.151%, 266.9
+                                                                mW
+S28    1518efa      the same make call, whole sign-off of the   SIGNOFF PASS, 31 checks (frozen against
+                    second outline                              R18, record); setup +0.156 ns, shift
+                                                                +0.981, hold +0.092, IR 0.200%, 273.2 mW;
+                                                                make signoff 59 min
 =====  ===========  ==========================================  ===========================================
 
 2. Records
