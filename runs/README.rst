@@ -409,6 +409,9 @@ S28    1518efa      the same make call, whole sign-off of the   SIGNOFF PASS, 31
                     second outline                              R18, record); setup +0.156 ns, shift
                                                                 +0.981, hold +0.092, IR 0.200%, 273.2 mW;
                                                                 make signoff 59 min
+C14    ec9ea37      CI on a clean checkout, with                pass, 10 minutes, machine otherwise idle;
+                    refill-probe's bench and the D08 and        final.def equals the local build
+                    S27/S28 records                             (a91a5459...)
 =====  ===========  ==========================================  ===========================================
 
 2. Records
