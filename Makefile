@@ -326,6 +326,41 @@ divider-bad:
 	    > $(DIVIDER_BAD)/run.log 2>&1
 	grep -q 'divider: divisor loaded during a division' $(DIVIDER_BAD)/run.log
 
+# ---- aggressor delay line at a burst start ------------------------------------
+# A copy of the RTL that loads 1 into cleared entry z[4] (I) at every burst
+# start must fail the aggr_start run (the other bench runs pass on it, run
+# record F05).
+LINE_CLEAR_BAD := build/line_clear_bad
+
+.PHONY: line-clear-bad line-clear-probe
+
+line-clear-bad:
+	rm -rf $(LINE_CLEAR_BAD)
+	mkdir -p $(LINE_CLEAR_BAD)
+	cp -r rtl $(LINE_CLEAR_BAD)/
+	patch -s -p1 -d $(LINE_CLEAR_BAD) < tests/cases/line_clear_bad/line_clear.patch
+	sed -e 's#^rtl/#$(LINE_CLEAR_BAD)/rtl/#' tb/files.f > $(LINE_CLEAR_BAD)/files.f
+	! $(SIM_RUN) cci_tb -f $(LINE_CLEAR_BAD)/files.f +test=aggr_start +cases=tests/cases +period_ns=6.25 \
+	    > $(LINE_CLEAR_BAD)/run.log 2>&1
+	grep -q '^BENCH FAIL aggr_start: burst [0-9]* carrier [0-3] symbol [0-9]* (word [0-9]*): soft_data ' \
+	    $(LINE_CLEAR_BAD)/run.log
+	tail -n 1 $(LINE_CLEAR_BAD)/run.log | grep -vqx 'BENCH PASS'
+
+# The model with one cleared entry of the line left at +-1 or +-1j, on every
+# run (figures in tests/cases/README.rst, section 4). Not in CI.
+LINE_CLEAR_PROBE := build/line_clear_probe
+
+line-clear-probe:
+	rm -rf $(LINE_CLEAR_PROBE)
+	mkdir -p $(LINE_CLEAR_PROBE)
+	for entry in 4 5 6 7; do \
+	  for value in 1,0 -1,0 0,1 0,-1; do \
+	    $(PYTHON) model/line_clear_probe.py --entry $$entry --value=$$value \
+	        > $(LINE_CLEAR_PROBE)/z$${entry}_$$value.txt || exit 1; \
+	  done; \
+	done
+	cat $(LINE_CLEAR_PROBE)/*.txt
+
 # ---- vectors ---------------------------------------------------------------
 # The committed vectors must be what the model writes.
 CASES_CHECK := build/cases_check
@@ -918,9 +953,10 @@ bench-bad:
 
 # ---- bench runs outside sign-off ---------------------------------------------
 # Sign-off takes at most twelve bench runs, which design.json already lists,
-# so the later runs of the same bench are run here.
+# so the later runs of the same bench are run here: the FFE step-shift runs
+# and the run that shows the delay line's clearing at a burst start.
 BENCH_EXTRA       := $(BUILD_DIR)/bench_extra
-BENCH_EXTRA_RUNS  := ffe_shift_1 ffe_shift_2 ffe_shift_3
+BENCH_EXTRA_RUNS  := ffe_shift_1 ffe_shift_2 ffe_shift_3 aggr_start
 BENCH_EXTRA_FILES ?= tb/files.f
 
 .PHONY: bench-extra
@@ -953,7 +989,8 @@ signoff: final gds check-floorplan check-route check-clock scan-sim equiv equiv-
 ci: bench bench-extra bench-bad check-drc-extra-bad drc-compare-bad review xcheck xcheck-bad check-floorplan-bad check-route-bad check-clock-bad check-antenna-bad gds-bad \
     synth place check-floorplan early final check-route check-clock check-pins-bad scan-sim scan-sim-bad \
     equiv equiv-bad equiv-test-mode equiv-test-mode-bad gds check-views check-views-bad \
-    divider-bad cases-check interface interface-bad refill refill-bad reset-paths reset-paths-bad review-bad
+    divider-bad cases-check interface interface-bad refill refill-bad reset-paths reset-paths-bad review-bad \
+    line-clear-bad
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -196,10 +196,12 @@ R5     A late discard uses up one word's             moderate   Each queue holds
        heads can be lost.                                       word to the next (interface specification,        behind three stale heads, were lost before and
                                                                 section 3.4).                                     are taken after.
 C11    The aggressor delay line was not cleared at   minor      A burst start clears the six older entries and    Every bench run is exact against the model, which
-       a burst start, so decisions 0 and 1 of a                 their clip flags (section 5).                     clears them too.
-       burst saw the words before it, turned by an
-       NCO phase that stands still while the lane
-       clock is stopped.
+       a burst start, so decisions 0 and 1 of a                 their clip flags (section 5).                     clears them too. Bench run aggr_start (aggressor
+       burst saw the words before it, turned by an                                                                preamble shift 0, first aggressor symbol off the
+       NCO phase that stands still while the lane                                                                 air) shows a value left in a cleared entry at the
+       clock is stopped.                                                                                          soft words: a copy of the RTL that leaves 1 in one
+                                                                                                                  entry fails it and passes every other run (make
+                                                                                                                  line-clear-bad, run record F05).
 C12    An idle input cycle can leave a read slot     minor      None in the RTL. The interface rules already      A run with idle cycles differed from the model in
        empty inside a burst, and the delayed                    exclude idle cycles once the stream runs, and     8 to 12 of 93 words, on the frozen RTL too. It is
        updates, which count carrier periods, then               the interface specification now says so and       not in the bench, since its stimulus breaks the

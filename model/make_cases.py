@@ -148,6 +148,9 @@ def synthesize(run):
             continue
         alen = burst["alen"]
         amplitude = channel.burst_amplitudes(burst["alevels"], burst["amod"])[:alen]
+        if burst.get("aggressor_first_off"):
+            amplitude = amplitude.copy()
+            amplitude[0] = 0
 
         # aggressor in its own sector
         s0, s1 = channel.half_symbol_stream(amplitude)
@@ -696,6 +699,28 @@ def ffe_shift_run(name, seed):
     return run
 
 
+# A burst start clears the aggressor delay line behind the start word, and the
+# FFE reads the cleared slots at the next two symbols with taps that are 0 at
+# the start and have taken one update. Here every aggressor burst keeps its
+# first symbol off the air and the aggressor preamble shift is 0, so that the
+# first update moves each tap by the whole error of a missing symbol, about a
+# level: the tap that meets the oldest cleared sample at the third symbol
+# then weighs one input step with at least one output step, and a value left
+# in a cleared slot changes the FFE output. The bursts of each carrier follow
+# back to back, so that the line holds the last burst's samples at each start.
+AGGR_START_MU = 0x0080
+
+
+def run_aggr_start():
+    run = Run("aggr_start", 117, 4200)
+    run.mu_aggr = AGGR_START_MU
+    pairs = ((QPSK, QAM16), (QAM16, QAM64), (QAM64, QPSK), (QAM16, QAM16))
+    for (lane, carrier), (vmod, amod) in zip(lane_carriers(), pairs):
+        for burst in run.back_to_back(lane, carrier, 60 + 8 * carrier, 800, (150, 200), vmod, amod, lead=200):
+            burst["aggressor_first_off"] = True
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "modulations": run_modulations,
@@ -712,6 +737,7 @@ RUNS = {
     "ffe_shift_1": lambda: ffe_shift_run("ffe_shift_1", 114),
     "ffe_shift_2": lambda: ffe_shift_run("ffe_shift_2", 115),
     "ffe_shift_3": lambda: ffe_shift_run("ffe_shift_3", 116),
+    "aggr_start": run_aggr_start,
 }
 
 

@@ -101,11 +101,12 @@ reason = "loaded in clk_core with the core's acknowledge, and again within three
 # ----------------------------------------------------------------------------
 # Bench runs beyond the design description
 # ----------------------------------------------------------------------------
-# The design description takes twelve bench runs. The FFE step-shift runs of
-# the same bench count here for coverage and mutants, and make bench-extra
+# The design description takes twelve bench runs. The FFE step-shift runs and
+# the run that shows the aggressor delay line's clearing at a burst start, of
+# the same bench, count here for coverage and mutants, and make bench-extra
 # runs them in CI.
 [[extra_bench]]
 top       = "cci_tb"
 files     = ["tb/cci_tb_pkg.sv", "tb/cci_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=ffe_shift_1", "+test=ffe_shift_2", "+test=ffe_shift_3"]
+plusargs  = ["+test=ffe_shift_1", "+test=ffe_shift_2", "+test=ffe_shift_3", "+test=aggr_start"]

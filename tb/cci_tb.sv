@@ -1201,6 +1201,11 @@ module cci_tb;
 
   // The ffe_shift runs put each FFE step shift field at 13, 14 and 15 in
   // turn, where the rounded update terms need the full half step.
+  // The aggr_start run sets the aggressor preamble shift to 0 and keeps the
+  // reset data shift, so that the first update of a burst moves every
+  // aggressor tap by the whole error of its first symbol.
+  localparam logic [15:0] MU_AGGR_START = 16'h0080;
+
   task automatic write_step_shifts(input logic [15:0] aggressor, input logic [15:0] victim);
     reg_write(REG_MU_AGGR, aggressor);
     reg_write(REG_MU_VICTIM, victim);
@@ -1246,6 +1251,10 @@ module cci_tb;
     if (test_name == "mac") begin
       reg_write(REG_MU_AGGR, MU_AGGR_MAC);
       reg_expect(REG_MU_AGGR, MU_AGGR_MAC, "MU_AGGR before the stream");
+    end
+    if (test_name == "aggr_start") begin
+      reg_write(REG_MU_AGGR, MU_AGGR_START);
+      reg_expect(REG_MU_AGGR, MU_AGGR_START, "MU_AGGR before the stream");
     end
     case (test_name)
       "ffe_shift_1": write_step_shifts(16'h00ED, 16'h0BDF);
