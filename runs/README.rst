@@ -412,6 +412,16 @@ S28    1518efa      the same make call, whole sign-off of the   SIGNOFF PASS, 31
 C14    ec9ea37      CI on a clean checkout, with                pass, 10 minutes, machine otherwise idle;
                     refill-probe's bench and the D08 and        final.def equals the local build
                     S27/S28 records                             (a91a5459...)
+F05a   c222151      bench run aggr_start on the RTL (make       BENCH PASS, 16 bursts, 1,190 words equal
+                    bench-extra)                                to the model
+F05b   c222151      RTL copy with cleared entry z[4] loaded     15 earlier runs pass; aggr_start fails
+                    with 1, every bench run (make               (first mismatch burst 2, word 1; bench
+                    line-clear-bad runs aggr_start)             stops at 12 failures)
+F05c   c222151      model with one cleared entry left at        aggr_start: 16 of 16 bursts for z[4], z[5]
+                    +-1 or +-1j (make line-clear-probe)         and negative z[6], z[7]; others: mac only,
+                                                                negative values, 4 to 7 of 47 bursts
+F05d   c222151      sign-off lock, design, bench, coverage,     pass, 16 bench runs, 99.79% / 99.50%,
+                    mutants (make bench)                        27/30, 18/20; 4.4 min
 =====  ===========  ==========================================  ===========================================
 
 2. Records
@@ -455,3 +465,5 @@ The runs that decided something have a short record each:
   specification, section 3.4, with the table's rate shared by the block.
 * ``d08_release_1_3_drc.rst``: D08 and D09, the kit's whole DRC deck with
   its extra rules on the release 1.3 GDS files, matched with the macros'.
+* ``f05_line_clear.rst``: F05, the aggressor delay line's clearing at a
+  burst start, seen at the soft words by bench run aggr_start.
