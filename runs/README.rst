@@ -422,6 +422,17 @@ F05c   c222151      model with one cleared entry left at        aggr_start: 16 o
                                                                 negative values, 4 to 7 of 47 bursts
 F05d   c222151      sign-off lock, design, bench, coverage,     pass, 16 bench runs, 99.79% / 99.50%,
                     mutants (make bench)                        27/30, 18/20; 4.4 min
+S29    6f3eee7      make signoff on a clean checkout (both      SIGNOFF PASS, 30 checks, 16 bench runs;
+                    outlines built again, own checks), whole    final.def a91a5459... and 0d6759a5... as
+                    sign-off of the first outline               released; setup +0.161 ns, shift +2.130,
+                                                                hold +0.064, IR 0.151%, 266.9 mW; 99.79% /
+                                                                99.50%, 27/30, 18/20
+S30    6f3eee7      the same make call, whole sign-off of the   SIGNOFF PASS, 31 checks; setup +0.156 ns,
+                    second outline                              shift +0.981, hold +0.092, IR 0.200%,
+                                                                273.2 mW; make signoff 69.6 min
+C15    4764133      CI on a clean checkout, with aggr_start     pass, 11.4 minutes, machine otherwise
+                    and line-clear-bad                          idle; final.def equals the local build
+                                                                (a91a5459...)
 =====  ===========  ==========================================  ===========================================
 
 2. Records

@@ -76,6 +76,11 @@ F05d   c222151      sign-off lock, design, bench, coverage and  pass: 16 bench r
                                                                 4.4 min
 =====  ===========  ==========================================  ===========================================
 
+``make signoff`` on a clean checkout of commit 6f3eee7 (S29, S30), whose
+sign-off configuration counts the run as an extra bench run, rebuilt both
+layouts with the released ``final.def`` files and ended SIGNOFF PASS on both
+outlines with the figures of S27 and S28; the bench check passed 16 runs.
+
 A negative value left in any cleared entry turns the sign that the update
 of symbol 0 takes for its tap, which the mac run's shift of 5 carries to the
 soft words in a few bursts; the positive value of the fault does not. A
